@@ -70,3 +70,8 @@ max = 6
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 15
+
+# Outline fixed at RTL freeze: 2,630.88 x 1,753.92 um at 50% per logic band
+[[goal]]
+figure = "die_area_um2"
+max = 4614354
