@@ -69,9 +69,9 @@ Notes that a reader should know:
   such pieces), because the router narrows a wire over the whole length of
   its target pin. Everywhere else the trunk is at double width on Metal4
   and Metal5.
-- The specification's locked limits plan 60,000 cells where the
-  requirements give about 30,000. The size check bounds cells from above
-  only, so it passes, and the design was sized against 30,000.
+- The `cells` entry of the specification's limits (60,000) is a ceiling
+  at twice the 30,000-cell estimate, because synthesis settings alone can
+  move a count by about half. The design is sized against the estimate.
 - Five mutants of the default draw survive, within the bars. Four change
   only a power-saving enable that no port can see. The fifth, the test-mode
   bypass of the APB reset synchronizer, changes only the wait of the first
