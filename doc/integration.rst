@@ -35,26 +35,69 @@ Metal5 and TopMetal2
 Power
 -----
 
-The supplies are VDD and VSS on TopMetal1 straps (4 um wide, 40 um
-pitch). The chip feeds them from its TopMetal2 straps through TopVia2 at
-the strap crossings. Sign-off takes the chip's TopMetal2 straps as
-horizontal, one per supply every 200 um and offset by 100 um, which gives
-594 feed points on VDD and 520 on VSS. That pitch is an assumption until
-the chip fixes its straps, and the drop must be checked again then. Static IR
-drop is at most 3% per rail in all, and the drops of the block and of the
-chip's straps add, so the block takes 2% and the chip must keep its own
-drop to the feed points within 1%.
+The supplies are VDD and VSS on TopMetal1 straps, 4 um wide and upright,
+alternating between the supplies every 20 um. VDD straps lie at x = 19.6 +
+40 k um and VSS straps at x = 39.6 + 40 k um. The chip feeds them from its
+own TopMetal2 straps through TopVia2 where the two cross.
+
+Sign-off took the chip's TopMetal2 straps as below. The block is fed at
+every crossing of a TopMetal2 strap with a TopMetal1 strap of the same
+supply, which gives 594 feed points on VDD and 520 on VSS.
+
+======  ==========  ==============================  ===============
+Supply  Direction   Positions (y from the origin)   Pitch
+======  ==========  ==============================  ===============
+VDD     horizontal  100, 300, ... 1,700 um (9)      200 um
+VSS     horizontal  200, 400, ... 1,600 um (8)      200 um
+======  ==========  ==============================  ===============
+
+The static IR drop limit of the specification is 3% per rail for the chip
+and the block together, since the two drops add. The block takes 2% and
+signoff-01 measured 0.14% on its worst rail with the feed points above.
+The chip must keep its own drop, from its supply to those feed points,
+within the remaining 1%. The strap positions are an assumption until the
+chip fixes its straps, and the block's drop must be checked again with
+the chip's real positions.
 
 Clocks and resets
 -----------------
 
-* ``core_clk`` (100 MHz) and ``pclk`` (50 MHz) are asynchronous. The block
-  synchronizes every crossing itself.
-* Both resets are asserted asynchronously and released through the block's
-  own synchronizers. ``core_rst_n`` must stay low for at least 4
-  ``core_clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles.
-* In the shift mode both clock pins carry the tester's 25 MHz shift clock
-  in one phase.
+``core_clk`` (100 MHz) and ``pclk`` (50 MHz) are asynchronous, and the
+block synchronizes every crossing itself. In the shift mode both clock
+pins carry the tester's 25 MHz shift clock in one phase.
+
+The chip's clock tree must allow for the block's insertion delay below,
+from the clock pin to the register clock pins. The figures were read by
+the hand-off's timer on the routed database of signoff-01 (commit
+d43920a), with the 5% derates applied. Earliest and latest cover every
+register and SRAM clock pin. The mean is taken over the flops, midway
+between early and late, and is what the port budgets count from.
+
+==========  ===============  ========  =====  ======
+Clock       Corner           Earliest  Mean   Latest
+==========  ===============  ========  =====  ======
+core_clk    slow_1p08V_125C  1.585     1.812  2.081
+core_clk    typ_1p20V_25C    1.026     1.177  1.381
+core_clk    fast_1p32V_m40C  0.697     0.801  0.998
+pclk        slow_1p08V_125C  0.416     0.453  0.486
+pclk        typ_1p20V_25C    0.263     0.287  0.308
+pclk        fast_1p32V_m40C  0.176     0.193  0.207
+==========  ===============  ========  =====  ======
+
+All figures are in ns. A chip flop clocked straight from the block's clock
+pin, with none of this delay, misses hold into the block by up to 0.95 ns
+at the slow corner (``scan_in[1]`` in the model check's wrapper).
+
+Both resets are asserted asynchronously and released through the block's
+own synchronizers. Their minimum lengths are given below, and the chip
+must hold each reset low for at least that long.
+
+==============  =======================  =========
+Reset           Minimum length           At least
+==============  =======================  =========
+``core_rst_n``  4 ``core_clk`` cycles    40 ns
+``presetn``     4 ``pclk`` cycles        80 ns
+==============  =======================  =========
 
 Scan
 ----
@@ -66,10 +109,10 @@ Hand-off views
 --------------
 
 We hand the routed block to chip integration as the views below. ``make
-handoff`` builds them from the final routed database into build/handoff/.
-The layout views come from one session on that database, and each timing
-model from a session of its own in which only its corner's libraries are
-loaded.
+handoff`` builds them into build/handoff/ from the final database, DEF and
+GDS that ``make gds`` leaves (``make signoff`` runs both). It takes one
+copy of the three together, so that every view comes from the same
+database, and it fails where a check on the views fails.
 
 ==================  ========================================  =============================================
 View                File                                      Use
@@ -81,9 +124,9 @@ Timing models       lib/pce_top_slow_1p08V_125C.lib,          Chip timing in fun
                     lib/pce_top_typ_1p20V_25C.lib,            slow corner, hold at the slow and fast
                     lib/pce_top_fast_1p32V_m40C.lib           corners.
 Netlist             netlist/pce_top.v                         Simulation, equivalence and flat timing. Fill
-                                                              cells and antenna diodes are left out.
-Netlist, supplies   netlist/pce_top.pg.v                      LVS. Every cell, fill and diodes included,
-                                                              with its VDD and VSS connections.
+                                                              cells are left out, antenna diodes stay in.
+Netlist, supplies   netlist/pce_top.pg.v                      LVS. Every cell, fill included, with its VDD
+                                                              and VSS connections.
 Parasitics          spef/pce_top_slow_1p08V_125C.spef and     Flat timing of the block with
                     the same for typ and fast                 netlist/pce_top.v.
 Constraints         sdc/func.sdc, sdc/shift.sdc,              The block's constraints in each mode, and
@@ -92,49 +135,123 @@ Pin order           pin_order.csv                             Edge, position, la
                                                               signal port bit.
 ==================  ========================================  =============================================
 
+The hand-off runs these checks and stops on any failure. ``make
+handoff-test`` shows each of them failing on a bad input.
+
+==========  ======================================================  ==================================
+Check       What must hold                                          Bad input that it fails on
+==========  ======================================================  ==================================
+Abstract    No shape on TopMetal2, every reserved Metal5 track      A blockage on TopMetal2 and over
+            open, and every pin where the DEF places it             the tracks. A DEF with
+                                                                    ``ing_valid`` moved.
+GDS         Every pin label and pin shape, and the outline, as in   The same moved pin
+            the DEF, and every pin order row at its label
+Constraints Each SDC reads on its own in OpenSTA at every corner,   The block's own SDC, a port name
+            with no error, warning or unconstrained endpoint, and   that matches nothing, and the
+            times every port as the block's SDC does                result outputs left without a delay
+Models      Each model times a wrapper as the netlist does          The slow model at the fast corner
+Corners     Each output is faster at the fast corner                The slow and fast models swapped
+==========  ======================================================  ==================================
+
 Abstract
 ~~~~~~~~
 
 * Every layer that the block uses (Metal1 to Metal5 and TopMetal1) is
-  blocked over the whole outline, with one exception on Metal5.
-* The reserved Metal5 tracks stay open over the whole block. Their centre
-  lines lie at y = 0.63 um + k x 1.26 um from the block's origin, so the
-  cell rails fall midway between them. The blockage stops 0.34 um either
-  side of each centre line (half of a 0.20 um chip wire plus the kit's
-  0.24 um wide-metal spacing). The block's own Metal5 keeps the kit's
-  spacing to a 0.20 um wire on every reserved track, as the
-  manufacturability check shows.
-* The supply pins VDD and VSS are the TopMetal1 straps. The chip's
-  TopMetal2 straps land on them through TopVia2. The block draws nothing on
-  TopVia2 or TopMetal2.
+  blocked over the whole outline, except the reserved Metal5 tracks.
+* Over each reserved track the blockage stops 0.34 um either side of its
+  centre line (half of a 0.20 um chip wire plus the kit's 0.24 um
+  wide-metal spacing). The block's own Metal5 keeps the kit's spacing to a
+  0.20 um wire on every reserved track, as the manufacturability check
+  shows.
+* The supply pins VDD and VSS are the TopMetal1 straps. The block draws
+  nothing on TopVia2 or TopMetal2.
 * Signal pins are on Metal3 on the west and east edges and on Metal2 on the
-  south edge, except ``core_clk``, which is on Metal5 (y = 1,248.66 um) in
-  a slot between reserved tracks, so that the double-width trunk leaves it
-  at full width. The pins carry the antenna figures of the nets behind
-  them.
+  south edge, except ``core_clk``, which is on Metal5 (centre at y =
+  1,248.87 um) between two reserved tracks, so that the double-width trunk
+  leaves it at full width. The pins carry the antenna figures of the nets
+  behind them.
+
+Constraints
+~~~~~~~~~~~
+
+The block's own SDC files count every port delay from the mean clock
+arrival at its registers, through a helper of the sign-off tools that the
+chip does not have. The hand-off writes them out without it. Each port
+delay names its clock and a reference register, the one nearest the mean
+arrival at every corner, and the files read in any timer that has the
+kit's libraries, the netlist and its parasitics.
+
+========  ============================================
+Clock     Reference register (clock pin)
+========  ============================================
+core_clk  ``u_vclock.s7_image[76]$_DFF_P_/CLK``
+pclk      ``u_apb.wdata_q[9]$_DFFE_PP_/CLK``
+========  ============================================
+
+Sign-off picks the register nearest the mean at each corner alone, so the
+port slacks of the two files may differ by the spread between those
+registers. We allow 10 ps. In signoff-01's hand-off the largest difference
+over both modes and all three corners was 5.4 ps (hold of ``dreq_desc`` at
+the fast corner).
 
 Timing models
 ~~~~~~~~~~~~~
 
 * The models describe functional mode. The chip times scan shift with
   sdc/shift.sdc on the netlist and parasitics.
-* They are written from a copy of the functional constraints without the
-  driving cell, because a driving cell on the clock port would be counted
-  into every arc.
-* Setup and hold arcs already hold the block's 5% OCV derate. Delay arcs
+* Each model is written in a session of its own with only its corner's
+  libraries loaded, which the make rule confirms from the session's log.
+  The models are written from a copy of sdc/func.sdc without any driving
+  cell, because a driving cell on the clock port would be counted into
+  every arc.
+* Setup and hold arcs already hold the block's 5% derates. Delay arcs
   (clock to output and the clock tree paths) do not, so the chip's own
   derate of cell delays applies to them as to its own cells.
-* Every arc counts from the block's clock pins. The models carry the
-  block's insertion delay (min_clock_tree_path and max_clock_tree_path),
-  which the chip's clock tree must allow for.
+* Every arc counts from the block's clock pins, and the models carry the
+  insertion delay as min_clock_tree_path and max_clock_tree_path.
+* The reset pins have a setup arc to their own clock and no hold arc. The
+  model writer turns the block's set_max_delay -ignore_clock_latency bounds
+  on them into plain arcs that count the capturing register's clock
+  latency. A chip that bounds these pins with -ignore_clock_latency, as the
+  block does inside, would read them optimistic by that latency, so it
+  must time them as plain paths to the block's clock pins.
+* The writer also leaves out the block's exceptions between the two
+  clocks. ``scan_in[0]``, whose first flop is clocked by ``pclk``, therefore
+  has plain setup and hold arcs to ``pclk``.
 * The SRAMs' fast view is characterized at -55 C, the nearest that the kit
   has to -40 C, and the fast model uses it.
+
+We check each model against the netlist it stands for. A wrapper puts a
+flop on every port that has a clock, on the port's clock, and leaves the
+clock, ``scan_en`` and ``test_mode`` pins straight through. It is timed in
+OpenSTA once with the model as a cell and once with the netlist and its
+parasitics, under the block's clocks, derates and mode and the false paths
+that the model holds. The worst setup and hold slack of every port path
+must agree within 25 ps, half the hold uncertainty. The results of
+signoff-01's hand-off, model minus netlist, are given below.
+
+===============  ============  ===========  ==========
+Corner           Port slacks   Worst setup  Worst hold
+===============  ============  ===========  ==========
+slow_1p08V_125C  1,056         -22.0 ps     +21.2 ps
+typ_1p20V_25C    1,056         -13.1 ps     +14.6 ps
+fast_1p32V_m40C  1,056         -8.3 ps      +7.4 ps
+===============  ============  ===========  ==========
+
+The largest differences are on ``ing_record``, whose nets run from the
+west edge to their input buffers. The model holds each such net as one
+pin capacitance, with its delay taken from an ideal driver. The model's
+hold slack on these inputs is up to 21 ps better than the netlist's, so
+the chip must keep that much hold margin on them. Every other port agrees
+within 13 ps.
 
 Parasitics
 ~~~~~~~~~~
 
 The kit's extraction rules hold one process model, so one extraction
 serves every corner. The three corner files link to spef/pce_top.spef.
+The antenna diodes stay in netlist/pce_top.v because the parasitics end
+on their pins.
 
 Pin order
 ~~~~~~~~~

@@ -1,15 +1,18 @@
-# Read after flow/backend.mk, whose final database, DEF and GDS the views
-# are taken from. HANDOFF_SOURCE=build/flow/eco/final takes the ECO's.
+# Read after flow/backend.mk. The views are taken from the final database,
+# DEF and GDS in HANDOFF_SOURCE, which make gds builds first.
+# HANDOFF_SOURCE=build/flow/eco/final takes the ECO's.
 
 .PHONY: handoff handoff-test
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SOURCE ?= $(FINAL_DIR)
-HANDOFF_DB = $(HANDOFF_SOURCE)/$(DESIGN_TOP).odb
-HANDOFF_DEF = $(HANDOFF_SOURCE)/$(DESIGN_TOP).def
-HANDOFF_GDS = $(HANDOFF_SOURCE)/$(DESIGN_TOP).gds
 HANDOFF_RULES = $(MFG_TCL_DIR)/rules.json
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff.py flow/handoff.mk
+HANDOFF_TIMER_SCRIPTS = flow/handoff_sta.tcl flow/handoff.py flow/handoff.mk
+
+# The hand-off's own checks run in OpenSTA, apart from the router, as the
+# chip will read the views.
+HANDOFF_TIMER = sta -no_splash -threads $(FLOW_THREADS) -exit
 
 # CORNERS
 # Each view is named after the cells' corner. The SRAMs' fast view is
@@ -20,10 +23,13 @@ MACRO_LIBS_TYP = $(foreach master,$(MACRO_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(
 HANDOFF_LIBS_slow_1p08V_125C = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 HANDOFF_LIBS_typ_1p20V_25C = $(CELL_LIB_TYP) $(MACRO_LIBS_TYP)
 HANDOFF_LIBS_fast_1p32V_m40C = $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
+HANDOFF_MODES = func shift
 
 HANDOFF_LEF = $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef
+HANDOFF_NETLIST = $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v
+HANDOFF_NETLISTS = $(HANDOFF_NETLIST) $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).pg.v
 HANDOFF_SPEF = $(HANDOFF_DIR)/spef/$(DESIGN_TOP).spef
-HANDOFF_NETLISTS = $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).pg.v
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
 HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/run/func_model.sdc
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib)
 HANDOFF_PIN_ORDER = $(HANDOFF_DIR)/pin_order.csv
@@ -33,18 +39,43 @@ HANDOFF_REPORT_PORTS = ing_valid ing_record[0] ing_record[223] dreq_valid dreq_d
   res_data[159] scan_in[0] scan_out[0] apb_sel apb_wdata[0] apb_ready apb_rdata[31]
 HANDOFF_PCLK_PORTS = apb_sel apb_wdata[0] apb_ready apb_rdata[31]
 
+# Largest difference in port slack allowed between the hand-off SDC and the
+# block's own, and between a timing model and the netlist it stands for.
+# The hand-off SDC names one reference register for all corners, where the
+# helper picks the register nearest the mean at each corner alone.
+HANDOFF_SDC_TOLERANCE = 0.010
+HANDOFF_MODEL_TOLERANCE = 0.025
+
 handoff: $(HANDOFF_DIR)/handoff.ok
 
-# GDS
-$(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds: $(HANDOFF_GDS)
+# SOURCE
+# Every view comes from one copy of the database, DEF and GDS, taken
+# together and checked by content, so that a flow run alongside can't mix
+# two databases in one hand-off.
+HANDOFF_COPY = $(HANDOFF_DIR)/source
+HANDOFF_STAMP = $(HANDOFF_COPY)/source.sha
+HANDOFF_DB = $(HANDOFF_COPY)/$(DESIGN_TOP).odb
+HANDOFF_DEF = $(HANDOFF_COPY)/$(DESIGN_TOP).def
+HANDOFF_GDS = $(HANDOFF_COPY)/$(DESIGN_TOP).gds
+HANDOFF_SOURCE_FILES = $(DESIGN_TOP).odb $(DESIGN_TOP).def $(DESIGN_TOP).gds
+
+$(HANDOFF_STAMP): FORCE
 	@mkdir -p $(@D)
-	cp $< $@
+	@cd $(HANDOFF_SOURCE) && sha256sum $(HANDOFF_SOURCE_FILES) > $(abspath $@).new
+	@if cmp -s $@.new $@ && (cd $(@D) && sha256sum --quiet -c $(notdir $@)); then rm $@.new; else \
+	  cp $(addprefix $(HANDOFF_SOURCE)/,$(HANDOFF_SOURCE_FILES)) $(@D)/ && \
+	  (cd $(@D) && sha256sum --quiet -c $(notdir $@).new) && mv $@.new $@ && \
+	  echo "hand-off source copied from $(HANDOFF_SOURCE)"; fi
+
+# GDS
+$(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds: $(HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_GDS) $@
 
 # ABSTRACT, NETLISTS AND PARASITICS
-# One session on the final database. The kit's extraction rules hold one
-# process model, so one SPEF serves every corner and each corner's name
-# links to it.
-$(HANDOFF_SPEF) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.lef &: $(HANDOFF_DEF) $(HANDOFF_SCRIPTS)
+# One session on the database. The kit's extraction rules hold one process
+# model, so one SPEF serves every corner and each corner's name links to it.
+$(HANDOFF_SPEF) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.lef &: $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_DIR)/run $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/spef
 	HANDOFF_VIEW=layout HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_slow_1p08V_125C)" \
@@ -53,58 +84,184 @@ $(HANDOFF_SPEF) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.le
 	cd $(HANDOFF_DIR)/spef && for corner in $(HANDOFF_CORNERS); do \
 	  ln -sf $(DESIGN_TOP).spef $(DESIGN_TOP)_$$corner.spef; done
 
-$(HANDOFF_LEF): $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.lef $(HANDOFF_DEF) $(HANDOFF_RULES) flow/handoff.py
+$(HANDOFF_LEF): $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.lef $(HANDOFF_STAMP) $(HANDOFF_RULES) flow/handoff.py
 	$(PYTHON) flow/handoff.py abstract --input $< --def $(HANDOFF_DEF) --rules $(HANDOFF_RULES) --output $@
 	$(PYTHON) flow/handoff.py check-abstract --lef $@ --def $(HANDOFF_DEF) --rules $(HANDOFF_RULES)
 
-# CONSTRAINTS
-$(HANDOFF_MODEL_SDC): $(FUNC_SDC) $(SHIFT_SDC) flow/handoff.py
+# PIN ORDER
+$(HANDOFF_PIN_ORDER): $(HANDOFF_STAMP) flow/handoff.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/handoff.py constraints --sdc $(FUNC_SDC) $(SHIFT_SDC) --output $(HANDOFF_DIR)/sdc --model-sdc $@
+	$(PYTHON) flow/handoff.py pins --def $(HANDOFF_DEF) --output $@ | tee $(HANDOFF_DIR)/pins.txt
+
+# The GDS's pin labels and shapes and its outline must match the DEF that
+# the abstract and the pin order were read from.
+define handoff_gds_check
+$(KLAYOUT_PYTHON) flow/handoff.py check-gds --gds $(HANDOFF_GDS) --def $(1) --top $(DESIGN_TOP) \
+  --layer-map $(LAYER_MAP) --pin-order $(HANDOFF_PIN_ORDER)
+endef
+
+$(HANDOFF_DIR)/gds.txt: $(HANDOFF_PIN_ORDER) $(HANDOFF_STAMP) flow/handoff.py
+	$(call handoff_gds_check,$(HANDOFF_DEF)) > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# CONSTRAINTS
+# The reference session loads all three corners and reads the block's own
+# SDC, whose helper then names the register nearest the mean clock arrival
+# at every corner. The hand-off SDC names that register outright.
+HANDOFF_CORNER_LIBS = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))")
+
+$(HANDOFF_DIR)/run/reference_%.log: constraints/%.sdc $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_TIMER_SCRIPTS)
+	@mkdir -p $(@D)
+	HANDOFF_TASK=reference HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_CORNER_LIBS) \
+	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$< HANDOFF_OUTPUT=$@ \
+	  $(HANDOFF_TIMER) flow/handoff_sta.tcl > $@ 2>&1 || { cat $@; exit 1; }
+
+$(HANDOFF_SDC) $(HANDOFF_DIR)/sdc/budgets.txt $(HANDOFF_MODEL_SDC) &: \
+    $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc $(HANDOFF_DIR)/run/reference_$(mode).log) flow/handoff.py
+	@mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/run
+	$(PYTHON) flow/handoff.py constraints --sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) \
+	  --references $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/run/reference_$(mode).log) \
+	  --output $(HANDOFF_DIR)/sdc --model-sdc $(HANDOFF_MODEL_SDC)
+
+# CONSTRAINT CHECKS
+# Each hand-off SDC is read in a fresh timer session with the kit's
+# libraries, the netlist and its parasitics, at every corner, and the
+# block's own SDC on the same netlist gives the port slacks to match.
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/sdc_check
+HANDOFF_TEST_DIR = $(HANDOFF_DIR)/test
+
+# Arguments: log, SDC, corner, kind (handoff for a file that must read on
+# its own, block for the block's SDC with the helper).
+define handoff_timer_check
+$(1): $(2) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_TIMER_SCRIPTS)
+	@mkdir -p $$(@D)
+	HANDOFF_TASK=check HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(2) HANDOFF_SDC_KIND=$(4) HANDOFF_OUTPUT=$$@ \
+	  $(HANDOFF_TIMER) flow/handoff_sta.tcl > $$@ 2>&1 || true
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_timer_check,$(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_handoff.log,$(HANDOFF_DIR)/sdc/$(mode).sdc,$(corner),handoff))\
+  $(eval $(call handoff_timer_check,$(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_block.log,constraints/$(mode).sdc,$(corner),block))))
+
+HANDOFF_CHECK_LOGS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_handoff.log $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_block.log))
+
+$(HANDOFF_DIR)/sdc_check.txt: $(HANDOFF_CHECK_LOGS) flow/handoff.py
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) flow/handoff.py check-sdc --label "$$mode $$corner" --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	    --log $(HANDOFF_CHECK_DIR)/$${mode}_$${corner}_handoff.log \
+	    --against $(HANDOFF_CHECK_DIR)/$${mode}_$${corner}_block.log || status=1; \
+	done; done > $@; cat $@; exit $$status
 
 # TIMING MODELS
-# One session for each corner, with only that corner's libraries loaded.
-$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC) $(HANDOFF_SCRIPTS)
+# One session for each corner, with only that corner's libraries loaded,
+# which the log must show.
+$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC) $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
 	HANDOFF_VIEW=timing HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	  $(ROUTER_RUN) $(HANDOFF_DIR)/lib/$*.log flow/handoff.tcl > /dev/null
 	@grep '^handoff:' $(HANDOFF_DIR)/lib/$*.log
+	@read_libs=$$(awk '$$1 == "read" && $$2 ~ /\.lib$$/ {print $$2}' $(HANDOFF_DIR)/lib/$*.log | sort); \
+	  if [ "$$read_libs" != "$$(printf '%s\n' $(HANDOFF_LIBS_$*) | sort)" ]; then \
+	  echo "FAIL the $* model session read other libraries: $$read_libs"; rm -f $@; exit 1; fi
+	@if grep -q set_driving_cell $(HANDOFF_MODEL_SDC); then echo "FAIL a driving cell in $(HANDOFF_MODEL_SDC)"; rm -f $@; exit 1; fi
 
-define corner_check
+define handoff_corner_check
 $(PYTHON) flow/handoff.py corners $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(1)/lib/$(DESIGN_TOP)_$(corner).lib) \
   --faster $(2) --clock $(CORE_CLOCK_PORT) $(foreach port,$(HANDOFF_PCLK_PORTS),--port-clock $(port)=pclk) \
   --ports $(HANDOFF_REPORT_PORTS)
 endef
 
 $(HANDOFF_DIR)/corners.txt: $(HANDOFF_LIBERTY) flow/handoff.py
-	$(call corner_check,$(HANDOFF_DIR),fast_1p32V_m40C slow_1p08V_125C) > $@ || { cat $@; exit 1; }
+	$(call handoff_corner_check,$(HANDOFF_DIR),fast_1p32V_m40C slow_1p08V_125C) > $@ || { cat $@; exit 1; }
 	@cat $@
 
-# PIN ORDER
-$(HANDOFF_PIN_ORDER): $(HANDOFF_DEF) flow/handoff.py
-	@mkdir -p $(@D)
-	$(PYTHON) flow/handoff.py pins --def $< --output $@ | tee $(HANDOFF_DIR)/pins.txt
+# MODEL CHECK
+# A wrapper puts a flop on every registered port of the block, clocked by
+# the port's clock. It is timed with the model as a cell and with the
+# netlist and its parasitics, at each corner, and the slack of every port
+# path must agree.
+HANDOFF_WRAPPER_DIR = $(HANDOFF_DIR)/model_check
+HANDOFF_WRAPPER_FILES = $(addprefix $(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.,v sdc map spef)
+
+$(HANDOFF_WRAPPER_FILES) &: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/sdc/func.sdc $(HANDOFF_SPEF) flow/handoff.py
+	$(PYTHON) flow/handoff.py wrapper --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_DIR)/sdc/func.sdc \
+	  --spef $(HANDOFF_SPEF) --top $(DESIGN_TOP)_wrapper --instance u_block --flop sg13g2_dfrbpq_1 \
+	  --output $(HANDOFF_WRAPPER_DIR)
+
+# Arguments: log, corner of the cells, view (model or netlist), model.
+define handoff_wrapper_timing
+$(1): $(4) $(HANDOFF_WRAPPER_FILES) $(HANDOFF_TIMER_SCRIPTS)
+	HANDOFF_TASK=wrapper HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_BLOCK_VIEW=$(3) HANDOFF_MODEL=$(4) \
+	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_WRAPPER=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.v \
+	  HANDOFF_WRAPPER_TOP=$(DESIGN_TOP)_wrapper HANDOFF_WRAPPER_MAP=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.map \
+	  HANDOFF_SPEF=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.spef HANDOFF_SDC=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.sdc \
+	  HANDOFF_SDC_KIND=handoff HANDOFF_OUTPUT=$$@ $(HANDOFF_TIMER) flow/handoff_sta.tcl > $$@ 2>&1 || true
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_wrapper_timing,$(HANDOFF_WRAPPER_DIR)/$(corner)_model.log,$(corner),model,$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib))\
+  $(eval $(call handoff_wrapper_timing,$(HANDOFF_WRAPPER_DIR)/$(corner)_netlist.log,$(corner),netlist,$(HANDOFF_NETLIST))))
+
+$(HANDOFF_DIR)/model_check.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WRAPPER_DIR)/$(corner)_model.log \
+    $(HANDOFF_WRAPPER_DIR)/$(corner)_netlist.log) flow/handoff.py
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) flow/handoff.py check-model --label $$corner --tolerance $(HANDOFF_MODEL_TOLERANCE) \
+	    --model $(HANDOFF_WRAPPER_DIR)/$${corner}_model.log --netlist $(HANDOFF_WRAPPER_DIR)/$${corner}_netlist.log \
+	    || status=1; \
+	done > $@; cat $@; exit $$status
 
 $(HANDOFF_DIR)/handoff.ok: $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) \
-    $(HANDOFF_DIR)/corners.txt $(HANDOFF_PIN_ORDER)
+    $(HANDOFF_DIR)/corners.txt $(HANDOFF_PIN_ORDER) $(HANDOFF_DIR)/gds.txt $(HANDOFF_DIR)/sdc_check.txt \
+    $(HANDOFF_DIR)/model_check.txt
 	@touch $@
 	@echo "hand-off views in $(HANDOFF_DIR)"
 
 # CHECKS ON BAD INPUTS
-# The corner check must fail with the slow and fast views swapped, and the
-# abstract check on an abstract that blocks the reserved tracks and draws
-# on TopMetal2.
-HANDOFF_TEST_DIR = $(HANDOFF_DIR)/test
+# Each check must fail on its bad input, and for the expected reason:
+# - the corner check with the slow and fast views swapped,
+# - the abstract check on an abstract that blocks the reserved tracks and
+#   draws on TopMetal2,
+# - the abstract and GDS checks against a DEF with one pin moved, as from
+#   another database,
+# - the SDC check on the block's own SDC, which sources the sign-off helper,
+#   on one with a port name that matches nothing, and on one that leaves the
+#   result outputs without a delay,
+# - the model check with the slow model timed at the fast corner.
+$(HANDOFF_TEST_DIR)/%.sdc: $(HANDOFF_DIR)/sdc/func.sdc tests/cases/handoff_%.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/handoff_$*.sed $< > $@
+	@! cmp -s $< $@ || { echo "tests/cases/handoff_$*.sed changed nothing"; exit 1; }
 
-handoff-test: $(HANDOFF_DIR)/handoff.ok
+$(eval $(call handoff_timer_check,$(HANDOFF_TEST_DIR)/present.log,constraints/func.sdc,slow_1p08V_125C,handoff))
+$(foreach case,unmatched unconstrained,\
+  $(eval $(call handoff_timer_check,$(HANDOFF_TEST_DIR)/$(case).log,$(HANDOFF_TEST_DIR)/$(case).sdc,slow_1p08V_125C,handoff)))
+$(eval $(call handoff_wrapper_timing,$(HANDOFF_TEST_DIR)/wrong_corner.log,fast_1p32V_m40C,model,$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_slow_1p08V_125C.lib))
+
+# Arguments: name, command, pattern that its output must hold.
+define handoff_expect_failure
+@if $(2) > $(HANDOFF_TEST_DIR)/$(1).txt 2>&1; then echo "$(1): the check passed a bad input"; exit 1; fi
+@if ! grep -q -E '$(3)' $(HANDOFF_TEST_DIR)/$(1).txt; then cat $(HANDOFF_TEST_DIR)/$(1).txt; echo "$(1): the check failed, but not on the bad input"; exit 1; fi
+@grep -m3 -E '$(3)' $(HANDOFF_TEST_DIR)/$(1).txt; echo "$(1): caught"
+endef
+
+HANDOFF_ABSTRACT_CHECK = $(PYTHON) flow/handoff.py check-abstract --rules $(HANDOFF_RULES)
+HANDOFF_SDC_CHECK = $(PYTHON) flow/handoff.py check-sdc
+HANDOFF_MODEL_CHECK = $(PYTHON) flow/handoff.py check-model --tolerance $(HANDOFF_MODEL_TOLERANCE)
+HANDOFF_BAD_LOGS = $(addprefix $(HANDOFF_TEST_DIR)/,present.log unmatched.log unconstrained.log wrong_corner.log)
+
+handoff-test: $(HANDOFF_DIR)/handoff.ok $(HANDOFF_BAD_LOGS) tests/cases/handoff_moved_pin.sed
 	@mkdir -p $(HANDOFF_TEST_DIR)
-	@if $(call corner_check,$(HANDOFF_DIR),slow_1p08V_125C fast_1p32V_m40C) > $(HANDOFF_TEST_DIR)/swapped.txt; then \
-	  echo "the corner check passed swapped views"; exit 1; \
-	else grep -m1 FAIL $(HANDOFF_TEST_DIR)/swapped.txt; echo "swapped views caught"; fi
+	$(call handoff_expect_failure,swapped,$(call handoff_corner_check,$(HANDOFF_DIR),slow_1p08V_125C fast_1p32V_m40C),FAIL .* from)
 	@sed -e 's/^    LAYER TopMetal1 ;/    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;\n&/' \
 	  $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.lef > $(HANDOFF_TEST_DIR)/blocked.lef
-	@if $(PYTHON) flow/handoff.py check-abstract --lef $(HANDOFF_TEST_DIR)/blocked.lef --def $(HANDOFF_DEF) \
-	    --rules $(HANDOFF_RULES) > $(HANDOFF_TEST_DIR)/blocked.txt; then \
-	  echo "the abstract check passed a blocked abstract"; exit 1; \
-	else grep FAIL $(HANDOFF_TEST_DIR)/blocked.txt; echo "blocked abstract caught"; fi
+	$(call handoff_expect_failure,blocked,$(HANDOFF_ABSTRACT_CHECK) --lef $(HANDOFF_TEST_DIR)/blocked.lef --def $(HANDOFF_DEF),FAIL (shapes on TopMetal2|.*reserved Metal5 tracks under))
+	@sed -f tests/cases/handoff_moved_pin.sed $(HANDOFF_DEF) > $(HANDOFF_TEST_DIR)/moved_pin.def
+	$(call handoff_expect_failure,moved_abstract,$(HANDOFF_ABSTRACT_CHECK) --lef $(HANDOFF_LEF) --def $(HANDOFF_TEST_DIR)/moved_pin.def,FAIL pin ing_valid of the abstract)
+	$(call handoff_expect_failure,moved_gds,$(call handoff_gds_check,$(HANDOFF_TEST_DIR)/moved_pin.def),FAIL pin ing_valid: label)
+	$(call handoff_expect_failure,present,$(HANDOFF_SDC_CHECK) --label present --log $(HANDOFF_TEST_DIR)/present.log,not allowed in a handed-off SDC|at_mean_arrival)
+	$(call handoff_expect_failure,unmatched,$(HANDOFF_SDC_CHECK) --label unmatched --log $(HANDOFF_TEST_DIR)/unmatched.log,core_reset_n.*not found)
+	$(call handoff_expect_failure,unconstrained,$(HANDOFF_SDC_CHECK) --label unconstrained --log $(HANDOFF_TEST_DIR)/unconstrained.log,check_setup: .*(missing set_output_delay|unconstrained))
+	$(call handoff_expect_failure,wrong_corner,$(HANDOFF_MODEL_CHECK) --label wrong_corner --model $(HANDOFF_TEST_DIR)/wrong_corner.log --netlist $(HANDOFF_WRAPPER_DIR)/fast_1p32V_m40C_netlist.log,FAIL .* (setup|hold): model)

@@ -3,7 +3,6 @@ import csv
 import json
 import math
 import re
-import shutil
 import sys
 from pathlib import Path
 
@@ -220,17 +219,32 @@ def check_abstract(args):
             failures.append(f"shapes on {layer}")
 
     # Pins
+    # The abstract is written from the database and the pins are read from
+    # its DEF, so every pin shape must lie where the DEF puts it.
+    size = re.search(r"\n  SIZE (\S+) BY (\S+) ;", text)
+    die = design["die"]
+    if size is None or [round(float(value) * units) for value in size.groups()] != [die[2] - die[0], die[3] - die[1]]:
+        failures.append(f"abstract size {size.groups() if size else None} is not the DEF's outline")
     pins = dict(re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S))
     for pin in design["pins"]:
         if pin["name"] not in pins:
             failures.append(f"pin {pin['name']} of the DEF missing")
             continue
-        layers = set(re.findall(r"LAYER (\S+) ;", pins[pin["name"]].split("PORT", 1)[-1]))
+        ports = pins[pin["name"]].split("PORT", 1)[-1]
+        layers = set(re.findall(r"LAYER (\S+) ;", ports))
         if pin["use"] in ("POWER", "GROUND"):
             if layers != {"TopMetal1"}:
                 failures.append(f"supply pin {pin['name']} on {sorted(layers)}")
         elif not layers <= {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}:
             failures.append(f"signal pin {pin['name']} on {sorted(layers)}")
+        rects = {tuple(round(float(value) * units) for value in rect)
+                 for rect in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", ports)}
+        x, y = pin["at"]
+        box = pin["box"]
+        if (x + box[0], y + box[1], x + box[2], y + box[3]) not in rects:
+            failures.append(f"pin {pin['name']} of the abstract is not where the DEF places it")
+    if len(pins) != len(design["pins"]):
+        failures.append(f"{len(pins)} pins in the abstract, {len(design['pins'])} in the DEF")
 
     # Reserved Metal5 tracks
     _, _, shapes = lef_obstructions(text)
@@ -255,24 +269,205 @@ def check_abstract(args):
     return 1 if failures else 0
 
 
+# GDS
+def check_gds(args):
+    """Pins and outline of the GDS against the DEF and the pin order."""
+    import klayout.db as db
+
+    design = read_def_header(args.def_file)
+    failures = []
+
+    # Layers of the kit's map: pin shapes, their labels and the outline
+    layers = {}
+    for line in Path(args.layer_map).read_text().splitlines():
+        words = line.split()
+        if len(words) == 4 and words[0] == "NAME" and words[1].endswith("/PIN"):
+            layers.setdefault(words[1][:-4], {})["label"] = (int(words[2]), int(words[3]))
+        elif len(words) == 4 and words[1] == "PIN,LEFPIN":
+            layers.setdefault(words[0], {})["pin"] = (int(words[2]), int(words[3]))
+        elif len(words) == 4 and words[0] == "DIEAREA":
+            outline_layer = (int(words[2]), int(words[3]))
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+    if top is None:
+        raise SystemExit(f"no cell {args.top} in {args.gds}")
+    scale = round(design["units"] * layout.dbu)
+    if abs(design["units"] * layout.dbu - scale) > 1e-9 or scale < 1:
+        raise SystemExit(f"DEF units {design['units']} per um against a GDS unit of {layout.dbu} um")
+
+    def shapes_on(layer, kind):
+        index = layout.find_layer(*layer)
+        if index is None:
+            return []
+        return [shape for shape in top.shapes(index).each() if getattr(shape, f"is_{kind}")()]
+
+    # Outline
+    outlines = [shape.box for shape in shapes_on(outline_layer, "box")]
+    die = [value * scale for value in design["die"]]
+    if [[box.left, box.bottom, box.right, box.top] for box in outlines] != [die]:
+        failures.append(f"outline {outlines} against the DEF's {design['die']}")
+
+    # Labels and pin shapes
+    labels = {}
+    for name, entry in layers.items():
+        if "label" in entry:
+            for shape in shapes_on(entry["label"], "text"):
+                labels.setdefault(shape.text_string, []).append((name, shape.text_pos.x, shape.text_pos.y))
+    pin_boxes = {}
+    for name, entry in layers.items():
+        if "pin" in entry:
+            pin_boxes[name] = {(box.left, box.bottom, box.right, box.top)
+                               for box in (shape.bbox() for shape in shapes_on(entry["pin"], "box"))}
+    position = {}
+    for pin in design["pins"]:
+        x, y = pin["at"]
+        box = pin["box"]
+        expected = (pin["layer"], x * scale, y * scale)
+        found = labels.get(pin["name"], [])
+        shape = tuple(value * scale for value in (x + box[0], y + box[1], x + box[2], y + box[3]))
+        if shape not in pin_boxes.get(pin["layer"], set()):
+            failures.append(f"pin {pin['name']}: no pin shape on {pin['layer']} at {shape}")
+
+        # A supply pin has many straps, and its label lies on one of them.
+        if pin["use"] in ("POWER", "GROUND"):
+            if len(found) != 1 or found[0][0] != pin["layer"] or not any(
+                    left <= found[0][1] <= right and bottom <= found[0][2] <= upper
+                    for left, bottom, right, upper in pin_boxes.get(pin["layer"], set())):
+                failures.append(f"supply pin {pin['name']}: label {found or 'missing'} on no {pin['layer']} pin shape")
+        elif found != [expected]:
+            failures.append(f"pin {pin['name']}: label {found or 'missing'}, DEF {expected}")
+        position[pin["name"]] = (x / design["units"], y / design["units"])
+    extra = sorted(set(labels) - set(position))
+    if extra:
+        failures.append(f"{len(extra)} labels that the DEF does not have, such as {' '.join(extra[:5])}")
+
+    # Pin order
+    rows = 0
+    with open(args.pin_order) as table:
+        for row in csv.DictReader(table):
+            rows += 1
+            name = row["port"] + (f"[{row['bit']}]" if row["bit"] else "")
+            at = position.get(name)
+            if at is None or abs(float(row["x_um"]) - at[0]) > 5e-4 or abs(float(row["y_um"]) - at[1]) > 5e-4:
+                failures.append(f"pin order row {name} at ({row['x_um']}, {row['y_um']}) against {at}")
+    signals = sum(1 for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND"))
+    if rows != signals:
+        failures.append(f"{rows} pin order rows for {signals} signal pins")
+
+    print(f"gds: {sum(len(found) for found in labels.values())} labels, {len(design['pins'])} DEF pins, "
+          f"{rows} pin order rows, outline {outlines[0] if outlines else None}")
+    for failure in failures[:20]:
+        print(f"FAIL {failure}")
+    print("gds check " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
 # CONSTRAINTS
+def read_references(path):
+    """Reference register and mean arrival of each clock, from the reference session."""
+    session = read_session(path)
+    failures = session_failures(session, slacks=False)
+    if failures:
+        for failure in failures[:20]:
+            print(f"FAIL {failure}")
+        raise SystemExit(f"reference session {path} failed")
+    if not session["reference"]:
+        raise SystemExit(f"reference session {path} names no reference register")
+    return session["reference"], session["mean"]
+
+
+def standalone_sdc(text, references, name):
+    """The block's SDC with the sign-off helper's words written out.
+
+    The helper gives '-clock CLOCK -reference_pin PIN' for each clock. Those
+    words and the port groups held in Tcl variables are substituted into
+    every command, so that the file reads in any timer without the helper.
+    """
+    reference_of = {}
+    objects = {}
+    lines = []
+    skip = 0
+    for number, line in enumerate(text.splitlines(), 1):
+        if skip:
+            skip -= 1
+            continue
+        stripped = line.strip()
+        if stripped.startswith("#") or not stripped:
+            lines.append(line)
+            continue
+
+        # The routed block is always timed with its built tree.
+        if stripped.startswith("if {[info exists ::clock_tree_built]"):
+            following = text.splitlines()[number:number + 2]
+            if [entry.strip() for entry in following] != ["set_propagated_clock [all_clocks]", "}"]:
+                raise SystemExit(f"{name} line {number}: unexpected clock tree condition")
+            lines.append("set_propagated_clock [all_clocks]")
+            skip = 2
+            continue
+
+        if re.fullmatch(r"source \S*/sdc\.tcl", stripped):
+            lines.append("# Port delays count from a reference register of each clock, the one")
+            lines.append("# nearest the mean clock arrival at every corner of the routed block.")
+            continue
+        match = re.fullmatch(r"set (\w+) \[at_mean_arrival (\S+)\]", stripped)
+        if match:
+            clock = match.group(2)
+            if clock not in references:
+                raise SystemExit(f"{name} line {number}: no reference register for {clock}")
+            reference_of[match.group(1)] = f"-clock {clock} -reference_pin [get_pins {{{references[clock]}}}]"
+            continue
+        match = re.fullmatch(r"set (\w+) (\[get_ports \{[^{}]*\}\])", stripped)
+        if match:
+            objects[match.group(1)] = match.group(2)
+            continue
+
+        def expand(found, table):
+            if found.group(1) not in table:
+                raise SystemExit(f"{name} line {number}: ${found.group(1)} is not known")
+            return table[found.group(1)]
+
+        # Pin names hold '$', so the reference words go in after the check.
+        words = []
+        line = re.sub(r"\{\*\}\$(\w+)", lambda found: words.append(expand(found, reference_of)) or "\0", line)
+        line = re.sub(r"\$(\w+)", lambda found: expand(found, objects), line)
+        if re.search(r"\$|\bsource\b|at_mean_arrival|mean_clock_arrival|\binfo\b|^\s*(if|set|proc)\b", line):
+            raise SystemExit(f"{name} line {number}: left as Tcl: {line.strip()}")
+        for word in words:
+            line = line.replace("\0", word, 1)
+        lines.append(line)
+
+    # One blank line at most where lines were taken out
+    kept = [f"# Written by flow/handoff.py from {name} and the routed database", ""]
+    for line in lines:
+        if line.strip() or kept[-1].strip():
+            kept.append(line)
+    return "\n".join(kept).strip("\n") + "\n"
+
+
 def write_constraints(args):
     output = Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
-    for sdc in args.sdc:
-        shutil.copyfile(sdc, output / Path(sdc).name)
+    written = {}
+    for sdc, reference_log in zip(args.sdc, args.references, strict=True):
+        references, means = read_references(reference_log)
+        text = standalone_sdc(Path(sdc).read_text(), references, sdc)
+        written[Path(sdc).name] = text
+        (output / Path(sdc).name).write_text(text)
+        for clock, pin in sorted(references.items()):
+            figures = " ".join(f"{corner} {value:.3f}" for corner, value in sorted(means[clock].items()))
+            print(f"constraints: {Path(sdc).name} {clock} against {pin}, mean arrival {figures} ns")
 
     # The timing models count a driving cell into every arc from its port,
     # the clock port too, so their copy of the constraints has none.
-    kept = []
-    dropped = 0
-    for line in Path(args.sdc[0]).read_text().splitlines():
-        if line.lstrip().startswith("set_driving_cell"):
-            dropped += 1
-            continue
-        kept.append(line)
+    model = Path(args.sdc[0]).name
+    kept = [line for line in written[model].splitlines() if not line.lstrip().startswith("set_driving_cell")]
+    dropped = len(written[model].splitlines()) - len(kept)
     if dropped == 0:
-        raise SystemExit(f"no set_driving_cell line in {args.sdc[0]}")
+        raise SystemExit(f"no set_driving_cell line in {model}")
+    if any("set_driving_cell" in line for line in kept):
+        raise SystemExit(f"a set_driving_cell is left in {args.model_sdc}")
     Path(args.model_sdc).write_text("\n".join(kept) + "\n")
     print(f"constraints: {dropped} set_driving_cell lines left out of {args.model_sdc}")
 
@@ -303,6 +498,335 @@ def budget_note(path):
         lines.append(f"  {kind:6s} {groups.get(target, target):55s} {clock:8s} period {period:5.1f} "
                      f"outside {float(delay):5.2f} inside {inside:5.2f}")
     return "\n".join(lines) + "\n"
+
+
+# TIMER SESSIONS
+def read_session(path):
+    """What a session of flow/handoff_sta.tcl printed. A line it doesn't know is kept as unparsed."""
+    session = {"errors": [], "setup": [], "slack": {}, "latency": {}, "reference": {}, "mean": {},
+               "read": [], "done": False, "unparsed": []}
+    with open(path) as log:
+        for line in log:
+            line = line.rstrip("\n")
+            if not line.strip():
+                continue
+            words = line.split()
+            kind, rest = (words[1], words[2:]) if words[0] == "handoff:" and len(words) > 1 else ("", [])
+            if kind == "read" and len(rest) >= 2:
+                session["read"].append(" ".join(rest))
+            elif kind == "sdc-error":
+                session["errors"].append(" ".join(rest))
+            elif words[0] == "Error:":
+                session["errors"].append(line)
+            elif kind == "check-setup":
+                session["setup"].append(line.split("check-setup", 1)[1].strip())
+            elif kind == "slack" and len(rest) == 3 and all(re.fullmatch(r"none|-?\d+\.\d+", word) for word in rest[1:]):
+                session["slack"][rest[0]] = tuple(None if word == "none" else float(word) for word in rest[1:])
+            elif (kind == "latency" and len(rest) == 7 and rest[1::2] == ["registers", "earliest", "latest"]
+                  and re.fullmatch(r"\d+", rest[2])):
+                session["latency"][rest[0]] = {"registers": int(rest[2]), "earliest": float(rest[4]),
+                                               "latest": float(rest[6])}
+            elif kind == "reference" and len(rest) == 2:
+                session["reference"][rest[0]] = rest[1]
+            elif kind == "mean" and len(rest) == 3 and re.fullmatch(r"-?\d+\.\d+", rest[2]):
+                session["mean"].setdefault(rest[0], {})[rest[1]] = float(rest[2])
+            elif kind == "done" and not rest:
+                session["done"] = True
+            else:
+                session["unparsed"].append(line)
+    return session
+
+
+def session_failures(session, slacks=True):
+    failures = [f"unparsed: {line}" for line in session["unparsed"]]
+    failures += [f"read_sdc: {line}" for line in session["errors"]]
+    failures += [f"check_setup: {line}" for line in session["setup"]]
+    if not any(entry.startswith("sdc ") for entry in session["read"]):
+        failures.append("no SDC was read")
+    if slacks and not session["slack"]:
+        failures.append("no port slack was reported")
+    if not session["done"]:
+        failures.append("the session did not finish")
+    return failures
+
+
+def compare_slacks(first, second, tolerance, names):
+    """Differences of the port slacks of two sessions, and what cannot be compared."""
+    failures = []
+    worst = {"setup": (0.0, ""), "hold": (0.0, "")}
+    compared = 0
+    for port in sorted(set(first) | set(second)):
+        if port not in first or port not in second:
+            failures.append(f"{port} is in the {names[1] if port not in first else names[0]} session only")
+            continue
+        for index, check in enumerate(("setup", "hold")):
+            one, other = first[port][index], second[port][index]
+            if one is None and other is None:
+                continue
+            if one is None or other is None:
+                failures.append(f"{port} {check}: {names[0]} {one}, {names[1]} {other}")
+                continue
+            compared += 1
+            difference = one - other
+            if abs(difference) > abs(worst[check][0]):
+                worst[check] = (difference, port)
+            if abs(difference) > tolerance:
+                failures.append(f"{port} {check}: {names[0]} {one:.4f}, {names[1]} {other:.4f} ns, "
+                                f"{difference * 1000:+.1f} ps")
+    return failures, worst, compared
+
+
+def check_sdc(args):
+    session = read_session(args.log)
+    failures = session_failures(session)
+    timed = sum(1 for setup, hold in session["slack"].values() if setup is not None or hold is not None)
+    print(f"sdc check {args.label}: {len(session['slack'])} ports, {timed} with timed paths, "
+          f"{len(session['errors'])} read errors, {len(session['setup'])} check_setup lines, "
+          f"{len(session['unparsed'])} unparsed lines")
+    if args.against:
+        block = read_session(args.against)
+        failures += [f"block constraints: {failure}" for failure in session_failures(block)]
+        differences, worst, compared = compare_slacks(session["slack"], block["slack"], args.tolerance,
+                                                      ("hand-off", "block"))
+        failures += differences
+        print(f"sdc check {args.label}: {compared} port slacks against the block constraints, "
+              f"tolerance {args.tolerance * 1000:.0f} ps, worst setup {worst['setup'][0] * 1000:+.1f} ps "
+              f"({worst['setup'][1] or '-'}), worst hold {worst['hold'][0] * 1000:+.1f} ps ({worst['hold'][1] or '-'})")
+    for clock, figures in sorted(session["latency"].items()):
+        print(f"sdc check {args.label}: {clock} insertion {figures['earliest']:.3f} to {figures['latest']:.3f} ns "
+              f"over {figures['registers']} registers")
+    for failure in failures[:20]:
+        print(f"FAIL {failure}")
+    if len(failures) > 20:
+        print(f"FAIL and {len(failures) - 20} more")
+    print(f"sdc check {args.label} " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+# WRAPPER
+def block_ports(netlist):
+    """Ports of the first module of a netlist, bit by bit, with their direction."""
+    text = Path(netlist).read_text()
+    module = re.search(r"\bmodule\s+(\S+)\s*\((.*?)\);(.*?)\bendmodule\b", text, re.S)
+    if module is None:
+        raise SystemExit(f"no module in {netlist}")
+    ports = []
+    for direction, high, low, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;",
+                                                 module.group(3), re.M):
+        if high:
+            step = 1 if int(low) <= int(high) else -1
+            ports += [(f"{name}[{bit}]", direction) for bit in range(int(low), int(high) + step, step)]
+        else:
+            ports.append((name, direction))
+    return module.group(1), ports
+
+
+def port_regex(pattern):
+    return re.compile(re.escape(pattern).replace(r"\*", ".*"))
+
+
+def ports_of(command):
+    found = re.search(r"\[get_ports (?:\{([^{}]*)\}|([^\s\]{}]+))\]", command)
+    return [port_regex(pattern) for pattern in (found.group(1) or found.group(2)).split()] if found else []
+
+
+def write_wrapper(args):
+    top, ports = block_ports(args.netlist)
+    sdc = Path(args.sdc).read_text()
+    commands = [line.strip() for line in sdc.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+
+    # PORT CLOCKS
+    clock_ports = {}
+    constant_ports = {}
+    port_clock = {}
+    for command in commands:
+        words = command.split()
+        if words[0] == "create_clock":
+            name = words[words.index("-name") + 1]
+            for pattern in ports_of(command):
+                for port, _ in ports:
+                    if pattern.fullmatch(port):
+                        clock_ports[port] = name
+        elif words[0] == "set_case_analysis":
+            for pattern in ports_of(command):
+                for port, _ in ports:
+                    if pattern.fullmatch(port):
+                        constant_ports[port] = words[1]
+        elif words[0] in ("set_input_delay", "set_output_delay"):
+            clock = words[words.index("-clock") + 1]
+            for pattern in ports_of(command):
+                for port, direction in ports:
+                    if pattern.fullmatch(port):
+                        port_clock.setdefault(port, set()).add(clock)
+    registered = []
+    for port, direction in ports:
+        if port in clock_ports or port in constant_ports:
+            continue
+        clocks = port_clock.get(port, set())
+        if len(clocks) != 1:
+            raise SystemExit(f"{port} has {len(clocks) or 'no'} clocks in {args.sdc}")
+        flop = ("launch_" if direction == "input" else "capture_") + re.sub(r"\W", "_", port).strip("_")
+        registered.append((port, direction, clocks.pop(), flop))
+
+    # NETLIST
+    output = Path(args.output)
+    output.mkdir(parents=True, exist_ok=True)
+    wrapper = args.top
+    inputs = [port for port, _ in ports if port in clock_ports or port in constant_ports]
+
+    def net(port):
+        return port if port in inputs else "net_" + re.sub(r"\W", "_", port).strip("_")
+
+    # The launch flops hold a constant and the capture flops drive nothing,
+    # so the port paths are the only timed paths outside the block.
+    lines = [f"module {wrapper} ({', '.join(inputs)});"]
+    lines += [f"  input {port};" for port in inputs]
+    lines += ["  wire high;"] + [f"  wire {net(port)};" for port, _ in ports if port not in inputs]
+    lines.append("  sg13g2_tiehi tie_high (.L_HI(high));")
+    counts = {"input": 0, "output": 0}
+    for port, direction, clock, flop in registered:
+        counts[direction] += 1
+        if direction == "input":
+            pins = f".CLK({clock}), .D(high), .RESET_B(high), .Q({net(port)})"
+        else:
+            pins = f".CLK({clock}), .D({net(port)}), .RESET_B(high), .Q()"
+        lines.append(f"  {args.flop} {flop} ({pins});")
+    buses = {}
+    for port, _ in ports:
+        base, bit = split_bit(port)
+        buses.setdefault(base, []).append((bit, port))
+    connections = []
+    for base, bits in buses.items():
+        if bits[0][0] is None:
+            connections.append(f".{base}({net(base)})")
+        else:
+            ordered = [port for _, port in sorted(bits, key=lambda entry: -entry[0])]
+            connections.append(f".{base}({{{', '.join(net(port) for port in ordered)}}})")
+    lines.append(f"  {top} {args.instance} (" + ",\n    ".join(connections) + ");")
+    lines.append("endmodule")
+    (output / f"{wrapper}.v").write_text("\n".join(lines) + "\n")
+    (output / f"{wrapper}.map").write_text("".join(f"{{{port}}} {direction} {flop}\n"
+                                                  for port, direction, _, flop in registered))
+    pins = {port: (net(port), f"{flop}:{'Q' if direction == 'input' else 'D'}", direction, args.flop)
+            for port, direction, _, flop in registered}
+    nets = write_wrapper_spef(args.spef, output / f"{wrapper}.spef", args.instance, pins, inputs)
+
+    # CONSTRAINTS
+    # Clocks, modes and derates as the block has them. The model writer
+    # keeps a false path from a port by leaving out its arcs, but it turns a
+    # set_max_delay into a plain arc to the clock pin and leaves out every
+    # exception with -to. Only the first kind is therefore given to the
+    # wrapper, so that both views are timed under what the model holds.
+    launch = {port: flop for port, direction, _, flop in registered if direction == "input"}
+    kept = [f"# Written by flow/handoff.py from {args.sdc}"]
+    dropped = []
+    for command in commands:
+        words = command.split()
+        if words[0] in ("create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_case_analysis",
+                        "set_timing_derate"):
+            kept.append(command)
+        elif words[0] == "set_false_path" and command.count("[get_ports") == 1 and "-from [get_ports" in command \
+                and not re.search(r"-to|-through", command):
+            flops = [launch[port] for pattern in ports_of(command) for port in launch if pattern.fullmatch(port)]
+            if not flops:
+                raise SystemExit(f"no launch flop for: {command}")
+            kept.append(re.sub(r"\[get_ports (?:\{[^{}]*\}|[^\s\]{}]+)\]", f"[get_cells {{{' '.join(flops)}}}]", command))
+        elif words[0] in ("set_max_delay", "set_false_path"):
+            dropped.append(command)
+        elif words[0] not in ("set_driving_cell", "set_load", "set_input_delay", "set_output_delay"):
+            raise SystemExit(f"no rule for the wrapper in: {command}")
+    (output / f"{wrapper}.sdc").write_text("\n".join(kept) + "\n")
+    print(f"wrapper: {counts['input']} launch and {counts['output']} capture flops around {top}, "
+          f"{len(inputs)} ports straight through ({' '.join(inputs)}), {nets} port nets in its parasitics")
+    for command in dropped:
+        print(f"wrapper: left out, as the model does: {command}")
+    return 0
+
+
+def write_wrapper_spef(source, output, instance, pins, through):
+    """The block's parasitics in the wrapper's names.
+
+    A timer reads a block's parasitics under an instance path, but it leaves
+    every net that crosses the instance's boundary without them. Here each
+    port net of the block becomes the wrapper's net and ends on the pin of
+    its launch or capture flop, so those nets keep their wires. pins holds
+    the wrapper's net, flop pin, direction and cell of each port.
+    """
+    found = set()
+    with open(source) as spef, open(output, "w") as result:
+        section = ""
+        for number, line in enumerate(spef, 1):
+            words = line.split()
+            if not words:
+                result.write(line)
+                continue
+            if words[0].startswith("*") and not words[0][1:].isdigit():
+                if words[0] not in ("*P", "*I"):
+                    section = words[0]
+                if words[0] == "*DESIGN":
+                    line = f'*DESIGN "{instance}"\n'
+                elif words[0] == "*P" and words[1] in pins:
+                    net, pin, direction, cell = pins[words[1]]
+                    line = f"*I {pin} {'O' if direction == 'input' else 'I'} *D {cell}\n"
+                    found.add(words[1])
+                elif words[0] == "*P" and words[1] not in through:
+                    raise SystemExit(f"{source} line {number}: port {words[1]} is not in the wrapper")
+                result.write(line)
+                continue
+            if section == "*NAME_MAP":
+                name = words[1]
+                if name in pins:
+                    name = pins[name][0]
+                elif name not in through:
+                    name = f"{instance}/{name}"
+                result.write(f"{words[0]} {name}\n")
+            elif section == "*PORTS":
+                if words[0] in through:
+                    result.write(line)
+            elif section in ("*CAP", "*RES"):
+                nodes = []
+                for word in words[1:-1]:
+                    if word in pins:
+                        word = pins[word][1]
+                    elif not word.startswith("*") and word not in through:
+                        raise SystemExit(f"{source} line {number}: node {word} is not known")
+                    nodes.append(word)
+                result.write(" ".join([words[0], *nodes, words[-1]]) + "\n")
+            else:
+                result.write(line)
+    if found != set(pins):
+        raise SystemExit(f"{len(set(pins) - found)} port nets missing from {source}")
+    return len(found)
+
+
+def check_model(args):
+    model = read_session(args.model)
+    netlist = read_session(args.netlist)
+    failures = [f"model: {failure}" for failure in session_failures(model)]
+    failures += [f"netlist: {failure}" for failure in session_failures(netlist)]
+    differences, worst, compared = compare_slacks(model["slack"], netlist["slack"], args.tolerance,
+                                                  ("model", "netlist"))
+    failures += differences
+
+    # Worst difference of each port group, model minus netlist
+    groups = {}
+    for port in sorted(set(model["slack"]) & set(netlist["slack"])):
+        for index, check in enumerate(("setup", "hold")):
+            one, other = model["slack"][port][index], netlist["slack"][port][index]
+            if one is not None and other is not None:
+                key = (split_bit(port)[0], check)
+                groups[key] = max(groups.get(key, 0.0), one - other, key=abs)
+    for (group, check), difference in sorted(groups.items()):
+        print(f"  {group:12s} {check:5s} {difference * 1000:+8.1f} ps")
+    print(f"model check {args.label}: {compared} port slacks, tolerance {args.tolerance * 1000:.0f} ps, "
+          f"worst setup {worst['setup'][0] * 1000:+.1f} ps ({worst['setup'][1] or '-'}), "
+          f"worst hold {worst['hold'][0] * 1000:+.1f} ps ({worst['hold'][1] or '-'})")
+    for failure in failures[:20]:
+        print(f"FAIL {failure}")
+    if len(failures) > 20:
+        print(f"FAIL and {len(failures) - 20} more")
+    print(f"model check {args.label} " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
 
 
 # TIMING MODELS
@@ -418,11 +942,44 @@ def main():
     check.add_argument("--rules", required=True)
     check.set_defaults(run=check_abstract)
 
+    gds = commands.add_parser("check-gds")
+    gds.add_argument("--gds", required=True)
+    gds.add_argument("--def", dest="def_file", required=True)
+    gds.add_argument("--top", required=True)
+    gds.add_argument("--layer-map", required=True)
+    gds.add_argument("--pin-order", required=True)
+    gds.set_defaults(run=check_gds)
+
     constraints = commands.add_parser("constraints")
     constraints.add_argument("--sdc", nargs="+", required=True)
+    constraints.add_argument("--references", nargs="+", required=True, help="reference session log of each SDC")
     constraints.add_argument("--output", required=True)
     constraints.add_argument("--model-sdc", required=True)
     constraints.set_defaults(run=write_constraints)
+
+    sdc_check = commands.add_parser("check-sdc")
+    sdc_check.add_argument("--log", required=True, help="session log of the handed-off SDC")
+    sdc_check.add_argument("--against", help="session log of the block's own SDC on the same netlist")
+    sdc_check.add_argument("--tolerance", type=float, default=0.0, help="ns")
+    sdc_check.add_argument("--label", required=True)
+    sdc_check.set_defaults(run=check_sdc)
+
+    wrapper = commands.add_parser("wrapper")
+    wrapper.add_argument("--netlist", required=True)
+    wrapper.add_argument("--sdc", required=True)
+    wrapper.add_argument("--top", required=True)
+    wrapper.add_argument("--instance", required=True)
+    wrapper.add_argument("--flop", required=True, help="cell with CLK, D, RESET_B and Q")
+    wrapper.add_argument("--spef", required=True, help="the block's parasitics")
+    wrapper.add_argument("--output", required=True)
+    wrapper.set_defaults(run=write_wrapper)
+
+    model = commands.add_parser("check-model")
+    model.add_argument("--model", required=True, help="wrapper session log with the timing model")
+    model.add_argument("--netlist", required=True, help="wrapper session log with the netlist")
+    model.add_argument("--tolerance", type=float, required=True, help="ns")
+    model.add_argument("--label", required=True)
+    model.set_defaults(run=check_model)
 
     corners = commands.add_parser("corners")
     corners.add_argument("--lib", action="append", required=True, help="CORNER=FILE")

@@ -19,9 +19,11 @@ if {$::env(HANDOFF_VIEW) eq "layout"} {
   write_abstract_lef -bloat_occupied_layers $out/run/$top.occupied.lef
 
   # NETLISTS
-  # Fill, tap and diode cells carry no logic, so the logical netlist leaves
-  # them out. The netlist with supplies keeps every cell, for LVS.
-  set physical_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+  # Fill and tap cells carry no logic, so the logical netlist leaves them
+  # out. Antenna diodes stay in it, because the parasitics end on their
+  # pins and a timer would otherwise drop those loads with a warning each.
+  # The netlist with supplies keeps every cell, for LVS.
+  set physical_types {CORE_SPACER CORE_WELLTAP}
   set physical_masters {}
   foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
     set type [[[ord::get_db] findMaster $master] getType]
@@ -41,7 +43,6 @@ if {$::env(HANDOFF_VIEW) eq "layout"} {
 
   # TIMING MODEL
   set corner $::env(HANDOFF_CORNER)
-  set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
   read_spef $::env(HANDOFF_SPEF)
   write_timing_model -library_name ${top}_$corner -cell_name $top $out/lib/${top}_$corner.lib

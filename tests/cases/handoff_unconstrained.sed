@@ -1,0 +1,1 @@
+/^set_output_delay .*res_valid res_data/d
