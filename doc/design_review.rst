@@ -160,15 +160,36 @@ their records in runs/.
        in flight across a restart is stored as t3 of the new exchange,
        whose Delay_Req is numbered 1 again.
      - moderate
-     - None in the design. The specification requires stamps from before
-       a restart to arrive before the client's next Sync, and a stale stamp
-       before that Sync is a sequence drop.
-     - exchange model (``make model``); ``test=restart``
+     - A restart keeps the Delay_Req sequence ID, which only the sweep
+       zeroes. A stamp from before it can match only an exchange whose
+       Delay_Req carries its own ID, which comes round every 65,536
+       Delay_Reqs, restart or not. The timing rule on stamps from before a
+       restart is removed.
+     - exchange model (``make model``, seen to fail with the ID reset);
+       model vectors (``test=model``)
    * - 20
      - Found by the pipeline model: two restarts with no write-back of the
        client in between return the generation to the stored value, and
-       the client keeps its old state.
-     - moderate
-     - None in the design. A one-bit generation cannot tell the two apart,
-       and the specification states that such restarts cancel.
-     - pipeline model (``make model``)
+       the client keeps its old state. Software cannot see when a record
+       has passed, so the rule that it must wait cannot be followed.
+     - serious
+     - Bit 1 of the configuration word is a restart request. A write of 1
+       sets it and a write of 0 leaves it. The first record of a known type
+       for the enabled client consumes every request written up to the end
+       of its S1 cycle and clears the bit through port B at S4, unless a
+       newer request landed at its S3 edge. Port B gives the clear priority
+       over a table access.
+     - pipeline model (``make model``, seen to fail with toggled
+       requests); model vectors (``test=model``)
+   * - 21
+     - Found while fixing case 20: records now consume restarts, so two
+       consumptions of one client can be a few cycles apart. With a
+       one-bit generation the second matches the generation of records
+       from before the first, and a record after it took such a
+       write-back into its conversion snapshot.
+     - serious
+     - The generation is two bits in flight, and bit 0 is stored. At S3 a
+       record uses zero for the servo words as read while a consuming
+       record of its client is still in S3 to S12.
+     - pipeline model (``make model``, seen to fail with one bit and
+       without the S3 rule)

@@ -72,17 +72,51 @@ ignored.
 
 * While the core is ready (out of reset and past its sweep), a transfer
   crosses to the core domain and back. ``apb_ready`` rises at most 10
-  ``pclk`` cycles after the first access cycle, at any record load.
+  ``pclk`` cycles after the first access cycle, at any record load. A
+  TABLE_DATA read or write can wait longer, by one ``core_clk`` cycle for
+  each restart request that a record consumes while it waits (section
+  Restarts below), and at most by as many cycles as requests were pending
+  when it began.
 * While the core is in reset or in its sweep, a transfer ends with
   ``apb_slverr`` high and has no effect. The end of the sweep reaches the
   slave through a synchronizer, so a transfer decided up to three ``pclk``
   cycles after the sweep ends can still end with ``apb_slverr``.
-* After ``presetn`` is released, the slave waits until its copy of the core
-  state has passed its synchronizer before it decides a transfer, so a
-  transfer that starts in the first cycle after the reset behaves as any
-  other.
+* After ``presetn`` is released, the slave waits until its copies of the
+  core state have passed their synchronizers before it decides a transfer,
+  so a transfer that starts in the first cycle after the reset behaves as
+  any other. The wait is given exactly below.
 * A transfer to an address outside the register map, or a write to a
   read-only register, ends with ``apb_slverr`` high and has no effect.
+
+First transfer after presetn
+----------------------------
+
+Let p1 be the first rising edge of ``pclk`` after ``presetn`` rises, and
+p2, p3 and so on the edges after it. The slave decides its first transfer
+at the first edge ``D`` at which it samples ``apb_sel`` high, and no
+earlier than p5 with ``test_mode`` low or p3 with ``test_mode`` high. With
+``test_mode`` low the reset reaches the slave two edges later, through its
+synchronizer (released at p2). With ``test_mode`` high the synchronizer is
+bypassed, so the slave leaves reset when ``presetn`` rises. In both cases
+the slave then counts two edges while its synchronizers of the acknowledge
+and of the core state fill.
+
+At ``D`` a slave whose copy of the core state is not ready raises
+``apb_ready`` and ``apb_slverr`` at once. Otherwise it raises its request,
+and with ``c1`` the first rising edge of ``core_clk`` after ``D``:
+
+* the core acknowledges at ``c4 = c1 + 3`` core cycles, or at ``c6`` for
+  a TABLE_DATA read, plus one core cycle for each cycle that a table
+  access waits for a clear;
+* ``apb_ready`` rises at the second ``pclk`` edge after the first ``pclk``
+  edge that follows the acknowledge edge, and falls at the next edge.
+
+For the specified clocks (``pclk`` at half the ``core_clk`` frequency, with
+``core_clk`` edges strictly between ``pclk`` edges) and no clear waiting,
+``apb_ready`` rises at ``D + 4`` for a register access or a table write
+and at ``D + 5`` for a table read. A master that holds ``apb_sel`` high from
+before p5 therefore sees ``apb_ready`` rise at p9 or p10 with ``test_mode``
+low, and at p7 or p8 with ``test_mode`` high (the core already ready).
 
 Registers
 ---------
@@ -96,8 +130,11 @@ Offset  Name             Type  Contents
 0x000   ID               RO    0x5043_0000 plus ``RATE_WIDTH``
 0x008   TABLE_INDEX      RW    [9:0] client index of the table access
 0x00C   TABLE_DATA       RW    configuration word of client
-                               TABLE_INDEX: read from or written to
-                               ``u_cfg``
+                               TABLE_INDEX in ``u_cfg``. Bit 1 is
+                               the restart request: a write of 1
+                               sets it, a write of 0 leaves it, and
+                               it reads 1 while the request is
+                               pending
 0x010   RX_RECORDS       RW1C  records taken
 0x014   DREQ_SENT        RW1C  descriptors sent
 0x018   RESULTS          RW1C  results sent
@@ -116,6 +153,40 @@ Offset  Name             Type  Contents
 RW1C here means that any write clears the counter. Every register resets
 to zero on ``core_rst_n``.
 
+Restarts
+--------
+
+A write to TABLE_DATA with bit 1 set requests a restart of client
+TABLE_INDEX. The request stays pending until a record of the client
+consumes it, however many writes with bit 1 set come in between, and a
+write with bit 1 clear leaves it pending. A record consumes the pending
+request when it is of a known message type and finds its client enabled.
+Records of another type and records of a disabled client leave it pending.
+
+* The consuming record is the first such record of the client taken at the
+  write's core edge less two, or later (specification, section Ordering
+  and forwarding, Restarts). From the ports, a record taken after the cycle
+  in which ``apb_ready`` of the write is high consumes the request if no
+  earlier one did, a record taken before the write's setup cycle does not,
+  and the order is free in between.
+* The consuming record and every later record of the client start from
+  zero state: no exchange open, empty delay filter, zero phase, anchor and
+  integrator. The Delay_Req sequence ID is not reset, so the next Sync's
+  descriptor carries the ID after the client's last one. A consuming Sync
+  counts no missed interval, and a consuming stamp counts as a sequence
+  drop. The first result after the restart has status bit 156 set.
+* Bit 1 of TABLE_DATA reads 1 from the write until the consuming record
+  clears it, at the fourth ``core_clk`` edge after the edge that takes the
+  record. A read whose setup cycle begins after the edge that takes the
+  consuming record reads 0, unless a later write set the bit again. A read
+  that follows the write and whose ``apb_ready`` rises before that edge
+  reads 1.
+* A write with bit 1 set that meets the consumption of an earlier request
+  is never lost: it is consumed by a later record, or by the same record
+  when it lands at or before the end of that record's S1 cycle.
+* Stamps of an exchange from before the restart are dropped by the usual
+  rules (specification, section Exchange), without any wait by software.
+
 Requests that meet
 ------------------
 
@@ -132,9 +203,24 @@ same client                       core cycle, or later, uses the new word.
                                   between.
 Table read and a record of the    Independent: the record only reads.
 same client
-Table write and the same          Independent of the write; the record
-client's servo state              restarts its servo state only when the
-                                  generation bit changes.
+Table write and the same          Independent of the write, except that
+client's servo state              a pending restart request restarts the
+                                  state at the consuming record.
+Restart write and a record of     As in section Restarts: the first
+the same client                   record of a known type for the enabled
+                                  client taken at the write's core edge
+                                  less two, or later, consumes it.
+Two restart writes with no        One restart, at the first consuming
+consuming record in between       record.
+Restart write while a record      Kept: a record taken later consumes it,
+consumes an earlier request       unless it landed by the end of the
+                                  consuming record's S1 cycle, when that
+                                  record consumes both as one restart.
+Table write with bit 1 clear and  The request stays pending.
+a pending request
+Table access and the clear of a   The clear goes first, and the table
+restart request in one core       access waits to the next cycle without
+cycle                             a clear.
 Profile write and a record using  The record uses the value held when it is
 that profile                      in S11 (filter shift) or S12 (gains and
                                   threshold). From the ports the order is
@@ -163,9 +249,7 @@ two to release its reset synchronizer, then the sweep. Records on
 then disabled with zero state, and every register is zero.
 
 To start a client, software writes TABLE_INDEX, then TABLE_DATA with the
-enable bit set and the generation bit toggled from its previous value (1
-for the first start after a reset). The first record of the client after
-that starts from zero state. A second restart must wait until a record of
-the client has passed through the engine, or the two cancel. Stamps of an
-exchange from before a restart must arrive, or be lost, before the
-client's next Sync, because the restart reuses Delay_Req sequence IDs.
+enable bit and bit 1 set. The client's first record of a known type after
+that starts from zero state. A restart is requested the same way at any
+time, with no wait for records, and TABLE_DATA bit 1 shows whether it is
+still pending.

@@ -88,7 +88,8 @@ Client configuration word (``u_cfg``, one per client):
 Bits     Width  Field
 =======  =====  ========================================================
 [0]      1      enable
-[1]      1      generation
+[1]      1      restart request (section Ordering and forwarding,
+                Restarts)
 [5:2]    4      GbE port (0 to 15), copied to the Delay_Req descriptor
 [8:6]    3      gain profile (0 to 7)
 [9]      1      two-step: the client's master sends Follow_Up messages
@@ -117,8 +118,9 @@ Bits     Width  Field
 [28]     1      f2, t2 held: an exchange is open
 [29]     1      f3, t3 held
 [30]     1      f4, t4 held
-[31]     1      generation of every servo, delay and sequence word
-===========  =========  =============================================
+[31]     1      bit 0 of the generation of the record that wrote
+                the word
+=======  =====  ========================================================
 
 Sequence word (``u_sv3``): bits [15:0] hold the sequence ID of the client's
 latest Delay_Req, bits [31:16] the sequence ID of the Sync that opened the
@@ -180,8 +182,13 @@ order, and each record counts once:
    one-step Sync, or any stamp to a completed exchange) is a duplicate.
 5. A stamp whose sequence ID does not match is a sequence drop.
 
-A restart sets the Delay_Req sequence ID to zero (section Ordering and
-forwarding, Restarts).
+A restart clears the flags and the Sync's sequence ID but not the
+Delay_Req sequence ID, which only the sweep sets to zero. A stamp from
+before a restart therefore finds no exchange open (a sequence drop), or an
+exchange whose Delay_Req carries a later ID (a duplicate if its flag is
+already set, otherwise a sequence drop). It can match only an exchange
+whose Delay_Req carries its own ID, and the ID returns only after 65,536
+Delay_Reqs of the client, as it does without a restart.
 
 The corrections are folded in when a stamp is stored:
 
@@ -329,10 +336,11 @@ S0       input register, type decode; ``ing_valid`` is ignored until the
 S1       read cycle of ``u_cfg`` (port A) and ``u_sv0`` to ``u_sv3``
          (port A), addressed by S0's client
 S2       read data captured beside the macros
-S3       sequence matcher: generation check, forwarding, flag update,
-         completion decision, timestamp addresses and write data
-S4       timestamp RAM cycle; ``u_sv3`` written through port B;
-         descriptor formed
+S3       sequence matcher: restart decision, generation, forwarding,
+         flag update, completion decision, timestamp addresses and write
+         data
+S4       timestamp RAM cycle; ``u_sv3`` written through port B; restart
+         request cleared in ``u_cfg`` through port B; descriptor formed
 S5       descriptor output register (latency 6); timestamp read data
          captured
 S6       elapsed time; rate and phase snapshot taken
@@ -376,28 +384,67 @@ U and write stage V:
 * At S(U), it takes instead the field's value from the nearest older
   record of the same client in S(U+1) to S(V), if there is one.
 
-Generation. Every record carries the generation that it read from
-``u_cfg``, and every copy of a field carries the generation of the record
-that wrote it (for a word read from the RAM, bit 31 of ``u_sv2``). A record
-uses zero in place of any field whose generation differs from its own. So
-a record of a restarted client starts from zero state, and neither the
-write-back nor the forwarded values of a record from before the restart
-reach it. The sequence word read from the RAM carries the generation that
-the flags resolve to at S3.
+Configuration. ``u_cfg`` is read at S1 and written through port B by the
+sweep, by table writes and by the clears of restart requests. A record uses
+the configuration word as it stands after its S1 edge. A port B write that
+lands on that edge reaches it through the write-through output of port B,
+because the read data of port A is then undefined. Later writes change only
+the record's copy of the restart request.
 
-Restarts. The generation is one bit, and a restart takes effect through
-the client's next record. Two restarts of one client with no record of the
-client written back in between cancel each other: the generation returns
-to the value that the servo words hold, and the client keeps its state.
-Software must therefore let a record of the client pass after a restart
-before it restarts the client again. A restart also sets the Delay_Req
-sequence ID to zero, so stamps of an exchange from before the restart must
-arrive, or be lost, before the client's next Sync. A stale stamp that
-arrives before that Sync finds no exchange open and is a sequence drop.
+Restarts. Bit 1 of the configuration word is the client's restart
+request. A table write with bit 1 set sets it, and a table write with bit 1
+clear leaves it as it is, because port B writes bit 1 only under the bit
+mask. Any number of such writes before the request is consumed make one
+restart. The request is consumed by a *taking record*: a record of a known
+message type whose client is enabled in the configuration that it uses.
+Records of
+another type and records of a disabled client never consume a request, and
+it stays pending for a later record.
 
-``u_cfg`` is read at S1 and written only from APB through port B. A record
-in S0 during the cycle of a table write takes the written word, so a record
-whose read edge is that of the write sees the new configuration.
+A request set by the port B write at edge ``x`` is consumed by the first
+taking record of the client that is taken at edge ``x - 2`` or later, that
+is, whose S1 cycle ends at ``x`` or later. The record decides at S3 and
+clears bit 1 through port B at its S4 edge (``x + 2`` at the earliest). A
+set that lands at the record's S3 edge is newer than the request being
+consumed, so the clear is then left out and the request stays set for the
+next taking record. No table write can land at the S4 edge itself, because
+the clear has port B in that cycle. A request written while an older one is
+being consumed is therefore never lost, and each request is consumed once.
+
+To decide, a record takes bit 1 as read at S1, applies the port B writes of
+its client that land at its S1 and S2 edges (a set, a clear, or a write
+that leaves bit 1), and uses zero when the record one ahead of it, of the
+same client, clears the bit at the record's own S3 edge.
+
+The consuming record and every later record of the client start from zero
+state. The consuming record uses zero in place of the flags, the Sync's
+sequence ID, the filtered delay, the phase, the anchor and the integrator.
+It keeps the Delay_Req sequence ID (section Exchange). A consuming Sync
+opens an exchange with no advance and no missed interval, and a consuming
+stamp is a sequence drop, which still writes the zero state.
+
+Generation. Every record carries a two-bit generation, which keeps
+write-backs and forwarded values from before a restart out of the records
+after it. At S3 a record takes the generation of the nearest older record
+of its client in S3 to S13 that writes state, or bit 31 of ``u_sv2`` as
+read if there is none, and a consuming record adds one. Every copy of a
+field carries the generation of the record that wrote it. From S4 on, a
+record takes a port B write or a forwarded field only from the same
+generation, and uses zero otherwise. At S3 the flags and the sequence word
+come from the nearest older writer or from the memory and are always
+current. The servo fields as read (phase, anchor, integrator and filter)
+are replaced by zero when a consuming record of the same client is in S3 to
+S12, because they were written before that restart.
+
+Two bits are enough. A record compares generations only with records that
+were in S3 to S13 when it left S2, which span 10 cycles of decisions.
+Successive consumptions in that span each need a table write between them,
+and two table writes are at least 7 ``core_clk`` cycles apart (the
+request and acknowledge cross four synchronizer stages and pass IDLE, EXEC
+and ACKED in between). So at most three consumptions lie between a record
+and any record that it compares with, and their generations differ by at
+most three. With one bit, two consumptions a few cycles apart let a record
+after the second take the write-back of a record from before the first.
 
 Conversion window. A record takes its conversion snapshot (phase, anchor
 and rate) as its copy stands when it leaves S6. That copy holds every
@@ -426,9 +473,17 @@ The APB slave runs on ``pclk``. It passes each transfer to the core domain
 by a four-phase request and acknowledge, each level through a two-stage
 synchronizer, with address, write data and read data held stable while
 they cross. The held registers have no reset. Registers, the client table
-access and the counters are in the core domain. Table accesses use port B
-of ``u_cfg``. Software starts or restarts a client by writing its
-configuration word with the generation bit toggled.
+access and the counters are in the core domain. Software starts or
+restarts a client by writing its configuration word with bit 1 set.
+
+Port B of ``u_cfg`` serves, in this order of priority, the sweep, the clear
+of a restart request at the S4 edge of a consuming record, and the table
+access of a transfer. Every port B access is a write-through, so the port's
+read data always shows the word after the access. A table write writes
+every bit except bit 1 and writes bit 1 only when it is set. A clear writes
+bit 1 alone, as zero. A table access waits in EXEC until a cycle in which
+no record clears a request. While it waits no new request can be written,
+so the wait is at most one cycle for each request pending when it began.
 
 After ``core_rst_n`` is released, the sweep writes every ``u_cfg`` word as
 zero (disabled) and every servo, delay and sequence word as zero, through
@@ -448,6 +503,110 @@ A reset of one domain alone:
   cycles of the other clock after the other side's reset is asserted: two
   synchronizer stages and the cycle in which the core side copies the
   held request.
+
+Memory enables and clock gates
+------------------------------
+
+Every memory port and every clock gate is enabled only in the cycles in
+which a record or an access uses it. The tables give, for each, the signal
+that a checker can probe (module instance and signal, below ``pce_top``)
+and the cycles in which it is high, in functional mode (``scan_en`` low).
+The macro's enable pin and the enable of the clock gate in front of the
+port are the same signal in every wrapper (``men``, ``a_men`` or ``b_men``
+of the wrapper instance). A cycle "of Sk" below is a cycle in which stage
+Sk holds a valid record, whose access edge ends that cycle. Every record
+taken after the sweep holds a valid bit in every stage, dropped or not.
+These rules hold in the RTL as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Memory port
+     - Enable
+     - High exactly in
+   * - ``u_cfg`` A, ``u_sv0`` to ``u_sv3`` A
+     - ``u_ingress.rd_men``
+     - the S0 cycle of a record of a known message type (Sync, Delay_Req,
+       Follow_Up, Delay_Resp), enabled client or not
+   * - ``u_cfg`` B
+     - ``u_regs.cfg_b_men``
+     - every sweep cycle, the S3 cycle of a record that clears a restart
+       request, and the EXEC cycle in which a TABLE_DATA read or write is
+       carried out
+   * - ``u_sv0`` to ``u_sv2`` B
+     - ``u_servo.sv_b_men``
+     - every sweep cycle and the S13 cycle of a record of a known type for
+       an enabled client
+   * - ``u_sv3`` B
+     - ``u_matcher.sv3_b_men``
+     - every sweep cycle and the S3 cycle of a record of a known type for
+       an enabled client
+   * - ``u_ts0`` to ``u_ts3``
+     - ``u_matcher.ts_access``
+     - the S3 cycle of a Sync of an enabled client or of an accepted stamp
+
+The four timestamp macros are enabled together, and only the words that
+the record stores are written (``u_tstore.ts_wen``). The servo macros never
+read through port B.
+
+Every clock gate is a ``pce_clock_gate`` instance. The valid bits, the
+sweep, the request synchronizer and the register control run on gates that
+are always enabled, so that every ``core_clk`` sink sits behind a gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Clock gate
+     - Enable high exactly in
+   * - ``u_core_rst_gate``, ``u_regs.u_free_gate``, and ``u_valid_gate`` of
+       ``u_ingress``, ``u_matcher``, ``u_vclock``, ``u_delay``, ``u_servo``
+       and ``u_result``
+     - every cycle (tied high)
+   * - ``u_ingress.u_s0_gate``
+     - a cycle that ends with an edge at which a record is taken
+       (``ing_valid`` high, sweep over)
+   * - ``u_ingress.u_s1_gate``, ``u_matcher.u_s1_gate``
+     - the S0 cycle of a record
+   * - ``u_ingress.u_s2_gate``, ``u_matcher.u_s2_gate``
+     - the S1 cycle of a record
+   * - ``u_matcher.u_s3_gate``, ``u_tstore.u_s3_gate``
+     - the S2 cycle of a record
+   * - ``u_matcher.u_s4_gate``, ``u_tstore.u_s4_gate``
+     - the S3 cycle of a record
+   * - ``u_matcher.u_s5_gate``, ``u_tstore.u_s5_gate``
+     - the S4 cycle of a record
+   * - ``u_matcher.u_desc_gate``
+     - the S4 cycle of a Sync of an enabled client
+   * - ``u_vclock.u_s6_gate`` to ``u_s8_gate``, ``u_delay.u_s9_gate`` to
+       ``u_s11_gate``, ``u_servo.u_s12_gate`` and ``u_s13_gate``
+     - for the gate of stage Sk, the S(k-1) cycle of a record
+   * - ``u_result.u_s14_gate``
+     - the S13 cycle of a record that completes an exchange
+   * - ``u_regs.u_cmd_gate``
+     - the IDLE cycle in which the synchronized request is seen
+   * - ``u_regs.u_index_gate``
+     - the EXEC cycle of a TABLE_INDEX write that is carried out
+   * - ``u_regs.u_capture_gate``
+     - the TABLE_READ cycle
+   * - ``u_regs.u_resp_gate``
+     - the last EXEC cycle of a transfer that is not a table read, and the
+       TABLE_RESP cycle
+   * - ``u_regs.gen_counter[i].u_gate``
+     - a cycle in which counter ``i`` counts an event or is cleared
+       (``events[i] | counter_clear[i]``)
+   * - ``u_regs.gen_profile[p].u_gain_gate`` and ``u_limit_gate``
+     - the EXEC cycle of a write to that profile register that is carried
+       out
+   * - ``u_cfg``, ``u_sv0`` to ``u_sv3`` (``u_a_gate``, ``u_b_gate``) and
+       ``u_ts0`` to ``u_ts3`` (``u_gate``)
+     - the enable of the port (table above)
+
+Counter ``i`` is the register at offset 0x010 + 4i (interface notes,
+section Registers). Its event is, in order of ``i``: a record in S0, a
+descriptor on the port, a result on the port, and a type, disabled,
+sequence, duplicate or missed-interval drop of a record in S3.
 
 Sizes
 -----
@@ -480,16 +639,16 @@ by the last one. Both keep a quarter of the ``core_clk`` period outside,
 which leaves 10 - 2.5 - 0.3 = 7.2 ns inside without taking budget from a
 functional path.
 
-=====  ==============================  ===========  =========  =========
-Mode   Ports                           Clock        Input      Output
-                                                    min, max   min, max
-=====  ==============================  ===========  =========  =========
-shift  ``scan_in``, ``scan_out``,      core_clk     0, 10 ns   0, 10 ns
+=====  ==============================  =============  =========  =========
+Mode   Ports                           Clock          Input      Output
+                                                      min, max   min, max
+=====  ==============================  =============  =========  =========
+shift  ``scan_in``, ``scan_out``,      core_clk       0, 10 ns   0, 10 ns
        ``ing_``, ``dreq_``, ``res_``   (40 ns)
-shift  ``apb_``                        pclk (40 ns) 0, 10 ns   0, 10 ns
-func   ``scan_in``, ``scan_out``       core_clk     0, 2.5 ns  0, 2.5 ns
+shift  ``apb_``                        pclk (40 ns)   0, 10 ns   0, 10 ns
+func   ``scan_in``, ``scan_out``       core_clk       0, 2.5 ns  0, 2.5 ns
                                        (10 ns)
-=====  ==============================  ===========  =========  =========
+=====  ==============================  =============  =========  =========
 
 Floorplan
 ---------

@@ -31,10 +31,10 @@ CONVERGENCE_GAP = 8
 SETTLED_OFFSET_NS = 30
 SETTLED_RATE_PPM = 1.0
 
-# A table write in the stream takes two APB transfers of at most 11 pclk
-# cycles each, about 44 core cycles. The restarted client sends nothing for
-# this many cycles, so that its records do not depend on when the write lands.
-RESTART_WINDOW = 100
+# The restart in the stream takes four APB transfers of at most 11 pclk
+# cycles each, about 88 core cycles. The restarted client sends nothing for
+# this many cycles, so that its records do not depend on when the writes land.
+RESTART_WINDOW = 200
 
 PROFILES = {
     0: Profile(kp=32768, ki=21000, threshold=8000, shift=3),
@@ -66,8 +66,8 @@ class Link:
     master_start: int = 0
     sync_sequence: int = 0
 
-    def config(self, generation, spare=0):
-        return ClientConfig(enable=1, generation=generation, port=self.port,
+    def config(self, restart, spare=0):
+        return ClientConfig(enable=1, restart=restart, port=self.port,
                             profile=self.profile, two_step=int(self.two_step), spare=spare)
 
 
@@ -99,7 +99,6 @@ class Client:
     def restart(self, link):
         self.link = dataclasses.replace(link, hardware_start=self.link.hardware_start,
                                         master_start=self.link.master_start)
-        self.request_sequence = 0
 
     def exchange(self, pattern):
         link = self.link
@@ -144,6 +143,8 @@ class Client:
                 record = Record(DELAY_REQ, client, request, 0, 0, h3)
             elif token == "e":
                 record = Record(DELAY_REQ, client, request, 0, 0, h3 + 3 * HOUR)
+            elif token == "o":
+                record = Record(DELAY_REQ, client, 1, 0, 0, h3 - 1 * US)
             elif token == "D":
                 record = Record(DELAY_RESP, client, request, receive, response_correction, response_arrival)
             elif token == "n":
@@ -315,11 +316,14 @@ def restart_stream(clients, new_link):
         stream.add([record], gap, exact=True)
     last_before = len(stream.items) - 1
 
-    # the in-flight Sync's Delay_Resp arrives after the restart
+    # The in-flight Sync's Delay_Resp arrives after the restart and consumes
+    # it. The egress report of the client's first Delay_Req arrives after the
+    # first new Sync, whose Delay_Req ID carries on from the old ones.
     stale = client.exchange("d")
     client.restart(new_link)
     stream.add(stale, RESTART_WINDOW + 1)
-    for _ in range(15):
+    stream.add(client.exchange("SoED"), 12)
+    for _ in range(14):
         stream.add(client.exchange("SED"), 12)
     return stream, last_before
 
@@ -402,8 +406,8 @@ def setup_writes(links):
     for client in (3, 17, 128, 511, 700, 1023, 42, 43, 900, 250):
         spare = 0x2A5A5 if client == 17 else 0
         writes.append((pce.TABLE_INDEX, client))
-        writes.append((pce.TABLE_DATA, links[client].config(generation=1, spare=spare).pack()))
-    disabled = ClientConfig(enable=0, generation=1, port=6, profile=0, two_step=0)
+        writes.append((pce.TABLE_DATA, links[client].config(restart=1, spare=spare).pack()))
+    disabled = ClientConfig(enable=0, restart=1, port=6, profile=0, two_step=0)
     writes.append((pce.TABLE_INDEX, 6))
     writes.append((pce.TABLE_DATA, disabled.pack()))
     return writes
@@ -465,7 +469,8 @@ def generate(width, seed):
 
     slots = {}
     cycles = reserve(slots, back_to_back + [restart], 20)
-    write_line = cycles[-1][last_before] + 1
+    # a request reaches the record taken a cycle before the write
+    write_line = cycles[-1][last_before] + 1 + pce.REQUEST_REACH
     lines = fill(slots, free, rng)
 
     if len(lines) >= 1 << 16:
@@ -479,13 +484,16 @@ def generate(width, seed):
                 record = dataclasses.replace(record, reserved=rng.randrange(1, 4))
             stimulus.append((1, record.pack()))
 
+    # two requests and a write that leaves them make one restart
     setup = setup_writes(links)
-    new_config = new_link.config(generation=0).pack()
-    stream_writes = [(write_line, pce.TABLE_INDEX, 900), (write_line, pce.TABLE_DATA, new_config)]
+    new_config = new_link.config(restart=1).pack()
+    kept_config = new_link.config(restart=0).pack()
+    stream_writes = [(write_line, pce.TABLE_INDEX, 900), (write_line, pce.TABLE_DATA, new_config),
+                     (write_line, pce.TABLE_DATA, new_config), (write_line, pce.TABLE_DATA, kept_config)]
 
     model, outputs = run_model(width, setup, stream_writes, stimulus)
-    _, late_outputs = run_model(width, setup, stream_writes, stimulus, RESTART_WINDOW - 1)
-    if late_outputs != outputs:
+    late_model, late_outputs = run_model(width, setup, stream_writes, stimulus, RESTART_WINDOW - 1)
+    if late_outputs != outputs or late_model.counters != model.counters:
         raise SystemExit("outputs depend on when the restart write lands")
 
     descriptor_count = check_descriptors(outputs, clients, lines)

@@ -15,6 +15,15 @@ RESULT_LATENCY = 15
 FILTER_STAGE = 11
 SERVO_STAGE = 12
 SNAPSHOT_AGE = 8
+GENERATIONS = 4
+
+# A record taken at cycle n consumes restart requests written up to cycle
+# n + 1, and a consuming record at cycle n clears bit 1 at cycle n + 3 unless
+# a request written at cycle n + 2 renews it. Cycles here are those of the
+# table write rule: a write at cycle n reaches the record taken at cycle n.
+REQUEST_REACH = 1
+REQUEST_RENEW = 2
+REQUEST_CLEAR = 3
 
 CLIENTS = 1024
 PROFILES = 8
@@ -106,7 +115,7 @@ class Record:
 @dataclasses.dataclass(frozen=True)
 class ClientConfig:
     enable: int = 0
-    generation: int = 0
+    restart: int = 0
     port: int = 0
     profile: int = 0
     two_step: int = 0
@@ -114,7 +123,7 @@ class ClientConfig:
 
     def pack(self):
         return (wrap(self.enable, 1)
-                | wrap(self.generation, 1) << 1
+                | wrap(self.restart, 1) << 1
                 | wrap(self.port, 4) << 2
                 | wrap(self.profile, 3) << 6
                 | wrap(self.two_step, 1) << 9
@@ -123,7 +132,7 @@ class ClientConfig:
     @classmethod
     def unpack(cls, word):
         return cls(enable=wrap(word, 1),
-                   generation=wrap(word >> 1, 1),
+                   restart=wrap(word >> 1, 1),
                    port=wrap(word >> 2, 4),
                    profile=wrap(word >> 6, 3),
                    two_step=wrap(word >> 9, 1),
@@ -242,6 +251,11 @@ class PceModel:
         self.stamps = [[0, 0, 0, 0] for _ in range(CLIENTS)]
         self.history = [([], []) for _ in range(CLIENTS)]
         self.pending = collections.defaultdict(list)
+        self.requests = [[] for _ in range(CLIENTS)]
+        self.consumed = [BEFORE_STREAM] * CLIENTS
+        self.request_bits = [[(BEFORE_STREAM, 0)] for _ in range(CLIENTS)]
+        self.clears = set()
+        self.table_writes = set()
 
     # REGISTERS
 
@@ -253,8 +267,14 @@ class PceModel:
         if address == TABLE_INDEX:
             self.table_index = wrap(data, 10)
         elif address == TABLE_DATA:
-            self._check_ahead(cycle, 0)
+            self._check_ahead(cycle, REQUEST_RENEW)
+            if cycle in self.clears:
+                raise ValueError(f"table write at cycle {cycle} meets a restart clear")
+            self.table_writes.add(cycle)
             self.table[self.table_index].write(cycle, data)
+            if data >> 1 & 1:
+                self.requests[self.table_index].append(cycle)
+                self._request_bit(self.table_index, cycle, 1)
         elif address in COUNTERS:
             self.counters[COUNTERS[address]] = 0
         elif PROFILE_BASE <= address < profile_address(PROFILES):
@@ -277,7 +297,10 @@ class PceModel:
         if address == TABLE_INDEX:
             return self.table_index, False
         if address == TABLE_DATA:
-            return self.table[self.table_index].at(cycle), False
+            word = self.table[self.table_index].at(cycle) & ~2
+            changes = self.request_bits[self.table_index]
+            bit = changes[bisect.bisect_right(changes, (cycle, 1)) - 1][1]
+            return word | bit << 1, False
         if address in COUNTERS:
             return wrap(self.counters[COUNTERS[address]], 32), False
         if PROFILE_BASE <= address < profile_address(PROFILES):
@@ -295,6 +318,24 @@ class PceModel:
     def config(self, client, cycle):
         return ClientConfig.unpack(self.table[client].at(cycle))
 
+    def _request_bit(self, client, cycle, value):
+        bisect.insort(self.request_bits[client], (cycle, value))
+
+    def _consume(self, client):
+        """Consume the client's pending restart requests; True if there were any."""
+        reach = [cycle for cycle in self.requests[client]
+                 if self.consumed[client] < cycle <= self.cycle + REQUEST_REACH]
+        if not reach:
+            return False
+        self.consumed[client] = max(reach)
+        if self.cycle + REQUEST_RENEW not in self.requests[client]:
+            clear = self.cycle + REQUEST_CLEAR
+            if clear in self.table_writes:
+                raise ValueError(f"restart clear at cycle {clear} meets a table write")
+            self.clears.add(clear)
+            self._request_bit(client, clear, 0)
+        return True
+
     def profile(self, index, cycle):
         gain = self.gains[index].at(cycle)
         limit = self.limits[index].at(cycle)
@@ -302,7 +343,13 @@ class PceModel:
                        threshold=wrap(limit, 16), shift=wrap(limit >> 16, 4))
 
     def preload(self, client, state, stamps=None):
-        """Set a client's state as if written long before the current cycle."""
+        """Set a client's state as if written long before the current cycle.
+
+        Restart requests written so far count as consumed before it.
+        """
+        if self.requests[client]:
+            self.consumed[client] = max(self.requests[client])
+            self._request_bit(client, self.cycle - 1, 0)
         self.clients[client] = state
         if stamps is not None:
             self.stamps[client] = list(stamps)
@@ -359,11 +406,13 @@ class PceModel:
             self.counters["disabled_drops"] += 1
             return
 
+        # a restart keeps only the Delay_Req sequence ID
         state = self.clients[record.client]
-        if state.generation != config.generation:
-            state = ClientState(generation=config.generation)
+        if self._consume(record.client):
+            state = ClientState(generation=(state.generation + 1) % GENERATIONS,
+                                request_sequence=state.request_sequence)
             self.clients[record.client] = state
-        snapshot = self._snapshot(record.client, config.generation)
+        snapshot = self._snapshot(record.client, state.generation)
 
         if record.kind == SYNC:
             self._sync(record, config, state, snapshot)

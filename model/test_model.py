@@ -26,9 +26,9 @@ def check_near(name, actual, wanted, tolerance):
         raise AssertionError(f"{name}: got {float(actual):.2f}, want {float(wanted):.2f} +- {tolerance}")
 
 
-def start(model, client, port=0, profile=0, two_step=1, generation=1, cycle=None):
+def start(model, client, port=0, profile=0, two_step=1, restart=1, cycle=None):
     model.write(pce.TABLE_INDEX, client, cycle)
-    model.write(pce.TABLE_DATA, ClientConfig(1, generation, port, profile, two_step).pack(), cycle)
+    model.write(pce.TABLE_DATA, ClientConfig(1, restart, port, profile, two_step).pack(), cycle)
 
 
 def set_profile(model, index, profile):
@@ -286,6 +286,7 @@ def check_elapsed_saturation():
 
 
 def check_restart():
+    # the write at cycle 31 reaches the Sync at 31 with its new port
     model = pce.PceModel()
     start(model, 900, port=2)
     base = 70 * MS
@@ -294,22 +295,85 @@ def check_restart():
         9: Record(FOLLOW_UP, 900, 50, message_time=base),
         18: Record(DELAY_REQ, 900, 1, hardware_time=base + 20 * US),
         27: Record(DELAY_RESP, 900, 1, message_time=base + 30 * US),
-        30: Record(SYNC, 900, 51, hardware_time=base + 1 * MS),
+        29: Record(SYNC, 900, 51, hardware_time=base + 1 * MS),
         31: Record(SYNC, 900, 52, hardware_time=base + 2 * MS),
         33: Record(DELAY_RESP, 900, 2, message_time=base + 3 * MS),
         40: Record(FOLLOW_UP, 900, 52, message_time=base + 2 * MS),
-        50: Record(DELAY_REQ, 900, 1, hardware_time=base + 2 * MS + 20 * US),
-        60: Record(DELAY_RESP, 900, 1, message_time=base + 2 * MS + 30 * US),
+        50: Record(DELAY_REQ, 900, 3, hardware_time=base + 2 * MS + 20 * US),
+        60: Record(DELAY_RESP, 900, 3, message_time=base + 2 * MS + 30 * US),
     }
-    hooks = {31: lambda: start(model, 900, port=9, generation=0)}
+    hooks = {29: lambda: start(model, 900, port=9, cycle=31)}
     outputs = run(model, schedule, hooks)
     check("descriptors", [(item.port, item.sequence) for item in descriptors(outputs)],
-          [(2, 1), (2, 2), (9, 1)])
+          [(2, 1), (2, 2), (9, 3)])
     check("results", [(item.index, item.cycle) for item in outputs if item.kind == pce.RESULT],
           [(27, 42), (60, 75)])
     restarted = results(outputs)[1]
     check("restarted filter loads", restarted.status & pce.STATUS_FILTER_LOADED, pce.STATUS_FILTER_LOADED)
-    check("sequence drops", model.counters["seq_drops"], 1)
+    check("stale Delay_Resp dropped", model.counters["seq_drops"], 1)
+
+
+def check_restart_requests():
+    # two requests with no record between are one restart, a write with bit 1
+    # clear leaves a request, and records that do not take the client's
+    # state leave it too
+    model = pce.PceModel()
+    start(model, 910, port=4)
+    model.preload(910, ClientState(generation=2, rate=TEN_PPM, phase=5555, delay=800))
+    hooks = {
+        0: lambda: (start(model, 910, port=4, cycle=10), start(model, 910, port=4, cycle=20)),
+        22: lambda: check("pending", model.read(pce.TABLE_DATA)[0] >> 1 & 1, 1),
+        40: lambda: start(model, 910, port=5, restart=0, cycle=45),
+        50: lambda: (start(model, 910, port=5, cycle=60), start(model, 910, port=5, restart=0, cycle=61)),
+        63: lambda: model.write(pce.TABLE_DATA, ClientConfig(0, 0, 5, 0, 1).pack(), 65),
+    }
+    schedule = {
+        30: Record(SYNC, 910, 7, hardware_time=1 * MS),
+        50: Record(SYNC, 910, 8, hardware_time=2 * MS),
+        62: Record(0xB, 910, 9),
+        70: Record(SYNC, 910, 9, hardware_time=3 * MS),
+        80: Record(DELAY_REQ, 910, 9, hardware_time=4 * MS),
+    }
+    restarted = {}
+
+    def note(name):
+        state = model.clients[910]
+        restarted[name] = (state.generation, state.phase, state.rate, state.delay)
+
+    hooks[31] = lambda: note("after first")
+    hooks[51] = lambda: note("after second")
+    outputs = run(model, schedule, hooks)
+    check("one restart for two requests", restarted["after first"], (3, 0, 0, 0))
+    check("no restart by a write of 0", restarted["after second"], (3, 0, 0, 0))
+    check("descriptor IDs run on", [(item.port, item.sequence) for item in descriptors(outputs)],
+          [(4, 1), (5, 2)])
+    check("pending behind a disabled client", model.read(pce.TABLE_DATA, 90)[0] >> 1 & 1, 1)
+    check("drops", (model.counters["type_drops"], model.counters["disabled_drops"]), (1, 2))
+    check("generation", model.clients[910].generation, 3)
+
+
+def check_restart_renewed():
+    # a request written at the edge after the consuming record's reach is
+    # kept for the next record, and the clear is left out
+    model = pce.PceModel()
+    start(model, 920, port=1, cycle=0)
+    reads = {}
+    hooks = {
+        0: lambda: (start(model, 920, port=1, cycle=10), start(model, 920, port=1, cycle=14)),
+        15: lambda: reads.update(at15=model.read(pce.TABLE_DATA, 15)[0] >> 1 & 1),
+        17: lambda: reads.update(at16=model.read(pce.TABLE_DATA, 16)[0] >> 1 & 1),
+    }
+    schedule = {
+        2: Record(SYNC, 920, 1, hardware_time=1 * MS),
+        12: Record(SYNC, 920, 2, hardware_time=2 * MS),
+        13: Record(SYNC, 920, 3, hardware_time=3 * MS),
+        14: Record(SYNC, 920, 4, hardware_time=4 * MS),
+    }
+    run(model, schedule, hooks)
+    check("three restarts", model.clients[920].generation, 3)
+    check("request read while the second is consumed", reads["at15"], 1)
+    check("request read after the second clear", reads["at16"], 0)
+    check("no missed interval after a restart", model.counters["missed_interval"], 1)
 
 
 CHECKS = [
@@ -322,6 +386,8 @@ CHECKS = [
     check_servo_limits,
     check_elapsed_saturation,
     check_restart,
+    check_restart_requests,
+    check_restart_renewed,
 ]
 
 

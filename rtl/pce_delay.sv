@@ -10,7 +10,8 @@ module pce_delay #(
   input  logic                   s8_valid,
   input  logic                   s8_writer,
   input  logic [9:0]             s8_client,
-  input  logic                   s8_gen,
+  input  logic [1:0]             s8_gen,
+  input  logic                   s8_restart,
   input  logic [3:0]             s8_kind,
   input  logic                   s8_complete,
   input  logic                   s8_advance,
@@ -28,22 +29,25 @@ module pce_delay #(
   input  logic                   sv_wb_valid,
   input  logic [9:0]             sv_wb_client,
   input  logic [95:0]            sv_wb_image,
+  input  logic [1:0]             sv_wb_gen,
 
   // Older records in S12 and S13, and the filter value of S12
   input  logic [1:0]             servo_tap_write,
   input  logic [1:0][9:0]        servo_tap_client,
-  input  logic [1:0]             servo_tap_gen,
+  input  logic [1:0][1:0]        servo_tap_gen,
   input  logic [26:0]            servo_tap_filter,
 
   output logic [2:0]             tap_write,
   output logic [2:0][9:0]        tap_client,
-  output logic [2:0]             tap_gen,
+  output logic [2:0]             tap_restart,
+  output logic [2:0][1:0]        tap_gen,
   output logic [2:0][3:0]        tap_flags,
 
   output logic                   s11_valid,
   output logic                   s11_writer,
   output logic [9:0]             s11_client,
-  output logic                   s11_gen,
+  output logic [1:0]             s11_gen,
+  output logic                   s11_restart,
   output logic [3:0]             s11_kind,
   output logic                   s11_complete,
   output logic [7:0]             s11_profile,      // one-hot
@@ -105,7 +109,8 @@ module pce_delay #(
   logic                  s9_hit;
   logic                  s9_writer;
   logic [9:0]            s9_client;
-  logic                  s9_gen;
+  logic [1:0]            s9_gen;
+  logic                  s9_restart;
   logic [3:0]            s9_kind;
   logic                  s9_complete;
   logic [2:0]            s9_profile;
@@ -128,10 +133,11 @@ module pce_delay #(
     s9_writer        <= s8_writer;
     s9_client        <= s8_client;
     s9_gen           <= s8_gen;
+    s9_restart       <= s8_restart;
     s9_kind          <= s8_kind;
     s9_complete      <= s8_complete;
     s9_profile       <= s8_profile;
-    s9_image         <= s9_hit ? {s8_image[95:91], (sv_wb_image[95] == s8_gen) ? sv_wb_image[90:0] : 91'd0} : s8_image;
+    s9_image         <= s9_hit ? {s8_image[95:91], (sv_wb_gen == s8_gen) ? sv_wb_image[90:0] : 91'd0} : s8_image;
     s9_elapsed_sat   <= s8_elapsed_sat;
     s9_master_slave  <= master_slave;
     s9_path_sum      <= path_sum;
@@ -164,7 +170,8 @@ module pce_delay #(
   // with the copy, and only the one that S11 is computing is left for S11.
   logic        s10_writer;
   logic [9:0]  s10_client;
-  logic        s10_gen;
+  logic [1:0]  s10_gen;
+  logic        s10_restart;
   logic [2:0]  near_hit;
   logic [2:0]  near_gen;
   logic [3:0]  filter_select;    // copy, S13, S12, S11
@@ -185,7 +192,7 @@ module pce_delay #(
   assign filter_select[3] = ~(|near_hit);
 
   assign s10_hit     = sv_wb_valid & (sv_wb_client == s9_client);
-  assign snoop_image = s10_hit ? {s9_image[95:91], (sv_wb_image[95] == s9_gen) ? sv_wb_image[90:0] : 91'd0} : s9_image;
+  assign snoop_image = s10_hit ? {s9_image[95:91], (sv_wb_gen == s9_gen) ? sv_wb_image[90:0] : 91'd0} : s9_image;
 
   assign filter_held = ({27{filter_select[1]}} & s11_image[90:64])
                      | ({27{filter_select[2]}} & servo_tap_filter)
@@ -215,6 +222,7 @@ module pce_delay #(
     s10_writer        <= s9_writer;
     s10_client        <= s9_client;
     s10_gen           <= s9_gen;
+    s10_restart       <= s9_restart;
     s10_kind          <= s9_kind;
     s10_complete      <= s9_complete;
     s10_profile       <= s9_profile;
@@ -288,11 +296,12 @@ module pce_delay #(
     s11_writer        <= s10_writer;
     s11_client        <= s10_client;
     s11_gen           <= s10_gen;
+    s11_restart       <= s10_restart;
     s11_kind          <= s10_kind;
     s11_complete      <= s10_complete;
     s11_profile       <= 8'd1 << s10_profile;
     s11_image[95:64]  <= {s10_image[95:91], filter_next};
-    s11_image[63:0]   <= (s11_hit & (sv_wb_image[95] == s10_gen)) ? sv_wb_image[63:0] : (s11_hit ? 64'd0 : s10_image[63:0]);
+    s11_image[63:0]   <= (s11_hit & (sv_wb_gen == s10_gen)) ? sv_wb_image[63:0] : (s11_hit ? 64'd0 : s10_image[63:0]);
     s11_elapsed_sat   <= s10_elapsed_sat;
     s11_clamped       <= s10_clamped;
     s11_loaded        <= s10_complete & filter_empty;
@@ -306,8 +315,9 @@ module pce_delay #(
   // FLAG TAPS
 
   assign tap_write  = {s11_valid & s11_writer, s10_valid & s10_writer, s9_valid & s9_writer};
-  assign tap_client = {s11_client, s10_client, s9_client};
-  assign tap_gen    = {s11_gen, s10_gen, s9_gen};
+  assign tap_client  = {s11_client, s10_client, s9_client};
+  assign tap_restart = {s11_restart, s10_restart, s9_restart};
+  assign tap_gen     = {s11_gen, s10_gen, s9_gen};
   assign tap_flags  = {s11_image[94:91], s10_image[94:91], s9_image[94:91]};
 
 endmodule

@@ -14,11 +14,12 @@ module pce_ingress (
   input  logic         cfg_b_wen,
   input  logic [9:0]   cfg_b_addr,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]  cfg_b_wdata,     // bits [31:10] have no function
+  input  logic [31:0]  cfg_b_wdata,     // only the restart request is used
+  input  logic [31:0]  cfg_b_mask,
+  input  logic [31:0]  cfg_b_rdata,     // bits [31:10] have no function
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         seq_wb_valid,
   input  logic [9:0]   seq_wb_client,
-  input  logic         seq_wb_gen,
   input  logic [31:0]  seq_wb_word,
   input  logic         sv_wb_valid,
   input  logic [9:0]   sv_wb_client,
@@ -45,8 +46,6 @@ module pce_ingress (
   output logic [63:0]  s2_hw,
   output logic [9:0]   s2_cfg,
   output logic [31:0]  s2_seq_word,
-  output logic         s2_seq_hit,
-  output logic         s2_seq_gen,
   output logic [95:0]  s2_image
 );
 
@@ -128,9 +127,7 @@ module pce_ingress (
   logic [63:0] s1_diff;
   logic [63:0] s1_hw;
   logic        s1_cfg_hit;
-  logic [9:0]  s1_cfg_word;
   logic        s1_seq_hit;
-  logic        s1_seq_gen;
   logic [31:0] s1_seq_word;
   logic        s1_sv_hit;
   logic [95:0] s1_sv_image;
@@ -146,7 +143,8 @@ module pce_ingress (
   );
 
   // Writes landing on the read edge leave the read data undefined, so they
-  // are held beside the record and replace the captured word at S3.
+  // are held beside the record and replace the captured word at S3. A
+  // configuration write is taken from the write-through data of port B.
   always_ff @(posedge s1_gclk) begin
     s1_kind     <= s0_kind;
     s1_client   <= s0_client;
@@ -155,9 +153,7 @@ module pce_ingress (
     s1_diff     <= (s0_kind[0] ? s0_hw : s0_msg) - s0_corr;
     s1_hw       <= s0_hw;
     s1_cfg_hit  <= cfg_b_men & cfg_b_wen & (cfg_b_addr == s0_client);
-    s1_cfg_word <= cfg_b_wdata[9:0];
     s1_seq_hit  <= seq_wb_valid & (seq_wb_client == s0_client);
-    s1_seq_gen  <= seq_wb_gen;
     s1_seq_word <= seq_wb_word;
     s1_sv_hit   <= sv_wb_valid & (sv_wb_client == s0_client);
     s1_sv_image <= sv_wb_image;
@@ -166,15 +162,19 @@ module pce_ingress (
   // S2 CAPTURE
 
   logic        s2_gclk;
+  logic        request_hit;
   logic        seq_hit;
   logic        sv_hit;
   logic [9:0]  s2_cfg_q;
+  logic [9:0]  s2_cfg_through_q;
   logic [31:0] s2_sv0_q;
   logic [31:0] s2_sv1_q;
   logic [31:0] s2_sv2_q;
   logic [31:0] s2_sv3_q;
   logic        s2_cfg_hit;
-  logic [9:0]  s2_cfg_word;
+  logic        s2_seq_hit;
+  logic        s2_request_hit;
+  logic        s2_request_value;
   logic [31:0] s2_seq_snoop;
   logic        s2_sv_hit;
   logic [95:0] s2_sv_snoop;
@@ -186,33 +186,39 @@ module pce_ingress (
     .gclk    (s2_gclk)
   );
 
-  assign seq_hit = seq_wb_valid & (seq_wb_client == s1_client);
-  assign sv_hit  = sv_wb_valid & (sv_wb_client == s1_client);
+  // The restart request also takes the port B writes of the S1 cycle.
+  assign request_hit = cfg_b_men & cfg_b_wen & cfg_b_mask[1] & (cfg_b_addr == s1_client);
+  assign seq_hit     = seq_wb_valid & (seq_wb_client == s1_client);
+  assign sv_hit      = sv_wb_valid & (sv_wb_client == s1_client);
 
   always_ff @(posedge s2_gclk) begin
-    s2_cfg_q     <= cfg_rdata[9:0];
-    s2_sv0_q     <= sv0_rdata;
-    s2_sv1_q     <= sv1_rdata;
-    s2_sv2_q     <= sv2_rdata;
-    s2_sv3_q     <= sv3_rdata;
-    s2_kind      <= s1_kind;
-    s2_client    <= s1_client;
-    s2_seq       <= s1_seq;
-    s2_sum       <= s1_sum;
-    s2_diff      <= s1_diff;
-    s2_hw        <= s1_hw;
-    s2_cfg_hit   <= s1_cfg_hit;
-    s2_cfg_word  <= s1_cfg_word;
-    s2_seq_hit   <= seq_hit | s1_seq_hit;
-    s2_seq_gen   <= seq_hit ? seq_wb_gen : s1_seq_gen;
-    s2_seq_snoop <= seq_hit ? seq_wb_word : s1_seq_word;
-    s2_sv_hit    <= sv_hit | s1_sv_hit;
-    s2_sv_snoop  <= sv_hit ? sv_wb_image : s1_sv_image;
+    s2_cfg_q         <= cfg_rdata[9:0];
+    s2_cfg_through_q <= cfg_b_rdata[9:0];
+    s2_sv0_q         <= sv0_rdata;
+    s2_sv1_q         <= sv1_rdata;
+    s2_sv2_q         <= sv2_rdata;
+    s2_sv3_q         <= sv3_rdata;
+    s2_kind          <= s1_kind;
+    s2_client        <= s1_client;
+    s2_seq           <= s1_seq;
+    s2_sum           <= s1_sum;
+    s2_diff          <= s1_diff;
+    s2_hw            <= s1_hw;
+    s2_cfg_hit       <= s1_cfg_hit;
+    s2_request_hit   <= request_hit;
+    s2_request_value <= cfg_b_wdata[1];
+    s2_seq_hit       <= seq_hit | s1_seq_hit;
+    s2_seq_snoop     <= seq_hit ? seq_wb_word : s1_seq_word;
+    s2_sv_hit        <= sv_hit | s1_sv_hit;
+    s2_sv_snoop      <= sv_hit ? sv_wb_image : s1_sv_image;
   end
 
   // CONFIGURATION AND STATE AS READ
 
-  assign s2_cfg      = s2_cfg_hit ? s2_cfg_word : s2_cfg_q;
+  logic [9:0] cfg_read;
+
+  assign cfg_read    = s2_cfg_hit ? s2_cfg_through_q : s2_cfg_q;
+  assign s2_cfg      = {cfg_read[9:2], s2_request_hit ? s2_request_value : cfg_read[1], cfg_read[0]};
   assign s2_seq_word = s2_seq_hit ? s2_seq_snoop : s2_sv3_q;
   assign s2_image    = s2_sv_hit ? s2_sv_snoop : {s2_sv2_q, s2_sv1_q, s2_sv0_q};
 

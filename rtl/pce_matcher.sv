@@ -13,19 +13,30 @@ module pce_matcher (
   input  logic [15:0]     s2_seq,
   input  logic [9:0]      s2_cfg,
   input  logic [31:0]     s2_seq_word,
-  input  logic            s2_seq_hit,
-  input  logic            s2_seq_gen,
   input  logic [95:0]     s2_image,
 
-  // Older records in S6 to S12 (write, client) and S6 to S13 (flags)
+  // Older records in S6 to S12 (write, client, restart) and S6 to S13 (flags)
   input  logic [6:0]      tap_write,
   input  logic [6:0][9:0] tap_client,
-  input  logic [7:0]      tap_gen,
+  input  logic [6:0]      tap_restart,
+  input  logic [7:0][1:0] tap_gen,
   input  logic [7:0][3:0] tap_flags,
 
   input  logic [95:0]     sv_wb_image,
+  input  logic [1:0]      sv_wb_gen,
   input  logic            sweep_active,
   input  logic [9:0]      sweep_addr,
+
+  // u_cfg port B, for restart requests set in the S2 cycle
+  input  logic            cfg_b_men,
+  input  logic            cfg_b_wen,
+  input  logic [9:0]      cfg_b_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]     cfg_b_wdata,     // only the restart request is used
+  input  logic [31:0]     cfg_b_mask,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic            clear_valid,
+  output logic [9:0]      clear_client,
 
   // Sequence word write-back
   output logic            sv3_b_men,
@@ -34,7 +45,6 @@ module pce_matcher (
   output logic [31:0]     sv3_b_wdata,
   output logic            seq_wb_valid,
   output logic [9:0]      seq_wb_client,
-  output logic            seq_wb_gen,
   output logic [31:0]     seq_wb_word,
 
   // Timestamp access
@@ -52,7 +62,8 @@ module pce_matcher (
   output logic            s5_valid,
   output logic            s5_writer,
   output logic [9:0]      s5_client,
-  output logic            s5_gen,
+  output logic [1:0]      s5_gen,
+  output logic            s5_restart,
   output logic [3:0]      s5_kind,
   output logic            s5_complete,
   output logic            s5_advance,
@@ -92,7 +103,7 @@ module pce_matcher (
   // S3 CONFIGURATION
 
   logic       enable;
-  logic       gen;
+  logic       request;
   logic [3:0] port;
   logic [2:0] profile;
   logic       two_step;
@@ -100,7 +111,7 @@ module pce_matcher (
   logic       active;
 
   assign enable   = s2_cfg[0];
-  assign gen      = s2_cfg[1];
+  assign request  = s2_cfg[1];
   assign port     = s2_cfg[5:2];
   assign profile  = s2_cfg[8:6];
   assign two_step = s2_cfg[9];
@@ -118,11 +129,14 @@ module pce_matcher (
   logic [9:0]        s1_client;
   logic              s3_writer;
   logic [9:0]        s3_client;
-  logic              s3_gen;
+  logic [1:0]        s3_gen;
+  logic              s3_restart;
+  logic              s3_renewed;
   logic [95:0]       s3_image;
   logic              s4_writer;
   logic [9:0]        s4_client;
-  logic              s4_gen;
+  logic [1:0]        s4_gen;
+  logic              s4_restart;
   logic [95:0]       s4_image;
 
   logic [10:0]       early_write;
@@ -162,43 +176,61 @@ module pce_matcher (
     s2_source_hit <= early_hit;
   end
 
+  // S3 RESTART DECISION
+
+  // The record one ahead clears its client's request at this edge, so the
+  // request as read is already consumed.
+  logic       ahead_clear;
+  logic       restart;
+  logic       renew;
+
+  assign ahead_clear = s2_source_hit[0] & s3_restart & ~s3_renewed;
+  assign restart     = active & request & ~ahead_clear;
+
+  // A request set at this edge is newer than the one being consumed, so the
+  // clear at S4 is left out.
+  assign renew = cfg_b_men & cfg_b_wen & cfg_b_mask[1] & cfg_b_wdata[1] & (cfg_b_addr == s2_client);
+
   // S3 FLAG FORWARDING
 
   // The nearest source wins, then the word as read.
-  logic [10:0]       source_gen;
+  logic [10:0][1:0]  source_gen;
+  logic [9:0]        source_restart;
   logic [10:0][3:0]  source_flags;
   logic [10:0]       source_first;
   logic              source_seen;
   logic [3:0]        forward_flags;
-  logic              forward_gen;
+  logic [1:0]        forward_gen;
   logic [3:0]        flags_raw;
-  logic              flags_gen;
+  logic [1:0]        base_gen;
+  logic [1:0]        gen;
 
-  assign source_gen    = {tap_gen, s5_gen, s4_gen, s3_gen};
-  assign source_flags  = {tap_flags, s5_image[94:91], s4_image[94:91], s3_image[94:91]};
+  assign source_gen     = {tap_gen, s5_gen, s4_gen, s3_gen};
+  assign source_restart = {tap_restart, s5_restart, s4_restart, s3_restart};
+  assign source_flags   = {tap_flags, s5_image[94:91], s4_image[94:91], s3_image[94:91]};
 
   always_comb begin
-    source_seen  = 1'b0;
+    source_seen   = 1'b0;
     forward_flags = 4'b0000;
-    forward_gen   = 1'b0;
+    forward_gen   = 2'b00;
     for (int i = 0; i < 11; i++) begin
       source_first[i] = s2_source_hit[i] & ~source_seen;
       source_seen     = source_seen | s2_source_hit[i];
-      forward_flags    = forward_flags | (source_flags[i] & {4{source_first[i]}});
-      forward_gen      = forward_gen | (source_gen[i] & source_first[i]);
+      forward_flags   = forward_flags | (source_flags[i] & {4{source_first[i]}});
+      forward_gen     = forward_gen | (source_gen[i] & {2{source_first[i]}});
     end
   end
 
   assign flags_raw = source_seen ? forward_flags : s2_image[94:91];
-  assign flags_gen = source_seen ? forward_gen : s2_image[95];
+  assign base_gen  = source_seen ? forward_gen : {1'b0, s2_image[95]};
+  assign gen       = base_gen + {1'b0, restart};
 
-  // S3 SEQUENCE WORD AND GENERATION
+  // S3 SEQUENCE WORD AND FLAGS
 
-  // The sequence word in flight is the one on port B now, from S3. A word
-  // read from the memory belongs to the generation that the flags resolve to.
+  // The sequence word in flight is the one on port B now, from S3. A restart
+  // keeps the Delay_Req sequence ID running.
   logic        seq_forward;
   logic [31:0] seq_raw;
-  logic        seq_gen;
   logic [31:0] seq_word;
   logic [3:0]  flags;
   logic        f1;
@@ -206,11 +238,10 @@ module pce_matcher (
   logic        f3;
   logic        f4;
 
-  assign seq_forward  = s2_source_hit[0];
-  assign seq_raw  = seq_forward ? seq_wb_word : s2_seq_word;
-  assign seq_gen  = seq_forward ? seq_wb_gen : (s2_seq_hit ? s2_seq_gen : flags_gen);
-  assign seq_word = (seq_gen == gen) ? seq_raw : 32'd0;
-  assign flags    = (flags_gen == gen) ? flags_raw : 4'b0000;
+  assign seq_forward = s2_source_hit[0];
+  assign seq_raw     = seq_forward ? seq_wb_word : s2_seq_word;
+  assign seq_word    = {restart ? 16'd0 : seq_raw[31:16], seq_raw[15:0]};
+  assign flags       = restart ? 4'b0000 : flags_raw;
 
   assign f1 = flags[0];
   assign f2 = flags[1];
@@ -219,13 +250,16 @@ module pce_matcher (
 
   // S3 SERVO WORDS AS READ
 
+  // The words as read predate any restart still in S3 to S12.
   logic        copy_hit;
+  logic        copy_stale;
   logic [95:0] copy_raw;
   logic [90:0] copy;
 
-  assign copy_hit = s2_source_hit[10];
-  assign copy_raw = copy_hit ? sv_wb_image : s2_image;
-  assign copy     = (copy_raw[95] == gen) ? copy_raw[90:0] : 91'd0;
+  assign copy_hit   = s2_source_hit[10];
+  assign copy_stale = restart | (|(s2_source_hit[9:0] & source_restart));
+  assign copy_raw   = copy_hit ? sv_wb_image : s2_image;
+  assign copy       = copy_stale ? 91'd0 : copy_raw[90:0];
 
   // S3 EXCHANGE
 
@@ -305,13 +339,15 @@ module pce_matcher (
     s3_writer    <= active;
     s3_client    <= s2_client;
     s3_gen       <= gen;
+    s3_restart   <= restart;
+    s3_renewed   <= renew;
     s3_kind      <= kind;
     s3_complete  <= complete;
     s3_advance   <= advance;
     s3_profile   <= profile;
     s3_port      <= port;
     s3_seq_word  <= new_seq_word;
-    s3_image     <= {gen, new_flags, copy};
+    s3_image     <= {gen[0], new_flags, copy};
     s3_ts_access <= |kind;
     s3_ts_write  <= {kind[3], kind[1], kind[0], kind[2] | (kind[0] & ~two_step)};
     s3_events    <= {missed, dup_drop, seq_drop, known & ~enable, ~known};
@@ -327,8 +363,12 @@ module pce_matcher (
 
   assign seq_wb_valid  = s3_valid & s3_writer;
   assign seq_wb_client = s3_client;
-  assign seq_wb_gen    = s3_gen;
   assign seq_wb_word   = s3_seq_word;
+
+  // RESTART REQUEST CLEAR
+
+  assign clear_valid  = s3_valid & s3_restart & ~s3_renewed;
+  assign clear_client = s3_client;
 
   assign sv3_b_men   = sweep_active | seq_wb_valid;
   assign sv3_b_wen   = sweep_active | seq_wb_valid;
@@ -361,6 +401,7 @@ module pce_matcher (
     s4_writer    <= s3_writer;
     s4_client    <= s3_client;
     s4_gen       <= s3_gen;
+    s4_restart   <= s3_restart;
     s4_kind      <= s3_kind;
     s4_complete  <= s3_complete;
     s4_advance   <= s3_advance;
@@ -368,7 +409,7 @@ module pce_matcher (
     s4_desc      <= s3_kind[0];
     s4_desc_word <= {s3_seq_word[15:0], s3_port, s3_client};
     s4_wb_hit    <= s3_wb_hit[0];
-    s4_image     <= s4_hit ? {s3_image[95:91], (sv_wb_image[95] == s3_gen) ? sv_wb_image[90:0] : 91'd0} : s3_image;
+    s4_image     <= s4_hit ? {s3_image[95:91], (sv_wb_gen == s3_gen) ? sv_wb_image[90:0] : 91'd0} : s3_image;
   end
 
   // S5 DESCRIPTOR OUTPUT
@@ -397,11 +438,12 @@ module pce_matcher (
     s5_writer   <= s4_writer;
     s5_client   <= s4_client;
     s5_gen      <= s4_gen;
+    s5_restart  <= s4_restart;
     s5_kind     <= s4_kind;
     s5_complete <= s4_complete;
     s5_advance  <= s4_advance;
     s5_profile  <= s4_profile;
-    s5_image    <= s5_hit ? {s4_image[95:91], (sv_wb_image[95] == s4_gen) ? sv_wb_image[90:0] : 91'd0} : s4_image;
+    s5_image    <= s5_hit ? {s4_image[95:91], (sv_wb_gen == s4_gen) ? sv_wb_image[90:0] : 91'd0} : s4_image;
   end
 
   always_ff @(posedge desc_gclk) begin

@@ -23,7 +23,12 @@ module pce_regs #(
   output logic         cfg_b_wen,
   output logic [9:0]   cfg_b_addr,
   output logic [31:0]  cfg_b_wdata,
+  output logic [31:0]  cfg_b_mask,
   input  logic [31:0]  cfg_b_rdata,
+
+  // Restart request clear from S3
+  input  logic         clear_valid,
+  input  logic [9:0]   clear_client,
 
   // Sweep
   output logic         sweep_active,
@@ -108,6 +113,7 @@ module pce_regs #(
   logic       mapped;
   logic       exec;
   logic       access_ok;
+  logic       table_wait;
   logic       reg_write;
   logic       table_read;
 
@@ -121,10 +127,12 @@ module pce_regs #(
   assign profile_limit = cmd_word_q[0];
   assign mapped        = is_id || is_index || is_data || is_counter || is_profile;
 
+  // A table access stays in EXEC while a restart clear holds port B.
   assign exec       = state_q == EXEC;
   assign access_ok  = core_ready_q && mapped && !(is_id && cmd_write_q);
-  assign reg_write  = exec && access_ok && cmd_write_q;
-  assign table_read = exec && access_ok && is_data && !cmd_write_q;
+  assign table_wait = exec && access_ok && is_data && clear_valid;
+  assign reg_write  = exec && access_ok && cmd_write_q && !table_wait;
+  assign table_read = exec && access_ok && is_data && !cmd_write_q && !table_wait;
 
   // CONTROL
   always_ff @(posedge free_clk or negedge rst_n) begin
@@ -139,7 +147,9 @@ module pce_regs #(
           end
         end
         EXEC: begin
-          if (table_read) begin
+          if (table_wait) begin
+            state_q <= EXEC;
+          end else if (table_read) begin
             state_q <= TABLE_READ;
           end else begin
             state_q <= ACKED;
@@ -207,6 +217,8 @@ module pce_regs #(
   end
 
   // U_CFG PORT B
+  // A table write leaves a pending restart request unless it sets bit 1, and
+  // a clear writes bit 1 alone.
   logic        table_write;
 
   assign table_write = reg_write && is_data;
@@ -217,11 +229,19 @@ module pce_regs #(
       cfg_b_wen   = 1'b1;
       cfg_b_addr  = sweep_addr_q;
       cfg_b_wdata = '0;
+      cfg_b_mask  = '1;
+    end else if (clear_valid) begin
+      cfg_b_men   = 1'b1;
+      cfg_b_wen   = 1'b1;
+      cfg_b_addr  = clear_client;
+      cfg_b_wdata = '0;
+      cfg_b_mask  = 32'h0000_0002;
     end else begin
       cfg_b_men   = table_write || table_read;
       cfg_b_wen   = table_write;
       cfg_b_addr  = table_index_q;
       cfg_b_wdata = cmd_wdata_q;
+      cfg_b_mask  = {30'h3FFF_FFFF, cmd_wdata_q[1], 1'b1};
     end
   end
 
@@ -342,7 +362,7 @@ module pce_regs #(
   logic        resp_err_q;
   logic [31:0] resp_rdata_q;
 
-  assign resp_load = (exec && !table_read) || (state_q == TABLE_RESP);
+  assign resp_load = (exec && !table_read && !table_wait) || (state_q == TABLE_RESP);
 
   pce_clock_gate u_resp_gate (
     .clk     (clk),

@@ -15,7 +15,8 @@ module pce_servo #(
   input  logic                   s11_valid,
   input  logic                   s11_writer,
   input  logic [9:0]             s11_client,
-  input  logic                   s11_gen,
+  input  logic [1:0]             s11_gen,
+  input  logic                   s11_restart,
   input  logic [3:0]             s11_kind,
   input  logic                   s11_complete,
   input  logic [7:0]             s11_profile,      // one-hot
@@ -33,10 +34,12 @@ module pce_servo #(
   output logic                   sv_wb_valid,
   output logic [9:0]             sv_wb_client,
   output logic [95:0]            sv_wb_image,
+  output logic [1:0]             sv_wb_gen,
 
   output logic [1:0]             tap_write,
   output logic [1:0][9:0]        tap_client,
-  output logic [1:0]             tap_gen,
+  output logic                   tap_restart,
+  output logic [1:0][1:0]        tap_gen,
   output logic [1:0][3:0]        tap_flags,
   output logic [26:0]            tap_filter,
 
@@ -145,7 +148,8 @@ module pce_servo #(
   // The record now in S12 is the one in S13 at this record's update.
   logic       s12_writer;
   logic [9:0] s12_client;
-  logic       s12_gen;
+  logic [1:0] s12_gen;
+  logic       s12_restart;
   logic       ahead_hit;
   logic       use_ahead;
   logic       use_copy;
@@ -184,10 +188,11 @@ module pce_servo #(
     s12_writer        <= s11_writer;
     s12_client        <= s11_client;
     s12_gen           <= s11_gen;
+    s12_restart       <= s11_restart;
     s12_kind          <= s11_kind;
     s12_complete      <= s11_complete;
     s12_image[95:64]  <= s11_image[95:64];
-    s12_image[63:0]   <= (s12_hit & (sv_wb_image[95] == s11_gen)) ? sv_wb_image[63:0] : (s12_hit ? 64'd0 : s11_image[63:0]);
+    s12_image[63:0]   <= (s12_hit & (sv_wb_gen == s11_gen)) ? sv_wb_image[63:0] : (s12_hit ? 64'd0 : s11_image[63:0]);
     s12_phase_advance <= s11_phase_advance;
     s12_phase_corr    <= phase_corr;
     s12_rate_corr     <= rate_corr;
@@ -219,7 +224,7 @@ module pce_servo #(
 
   logic                s13_gclk;
   logic                s13_writer;
-  logic                s13_gen;
+  logic [1:0]          s13_gen;
   logic                s13_complete;
   logic                s13_by_egress;
   logic                s13_step;
@@ -253,6 +258,7 @@ module pce_servo #(
   assign sv_wb_valid  = s13_valid & s13_writer;
   assign sv_wb_client = s13_client;
   assign sv_wb_image  = s13_image;
+  assign sv_wb_gen    = s13_gen;
 
   assign sv_b_men   = sweep_active | sv_wb_valid;
   assign sv_b_wen   = sweep_active | sv_wb_valid;
@@ -262,8 +268,9 @@ module pce_servo #(
   // TAPS AND RESULT FIELDS
 
   assign tap_write  = {s13_valid & s13_writer, s12_valid & s12_writer};
-  assign tap_client = {s13_client, s12_client};
-  assign tap_gen    = {s13_gen, s12_gen};
+  assign tap_client  = {s13_client, s12_client};
+  assign tap_restart = s12_restart;
+  assign tap_gen     = {s13_gen, s12_gen};
   assign tap_flags  = {s13_image[94:91], s12_image[94:91]};
   assign tap_filter = s12_image[90:64];
 

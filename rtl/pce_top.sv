@@ -71,7 +71,10 @@ module pce_top #(
   logic        cfg_b_wen;
   logic [9:0]  cfg_b_addr;
   logic [31:0] cfg_b_wdata;
+  logic [31:0] cfg_b_mask;
   logic [31:0] cfg_b_rdata;
+  logic        clear_valid;
+  logic [9:0]  clear_client;
 
   logic        sweep_active;
   logic [9:0]  sweep_addr;
@@ -118,7 +121,10 @@ module pce_top #(
     .cfg_b_wen    (cfg_b_wen),
     .cfg_b_addr   (cfg_b_addr),
     .cfg_b_wdata  (cfg_b_wdata),
+    .cfg_b_mask   (cfg_b_mask),
     .cfg_b_rdata  (cfg_b_rdata),
+    .clear_valid  (clear_valid),
+    .clear_client (clear_client),
     .sweep_active (sweep_active),
     .sweep_addr   (sweep_addr),
     .prof_gain    (prof_gain),
@@ -148,7 +154,9 @@ module pce_top #(
   logic [9:0]  sv3_b_addr;
   logic [31:0] sv3_b_wdata;
 
-  pce_sram_2p_1024x32 u_cfg (
+  pce_sram_2p_1024x32 #(
+    .B_WRITE_THROUGH (1'b1)
+  ) u_cfg (
     .clk     (core_clk),
     .test_en (scan_en),
     .a_men   (state_rd_men),
@@ -160,6 +168,7 @@ module pce_top #(
     .b_wen   (cfg_b_wen),
     .b_addr  (cfg_b_addr),
     .b_wdata (cfg_b_wdata),
+    .b_mask  (cfg_b_mask),
     .b_rdata (cfg_b_rdata)
   );
 
@@ -175,6 +184,7 @@ module pce_top #(
     .b_wen   (sv_b_wen),
     .b_addr  (sv_b_addr),
     .b_wdata (sv_b_wdata[31:0]),
+    .b_mask  ('1),
     .b_rdata ()
   );
 
@@ -190,6 +200,7 @@ module pce_top #(
     .b_wen   (sv_b_wen),
     .b_addr  (sv_b_addr),
     .b_wdata (sv_b_wdata[63:32]),
+    .b_mask  ('1),
     .b_rdata ()
   );
 
@@ -205,6 +216,7 @@ module pce_top #(
     .b_wen   (sv_b_wen),
     .b_addr  (sv_b_addr),
     .b_wdata (sv_b_wdata[95:64]),
+    .b_mask  ('1),
     .b_rdata ()
   );
 
@@ -220,6 +232,7 @@ module pce_top #(
     .b_wen   (sv3_b_wen),
     .b_addr  (sv3_b_addr),
     .b_wdata (sv3_b_wdata),
+    .b_mask  ('1),
     .b_rdata ()
   );
 
@@ -281,11 +294,11 @@ module pce_top #(
 
   logic        seq_wb_valid;
   logic [9:0]  seq_wb_client;
-  logic        seq_wb_gen;
   logic [31:0] seq_wb_word;
   logic        sv_wb_valid;
   logic [9:0]  sv_wb_client;
   logic [95:0] sv_wb_image;
+  logic [1:0]  sv_wb_gen;
 
   // S0 TO S2
 
@@ -299,8 +312,6 @@ module pce_top #(
   logic [63:0]  s2_hw;
   logic [9:0]   s2_cfg;
   logic [31:0]  s2_seq_word;
-  logic         s2_seq_hit;
-  logic         s2_seq_gen;
   logic [95:0]  s2_image;
 
   pce_ingress u_ingress (
@@ -314,9 +325,10 @@ module pce_top #(
     .cfg_b_wen      (cfg_b_wen),
     .cfg_b_addr     (cfg_b_addr),
     .cfg_b_wdata    (cfg_b_wdata),
+    .cfg_b_mask     (cfg_b_mask),
+    .cfg_b_rdata    (cfg_b_rdata),
     .seq_wb_valid   (seq_wb_valid),
     .seq_wb_client  (seq_wb_client),
-    .seq_wb_gen     (seq_wb_gen),
     .seq_wb_word    (seq_wb_word),
     .sv_wb_valid    (sv_wb_valid),
     .sv_wb_client   (sv_wb_client),
@@ -338,8 +350,6 @@ module pce_top #(
     .s2_hw          (s2_hw),
     .s2_cfg         (s2_cfg),
     .s2_seq_word    (s2_seq_word),
-    .s2_seq_hit     (s2_seq_hit),
-    .s2_seq_gen     (s2_seq_gen),
     .s2_image       (s2_image)
   );
 
@@ -347,7 +357,8 @@ module pce_top #(
 
   logic [6:0]       tap_write;
   logic [6:0][9:0]  tap_client;
-  logic [7:0]       tap_gen;
+  logic [6:0]       tap_restart;
+  logic [7:0][1:0]  tap_gen;
   logic [7:0][3:0]  tap_flags;
 
   logic        ts_access;
@@ -361,7 +372,8 @@ module pce_top #(
   logic        s5_valid;
   logic        s5_writer;
   logic [9:0]  s5_client;
-  logic        s5_gen;
+  logic [1:0]  s5_gen;
+  logic        s5_restart;
   logic [3:0]  s5_kind;
   logic        s5_complete;
   logic        s5_advance;
@@ -380,23 +392,29 @@ module pce_top #(
     .s2_seq         (s2_seq),
     .s2_cfg         (s2_cfg),
     .s2_seq_word    (s2_seq_word),
-    .s2_seq_hit     (s2_seq_hit),
-    .s2_seq_gen     (s2_seq_gen),
     .s2_image       (s2_image),
     .tap_write      (tap_write),
     .tap_client     (tap_client),
+    .tap_restart    (tap_restart),
     .tap_gen        (tap_gen),
     .tap_flags      (tap_flags),
     .sv_wb_image    (sv_wb_image),
+    .sv_wb_gen      (sv_wb_gen),
     .sweep_active   (sweep_active),
     .sweep_addr     (sweep_addr),
+    .cfg_b_men      (cfg_b_men),
+    .cfg_b_wen      (cfg_b_wen),
+    .cfg_b_addr     (cfg_b_addr),
+    .cfg_b_wdata    (cfg_b_wdata),
+    .cfg_b_mask     (cfg_b_mask),
+    .clear_valid    (clear_valid),
+    .clear_client   (clear_client),
     .sv3_b_men      (sv3_b_men),
     .sv3_b_wen      (sv3_b_wen),
     .sv3_b_addr     (sv3_b_addr),
     .sv3_b_wdata    (sv3_b_wdata),
     .seq_wb_valid   (seq_wb_valid),
     .seq_wb_client  (seq_wb_client),
-    .seq_wb_gen     (seq_wb_gen),
     .seq_wb_word    (seq_wb_word),
     .ts_access      (ts_access),
     .ts_write       (ts_write),
@@ -411,6 +429,7 @@ module pce_top #(
     .s5_writer      (s5_writer),
     .s5_client      (s5_client),
     .s5_gen         (s5_gen),
+    .s5_restart     (s5_restart),
     .s5_kind        (s5_kind),
     .s5_complete    (s5_complete),
     .s5_advance     (s5_advance),
@@ -461,13 +480,15 @@ module pce_top #(
 
   logic [2:0]       vclock_tap_write;
   logic [2:0][9:0]  vclock_tap_client;
-  logic [2:0]       vclock_tap_gen;
+  logic [2:0]       vclock_tap_restart;
+  logic [2:0][1:0]  vclock_tap_gen;
   logic [2:0][3:0]  vclock_tap_flags;
 
   logic                  s8_valid;
   logic                  s8_writer;
   logic [9:0]            s8_client;
-  logic                  s8_gen;
+  logic [1:0]            s8_gen;
+  logic                  s8_restart;
   logic [3:0]            s8_kind;
   logic                  s8_complete;
   logic                  s8_advance;
@@ -490,6 +511,7 @@ module pce_top #(
     .s5_writer      (s5_writer),
     .s5_client      (s5_client),
     .s5_gen         (s5_gen),
+    .s5_restart     (s5_restart),
     .s5_kind        (s5_kind),
     .s5_complete    (s5_complete),
     .s5_advance     (s5_advance),
@@ -503,14 +525,17 @@ module pce_top #(
     .sv_wb_valid    (sv_wb_valid),
     .sv_wb_client   (sv_wb_client),
     .sv_wb_image    (sv_wb_image),
+    .sv_wb_gen      (sv_wb_gen),
     .tap_write      (vclock_tap_write),
     .tap_client     (vclock_tap_client),
+    .tap_restart    (vclock_tap_restart),
     .tap_gen        (vclock_tap_gen),
     .tap_flags      (vclock_tap_flags),
     .s8_valid       (s8_valid),
     .s8_writer      (s8_writer),
     .s8_client      (s8_client),
     .s8_gen         (s8_gen),
+    .s8_restart     (s8_restart),
     .s8_kind        (s8_kind),
     .s8_complete    (s8_complete),
     .s8_advance     (s8_advance),
@@ -528,18 +553,21 @@ module pce_top #(
 
   logic [2:0]       delay_tap_write;
   logic [2:0][9:0]  delay_tap_client;
-  logic [2:0]       delay_tap_gen;
+  logic [2:0]       delay_tap_restart;
+  logic [2:0][1:0]  delay_tap_gen;
   logic [2:0][3:0]  delay_tap_flags;
   logic [1:0]       servo_tap_write;
   logic [1:0][9:0]  servo_tap_client;
-  logic [1:0]       servo_tap_gen;
+  logic             servo_tap_restart;
+  logic [1:0][1:0]  servo_tap_gen;
   logic [1:0][3:0]  servo_tap_flags;
   logic [26:0]      servo_tap_filter;
 
   logic                  s11_valid;
   logic                  s11_writer;
   logic [9:0]            s11_client;
-  logic                  s11_gen;
+  logic [1:0]            s11_gen;
+  logic                  s11_restart;
   logic [3:0]            s11_kind;
   logic                  s11_complete;
   logic [7:0]            s11_profile;
@@ -560,6 +588,7 @@ module pce_top #(
     .s8_writer        (s8_writer),
     .s8_client        (s8_client),
     .s8_gen           (s8_gen),
+    .s8_restart       (s8_restart),
     .s8_kind          (s8_kind),
     .s8_complete      (s8_complete),
     .s8_advance       (s8_advance),
@@ -574,18 +603,21 @@ module pce_top #(
     .sv_wb_valid      (sv_wb_valid),
     .sv_wb_client     (sv_wb_client),
     .sv_wb_image      (sv_wb_image),
+    .sv_wb_gen        (sv_wb_gen),
     .servo_tap_write  (servo_tap_write),
     .servo_tap_client (servo_tap_client),
     .servo_tap_gen    (servo_tap_gen),
     .servo_tap_filter (servo_tap_filter),
     .tap_write        (delay_tap_write),
     .tap_client       (delay_tap_client),
+    .tap_restart      (delay_tap_restart),
     .tap_gen          (delay_tap_gen),
     .tap_flags        (delay_tap_flags),
     .s11_valid        (s11_valid),
     .s11_writer       (s11_writer),
     .s11_client       (s11_client),
     .s11_gen          (s11_gen),
+    .s11_restart      (s11_restart),
     .s11_kind         (s11_kind),
     .s11_complete     (s11_complete),
     .s11_profile      (s11_profile),
@@ -619,6 +651,7 @@ module pce_top #(
     .s11_writer       (s11_writer),
     .s11_client       (s11_client),
     .s11_gen          (s11_gen),
+    .s11_restart      (s11_restart),
     .s11_kind         (s11_kind),
     .s11_complete     (s11_complete),
     .s11_profile      (s11_profile),
@@ -634,8 +667,10 @@ module pce_top #(
     .sv_wb_valid      (sv_wb_valid),
     .sv_wb_client     (sv_wb_client),
     .sv_wb_image      (sv_wb_image),
+    .sv_wb_gen        (sv_wb_gen),
     .tap_write        (servo_tap_write),
     .tap_client       (servo_tap_client),
+    .tap_restart      (servo_tap_restart),
     .tap_gen          (servo_tap_gen),
     .tap_flags        (servo_tap_flags),
     .tap_filter       (servo_tap_filter),
@@ -669,10 +704,11 @@ module pce_top #(
   // FORWARDING TAPS AND COUNTERS
 
   // S13's write and client reach the matcher through S12, a cycle early.
-  assign tap_write  = {servo_tap_write[0], delay_tap_write, vclock_tap_write};
-  assign tap_client = {servo_tap_client[0], delay_tap_client, vclock_tap_client};
-  assign tap_gen    = {servo_tap_gen, delay_tap_gen, vclock_tap_gen};
-  assign tap_flags  = {servo_tap_flags, delay_tap_flags, vclock_tap_flags};
+  assign tap_write   = {servo_tap_write[0], delay_tap_write, vclock_tap_write};
+  assign tap_client  = {servo_tap_client[0], delay_tap_client, vclock_tap_client};
+  assign tap_restart = {servo_tap_restart, delay_tap_restart, vclock_tap_restart};
+  assign tap_gen     = {servo_tap_gen, delay_tap_gen, vclock_tap_gen};
+  assign tap_flags   = {servo_tap_flags, delay_tap_flags, vclock_tap_flags};
 
   assign events = {drop_events, result_event, dreq_event, rx_event};
 

@@ -9,7 +9,8 @@ module pce_vclock #(
   input  logic                   s5_valid,
   input  logic                   s5_writer,
   input  logic [9:0]             s5_client,
-  input  logic                   s5_gen,
+  input  logic [1:0]             s5_gen,
+  input  logic                   s5_restart,
   input  logic [3:0]             s5_kind,
   input  logic                   s5_complete,
   input  logic                   s5_advance,
@@ -24,16 +25,19 @@ module pce_vclock #(
   input  logic                   sv_wb_valid,
   input  logic [9:0]             sv_wb_client,
   input  logic [95:0]            sv_wb_image,
+  input  logic [1:0]             sv_wb_gen,
 
   output logic [2:0]             tap_write,
   output logic [2:0][9:0]        tap_client,
-  output logic [2:0]             tap_gen,
+  output logic [2:0]             tap_restart,
+  output logic [2:0][1:0]        tap_gen,
   output logic [2:0][3:0]        tap_flags,
 
   output logic                   s8_valid,
   output logic                   s8_writer,
   output logic [9:0]             s8_client,
-  output logic                   s8_gen,
+  output logic [1:0]             s8_gen,
+  output logic                   s8_restart,
   output logic [3:0]             s8_kind,
   output logic                   s8_complete,
   output logic                   s8_advance,
@@ -111,7 +115,8 @@ module pce_vclock #(
   logic        s6_hit;
   logic        s6_writer;
   logic [9:0]  s6_client;
-  logic        s6_gen;
+  logic [1:0]  s6_gen;
+  logic        s6_restart;
   logic [3:0]  s6_kind;
   logic        s6_complete;
   logic        s6_advance;
@@ -135,11 +140,12 @@ module pce_vclock #(
     s6_writer      <= s5_writer;
     s6_client      <= s5_client;
     s6_gen         <= s5_gen;
+    s6_restart     <= s5_restart;
     s6_kind        <= s5_kind;
     s6_complete    <= s5_complete;
     s6_advance     <= s5_advance;
     s6_profile     <= s5_profile;
-    s6_image       <= s6_hit ? {s5_image[95:91], (sv_wb_image[95] == s5_gen) ? sv_wb_image[90:0] : 91'd0} : s5_image;
+    s6_image       <= s6_hit ? {s5_image[95:91], (sv_wb_gen == s5_gen) ? sv_wb_image[90:0] : 91'd0} : s5_image;
     s6_elapsed     <= elapsed;
     s6_elapsed_sat <= ~span_fits;
     s6_diff_21     <= t2 - t1;
@@ -156,7 +162,8 @@ module pce_vclock #(
   logic                              s7_hit;
   logic                              s7_writer;
   logic [9:0]                        s7_client;
-  logic                              s7_gen;
+  logic [1:0]                        s7_gen;
+  logic                              s7_restart;
   logic [3:0]                        s7_kind;
   logic                              s7_complete;
   logic                              s7_advance;
@@ -186,11 +193,12 @@ module pce_vclock #(
     s7_writer       <= s6_writer;
     s7_client       <= s6_client;
     s7_gen          <= s6_gen;
+    s7_restart      <= s6_restart;
     s7_kind         <= s6_kind;
     s7_complete     <= s6_complete;
     s7_advance      <= s6_advance;
     s7_profile      <= s6_profile;
-    s7_image        <= s7_hit ? {s6_image[95:91], (sv_wb_image[95] == s6_gen) ? sv_wb_image[90:0] : 91'd0} : s6_image;
+    s7_image        <= s7_hit ? {s6_image[95:91], (sv_wb_gen == s6_gen) ? sv_wb_image[90:0] : 91'd0} : s6_image;
     s7_elapsed_sat  <= s6_elapsed_sat;
     s7_product_low  <= product_low;
     s7_product_high <= product_high;
@@ -221,11 +229,12 @@ module pce_vclock #(
     s8_writer      <= s7_writer;
     s8_client      <= s7_client;
     s8_gen         <= s7_gen;
+    s8_restart     <= s7_restart;
     s8_kind        <= s7_kind;
     s8_complete    <= s7_complete;
     s8_advance     <= s7_advance;
     s8_profile     <= s7_profile;
-    s8_image       <= s8_hit ? {s7_image[95:91], (sv_wb_image[95] == s7_gen) ? sv_wb_image[90:0] : 91'd0} : s7_image;
+    s8_image       <= s8_hit ? {s7_image[95:91], (sv_wb_gen == s7_gen) ? sv_wb_image[90:0] : 91'd0} : s7_image;
     s8_elapsed_sat <= s7_elapsed_sat;
     s8_product     <= product;
     s8_diff_21     <= s7_diff_21;
@@ -237,8 +246,9 @@ module pce_vclock #(
   // FLAG TAPS
 
   assign tap_write  = {s8_valid & s8_writer, s7_valid & s7_writer, s6_valid & s6_writer};
-  assign tap_client = {s8_client, s7_client, s6_client};
-  assign tap_gen    = {s8_gen, s7_gen, s6_gen};
+  assign tap_client  = {s8_client, s7_client, s6_client};
+  assign tap_restart = {s8_restart, s7_restart, s6_restart};
+  assign tap_gen     = {s8_gen, s7_gen, s6_gen};
   assign tap_flags  = {s8_image[94:91], s7_image[94:91], s6_image[94:91]};
 
 endmodule

@@ -97,25 +97,16 @@ begin
   endfor;
 end;
 
+-- A stamp still in flight when its Delay_Req ID comes round again is
+-- removed, restart or not, which stands in for the 16-bit wrap.
 procedure RetireDelayReq(sequence: SequenceId);
 begin
   for slot: Slot do
     if network[slot].used & network[slot].sequence = sequence &
-       (network[slot].kind = EGRESS | network[slot].kind = DELAY_RESP) &
-       network[slot].epoch = epoch then
+       (network[slot].kind = EGRESS | network[slot].kind = DELAY_RESP) then
       Free(slot);
     endif;
   endfor;
-end;
-
--- Egress reports and Delay_Resps of Delay_Reqs sent before the latest restart
-function StaleInFlight(): boolean;
-begin
-  return exists slot: Slot do
-    network[slot].used &
-    (network[slot].kind = EGRESS | network[slot].kind = DELAY_RESP) &
-    network[slot].epoch != epoch
-  endexists;
 end;
 
 -- CHECKS
@@ -338,10 +329,8 @@ endrule;
 -- DELIVERY, LOSS AND DUPLICATION
 
 ruleset slot: Slot do
-  -- Stamps of Delay_Reqs sent before a restart must have arrived or been
-  -- lost before the client takes its next Sync.
   rule "deliver"
-    network[slot].used & (network[slot].kind != SYNC | !StaleInFlight())
+    network[slot].used
   ==>
   var message: Message;
   begin
@@ -393,9 +382,10 @@ begin
   enable := true;
 endrule;
 
--- A restart toggles the generation, so the next record finds zero state.
+-- A restart gives the next record zero state but keeps the Delay_Req
+-- sequence ID, and stamps from before it may still be in flight.
 rule "restart"
-  !StaleInFlight()
+  true
 ==>
 begin
   result_now := false;
@@ -406,7 +396,6 @@ begin
   f3 := false;
   f4 := false;
   sync_sequence := 0;
-  delay_req_sequence := 0;
   anchor := false;
   undefine t1;
   undefine t2;
