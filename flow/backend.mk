@@ -3,7 +3,7 @@
 
 include tools/backend.mk
 
-.PHONY: cts route final gds picture eco
+.PHONY: cts route final gds picture eco cell-causes
 
 SHIFT_SDC = constraints/shift.sdc
 export SHIFT_SDC
@@ -28,9 +28,11 @@ export BACKEND_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfr
   sg13g2_antennanp sg13g2_ebufn* sg13g2_einvn*
 
 # ROUTING SETTINGS
-# Global routing leaves most of Metal2 and Metal3 to pin access, which
-# shortens detailed routing on this kit.
-export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Global routing keeps a fifth of Metal2 and under a third of Metal3 for pin
+# access. The 20 um channels between the middle row's SRAMs hold no pins and
+# carry the nets between band A and band B on Metal2 and Metal4, and a larger
+# Metal2 share left them short of tracks.
+export ROUTING_ADJUSTMENTS = Metal2 0.2 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
@@ -46,7 +48,8 @@ export LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 BACKEND_SETTINGS = $(CORE_CLOCK_PORT) $(CONSTANT_PORTS) $(CLOCK_TRUNK_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(TRUNK_BUFFER_PADDING) \
   $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_UNCERTAINTY) $(BACKEND_DONT_USE) $(ROUTING_ADJUSTMENTS) \
-  $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(ROUTE_ITERATIONS) $(FILL_CELLS)
+  $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
+  $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN)
 
 BACKEND_RUN = FUNC_SDC=$(FUNC_SDC) $(ROUTER_RUN)
 BACKEND_SCRIPTS = flow/common.tcl flow/backend.mk tools/backend.mk $(BACKEND_TOOL_PROCS)
@@ -109,6 +112,13 @@ $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/gds.sha
 	$(call stream_gds,$(FINAL_DEF),$@)
 
 gds: $(FINAL_DIR)/$(DESIGN_TOP).gds
+
+# CELLS BY CAUSE
+# Cells of each stage's database, counted under the step that put them in.
+cell-causes: $(FINAL_DEF)
+	$(PYTHON) flow/cell_causes.py synth=$(SYNTH_NETLIST) global=$(PLACE_DIR)/global.def \
+	  place=$(PLACE_DIR)/place.def cts=$(CTS_DIR)/cts.def route=$(ROUTE_DIR)/route.def \
+	  final=$(FINAL_DEF) --lef $(CELL_LEF) | tee $(FINAL_DIR)/cell_causes.txt
 
 # PICTURE
 # PICTURE_OUTPUT=doc/layout.png renews the README's picture.

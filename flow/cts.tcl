@@ -26,11 +26,24 @@ set block [ord::get_db_block]
 # ROWS OF MACROS
 # The halos fall into three rows, south to north. Band B lies between the
 # south and middle rows, band A between the middle and north rows, and the
-# west channel runs beside the middle row.
+# west channel runs beside the middle row. Only blockages that hold a macro
+# are halos, since placement adds one of its own.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
 set halos {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend halos [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach macro_box $macro_boxes {
+    if {[$box xMin] <= [$macro_box xMin] && [$box xMax] >= [$macro_box xMax]
+        && [$box yMin] <= [$macro_box yMin] && [$box yMax] >= [$macro_box yMax]} {
+      lappend halos [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      break
+    }
+  }
 }
 set rows {}
 set row {}
@@ -245,7 +258,7 @@ foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports $::env(CONSTANT_PORTS)]
 }
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 set_scene func_slow

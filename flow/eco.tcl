@@ -106,7 +106,7 @@ foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports $::env(CONSTANT_PORTS)]
 }
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 set_scene func_slow

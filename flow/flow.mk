@@ -7,12 +7,12 @@ export PYTHONDONTWRITEBYTECODE = 1
 
 include flow/config/design.mk flow/config/synth.mk flow/config/floorplan.mk \
   flow/config/pins.mk flow/config/grid.mk flow/config/place.mk flow/config/scan.mk \
-  flow/config/timing.mk
+  flow/config/timing.mk flow/config/repair.mk
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pins scan grid place timing equiv flow-check flow-check-test flow-ci flow-ci-test \
-  placement-check-case ir FORCE
+  placement-check-case ir feed-points feed-points-check feed-points-check-test FORCE
 
 # INPUT HASHES
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -26,7 +26,9 @@ endef
 # MANUFACTURABILITY RULES
 # The rule scripts write the reserved Metal5 tracks, the padding list and the
 # grid limits into the run-time copy of the kit, and the stages read them.
-MFG_OUT ?= build/kit
+# Each build folder keeps its own copy, so that builds side by side never
+# share one.
+MFG_OUT ?= $(FLOW_BUILD)/kit
 export MFG_TCL_DIR = $(MFG_OUT)/mfg
 
 $(FLOW_BUILD)/mfg.sha: FORCE
@@ -111,7 +113,8 @@ grid: $(GRID_DIR)/grid.odb
 PLACE_DIR = $(FLOW_BUILD)/place
 
 $(PLACE_DIR)/inputs.sha: $(GRID_DIR)/grid.odb $(FLOW_BUILD)/mfg.sha $(FUNC_SDC) flow/place.tcl flow/stitch.tcl flow/scan_chains.py \
-    flow/design_data.py flow/common.tcl flow/config/place.mk flow/config/scan.mk FORCE
+    flow/design_data.py flow/common.tcl flow/config/floorplan.mk flow/config/place.mk flow/config/scan.mk \
+    flow/config/repair.mk FORCE
 	$(call hash_inputs)
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha
@@ -180,7 +183,8 @@ $(PLACE_DIR)/checks.ok: $(PLACE_DIR)/place.odb $(FUNC_SDC) flow/checks.tcl
 	$(call placement_checks,$(FUNC_SDC),$(PLACE_DIR)/checks)
 	@touch $@
 
-flow-ci: $(PLACE_DIR)/timing_summary.txt $(PLACE_DIR)/checks.ok flow-check flow-check-test equiv flow-ci-test
+flow-ci: $(PLACE_DIR)/timing_summary.txt $(PLACE_DIR)/checks.ok flow-check flow-check-test equiv flow-ci-test \
+  feed-points-check feed-points-check-test
 
 # Each CI check must fail once on a bad input: constraints without port
 # delays, a constraint that names a missing port, and a netlist with one
@@ -210,5 +214,27 @@ ir: $(PLACE_DIR)/place.odb
 	STAGE_DIR=$(IR_DIR) STAGE_INPUT=$(PLACE_DIR)/place.odb FUNC_SDC=$(FUNC_SDC) \
 	  $(ROUTER_RUN) $(IR_DIR)/ir.log flow/ir.tcl > /dev/null
 	@grep -E '^(Net|Total power|Worstcase IR drop|Percentage drop)' $(IR_DIR)/ir.log
+
+# FEED POINTS
+# Sign-off's feed points are generated from the grid. feed-points writes them
+# into the configuration, and feed-points-check fails where the committed
+# table differs from what the grid gives.
+FEED_POINTS_CONFIG ?= signoff/pce.toml
+FEED_POINTS_RUN = $(PYTHON) flow/feed_points.py --def $(GRID_DIR)/grid.def --pitch $(IR_SOURCE_PITCH) \
+  --offset $(IR_SOURCE_OFFSET) --supplies $(POWER_NET) $(GROUND_NET)
+
+feed-points: $(GRID_DIR)/grid.odb
+	$(FEED_POINTS_RUN) --write $(FEED_POINTS_CONFIG)
+
+feed-points-check: $(GRID_DIR)/grid.odb
+	$(FEED_POINTS_RUN) --check $(FEED_POINTS_CONFIG)
+
+# The check must fail on a copy of the table with one point moved.
+feed-points-check-test: $(GRID_DIR)/grid.odb
+	@sed '0,/\["TopMetal1", \([0-9.]*\), 100.0\]/s//["TopMetal1", \1, 300.0]/' $(FEED_POINTS_CONFIG) \
+	  > $(FLOW_BUILD)/feed_points_moved.toml
+	@if $(FEED_POINTS_RUN) --check $(FLOW_BUILD)/feed_points_moved.toml > $(FLOW_BUILD)/feed_points_test.txt; then \
+	  echo "the check passed a moved feed point"; exit 1; \
+	else cat $(FLOW_BUILD)/feed_points_test.txt; echo "moved feed point caught"; fi
 
 FORCE:

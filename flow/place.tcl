@@ -8,6 +8,30 @@ set_wire_values
 # The rule scripts list the masters with five or more signal pins.
 source $::env(MFG_TCL_DIR)/padding.tcl
 
+# WEST CHANNEL CORNER
+# The top of the west channel lies level with the pin edge of the middle
+# row's west SRAM. Cells there, and the tie cells that its west pins draw,
+# filled the Metal3 and Metal5 tracks round the corner of its halo, where
+# the nets between the channel and band A also turn. A hard blockage keeps
+# that corner of the channel free.
+set block [ord::get_db_block]
+set corner_macro [$block findInst [lindex $::env(ROW_M) 0].u_mem]
+if {$corner_macro eq "NULL"} {
+  error "no SRAM at the west end of the middle row"
+}
+set macro_box [$corner_macro getBBox]
+set keepout [um $::env(CHANNEL_CORNER_KEEPOUT)]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= [$macro_box xMin] && [$box xMax] >= [$macro_box xMax]
+      && [$box yMin] <= [$macro_box yMin] && [$box yMax] >= [$macro_box yMax]} {
+    odb::dbBlockage_create $block [expr {[$box xMin] - $keepout}] [expr {[$macro_box yMax] - $keepout}] \
+      [$box xMin] [$box yMax]
+    puts "place: corner blockage west of [$corner_macro getName]"
+    break
+  }
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # SCAN CELLS FOR STITCHING

@@ -121,7 +121,7 @@ foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports $::env(CONSTANT_PORTS)]
 }
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 set_scene func_slow
@@ -159,6 +159,29 @@ route_details
 repair_routed_design $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(RCX_RULES) \
   [list -droute_end_iter $::env(ROUTE_ITERATIONS) {*}$::env(ROUTE_TOOL_ARGS)]
 sram_hold_margin $sram_clock_pins 0
+
+# LIMITS ON EXTRACTED WIRES
+# The routed repair mends only limits that are broken, so a net that detailed
+# routing took round the end of a macro row can stay inside the margin.
+# Slew and load are repaired again on the extracted wires, with the margin,
+# and the changed nets routed again.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(STAGE_DIR)/routed.spef
+read_spef $::env(STAGE_DIR)/routed.spef
+global_route -start_incremental
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $::env(CONSTANT_PORTS)]
+}
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_scene func_slow
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+route_details
 
 # ANTENNAS ON DETAILED ROUTES
 # Diodes come first, because they leave every wire where it is.

@@ -130,7 +130,7 @@ foreach port_name $::env(CONSTANT_PORTS) {
 # late paths their buffers and sizes, under ideal clocks. Hold waits for the
 # tree. The padding holds through legalization.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup
 source $::env(MFG_TCL_DIR)/padding.tcl
 detailed_placement

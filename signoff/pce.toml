@@ -145,6 +145,9 @@ reason = "held response, stable while the acknowledge is high, loaded on the APB
 # of each supply every 200 um and 100 um apart, so every TopMetal1 strap is
 # fed at each crossing with a chip strap of its own supply. The points stay
 # provisional until the chip fixes its own straps.
+# Generated: flow/feed_points.py writes the sources from the grid stage's
+# TopMetal1 straps (make feed-points), and make feed-points-check fails
+# where they differ.
 
 [power]
 sources.VDD = [

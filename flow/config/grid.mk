@@ -12,7 +12,11 @@ export GRID_STRIPE_WIDTH = 0.56
 export GRID_STRIPE_PITCH = 15.12
 export GRID_MACRO_STRIPE_PITCH = 7.56
 
-# Static drop estimate at the slow corner, fed where the chip's TopMetal2
-# straps are taken to cross the TopMetal1 straps.
+# The chip's TopMetal2 straps are taken as horizontal, IR_SOURCE_PITCH
+# apart and alternating between VDD and VSS, with the first, on VDD, at
+# IR_SOURCE_OFFSET from the block origin. The block is fed where they cross
+# TopMetal1 straps of their own supply, in sign-off's feed points and in the
+# static drop estimate at the slow corner.
 export IR_SUPPLY_VOLTS = 1.08
 export IR_SOURCE_PITCH = 100
+export IR_SOURCE_OFFSET = 100

@@ -7,3 +7,7 @@ export MAX_ROUTING_LAYER = Metal5
 # them, so they get their buffers one by one.
 export PORT_BUFFER_CELL = sg13g2_buf_2
 export CONSTANT_PORTS = $(SCAN_ENABLE_PORT) test_mode
+
+# Width and depth of the blockage at the top of the west channel, beside
+# the pin edge of the middle row's west SRAM.
+export CHANNEL_CORNER_KEEPOUT = 40
