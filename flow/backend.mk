@@ -96,17 +96,25 @@ $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 final: $(FINAL_DEF)
 
 # GDS
-# The kit's cell and SRAM layouts are read where they are installed.
+# The kit's cell and SRAM layouts are read where they are installed. The
+# block's own fill goes into the merged GDS alone and keeps off the reserved
+# Metal5 tracks. On Metal2 to Metal5 it stands 0.6 um from the block's
+# wires, over the kit's 0.42 um, because sign-off extracts the database
+# without it.
+FILL_WIRE_SPACING = 0.6
+
 define stream_gds
 $(KLAYOUT_PYTHON) flow/gds.py --def $(1) --top $(DESIGN_TOP) \
   --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS)) \
   --gds $(CELL_GDS) $(addprefix --gds ,$(MACRO_GDS)) --layer-map $(LAYER_MAP) \
-  --output $(2) > $(dir $(2))gds.log
-@tail -3 $(dir $(2))gds.log
+  --fill $(addprefix --macro ,$(MACRO_MASTERS)) --mfg-rules $(MFG_TCL_DIR)/rules.json \
+  --reserved-offset $(M5_RESERVED_OFFSET) --wire-spacing $(FILL_WIRE_SPACING) --threads $(FLOW_THREADS) \
+  --fill-report $(dir $(2))fill.json --output $(2) > $(dir $(2))gds.log
+@tail -13 $(dir $(2))gds.log
 endef
 
-$(FINAL_DIR)/gds.sha: $(FINAL_DEF) flow/gds.py flow/backend.mk FORCE
-	$(call hash_inputs)
+$(FINAL_DIR)/gds.sha: $(FINAL_DEF) $(FLOW_BUILD)/mfg.sha flow/gds.py flow/fill.py flow/backend.mk FORCE
+	$(call hash_inputs,$(M5_RESERVED_OFFSET) $(FILL_WIRE_SPACING))
 
 $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/gds.sha
 	$(call stream_gds,$(FINAL_DEF),$@)
@@ -150,8 +158,8 @@ $(ECO_FINAL_DEF): $(ECO_DIR)/final/inputs.sha
 	STAGE_DIR=$(@D) STAGE_INPUT=$(ECO_DIR)/eco.odb $(BACKEND_RUN) $(@D)/finish.log flow/finish.tcl > /dev/null
 	@cat $(@D)/final_summary.txt
 
-$(ECO_DIR)/final/gds.sha: $(ECO_FINAL_DEF) flow/gds.py flow/backend.mk FORCE
-	$(call hash_inputs)
+$(ECO_DIR)/final/gds.sha: $(ECO_FINAL_DEF) $(FLOW_BUILD)/mfg.sha flow/gds.py flow/fill.py flow/backend.mk FORCE
+	$(call hash_inputs,$(M5_RESERVED_OFFSET) $(FILL_WIRE_SPACING))
 
 $(ECO_DIR)/final/$(DESIGN_TOP).gds: $(ECO_DIR)/final/gds.sha
 	$(call stream_gds,$(ECO_FINAL_DEF),$@)

@@ -6,6 +6,8 @@ import sys
 
 import klayout.db as db
 
+import fill
+
 # The kit's SRAM layouts hold a few empty placeholder cells of their own.
 ALLOWED_EMPTY = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_"
                            r"(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
@@ -19,6 +21,8 @@ def main():
     parser.add_argument("--gds", action="append", required=True, help="layouts of the cells and macros")
     parser.add_argument("--layer-map", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--fill", action="store_true", help="add the block's own fill to the top cell")
+    fill.add_arguments(parser)
     args = parser.parse_args()
 
     # READ THE DEF
@@ -70,6 +74,15 @@ def main():
             labels += count
     if pin_shapes == 0 or labels == 0:
         sys.exit(f"gds: {pin_shapes} pin shapes and {labels} labels in the top cell")
+
+    # FILL
+    # Fill goes into the top cell as plain shapes on the kit's filler
+    # datatype, so the database and the cells stay as they were routed.
+    if args.fill:
+        try:
+            fill.run(layout, top, args)
+        except fill.FillError as error:
+            sys.exit(f"gds: {error}")
 
     layout.write(args.output)
     print(f"gds: {len(used) - 1} cells under {args.top}")

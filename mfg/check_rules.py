@@ -18,6 +18,7 @@ SECTIONS = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS", "NONDEFAULTRULES", "VIA
             "PINPROPERTIES", "COMPONENTMASKSHIFT"}
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 WIRING = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+KIT_LAYERS = "libs.tech/klayout/tech/sg13g2.lyp"
 
 
 class CannotRun(Exception):
@@ -303,6 +304,45 @@ def metal5_checks(metal5, wires, kit, scale):
     return results
 
 
+def kit_layers(kit):
+    """(layer, datatype) of every NAME.PURPOSE in the kit's layer table."""
+    path = os.path.join(kit, KIT_LAYERS)
+    if not os.path.isfile(path):
+        raise CannotRun(f"missing kit layer table {path}")
+    with open(path) as handle:
+        text = handle.read()
+    return {name: (int(layer), int(datatype)) for name, layer, datatype in
+            re.findall(r"<name>([^<]+)</name>\s*<source>(\d+)/(\d+)", text)}
+
+
+def gds_regions(gds_path, kit):
+    """Drawn and pin Metal5, Metal5 fill and the chip's layers of a merged GDS."""
+    import klayout.db as kdb
+
+    if not os.path.isfile(gds_path):
+        raise CannotRun(f"missing GDS {gds_path}")
+    layers = kit_layers(kit)
+    layout = kdb.Layout()
+    layout.read(gds_path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise CannotRun(f"the GDS has {len(tops)} top cells")
+    groups = {
+        "metal5": ["Metal5.drawing", "Metal5.pin"],
+        "fill": ["Metal5.filler"],
+        "chip": [name for name in layers if name.split(".")[0] in CHIP_LAYERS],
+    }
+    regions = {}
+    for group, names in groups.items():
+        region = kdb.Region()
+        for name in names:
+            index = layout.find_layer(*layers[name])
+            if index is not None:
+                region += kdb.Region(tops[0].begin_shapes_rec(index))
+        regions[group] = region.merged()
+    return layout.dbu, regions
+
+
 # RULE: PADDING
 
 def footprint(component, macro, units):
@@ -495,6 +535,7 @@ def main():
     parser.add_argument("--clock-port", default=CLOCK_PORT)
     parser.add_argument("--pin-access", type=float, default=1.0,
                         help="longest trunk wire off Metal4 and Metal5 taken as a way into a pin, um")
+    parser.add_argument("--gds", help="the merged and filled GDS of the same layout, checked too")
     parser.add_argument("--report", help="JSON file for the figures")
     args = parser.parse_args()
 
@@ -526,7 +567,7 @@ def run_checks(args):
         figures[rule] = figure
         if not ok:
             failures.append(rule)
-        print(f"{'pass' if ok else 'FAIL'}  {rule:<15} {str(figure):>7}  {text}{detail}")
+        print(f"{'pass' if ok else 'FAIL'}  {rule:<18} {str(figure):>7}  {text}{detail}")
 
     # TOPMETAL2
     metal5 = layer_named(layers, "Metal5")
@@ -580,6 +621,33 @@ def run_checks(args):
         count, closest = results[rule]
         detail = f" (closest {closest / scale:.3f} um)" if closest is not None else ""
         report(rule, count, label, count == 0, detail)
+
+    # MERGED GDS
+    # Fill lives in the GDS alone, so the reserved tracks and the chip's
+    # layers are checked again there, with fill held to the kit's fill
+    # spacing from the chip's wire.
+    if args.gds:
+        gds_dbu, gds = gds_regions(args.gds, args.kit)
+        if abs(gds_dbu - dbu) > 1e-9:
+            raise CannotRun(f"the GDS unit {gds_dbu} differs from the DEF's {dbu}")
+        chip_shapes = gds["chip"].count()
+        report("gds_chip_layers", chip_shapes, "GDS shapes on TopVia2 and TopMetal2, none allowed",
+               chip_shapes == 0)
+        on_track = (gds["metal5"] + gds["fill"]).merged() & wires
+        report("gds_reserved_track", on_track.count(), "GDS Metal5 and Metal5 fill shapes on reserved tracks",
+               on_track.is_empty())
+        results = metal5_checks(gds["metal5"], wires, kit, scale)
+        for rule, label in (("M5.b", f"GDS Metal5 under {kit['Mn_b']} um to a reserved wire"),
+                            ("M5.e", f"GDS Metal5 under {kit['Mn_e']} um to a reserved wire, wide"),
+                            ("M5.f", f"GDS Metal5 under {kit['Mn_f']} um to a reserved wire, very wide")):
+            count, closest = results[rule]
+            detail = f" (closest {closest / scale:.3f} um)" if closest is not None else ""
+            report(f"gds_{rule}", count, label, count == 0, detail)
+        pairs = wires.separation_check(gds["fill"], round(kit["MFil_c"] * scale))
+        closest = min((pair.distance() for pair in pairs.each()), default=None)
+        detail = f" (closest {closest / scale:.3f} um)" if closest is not None else ""
+        report("gds_M5Fil.c", pairs.count(), f"Metal5 fill under {kit['MFil_c']} um to a reserved wire",
+               pairs.count() == 0, f" ({gds['fill'].count()} fill shapes){detail}")
 
     # CLOCK TRUNK
     trunk, gate_inputs, registers = trunk_nets(design, macros, args.clock_port)
