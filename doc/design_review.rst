@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. A second pass over the plan and the
-requirements added cases 15 to 18. Each row gives the failing case, its
+requirements added cases 15 to 18. The Murphi models found cases 19 to 21,
+and a reading of the signed-off layout, its run records and its sign-off
+configuration ahead of the hand-off found cases 22 to 28. Each row gives
+the failing case, its
 severity, the fix now in the specification, and the run that covers it.
 Bench runs are named by their plusargs (``test=...``) and layout runs by
 their records in runs/.
@@ -165,8 +168,10 @@ their records in runs/.
        Delay_Req carries its own ID, which comes round every 65,536
        Delay_Reqs, restart or not. The timing rule on stamps from before a
        restart is removed.
-     - exchange model (``make model``, seen to fail with the ID reset);
-       model vectors (``test=model``)
+     - ``test=restart`` (stale Follow_Up, egress report and Delay_Resp
+       after the first new Delay_Req and before the new Sync, counted as
+       sequence drops); exchange model (``make model``, seen to fail with
+       the ID reset); model vectors (``test=model``)
    * - 20
      - Found by the pipeline model: two restarts with no write-back of the
        client in between return the generation to the stored value, and
@@ -179,8 +184,10 @@ their records in runs/.
        of its S1 cycle and clears the bit through port B at S4, unless a
        newer request landed at its S3 edge. Port B gives the clear priority
        over a table access.
-     - pipeline model (``make model``, seen to fail with toggled
-       requests); model vectors (``test=model``)
+     - ``test=restart`` (two and three requests with no record between,
+       a second request swept from 3 edges before to 6 after the consuming
+       record, updates in flight); pipeline model (``make model``, seen to
+       fail with toggled requests); model vectors (``test=model``)
    * - 21
      - Found while fixing case 20: records now consume restarts, so two
        consumptions of one client can be a few cycles apart. With a
@@ -193,3 +200,72 @@ their records in runs/.
        record of its client is still in S3 to S12.
      - pipeline model (``make model``, seen to fail with one bit and
        without the S3 rule)
+   * - 22
+     - The double-width clock trunk on a regular Metal5 track beside a
+       reserved one breaks the spacing to the chip's wire on the reserved
+       track, which the block's own checks do not draw.
+     - moderate
+     - The flow puts the trunk on slot tracks midway between two reserved
+       tracks. The manufacturability check draws the chip's wires on the
+       reserved tracks and fails a trunk within the spacing of one.
+     - test layout tests/cases/mfg_trunk_track.def (``make mfg-test``, seen
+       to fail); ``make mfg-check`` on the routed database of release-1.0
+   * - 23
+     - Five mutants survived signoff-01. Four change only a power-saving
+       enable (an SRAM port or a clock gate enabled in more cycles), and
+       the fifth the test-mode bypass of the APB reset synchronizer, whose
+       wait the interface gave only as a bound.
+     - minor
+     - The specification states the cycles in which each SRAM port and
+       each clock gate is enabled, and the exact wait of the first APB
+       transfer after ``presetn`` with and without test mode.
+     - power-saving bench ``pce_power_tb`` (every memory port and clock
+       gate against the rule in every cycle, each of 94 forced enables
+       caught); ``test=apb`` (the first transfer's ``apb_ready`` edge with
+       and without test mode). The bench first failed on the port B
+       enables, which the RTL holds high from the core reset to the end of
+       the sweep, and the specification now says so.
+   * - 24
+     - The worst load in signoff-01 was 296 fF against the 300 fF limit,
+       on u_vclock.s8_path_sum[4]. Its net took a 1,865 um detour round the
+       middle SRAM row that the overflowing global route had hidden from
+       repair, so a slightly different extraction fails the block.
+     - moderate
+     - Global routing ends with no overflow (case 28), the repairs keep
+       20% of each slew and load limit in hand, and the route stage
+       repairs once more on the routed parasitics.
+     - route-03 (worst load 239 fF); release-1.0
+   * - 25
+     - The sign-off configuration held 1,114 feed points with no
+       generator, so a change of the grid or of the chip's assumed straps
+       would leave them stale.
+     - minor
+     - flow/feed_points.py writes them from the grid's TopMetal1 straps and
+       the assumed TopMetal2 pitch and offset, and the configuration names
+       it.
+     - ``make feed-points-check`` in ``make ci`` (seen to fail on a moved
+       point)
+   * - 26
+     - Synthesis gave 29,283 cells and the routed block 40,215, with the
+       10,932 added cells not broken down, so area and power work had no
+       starting figures.
+     - minor
+     - ``make cell-causes`` counts each stage's database by cause.
+     - route-03 (tables for signoff-01 and route-03); release-1.0
+   * - 27
+     - The README called the limits' 60,000-cell entry a misstatement of
+       the 30,000-cell estimate.
+     - minor
+     - The entry is the specification's ceiling, set at twice the estimate
+       because synthesis settings alone move a count by about half. The
+       design stays sized against the estimate.
+     - README, section Status
+   * - 28
+     - route-02 left 894 tracks over the adjusted capacity on 375 gcell
+       edges before detailed routing, mostly in the two 20 um channels of
+       the middle SRAM row, whose Metal2 the pin-access adjustment had
+       taken, and at the north-west corner of u_cfg.
+     - moderate
+     - Global-route adjustments of 0.2 on Metal2 and 0.3 on Metal3, and a
+       40 um placement blockage at that corner.
+     - route-03 (no overflow in any global route); release-1.0

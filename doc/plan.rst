@@ -531,17 +531,20 @@ These rules hold in the RTL as written.
        Follow_Up, Delay_Resp), enabled client or not
    * - ``u_cfg`` B
      - ``u_regs.cfg_b_men``
-     - every sweep cycle, the S3 cycle of a record that clears a restart
-       request, and the EXEC cycle in which a TABLE_DATA read or write is
+     - every cycle from the assertion of ``core_rst_n`` to the end of the
+       sweep, the S3 cycle of a record that clears a restart request, and
+       the EXEC cycle in which a TABLE_DATA read or write is
        carried out
    * - ``u_sv0`` to ``u_sv2`` B
      - ``u_servo.sv_b_men``
-     - every sweep cycle and the S13 cycle of a record of a known type for
-       an enabled client
+     - every cycle from the assertion of ``core_rst_n`` to the end of the
+       sweep, and the S13 cycle of a record of a known type for an enabled
+       client
    * - ``u_sv3`` B
      - ``u_matcher.sv3_b_men``
-     - every sweep cycle and the S3 cycle of a record of a known type for
-       an enabled client
+     - every cycle from the assertion of ``core_rst_n`` to the end of the
+       sweep, and the S3 cycle of a record of a known type for an enabled
+       client
    * - ``u_ts0`` to ``u_ts3``
      - ``u_matcher.ts_access``
      - the S3 cycle of a Sync of an enabled client or of an accepted stamp

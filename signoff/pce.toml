@@ -105,6 +105,15 @@ what = "unread_input"
 names = ["ing_record[222]", "ing_record[223]"]
 reason = "the two top bits of the ingress record are reserved and ignored"
 
+# POWER-SAVING ENABLES
+# A second bench holds every memory enable and clock-gate enable to the
+# specification's rule in every cycle, through checkers bound into the
+# kit's gating cell and the macros. It counts for coverage and mutants.
+[[extra_bench]]
+top = "pce_power_tb"
+files = ["tb/pce_ref.sv", "tb/pce_traffic.sv", "tb/pce_power_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # CROSSINGS
 
 [[crossing]]

@@ -80,7 +80,7 @@ package pce_ref_pkg;
   // STATE
 
   typedef struct packed {
-    logic        gen;
+    logic [31:0] gen;
     logic        f1;
     logic        f2;
     logic        f3;
@@ -100,7 +100,9 @@ package pce_ref_pkg;
 
   // A pending table write: records taken before start use the old word,
   // after finish the new one, and in between the switch point is found
-  // from the descriptors.
+  // from the descriptors. A write whose decision edge is known lands at
+  // a known edge instead. Words are kept with bit 1 clear, because bit 1
+  // is the restart request.
   typedef struct {
     int          id;
     int          client;
@@ -110,7 +112,31 @@ package pce_ref_pkg;
     realtime     finish;
     bit          open;
     bit          switched;
+    bit          exact;
+    longint      first_edge;
   } table_change_t;
+
+  // A restart request from a table write with bit 1 set.
+  typedef struct {
+    int      change;
+    int      client;
+    realtime start;
+    realtime finish;
+    bit      open;
+    bit      exact;
+    longint  first_edge;
+    bit      consumed;
+    realtime consumed_at;
+  } restart_t;
+
+  // A TABLE_DATA read whose bit 1 is judged once the records around it
+  // are processed.
+  typedef struct {
+    int      client;
+    realtime start;
+    realtime finish;
+    bit      value;
+  } request_read_t;
 
   typedef struct {
     int          profile;
@@ -136,11 +162,18 @@ package pce_ref_pkg;
     int          change;
   } transfer_t;
 
+  // Outputs of one record, and what it did inside the engine. drop is
+  // the counter that it counts in S3, or -1.
   typedef struct {
     bit           valid;
     logic [47:0]  desc;
     bit           res_valid;
     logic [159:0] res;
+    bit           known;
+    bit           taking;
+    bit           stores;
+    bit           consumed;
+    int           drop;
   } outputs_t;
 
   class pce_model;
@@ -168,6 +201,14 @@ package pce_ref_pkg;
     profile_change_t profile_changes[$];
     transfer_t       transfers[$];
     int              change_ids;
+
+    // restart requests, consumptions and the edges at which their clears
+    // take port B of u_cfg
+    restart_t        restarts[$];
+    int              generation[CLIENTS];
+    bit              clear_edge[longint];
+    request_read_t   request_reads[$];
+    int              consumptions;
 
     // register values as they stood when the core reset was asserted
     logic [31:0] gain_before[PROFILES];
@@ -200,6 +241,7 @@ package pce_ref_pkg;
       down_at = 0;
       up_at = 0;
       wraps_seen = 0;
+      consumptions = 0;
       for (int i = 0; i < 4; i++)
         for (int j = 0; j < CLIENTS; j++)
           stamp[i][j] = '0;
@@ -226,7 +268,11 @@ package pce_ref_pkg;
       foreach (settled[i]) begin
         settled[i] = '0;
         recent[i].delete();
+        generation[i] = 0;
       end
+      restarts.delete();
+      clear_edge.delete();
+      request_reads.delete();
       foreach (gain[i]) begin
         gain[i] = '0;
         limit[i] = '0;
@@ -256,7 +302,24 @@ package pce_ref_pkg;
 
     // TABLE WORDS BY TIME
 
-    function logic [31:0] cfg_at(int client, realtime taken, ref bit ambiguous, ref int change);
+    // Core edges are numbered from 1, edge n at (n - 0.5) periods.
+    function longint edge_after(realtime at);
+      return longint'($floor(at / period + 0.5)) + 1;
+    endfunction
+
+    // A table access is carried out three edges after the first core edge
+    // that follows its decision, and waits one edge for each clear of a
+    // restart request that holds port B.
+    function longint write_edge(longint first_edge);
+      longint edge_index = first_edge;
+      while (clear_edge.exists(edge_index))
+        edge_index++;
+      return edge_index;
+    endfunction
+
+    // A record uses the word as it stands after its S1 edge.
+    function logic [31:0] cfg_at(int client, realtime taken, ref bit ambiguous, ref int change,
+                                 input longint edge_index = -1);
       logic [31:0] word = cfg_base[client];
       ambiguous = 0;
       change = -1;
@@ -265,6 +328,14 @@ package pce_ref_pkg;
           continue;
         if (taken < table_changes[i].start)
           break;
+        if (table_changes[i].exact && edge_index >= 0) begin
+          if (edge_index + 1 >= write_edge(table_changes[i].first_edge)) begin
+            word = table_changes[i].new_word;
+            change = i;
+            continue;
+          end
+          break;
+        end
         if (!table_changes[i].open && taken > table_changes[i].finish) begin
           word = table_changes[i].new_word;
           continue;
@@ -280,9 +351,11 @@ package pce_ref_pkg;
       return word;
     endfunction
 
-    function client_state_t zero_state(logic gen);
+    // A restart keeps only the Delay_Req sequence ID.
+    function client_state_t zero_state(int client, logic [15:0] dreq_seq);
       client_state_t state = '0;
-      state.gen = gen;
+      state.gen = generation[client];
+      state.dreq_seq = dreq_seq;
       return state;
     endfunction
 
@@ -294,13 +367,13 @@ package pce_ref_pkg;
 
     // The conversion snapshot holds every update of a record 8 or more
     // edges older and none of a younger one.
-    function client_state_t snapshot(int client, longint edge_index, logic gen);
+    function client_state_t snapshot(int client, longint edge_index);
       client_state_t state = settled[client];
       for (int i = 0; i < recent[client].size(); i++)
         if (recent[client][i].edge_index <= edge_index - 8)
           state = recent[client][i].state;
-      if (state.gen != gen)
-        state = zero_state(gen);
+      if (state.gen != generation[client])
+        state = zero_state(client, 0);
       return state;
     endfunction
 
@@ -328,10 +401,73 @@ package pce_ref_pkg;
       desc = '0;
       if (!word[0])
         return 0;
-      if (state.gen != word[1])
-        state = zero_state(word[1]);
       desc = descriptor(client, word, state.dreq_seq + 16'd1);
       return 1;
+    endfunction
+
+    // RESTART REQUESTS
+
+    // Whether a pending request reaches a taking record: 1, 0, or -1 when
+    // the ports leave it open. A request set at edge x is consumed by a
+    // record taken at x - 2 or later. Without a known edge, a record taken
+    // after the write ended consumes it, one taken before the write
+    // started does not, and one that took the new word of the same write
+    // lies at x - 1 or later.
+    function int request_reaches(restart_t request, longint edge_index, realtime taken, int word_change);
+      if (request.exact)
+        return write_edge(request.first_edge) <= edge_index + 2 ? 1 : 0;
+      if (!request.open && taken > request.finish)
+        return 1;
+      if (taken < request.start)
+        return 0;
+      if (word_change >= 0 && table_changes[word_change].id == request.change)
+        return 1;
+      return -1;
+    endfunction
+
+    // A taking record consumes every pending request of its client that
+    // reaches it, as one restart, and clears bit 1 at its S4 edge.
+    function bit consume(int client, longint edge_index, realtime taken, int word_change);
+      bit consumed = 0;
+      foreach (restarts[i]) begin
+        int verdict;
+        if (restarts[i].client != client || restarts[i].consumed)
+          continue;
+        verdict = request_reaches(restarts[i], edge_index, taken, word_change);
+        if (verdict < 0)
+          error($sformatf("bench: a record of client %0d inside the window of a restart write", client));
+        if (verdict == 1) begin
+          restarts[i].consumed = 1;
+          restarts[i].consumed_at = taken;
+          consumed = 1;
+        end
+      end
+      if (consumed) begin
+        generation[client]++;
+        consumptions++;
+        clear_edge[edge_index + 4] = 1;
+      end
+      return consumed;
+    endfunction
+
+    // Bit 1 of TABLE_DATA: 1 from the write until the clear four edges
+    // after the consuming record is taken, 0 for a read that begins after
+    // that record is taken, and either in between.
+    function void check_request_read(request_read_t read);
+      bit must_set = 0;
+      bit may_set = 0;
+      foreach (restarts[i]) begin
+        if (restarts[i].client != read.client || restarts[i].open || restarts[i].finish > read.start)
+          continue;
+        if (!restarts[i].consumed || restarts[i].consumed_at + 4 * period > read.finish)
+          must_set = 1;
+        else if (restarts[i].consumed_at > read.start)
+          may_set = 1;
+      end
+      if (must_set && !read.value)
+        error($sformatf("TABLE_DATA of client %0d read bit 1 clear with a restart request pending", read.client));
+      if (!must_set && !may_set && read.value)
+        error($sformatf("TABLE_DATA of client %0d read bit 1 set with no restart request pending", read.client));
     endfunction
 
     // RECORD PROCESSING
@@ -359,10 +495,13 @@ package pce_ref_pkg;
 
       if (kind != MSG_SYNC && kind != MSG_DELAY_REQ && kind != MSG_FOLLOW_UP && kind != MSG_DELAY_RESP) begin
         count(CNT_TYPE, taken);
+        out.drop = CNT_TYPE;
         return out;
       end
+      out.known = 1;
 
-      word = cfg_at(client, taken, ambiguous, change);
+      out.drop = -1;
+      word = cfg_at(client, taken, ambiguous, change, edge_index);
       if (ambiguous) begin
         logic [47:0] old_desc;
         logic [47:0] new_desc;
@@ -384,24 +523,28 @@ package pce_ref_pkg;
             word = table_changes[change].new_word;
           end else begin
             word = table_changes[change].old_word;
+            change = -1;
           end
         end
       end
 
       if (!word[0]) begin
         count(CNT_DISABLED, taken);
+        out.drop = CNT_DISABLED;
         return out;
       end
+      out.taking = 1;
 
       state = current(client);
-      if (state.gen != word[1])
-        state = zero_state(word[1]);
+      out.consumed = consume(client, edge_index, taken, change);
+      if (out.consumed)
+        state = zero_state(client, state.dreq_seq);
       completes = 0;
       accepted = 0;
 
       case (kind)
         MSG_SYNC: begin
-          client_state_t snap = snapshot(client, edge_index, word[1]);
+          client_state_t snap = snapshot(client, edge_index);
           logic [63:0] t2 = word[9] ? lo64(u64(hardware) - u64(correction)) : hardware;
           if (state.f3) begin
             bit hit;
@@ -409,6 +552,7 @@ package pce_ref_pkg;
             state.phase = 40'(umod(wide_t'(state.phase) + (product >>> (width + 7)), 63 - width));
           end else if (state.f2) begin
             count(CNT_MISSED, taken);
+            out.drop = CNT_MISSED;
           end
           state.anchor = 0;
           stamp[1][client] = t2;
@@ -426,31 +570,34 @@ package pce_ref_pkg;
           accepted = 1;
         end
         MSG_FOLLOW_UP: begin
-          if (stamp_drop(state.f2, state.f1, seq == state.sync_seq, taken))
-            return out;
-          stamp[0][client] = lo64(u64(message) + u64(correction));
-          state.f1 = 1;
-          accepted = 1;
+          if (!stamp_drop(state.f2, state.f1, seq == state.sync_seq, taken, out)) begin
+            stamp[0][client] = lo64(u64(message) + u64(correction));
+            state.f1 = 1;
+            accepted = 1;
+          end
         end
         MSG_DELAY_REQ: begin
-          if (stamp_drop(state.f2, state.f3, seq == state.dreq_seq, taken))
-            return out;
-          stamp[2][client] = hardware;
-          state.f3 = 1;
-          accepted = 1;
+          if (!stamp_drop(state.f2, state.f3, seq == state.dreq_seq, taken, out)) begin
+            stamp[2][client] = hardware;
+            state.f3 = 1;
+            accepted = 1;
+          end
         end
         MSG_DELAY_RESP: begin
-          if (stamp_drop(state.f2, state.f4, seq == state.dreq_seq, taken))
-            return out;
-          stamp[3][client] = lo64(u64(message) - u64(correction));
-          state.f4 = 1;
-          accepted = 1;
+          if (!stamp_drop(state.f2, state.f4, seq == state.dreq_seq, taken, out)) begin
+            stamp[3][client] = lo64(u64(message) - u64(correction));
+            state.f4 = 1;
+            accepted = 1;
+          end
         end
         default: ;
       endcase
 
-      if (kind != MSG_SYNC) begin
-        client_state_t snap = snapshot(client, edge_index, word[1]);
+      // A consuming stamp is dropped and still writes the zero state.
+      out.stores = accepted;
+      state.gen = generation[client];
+      if (kind != MSG_SYNC && accepted) begin
+        client_state_t snap = snapshot(client, edge_index);
         bit elapsed_hit;
         wide_t product = elapsed(stamp[1][client], stamp[2][client], elapsed_hit) * sx(wide_t'(snap.rate), width);
         completes = state.f1 && state.f2 && state.f3 && state.f4;
@@ -465,7 +612,7 @@ package pce_ref_pkg;
         end
       end
 
-      if (accepted)
+      if (accepted || out.consumed)
         commit(client, edge_index, state);
       if (client == trace_client)
         $display("%0t model client %0d edge %0d type %h accepted %0b flags %b%b%b%b phase %0d anchor %0b rate %0d",
@@ -476,17 +623,20 @@ package pce_ref_pkg;
 
     // Stamp drops in the specification's order: no exchange open, flag
     // already set, then a sequence ID that does not match.
-    function bit stamp_drop(bit open, bit flag, bit match, realtime taken);
+    function bit stamp_drop(bit open, bit flag, bit match, realtime taken, ref outputs_t out);
       if (!open) begin
         count(CNT_SEQ, taken);
+        out.drop = CNT_SEQ;
         return 1;
       end
       if (flag) begin
         count(CNT_DUP, taken);
+        out.drop = CNT_DUP;
         return 1;
       end
       if (!match) begin
         count(CNT_SEQ, taken);
+        out.drop = CNT_SEQ;
         return 1;
       end
       return 0;
@@ -592,6 +742,20 @@ package pce_ref_pkg;
           i--;
         end
       end
+      while (request_reads.size() > 0 && request_reads[0].finish < processed)
+        check_request_read(request_reads.pop_front());
+      for (int i = 0; i < restarts.size(); i++) begin
+        if (restarts[i].consumed && restarts[i].consumed_at < processed - 2000 * period) begin
+          restarts.delete(i);
+          i--;
+        end
+      end
+      if (clear_edge.num() > 64) begin
+        longint oldest;
+        longint horizon = edge_after(processed) - 64;
+        while (clear_edge.first(oldest) && oldest < horizon)
+          clear_edge.delete(oldest);
+      end
     endfunction
 
     function void check_profile(int profile, realtime taken);
@@ -658,8 +822,12 @@ package pce_ref_pkg;
       return 0;
     endfunction
 
-    function int apb_begin(bit write, logic [11:0] addr, logic [31:0] wdata, realtime start);
+    // decided is the pclk edge at which the slave decides the transfer,
+    // where the bench knows it (an idle slave), or negative.
+    function int apb_begin(bit write, logic [11:0] addr, logic [31:0] wdata, realtime start,
+                           realtime decided = -1.0);
       transfer_t transfer;
+      bit exact = decided >= 0 && start > up_at + 4 * pclk_period && start > down_at;
       logic [11:0] word = {addr[11:2], 2'b00};
       transfer.write = write;
       transfer.addr = word;
@@ -673,15 +841,30 @@ package pce_ref_pkg;
         change.id = ++change_ids;
         change.client = int'(table_index);
         change.old_word = cfg_at(change.client, start, ambiguous, pending);
-        change.new_word = wdata;
+        change.new_word = wdata & ~32'h2;
         change.start = start;
         change.finish = 1.0e18;
         change.open = 1;
         change.switched = 0;
+        change.exact = exact;
+        change.first_edge = exact ? edge_after(decided) + 3 : 0;
         if (index_uncertain)
           error("bench: table write with an unknown index");
         table_changes.push_back(change);
         transfer.change = change.id;
+        if (wdata[1]) begin
+          restart_t request;
+          request.change = change.id;
+          request.client = change.client;
+          request.start = start;
+          request.finish = 1.0e18;
+          request.open = 1;
+          request.exact = exact;
+          request.first_edge = change.first_edge;
+          request.consumed = 0;
+          request.consumed_at = 0;
+          restarts.push_back(request);
+        end
       end
       if (write && word >= REG_PROFILE0 && word < REG_PROFILE0 + 8 * PROFILES) begin
         profile_change_t change;
@@ -698,6 +881,20 @@ package pce_ref_pkg;
     endfunction
 
     function void close_change(int change, realtime finish, bit applied);
+      for (int i = 0; i < restarts.size(); i++) begin
+        if (restarts[i].change == change && restarts[i].open) begin
+          if (!applied && restarts[i].consumed)
+            error($sformatf("bench: a restart of client %0d was consumed by a write that did not happen",
+                            restarts[i].client));
+          if (!applied) begin
+            restarts.delete(i);
+            i--;
+            continue;
+          end
+          restarts[i].open = 0;
+          restarts[i].finish = finish;
+        end
+      end
       foreach (table_changes[i]) begin
         if (table_changes[i].id == change) begin
           table_changes[i].open = 0;
@@ -798,7 +995,7 @@ package pce_ref_pkg;
       if (across_reset)
         check_read_before(word, rdata);
       else if (!either)
-        check_read(word, rdata);
+        check_read(word, rdata, transfer.start, finish);
     endfunction
 
     // A read that meets a core reset and still ends normally carries the
@@ -811,7 +1008,7 @@ package pce_ref_pkg;
       else if (word == REG_TABLE_INDEX)
         expected = {22'b0, index_before};
       else if (word == REG_TABLE_DATA)
-        expected = data_before;
+        expected = data_before | (rdata & 32'h2);
       else
         expected = word[2] ? limit_before[slot / 2] : gain_before[slot / 2];
       if (rdata != expected)
@@ -835,7 +1032,7 @@ package pce_ref_pkg;
       end
     endfunction
 
-    function void check_read(logic [11:0] word, logic [31:0] rdata);
+    function void check_read(logic [11:0] word, logic [31:0] rdata, realtime start, realtime finish);
       logic [31:0] expected;
       int slot = (word - REG_PROFILE0) / 4;
       bit ambiguous;
@@ -850,7 +1047,8 @@ package pce_ref_pkg;
         index_uncertain = 0;
         expected = {22'b0, table_index};
       end else if (word == REG_TABLE_DATA) begin
-        expected = cfg_at(int'(table_index), $realtime, ambiguous, change);
+        request_reads.push_back('{client: int'(table_index), start: start, finish: finish, value: rdata[1]});
+        expected = cfg_at(int'(table_index), $realtime, ambiguous, change) | (rdata & 32'h2);
       end else begin
         if (profile_uncertain[slot] && rdata == profile_alternative[slot]) begin
           if (word[2])

@@ -138,6 +138,12 @@ module pce_tb;
   int      apb_max_waits;
   int      apb_transfers;
   event    apb_setup_event;
+  realtime apb_last_finish;
+  realtime pclk_rise[$];        // time of every pclk rising edge
+  realtime presetn_rise;
+  bit      first_after_presetn;
+  int      first_checked;
+  int      idle_checked;
 
   function automatic string direction(bit write);
     if (write)
@@ -182,7 +188,9 @@ module pce_tb;
           half = pclk_period / 2;
           if (pclk_drift != 0)
             half = half + 0.001 * (real'($urandom_range(0, 400)) - 200.0);
-          #(half) pclk = 1;
+          #(half);
+          pclk_rise.push_back($realtime);
+          pclk = 1;
           #(half) pclk = 0;
         end
       end
@@ -191,6 +199,23 @@ module pce_tb;
 
   always @(posedge core_clk)
     core_edges = core_edges + 1;
+
+  always @(posedge presetn) begin
+    presetn_rise = $realtime;
+    first_after_presetn = 1;
+  end
+
+  // Index in pclk_rise of the first edge after a time.
+  function automatic int pclk_edge_after(realtime at);
+    for (int i = pclk_rise.size() - 1; i >= 0; i--)
+      if (pclk_rise[i] <= at)
+        return i + 1;
+    return 0;
+  endfunction
+
+  function automatic realtime core_edge_time(longint edge_index);
+    return (real'(edge_index) - 0.5) * period;
+  endfunction
 
   // INGRESS DRIVER
 
@@ -495,8 +520,14 @@ module pce_tb;
     int presetn_seen;
     int core_seen;
     bit ready;
+    bit first;
+    bit idle;
+    int sample_edge;
+    int decide_edge;
+    int rise_edge;
     realtime start;
     realtime finish;
+    realtime decided;
     while (apb_busy || presetn !== 1'b1)
       @(posedge pclk);
     apb_busy = 1;
@@ -514,7 +545,25 @@ module pce_tb;
     @(posedge pclk);
     start = $realtime;
     ->apb_setup_event;
-    handle = model.apb_begin(write, addr, wdata, start);
+
+    // The slave decides at the edge that samples the setup, once it has
+    // been idle long enough for the last handshake to return, and after
+    // presetn no earlier than p5, or p3 with test_mode high.
+    sample_edge = pclk_rise.size() - 1;
+    first = first_after_presetn;
+    first_after_presetn = 0;
+    idle = start - apb_last_finish >= 6 * pclk_period;
+    decide_edge = sample_edge;
+    if (first) begin
+      int earliest = pclk_edge_after(presetn_rise) + (test_mode ? 2 : 4);
+      decide_edge = earliest > sample_edge ? earliest : sample_edge;
+    end
+    decided = -1.0;
+    if (decide_edge == sample_edge && (idle || first))
+      decided = start;
+    else if (first && pclk_drift == 0)
+      decided = start + (decide_edge - sample_edge) * pclk_period;
+    handle = model.apb_begin(write, addr, wdata, start, decided);
     #(pclk_period / 10);
     if (presetn_cuts == presetn_seen)
       apb_enable = 1;
@@ -528,6 +577,7 @@ module pce_tb;
       ready = apb_ready;
       rdata = apb_rdata;
       slverr = apb_slverr;
+      rise_edge = pclk_rise.size() - 1;
       @(posedge pclk);
       if (presetn_cuts != presetn_seen) begin
         aborted = 1;
@@ -551,6 +601,9 @@ module pce_tb;
       apb_wdata = $urandom;
     end
     model.apb_end(handle, finish, slverr, rdata, aborted);
+    if ((first || idle) && !aborted && presetn_cuts == presetn_seen && core_cuts == core_seen)
+      check_ready_edge(write, addr, decide_edge, rise_edge, slverr, first);
+    apb_last_finish = finish;
     check_limit();
     apb_transfers++;
     if (!aborted && core_cuts == core_seen && model.apb_steady(start, finish)) begin
@@ -559,6 +612,41 @@ module pce_tb;
       apb_max_waits = waits > apb_max_waits ? waits : apb_max_waits;
     end
     apb_busy = 0;
+  endtask
+
+  // A transfer from an idle slave, or the first after presetn: at the
+  // decision edge D the slave either ends the transfer at once (core not
+  // ready), or raises its request. The core acknowledges 3 core edges
+  // after the first core edge past D, 5 for a table read, plus one for
+  // each edge that a table access waits for a clear, and apb_ready rises
+  // at the second pclk edge after the first pclk edge that follows the
+  // acknowledge.
+  task automatic check_ready_edge(bit write, logic [11:0] addr, int decide_edge, int rise_edge, bit slverr, bit first);
+    realtime decided = pclk_rise[decide_edge];
+    logic [11:0] word = {addr[11:2], 2'b00};
+    int expected;
+    int p1 = first ? pclk_edge_after(presetn_rise) : decide_edge;
+    string what = first ? $sformatf("first APB %s 0x%03h after presetn (test_mode %0b)", direction(write), addr, test_mode)
+                        : $sformatf("APB %s 0x%03h from an idle slave", direction(write), addr);
+    if (decided > model.down_at + 4 * pclk_period && decided < model.up_at) begin
+      expected = decide_edge;
+      if (!slverr)
+        fail($sformatf("%s with the core in reset: no slverr", what));
+    end else if (decided > model.up_at + 4 * pclk_period) begin
+      longint acknowledge = model.edge_after(decided) + 3;
+      if (word == REG_TABLE_DATA)
+        acknowledge = model.write_edge(acknowledge) + (write ? 0 : 2);
+      expected = pclk_edge_after(core_edge_time(acknowledge)) + 2;
+    end else begin
+      return;
+    end
+    if (first)
+      first_checked++;
+    else
+      idle_checked++;
+    if (rise_edge != expected)
+      fail($sformatf("%s: apb_ready rose at p%0d, expected p%0d (decision at p%0d)", what, rise_edge - p1 + 1,
+                     expected - p1 + 1, decide_edge - p1 + 1));
   endtask
 
   task automatic write_reg(logic [11:0] addr, logic [31:0] data);
@@ -577,6 +665,7 @@ module pce_tb;
   task automatic configure(pce_client client);
     write_reg(REG_TABLE_INDEX, client.id);
     write_reg(REG_TABLE_DATA, client.config_word());
+    client.restart_request = 0;
   endtask
 
   task automatic set_profile(int profile, int kp, int ki, int threshold, int shift);
@@ -701,8 +790,7 @@ module pce_tb;
     pce_client client = new(id);
     client.two_step = two_step;
     client.profile = 3'(profile);
-    client.enabled = 1;
-    client.gen = 1;
+    client.restart();
     clients[id] = client;
     return client;
   endfunction
@@ -1332,31 +1420,93 @@ module pce_tb;
 
   // TEST: RESTART
 
-  // Syncs of the restarted client run every gap cycles through the table
-  // write, so that the last record of the old generation and the first of
-  // the new one are gap cycles apart. The descriptors show where the
-  // switch fell: the old counter runs on until the new one starts at 1.
-  task automatic check_switch(int gap);
-    int split = -1;
+  task automatic send_spaced(logic [223:0] records[$], int spacing = 3);
+    foreach (records[i]) begin
+      send(records[i]);
+      fill($urandom_range(0, spacing));
+    end
+    wait_stim();
+  endtask
+
+  task automatic send_exchange(pce_client client);
+    logic [223:0] records[$];
+    records.push_back(client.sync());
+    client.stamps(records);
+    send_spaced(records);
+  endtask
+
+  // Lets every record sent so far leave the pipeline.
+  task automatic settle_records();
+    wait_stim();
+    repeat (24)
+      @(posedge core_clk);
+  endtask
+
+  // Restart writes from an idle slave, so that the model knows the edge
+  // at which each lands. No record of the client may run meanwhile.
+  task automatic request_restart(pce_client client, int writes = 1);
+    client.restart();
+    write_reg(REG_TABLE_INDEX, client.id);
+    repeat (writes) begin
+      repeat (8)
+        @(posedge pclk);
+      write_reg(REG_TABLE_DATA, client.config_word());
+    end
+    client.restart_request = 0;
+  endtask
+
+  // Sends a record so that it is taken at a given core edge.
+  task automatic place(logic [223:0] record, longint take_edge);
+    while (core_edges < take_edge - 1 || $realtime - core_edge_time(core_edges) - period / 10 > 0.001
+           || $realtime - core_edge_time(core_edges) - period / 10 < -0.001) begin
+      @(posedge core_clk);
+      #(period / 10);
+    end
+    require(core_edges == take_edge - 1, $sformatf("record placed at edge %0d", take_edge));
+    send(record);
+  endtask
+
+  // A restart write from an idle slave, decided at the third pclk edge
+  // from now. Returns the first core edge at which it can land.
+  function automatic longint restart_edge();
+    return model.edge_after($realtime + 3 * pclk_period) + 3;
+  endfunction
+
+  task automatic timed_access(bit write, logic [11:0] addr, logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    repeat (2)
+      @(posedge pclk);
+    #(pclk_period / 10);
+    apb(write, addr, wdata, rdata, slverr, aborted, 1);
+  endtask
+
+  task automatic timed_restart(pce_client client);
+    client.restart();
+    timed_access(1, REG_TABLE_DATA, client.config_word());
+    client.restart_request = 0;
+  endtask
+
+  task automatic expect_request(pce_client client, bit pending, string what);
+    logic [31:0] value;
+    write_reg(REG_TABLE_INDEX, client.id);
+    read_reg(REG_TABLE_DATA, value);
+    require(value[1] == pending, $sformatf("TABLE_DATA bit 1 reads %0b %s", value[1], what));
+  endtask
+
+  // Descriptor IDs of the watched client run on across every restart.
+  task automatic check_descriptor_ids();
     foreach (watch_log[i])
-      if (split < 0 && i > 0 && watch_log[i] == 16'd1)
-        split = i;
-    if (split < 1 || watch_log.size() - split < 3) begin
-      fail($sformatf("restart with gap %0d: no switch seen in %0d descriptors", gap, watch_log.size()));
-      return;
-    end
-    foreach (watch_log[i]) begin
-      if (i > 0 && i != split && watch_log[i] != watch_log[i - 1] + 16'd1)
-        fail($sformatf("restart with gap %0d: descriptor ID %0d follows %0d", gap, watch_log[i], watch_log[i - 1]));
-    end
+      if (i > 0 && watch_log[i] != watch_log[i - 1] + 16'd1)
+        fail($sformatf("descriptor ID %0d of client %0d follows %0d", watch_log[i], watch_client, watch_log[i - 1]));
   endtask
 
   task automatic test_restart();
     pce_client client;
-    logic [223:0] records[$];
-    bit configured;
-    int sent;
-    int results_before;
+    pce_client stepped;
+    int generation;
+    int results;
 
     default_profiles();
     for (int i = 0; i < 24; i++) begin
@@ -1369,60 +1519,184 @@ module pce_tb;
     client.ppb = 25000;
     client.offset = 700 * NS;
     configure(client);
+    stepped = client_at(701, 1, 1);
+    stepped.ppb = -15000;
+    stepped.offset = -400 * NS;
+    configure(stepped);
+    watch_client = 700;
+    watch_log.delete();
     fill_on = 1;
 
-    for (int gap = 1; gap <= 14; gap++) begin
-      // old state from two whole exchanges
-      repeat (2) begin
-        records.delete();
-        records.push_back(client.sync());
-        client.stamps(records);
-        foreach (records[i]) begin
-          send(records[i]);
-          fill($urandom_range(0, 3));
-        end
+    // two and three restart writes with no record between make one restart
+    for (int writes = 2; writes <= 3; writes++) begin
+      repeat (2)
+        send_exchange(client);
+      settle_records();
+      generation = model.generation[700];
+      request_restart(client, writes);
+      expect_request(client, 1, $sformatf("after %0d restart writes", writes));
+      results = res_count[700];
+      for (int round = 0; round < 3; round++) begin
+        send_exchange(client);
+        settle_records();
+        require(res_count[700] == results + round + 1, $sformatf("result %0d after %0d restart writes", round, writes));
+        require(last_res[700][156] == (round == 0), $sformatf("delay filter empty only at the first result after %0d restart writes", writes));
       end
-      wait_stim();
-      repeat (20)
-        @(posedge core_clk);
-      results_before = res_count[700];
-      watch_log.delete();
-      watch_client = 700;
-      client.restart();
-      configured = 0;
-      sent = 0;
+      require(model.generation[700] == generation + 1, $sformatf("%0d restart writes make one restart", writes));
+      expect_request(client, 0, "after the restart was consumed");
+    end
+
+    // A second restart lands k edges after the take edge of the Sync that
+    // consumes the first. Up to k = 2 it lands by the end of the Sync's S1
+    // cycle and both make one restart. From k = 3 it is kept, so the
+    // egress report consumes it and the exchange never completes (k = 4
+    // lands one edge late, because the clear holds port B).
+    for (int k = -3; k <= 6; k++) begin
+      longint take_edge;
+      logic [223:0] records[$];
+
+      send_exchange(client);
+      settle_records();
+      write_reg(REG_COUNTER0 + 4 * CNT_SEQ, 0);
+      request_restart(client);
+      generation = model.generation[700];
+      results = res_count[700];
+      repeat (8)
+        @(posedge pclk);
+      take_edge = restart_edge() - k;
       fork
+        timed_restart(client);
+        place(client.sync(), take_edge);
+      join
+      fill(12);
+      client.stamps(records);
+      send_spaced(records);
+      settle_records();
+      if (k <= 2) begin
+        require(res_count[700] == results + 1 && last_res[700][156] == 1'b1,
+                $sformatf("k = %0d: the exchange completes from zero state", k));
+        require(model.generation[700] == generation + 1, $sformatf("k = %0d: one restart", k));
+        expect_counter(CNT_SEQ, 0);
+      end else begin
+        require(res_count[700] == results, $sformatf("k = %0d: the kept restart ends the exchange", k));
+        require(model.generation[700] == generation + 2, $sformatf("k = %0d: two restarts", k));
+        expect_counter(CNT_SEQ, 2);
+        send_exchange(client);
+        settle_records();
+        require(res_count[700] == results + 1 && last_res[700][156] == 1'b1,
+                $sformatf("k = %0d: the next exchange completes from zero state", k));
+      end
+    end
+
+    // A table read of another client whose access falls on the edge at
+    // which a consuming Sync clears its request, so it waits one edge in
+    // EXEC, and must still return the word and not the last response.
+    write_reg(REG_TABLE_INDEX, 650);
+    write_reg(REG_TABLE_DATA, 32'h5A5A_0F30);
+    for (int wait_case = 0; wait_case < 2; wait_case++) begin
+      longint take_edge;
+      logic [31:0] value;
+      logic [223:0] records[$];
+
+      request_restart(client);
+      write_reg(REG_TABLE_INDEX, 650);
+      read_reg(REG_ID, value);
+      generation = model.generation[700];
+      repeat (8)
+        @(posedge pclk);
+      take_edge = restart_edge() - 4 + wait_case;
+      require(model.clear_edge.exists(take_edge + 4) == 0, "no clear yet at the read's edge");
+      fork
+        timed_access(0, REG_TABLE_DATA, '0);
+        place(client.sync(), take_edge);
+      join
+      require(model.write_edge(take_edge + 4 - wait_case) == take_edge + 5 - wait_case || wait_case == 1,
+              "table read waits for the clear");
+      fill(12);
+      client.stamps(records);
+      send_spaced(records);
+      settle_records();
+      require(model.generation[700] == generation + 1, "restart beside a waiting table read");
+    end
+
+    // A restart that lands just after the stamp that completes an exchange
+    // and is consumed by a Sync d edges behind that stamp, while the
+    // stamp's filter, phase and integrator updates are still in flight.
+    // None of them may reach the Sync or the exchange that it opens.
+    for (int d = 1; d <= 12; d++) begin
+      longint take_edge;
+      logic [223:0] records[$];
+      logic [223:0] last;
+
+      records.push_back(client.sync());
+      client.stamps(records);
+      last = records.pop_back();
+      send_spaced(records);
+      settle_records();
+      write_reg(REG_TABLE_INDEX, client.id);
+      generation = model.generation[700];
+      results = res_count[700];
+      repeat (8)
+        @(posedge pclk);
+      take_edge = restart_edge() - 3;
+      fork
+        timed_restart(client);
         begin
-          configure(client);
-          configured = 1;
-        end
-        while (!configured || sent < 3) begin
-          send(client.sync());
-          fill(gap - 1);
-          wait_stim();
-          if (configured)
-            sent++;
+          place(last, take_edge);
+          place(client.sync(), take_edge + d);
         end
       join
-      repeat (10)
-        @(posedge core_clk);
-      check_switch(gap);
-
-      // finish the last exchange, which must start from zero state
-      client.dreq_seq = last_desc[700][29:14];
-      client.exchange_dreq_seq = client.dreq_seq;
+      fill(12);
       records.delete();
       client.stamps(records);
-      foreach (records[i]) begin
-        send(records[i]);
-        fill($urandom_range(0, 2));
-      end
-      wait_stim();
-      repeat (20)
-        @(posedge core_clk);
-      require(res_count[700] == results_before + 1, $sformatf("one result after the restart with gap %0d", gap));
-      require(last_res[700][156] == 1'b1, $sformatf("empty delay filter after the restart with gap %0d", gap));
+      send_spaced(records);
+      settle_records();
+      require(res_count[700] == results + 2 && last_res[700][156] == 1'b1,
+              $sformatf("d = %0d: the exchange after the restart completes from zero state", d));
+      require(model.generation[700] == generation + 1, $sformatf("d = %0d: one restart", d));
     end
+
+    // Stamps of an exchange from before a restart: after the first new
+    // Delay_Req they carry an older ID, and before the new Sync the first
+    // of them consumes the restart. Both are sequence drops, and the new
+    // exchange completes on its own stamps.
+    for (int early = 0; early <= 1; early++) begin
+      logic [223:0] stale[$];
+      logic [223:0] records[$];
+      logic [15:0] stale_id;
+
+      repeat (2)
+        send_exchange(stepped);
+      send(stepped.sync());
+      stepped.stamps(stale);
+      stale_id = stepped.exchange_dreq_seq;
+      settle_records();
+      write_reg(REG_COUNTER0 + 4 * CNT_SEQ, 0);
+      write_reg(REG_COUNTER0 + 4 * CNT_MISSED, 0);
+      request_restart(stepped);
+      results = res_count[701];
+      if (early)
+        send_spaced(stale);
+      records.push_back(stepped.sync());
+      send_spaced(records);
+      settle_records();
+      require(last_desc[701][29:14] == stale_id + 16'd1, "the first Delay_Req after the restart carries the next ID");
+      if (!early)
+        send_spaced(stale);
+      records.delete();
+      stepped.stamps(records);
+      send_spaced(records);
+      settle_records();
+      require(res_count[701] == results + 1 && last_res[701][156] == 1'b1,
+              $sformatf("the exchange after the restart completes from zero state (stale stamps %s)",
+                        early ? "before the Sync" : "after the Delay_Req"));
+      expect_counter(CNT_SEQ, 3);
+      expect_counter(CNT_MISSED, 0);
+    end
+
+    check_descriptor_ids();
+    $display("restart: %0d restart requests consumed, %0d descriptors of client 700, %0d transfers from an idle slave timed",
+             model.consumptions, watch_log.size(), idle_checked);
     watch_client = -1;
     fill_on = 0;
     drain();
@@ -1430,6 +1704,36 @@ module pce_tb;
   endtask
 
   // TEST: APB UNDER LOAD
+
+  // presetn alone at its minimum length, then a transfer whose setup the
+  // slave first samples at edge p(sel_edge). apb() checks the edge at which
+  // apb_ready rises. Access 0 is an ID read, 1 a profile 7 write, 2 a
+  // TABLE_INDEX write and 3 a TABLE_DATA read.
+  task automatic first_transfer_case(bit test_high, int sel_edge, int access);
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    int checked = first_checked;
+    logic [11:0] addresses[4] = '{REG_ID, REG_PROFILE0 + 8 * 7, REG_TABLE_INDEX, REG_TABLE_DATA};
+    while (apb_busy)
+      @(posedge pclk);
+    repeat (8)
+      @(posedge pclk);
+    #(pclk_period / 10);
+    test_mode = test_high;
+    assert_presetn();
+    repeat (4)
+      @(posedge pclk);
+    #(pclk_period * 0.41);
+    presetn = 1;
+    repeat (sel_edge - 1)
+      @(posedge pclk);
+    if (sel_edge > 1)
+      #(pclk_period / 10);
+    apb(access == 1 || access == 2, addresses[access], access == 2 ? 32'(900) : $urandom, rdata, slverr, aborted, 1);
+    require(first_checked == checked + 1, $sformatf("first transfer with test_mode %0b and setup at p%0d timed", test_high, sel_edge));
+    test_mode = 0;
+  endtask
 
   task automatic test_apb();
     logic [31:0] value;
@@ -1561,6 +1865,15 @@ module pce_tb;
       drain();
       require(desc_count[900] - first_count > 12 * 10, "probe Syncs on every cycle of the table reads");
     end
+
+    // the first transfer after presetn, with the reset synchronizer in use
+    // and bypassed by test_mode, and the setup first seen before and after
+    // the decision edge
+    for (int sel_edge = 1; sel_edge <= 6; sel_edge++)
+      for (int high = 0; high <= 1; high++)
+        first_transfer_case(high, sel_edge, (2 * sel_edge + high) % 4);
+
+    $display("apb: %0d first transfers after presetn timed", first_checked);
 
     // quiet reads are exact
     read_all_counters();
@@ -1720,7 +2033,7 @@ module pce_tb;
     default_profiles();
     set_profile(7, 1111, 2222, 3333, 4);
     foreach (load[i]) begin
-      clients[load[i]].gen = 0;
+      clients[load[i]].sweep();
       clients[load[i]].restart();
       configure(clients[load[i]]);
       load_pending[load[i]].delete();
@@ -1762,6 +2075,7 @@ module pce_tb;
     fill_on = 0;
     drain();
     read_all_counters();
+    $display("resets: %0d first transfers after presetn timed", first_checked);
   endtask
 
   // TEST: MODEL FILES
@@ -1904,6 +2218,11 @@ module pce_tb;
     lose_percent = 0;
     duplicate_percent = 0;
     apb_busy = 0;
+    apb_last_finish = -1.0e9;
+    first_after_presetn = 0;
+    first_checked = 0;
+    idle_checked = 0;
+    presetn_rise = 0;
     presetn_cuts = 0;
     core_cuts = 0;
     apb_max_waits = 0;

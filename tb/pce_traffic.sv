@@ -32,7 +32,7 @@ package pce_traffic_pkg;
   class pce_client;
     int          id;
     bit          enabled;
-    bit          gen;
+    bit          restart_request;
     bit          two_step;
     logic [3:0]  port;
     logic [2:0]  profile;
@@ -63,7 +63,7 @@ package pce_traffic_pkg;
     function new(int client);
       id = client;
       enabled = 0;
-      gen = 0;
+      restart_request = 0;
       two_step = 1;
       port = 4'(client);
       profile = 0;
@@ -83,14 +83,21 @@ package pce_traffic_pkg;
     endfunction
 
     function logic [31:0] config_word();
-      return {spare, two_step, profile, port, gen, enabled};
+      return {spare, two_step, profile, port, restart_request, enabled};
     endfunction
 
-    // A generation toggle restarts the client from zero state.
+    // The next configuration write requests a restart. The Delay_Req
+    // sequence ID runs on across it.
     function void restart();
-      gen = !gen;
+      restart_request = 1;
       enabled = 1;
+    endfunction
+
+    // The sweep after a core reset zeroes the Delay_Req sequence ID.
+    function void sweep();
       dreq_seq = 0;
+      restart_request = 0;
+      enabled = 0;
     endfunction
 
     function logic [63:0] master(logic [63:0] hardware);

@@ -1,0 +1,790 @@
+package pce_power_pkg;
+
+  // edges between a cycle and its check, beyond the latest output (15)
+  localparam int LAG = 20;
+
+endpackage
+
+// Probes are bound into the kit's clock-gate cell and into the macros,
+// because those instances keep their names when the design is flattened.
+// Each one checks its enable against the rule that the bench keeps for
+// its instance, LAG edges late, once the records around it are known.
+module pce_enable_probe
+  import pce_power_pkg::*;
+(
+  input logic enable
+);
+
+  int    rule;
+  string name;
+
+  initial begin
+    name = pce_power_tb.instance_name($sformatf("%m"));
+    rule = pce_power_tb.enlist(name);
+  end
+
+  enable_rule: assert property (
+    @(posedge pce_power_tb.core_clk) disable iff (!pce_power_tb.judging)
+    $past(enable, LAG) === pce_power_tb.wanted(rule, pce_power_tb.edge_now() - LAG))
+    else pce_power_tb.enable_fault(name, pce_power_tb.edge_now() - LAG, $past(enable, LAG));
+
+endmodule
+
+module pce_power_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pce_ref_pkg::*;
+  import pce_traffic_pkg::*;
+
+  bind sg13g2_slgcp_1 pce_enable_probe u_probe (.enable(GATE));
+  bind RM_IHPSG13_2P_1024x32_c2_bm_bist pce_enable_probe u_a_probe (.enable(A_MEN));
+  bind RM_IHPSG13_2P_1024x32_c2_bm_bist pce_enable_probe u_b_probe (.enable(B_MEN));
+  bind RM_IHPSG13_1P_1024x64_c2_bm_bist pce_enable_probe u_a_probe (.enable(A_MEN));
+
+  // RULES
+
+  localparam int RULE_ALWAYS  = 0;
+  localparam int RULE_TAKE    = 1;
+  localparam int RULE_STAGE   = 1;       // plus k, for the gate of stage Sk
+  localparam int RULE_READ    = 16;
+  localparam int RULE_SV3_B   = 17;
+  localparam int RULE_SV_B    = 18;
+  localparam int RULE_TS      = 19;
+  localparam int RULE_DESC    = 20;
+  localparam int RULE_RESULT  = 21;
+  localparam int RULE_CFG_B   = 22;
+  localparam int RULE_CMD     = 23;
+  localparam int RULE_INDEX   = 24;
+  localparam int RULE_CAPTURE = 25;
+  localparam int RULE_RESP    = 26;
+  localparam int RULE_COUNTER = 27;      // plus the counter
+  localparam int RULE_GAIN    = 35;      // plus the profile
+  localparam int RULE_LIMIT   = 43;      // plus the profile
+  localparam int RULES        = 51;
+
+  // RUN OPTIONS
+
+  int  seed;
+  real period;
+  real pclk_period;
+
+  // PORTS
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         ing_valid;
+  logic [223:0] ing_record;
+  wire          dreq_valid;
+  wire  [47:0]  dreq_desc;
+  wire          res_valid;
+  wire  [159:0] res_data;
+  logic         pclk;
+  logic         presetn;
+  logic         apb_sel;
+  logic         apb_enable;
+  logic         apb_write;
+  logic [11:0]  apb_addr;
+  logic [31:0]  apb_wdata;
+  wire  [31:0]  apb_rdata;
+  wire          apb_ready;
+  wire          apb_slverr;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+
+  pce_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .ing_valid  (ing_valid),
+    .ing_record (ing_record),
+    .dreq_valid (dreq_valid),
+    .dreq_desc  (dreq_desc),
+    .res_valid  (res_valid),
+    .res_data   (res_data),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_addr   (apb_addr),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // BENCH STATE
+
+  typedef struct {
+    longint      first;          // first core edge after the decision
+    logic [11:0] addr;
+    bit          write;
+  } access_t;
+
+  pce_model  model;
+  pce_client clients[CLIENTS];
+
+  longint  core_edges;
+  bit      judging;
+  int      errors = 0;
+  int      faults = 0;
+  int      probes = 0;
+  int      rule_of[string];
+  int      probes_per_rule[RULES];
+  int      faults_of[string];
+  string   rule_example[RULES];
+  int      enabled_edges[RULES];
+
+  bit      marks[longint];       // by edge * 64 + rule
+  access_t accesses[$];
+  longint  sweep_first;
+  longint  reset_edges[$];
+  longint  quiet_from;
+  longint  quiet_to;
+
+  logic [223:0] stim_q[$];
+  bit           expect_dreq[longint];
+  logic [47:0]  expect_desc[longint];
+  bit           expect_res[longint];
+  logic [159:0] expect_data[longint];
+  int           results;
+  int           consumed;
+
+  realtime apb_last_finish;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0t: %s", $realtime, message);
+  endfunction
+
+  // INSTANCE RULES
+
+  function automatic string instance_name(string path);
+    string name = "";
+    int start = -1;
+    for (int i = 0; i + 4 <= path.len(); i++)
+      if (start < 0 && path.substr(i, i + 3) == "dut.")
+        start = i + 4;
+    for (int i = start; i < path.len(); i++)
+      if (path[i] != "\\" && path[i] != " ")
+        name = {name, path.substr(i, i)};
+    return name;
+  endfunction
+
+  function automatic void add_rule(string name, int rule);
+    rule_of[name] = rule;
+  endfunction
+
+  // Every clock-gate cell and macro enable pin of the specification's
+  // tables, by instance.
+  function automatic void fill_rules();
+    string units[6] = '{"u_ingress", "u_matcher", "u_vclock", "u_delay", "u_servo", "u_result"};
+    string memories[4] = '{"u_sv0", "u_sv1", "u_sv2", "u_sv3"};
+    add_rule("u_core_rst_gate.u_cell.u_probe", RULE_ALWAYS);
+    add_rule("u_regs.u_free_gate.u_cell.u_probe", RULE_ALWAYS);
+    foreach (units[i])
+      add_rule({units[i], ".u_valid_gate.u_cell.u_probe"}, RULE_ALWAYS);
+    add_rule("u_ingress.u_s0_gate.u_cell.u_probe", RULE_TAKE);
+    add_rule("u_ingress.u_s1_gate.u_cell.u_probe", RULE_STAGE + 1);
+    add_rule("u_matcher.u_s1_gate.u_cell.u_probe", RULE_STAGE + 1);
+    add_rule("u_ingress.u_s2_gate.u_cell.u_probe", RULE_STAGE + 2);
+    add_rule("u_matcher.u_s2_gate.u_cell.u_probe", RULE_STAGE + 2);
+    for (int k = 3; k <= 5; k++) begin
+      add_rule($sformatf("u_matcher.u_s%0d_gate.u_cell.u_probe", k), RULE_STAGE + k);
+      add_rule($sformatf("u_tstore.u_s%0d_gate.u_cell.u_probe", k), RULE_STAGE + k);
+    end
+    add_rule("u_matcher.u_desc_gate.u_cell.u_probe", RULE_DESC);
+    for (int k = 6; k <= 8; k++)
+      add_rule($sformatf("u_vclock.u_s%0d_gate.u_cell.u_probe", k), RULE_STAGE + k);
+    for (int k = 9; k <= 11; k++)
+      add_rule($sformatf("u_delay.u_s%0d_gate.u_cell.u_probe", k), RULE_STAGE + k);
+    add_rule("u_servo.u_s12_gate.u_cell.u_probe", RULE_STAGE + 12);
+    add_rule("u_servo.u_s13_gate.u_cell.u_probe", RULE_STAGE + 13);
+    add_rule("u_result.u_s14_gate.u_cell.u_probe", RULE_RESULT);
+    add_rule("u_regs.u_cmd_gate.u_cell.u_probe", RULE_CMD);
+    add_rule("u_regs.u_index_gate.u_cell.u_probe", RULE_INDEX);
+    add_rule("u_regs.u_capture_gate.u_cell.u_probe", RULE_CAPTURE);
+    add_rule("u_regs.u_resp_gate.u_cell.u_probe", RULE_RESP);
+    for (int i = 0; i < COUNTERS; i++)
+      add_rule($sformatf("u_regs.gen_counter[%0d].u_gate.u_cell.u_probe", i), RULE_COUNTER + i);
+    for (int p = 0; p < PROFILES; p++) begin
+      add_rule($sformatf("u_regs.gen_profile[%0d].u_gain_gate.u_cell.u_probe", p), RULE_GAIN + p);
+      add_rule($sformatf("u_regs.gen_profile[%0d].u_limit_gate.u_cell.u_probe", p), RULE_LIMIT + p);
+    end
+    add_rule("u_cfg.u_a_gate.u_cell.u_probe", RULE_READ);
+    add_rule("u_cfg.u_mem.u_a_probe", RULE_READ);
+    add_rule("u_cfg.u_b_gate.u_cell.u_probe", RULE_CFG_B);
+    add_rule("u_cfg.u_mem.u_b_probe", RULE_CFG_B);
+    foreach (memories[i]) begin
+      add_rule({memories[i], ".u_a_gate.u_cell.u_probe"}, RULE_READ);
+      add_rule({memories[i], ".u_mem.u_a_probe"}, RULE_READ);
+      add_rule({memories[i], ".u_b_gate.u_cell.u_probe"}, i == 3 ? RULE_SV3_B : RULE_SV_B);
+      add_rule({memories[i], ".u_mem.u_b_probe"}, i == 3 ? RULE_SV3_B : RULE_SV_B);
+    end
+    for (int i = 0; i < 4; i++) begin
+      add_rule($sformatf("u_ts%0d.u_gate.u_cell.u_probe", i), RULE_TS);
+      add_rule($sformatf("u_ts%0d.u_mem.u_a_probe", i), RULE_TS);
+    end
+  endfunction
+
+  function automatic int enlist(string name);
+    if (rule_of.num() == 0)
+      fill_rules();
+    probes++;
+    if (!rule_of.exists(name)) begin
+      fail($sformatf("clock gate or macro port %s has no enable rule in the specification", name));
+      return -1;
+    end
+    if (probes_per_rule[rule_of[name]]++ == 0)
+      rule_example[rule_of[name]] = name;
+    return rule_of[name];
+  endfunction
+
+  // Whether an enable is required high in the cycle that ends at an edge.
+  // Every other cycle requires it low.
+  function automatic bit wanted(int rule, longint edge_index);
+    if (rule == RULE_ALWAYS)
+      return 1;
+    if (rule < 0)
+      return 0;
+    if (marks.exists(edge_index * 64 + rule))
+      return 1;
+    if ((rule == RULE_CFG_B || rule == RULE_SV_B || rule == RULE_SV3_B)
+        && edge_index >= sweep_first && edge_index < sweep_first + CLIENTS)
+      return 1;
+    if (rule == RULE_CFG_B || rule == RULE_SV_B || rule == RULE_SV3_B)
+      foreach (reset_edges[i])
+        if (edge_index >= reset_edges[i] && edge_index < sweep_first && edge_index < reset_edges[i] + 20)
+          return 1;
+    foreach (accesses[i])
+      if (access_wants(accesses[i], rule, edge_index))
+        return 1;
+    return 0;
+  endfunction
+
+  // An access that crosses is seen by the core two edges after the first
+  // core edge past its decision, carried out in EXEC at the next edge, and
+  // a table access waits there while a restart clear holds port B.
+  function automatic bit access_wants(access_t access, int rule, longint edge_index);
+    logic [11:0] word = {access.addr[11:2], 2'b00};
+    bit table_access = word == REG_TABLE_DATA;
+    longint carried = table_access ? model.write_edge(access.first) : access.first;
+    bit table_read = table_access && !access.write;
+    case (rule)
+      RULE_CMD:     return edge_index == access.first - 1;
+      RULE_CFG_B:   return table_access && edge_index == carried;
+      RULE_CAPTURE: return table_read && edge_index == carried + 1;
+      RULE_RESP:    return edge_index == (table_read ? carried + 2 : carried);
+      RULE_INDEX:   return access.write && word == REG_TABLE_INDEX && edge_index == carried;
+      default: ;
+    endcase
+    if (access.write && edge_index == carried) begin
+      if (rule >= RULE_COUNTER && rule < RULE_COUNTER + COUNTERS)
+        return word == REG_COUNTER0 + 4 * (rule - RULE_COUNTER);
+      if (rule >= RULE_GAIN && rule < RULE_GAIN + PROFILES)
+        return word == REG_PROFILE0 + 8 * (rule - RULE_GAIN);
+      if (rule >= RULE_LIMIT && rule < RULE_LIMIT + PROFILES)
+        return word == REG_PROFILE0 + 8 * (rule - RULE_LIMIT) + 4;
+    end
+    return 0;
+  endfunction
+
+  function automatic void enable_fault(string name, longint edge_index, logic value);
+    string during = "";
+    foreach (reset_edges[i])
+      if (edge_index >= reset_edges[i] && edge_index < reset_edges[i] + 20 && edge_index < sweep_first)
+        during = " (core reset or its synchronizer cycles, before the sweep)";
+    faults++;
+    faults_of[name]++;
+    if (faults_of[name] <= 3)
+      $display("ERROR %0t: %s is %b in the cycle that ends at core edge %0d, the rule requires %0b%s", $realtime,
+               name, value, edge_index, wanted(rule_of.exists(name) ? rule_of[name] : -1, edge_index), during);
+  endfunction
+
+  // Index of the core edge at this time, counted from 1 as core_edges is,
+  // without depending on the order of processes at the edge.
+  function automatic longint edge_now();
+    return longint'($floor($realtime / period + 0.5));
+  endfunction
+
+  function automatic void mark(int rule, longint edge_index);
+    marks[edge_index * 64 + rule] = 1;
+  endfunction
+
+  // CLOCKS
+
+  task automatic start_clocks();
+    core_clk = 0;
+    pclk = 0;
+    fork
+      forever #(period / 2) core_clk = !core_clk;
+      begin
+        #(3.7);
+        forever #(pclk_period / 2) pclk = !pclk;
+      end
+    join_none
+  endtask
+
+  always @(posedge core_clk)
+    core_edges = core_edges + 1;
+
+  // Enabled cycles per rule, to show that every rule was exercised.
+  always @(posedge core_clk)
+    if (judging)
+      for (int rule = 1; rule < RULES; rule++)
+        if (wanted(rule, core_edges))
+          enabled_edges[rule]++;
+
+  // INGRESS
+
+  // Records are driven a fifth of a period after the edge, and none near
+  // the end of a sweep, whose exact first counting edge is not stated.
+  always @(posedge core_clk) begin
+    longint next_edge;
+    #(period / 5);
+    next_edge = core_edges + 1;
+    ing_valid = 0;
+    ing_record = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    if (next_edge >= quiet_from && next_edge <= quiet_to) begin
+      ing_valid = 0;
+    end else if (stim_q.size() > 0) begin
+      ing_valid = 1;
+      ing_record = stim_q.pop_front();
+    end
+  end
+
+  // Records taken at an edge are processed at once: the bench never writes
+  // the table of a client while its records run, so the model needs no
+  // output to settle a write.
+  always @(negedge core_clk)
+    if (model != null)
+      monitor();
+
+  function automatic void monitor();
+    longint  now = core_edges + 1;
+    realtime at = $realtime + period / 2;
+    outputs_t out;
+
+    if (core_rst_n === 1'b1 && ing_valid === 1'b1 && model.core_ready(at)) begin
+      out = model.process(ing_record, now, at, 0, '0);
+      mark(RULE_TAKE, now);
+      mark(RULE_COUNTER + CNT_RX, now + 1);
+      for (int k = 1; k <= 14; k++)
+        mark(RULE_STAGE + k, now + k);
+      if (out.known)
+        mark(RULE_READ, now + 1);
+      if (out.taking) begin
+        mark(RULE_SV3_B, now + 4);
+        mark(RULE_SV_B, now + 14);
+      end
+      if (out.stores)
+        mark(RULE_TS, now + 4);
+      if (out.consumed) begin
+        mark(RULE_CFG_B, now + 4);
+        consumed++;
+      end
+      if (out.drop >= 0)
+        mark(RULE_COUNTER + out.drop, now + 4);
+      if (out.valid) begin
+        mark(RULE_DESC, now + 5);
+        mark(RULE_COUNTER + CNT_DREQ, now + 6);
+        expect_dreq[now + 6] = 1;
+        expect_desc[now + 6] = out.desc;
+      end
+      if (out.res_valid) begin
+        mark(RULE_RESULT, now + 14);
+        mark(RULE_COUNTER + CNT_RESULTS, now + 15);
+        expect_res[now + 15] = 1;
+        expect_data[now + 15] = out.res;
+      end
+    end
+    model.settle(at - 6 * period);
+
+    if (!judging)
+      return;
+    if (dreq_valid !== expect_dreq.exists(now))
+      fail($sformatf("dreq_valid %b at edge %0d", dreq_valid, now));
+    else if (dreq_valid && dreq_desc !== expect_desc[now])
+      fail($sformatf("descriptor %012h at edge %0d, expected %012h", dreq_desc, now, expect_desc[now]));
+    if (res_valid !== expect_res.exists(now))
+      fail($sformatf("res_valid %b at edge %0d", res_valid, now));
+    else if (res_valid && res_data !== expect_data[now])
+      fail($sformatf("result at edge %0d differs from the model", now));
+    if (res_valid === 1'b1)
+      results++;
+    if (errors + model.errors >= 25)
+      finish_run();
+  endfunction
+
+  task automatic send(logic [223:0] record);
+    stim_q.push_back(record);
+  endtask
+
+  task automatic gap(int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_stim();
+    while (stim_q.size() > 0)
+      @(posedge core_clk);
+    gap(20);
+  endtask
+
+  // APB
+
+  // Every transfer starts from an idle slave, at least eight pclk cycles
+  // after the last, so that it is decided at the edge that samples its
+  // setup.
+  task automatic apb(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                     output logic [31:0] rdata, output bit slverr);
+    int handle;
+    int waits = 0;
+    realtime start;
+    while ($realtime < apb_last_finish + 8 * pclk_period)
+      @(posedge pclk);
+    #(pclk_period / 10);
+    apb_sel = 1;
+    apb_enable = 0;
+    apb_write = write;
+    apb_addr = addr;
+    apb_wdata = write ? wdata : $urandom;
+    @(posedge pclk);
+    start = $realtime;
+    handle = model.apb_begin(write, addr, wdata, start, start);
+    if (model.core_ready(start - 4 * pclk_period) && model.core_ready(start))
+      accesses.push_back('{first: model.edge_after(start) + 3, addr: addr, write: write});
+    #(pclk_period / 10);
+    apb_enable = 1;
+    forever begin
+      @(negedge pclk);
+      rdata = apb_rdata;
+      slverr = apb_slverr;
+      if (apb_ready === 1'b1)
+        break;
+      waits++;
+      if (waits > 40) begin
+        fail($sformatf("APB transfer to 0x%03h never ended", addr));
+        break;
+      end
+    end
+    @(posedge pclk);
+    apb_last_finish = $realtime;
+    #(pclk_period / 10);
+    apb_sel = 0;
+    apb_enable = 0;
+    apb_addr = 12'($urandom);
+    model.apb_end(handle, apb_last_finish, slverr, rdata, 0);
+    while (accesses.size() > 0 && accesses[0].first + 40 < core_edges)
+      void'(accesses.pop_front());
+  endtask
+
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit slverr;
+    apb(1, addr, data, rdata, slverr);
+  endtask
+
+  task automatic read_reg(logic [11:0] addr);
+    logic [31:0] rdata;
+    bit slverr;
+    apb(0, addr, '0, rdata, slverr);
+  endtask
+
+  task automatic configure(pce_client client);
+    write_reg(REG_TABLE_INDEX, client.id);
+    write_reg(REG_TABLE_DATA, client.config_word());
+    client.restart_request = 0;
+  endtask
+
+  // RESETS
+
+  // Both resets at once, released together. The sweep writes its first
+  // client two edges after the first core edge that follows the release.
+  task automatic core_reset();
+    @(posedge core_clk);
+    #(period * 0.3);
+    core_rst_n = 0;
+    presetn = 0;
+    $display("%0t core reset asserted before edge %0d", $realtime, model.edge_after($realtime));
+    model.core_reset($realtime);
+    forget_from(model.edge_after($realtime));
+    reset_edges.push_back(model.edge_after($realtime));
+    stim_q.delete();
+    expect_dreq.delete();
+    expect_desc.delete();
+    expect_res.delete();
+    expect_data.delete();
+    foreach (clients[i])
+      if (clients[i] != null)
+        clients[i].sweep();
+    fork
+      begin
+        gap(pce_power_pkg::LAG + 2);
+        judging = 1;
+      end
+    join_none
+    repeat (4)
+      @(posedge pclk);
+    #(pclk_period * 0.4);
+    presetn = 1;
+    @(posedge core_clk);
+    #(period * 0.3);
+    core_rst_n = 1;
+    model.core_release($realtime);
+    sweep_first = model.edge_after($realtime) + 2;
+    $display("%0t core reset released, sweep from edge %0d", $realtime, sweep_first);
+    quiet_from = sweep_first + CLIENTS - 5;
+    quiet_to = sweep_first + CLIENTS + 3;
+    // records during the sweep are ignored and enable nothing
+    repeat (40)
+      send(make_record(4'($urandom_range(0, 1) ? MSG_SYNC : MSG_DELAY_RESP), 10, 16'($urandom), random64(),
+                       random64(), random64()));
+    while (core_edges < quiet_to + 2)
+      @(posedge core_clk);
+    repeat (4)
+      @(posedge pclk);
+  endtask
+
+  // The reset clears every valid bit at once, so the enables of records
+  // in flight fall with it.
+  function automatic void forget_from(longint edge_index);
+    longint key;
+    while (marks.last(key) && key >= edge_index * 64)
+      marks.delete(key);
+  endfunction
+
+  // TRAFFIC
+
+  function automatic pce_client client_at(int id, bit two_step, int profile);
+    pce_client client = new(id);
+    client.two_step = two_step;
+    client.profile = 3'(profile);
+    client.ppb = 4000 * id - 40000;
+    client.offset = (id * 50 - 300) * NS;
+    client.restart();
+    clients[id] = client;
+    return client;
+  endfunction
+
+  task automatic start_clients();
+    logic [31:0] id;
+    bit slverr;
+    apb(0, REG_ID, '0, id, slverr);
+    model.width = int'(id[15:0]);
+    for (int p = PROFILES - 1; p >= 0; p--) begin
+      write_reg(REG_PROFILE0 + 8 * p, p[0] ? {16'h1F7F, 16'h5FFF} : {16'h2EFF, 16'h7FFF});
+      write_reg(REG_PROFILE0 + 8 * p + 4, p[0] ? {12'h0, 4'd2, 16'h07FF} : {12'h0, 4'd3, 16'h03FF});
+    end
+    for (int id = 10; id < 14; id++)
+      configure(client_at(id, id % 2, id % 2));
+  endtask
+
+  // Whole exchanges of three clients interleaved, with stamps in random
+  // order, drops of every kind, and records of a disabled client.
+  task automatic mixed_traffic(int rounds, bit dense);
+    logic [223:0] pending[$];
+    for (int round = 0; round < rounds; round++) begin
+      for (int id = 10; id < 13; id++) begin
+        logic [223:0] records[$];
+        records.push_back(clients[id].sync());
+        clients[id].stamps(records);
+        case ($urandom_range(0, 7))
+          0: records.delete($urandom_range(1, records.size() - 1));
+          1: records.push_back(records[records.size() - 1]);
+          2: begin
+            logic [223:0] wrong = records[1];
+            wrong[29:14] = wrong[29:14] + 16'd3;
+            records.insert(1, wrong);
+          end
+          3: records.push_back(make_record(4'($urandom_range(2, 7)), id, 16'($urandom), random64(), random64(),
+                                           random64()));
+          default: ;
+        endcase
+        foreach (records[i])
+          pending.push_back(records[i]);
+      end
+      pending.push_back(make_record(MSG_SYNC, 14, 16'($urandom), random64(), random64(), random64()));
+      foreach (pending[i]) begin
+        send(pending[i]);
+        if (!dense && $urandom_range(0, 2) == 0) begin
+          while (stim_q.size() > 0)
+            @(posedge core_clk);
+          gap($urandom_range(1, 6));
+        end
+      end
+      pending.delete();
+      if (!dense)
+        wait_stim();
+    end
+    wait_stim();
+  endtask
+
+  // Register traffic beside the records: counter reads and clears, table
+  // accesses to clients without records, and transfers with slverr.
+  task automatic register_traffic();
+    write_reg(REG_COUNTER0 + 4 * $urandom_range(0, COUNTERS - 1), $urandom);
+    read_reg(REG_COUNTER0 + 4 * $urandom_range(0, COUNTERS - 1));
+    write_reg(REG_TABLE_INDEX, 600 + $urandom_range(0, 7));
+    read_reg(REG_TABLE_DATA);
+    write_reg(REG_TABLE_DATA, {$urandom} & 32'hFFFF_FFFC);
+    read_reg(REG_TABLE_INDEX);
+    read_reg(REG_ID);
+    write_reg(REG_PROFILE0 + 4 * $urandom_range(4, 15), $urandom);
+    read_reg(REG_PROFILE0 + 4 * $urandom_range(0, 15));
+    write_reg(12'h030, $urandom);
+    write_reg(REG_ID, $urandom);
+    read_reg(12'h800);
+  endtask
+
+  // A restart of client 12 consumed by its next record, a Sync or a stale
+  // stamp, and a table access to another client whose carry edge falls
+  // before, on or after the clear (shift 0 lands on it and waits).
+  task automatic restart_traffic(int shift);
+    logic [31:0] rdata;
+    bit slverr;
+    realtime decided;
+    longint take_edge;
+    bit access_done = 0;
+    clients[12].restart();
+    configure(clients[12]);
+    write_reg(REG_TABLE_INDEX, 601);
+    while ($realtime < apb_last_finish + 8 * pclk_period)
+      @(posedge pclk);
+    decided = $realtime + 2 * pclk_period;
+    take_edge = model.edge_after(decided) + 3 - 4 + shift;
+    fork
+      begin
+        longint first;
+        @(posedge pclk);
+        first = model.edge_after($realtime + pclk_period) + 3;
+        apb(shift[0], REG_TABLE_DATA, {$urandom} & 32'hFFFF_FFFC, rdata, slverr);
+        if ((model.write_edge(first) != first) != (shift == 0))
+          fail($sformatf("table access with shift %0d: carried at edge %0d, first possible %0d",
+                         shift, model.write_edge(first), first));
+        access_done = 1;
+      end
+    join_none
+    do begin
+      @(posedge core_clk);
+      #(period / 10);
+    end while (core_edges < take_edge - 1);
+    if (core_edges != take_edge - 1)
+      fail("restart record missed its edge");
+    send(shift == 3 ? clients[12].egress() : clients[12].sync());
+    wait (access_done);
+    wait_stim();
+    mixed_traffic(1, 0);
+  endtask
+
+  // Every rule must have been required high somewhere in a whole run.
+  function automatic void finish_run(bit whole = 0);
+    int total;
+    $display("power: %0d probes, %0d results, %0d restarts consumed, %0d enable faults", probes, results, consumed, faults);
+    foreach (faults_of[name])
+      $display("enable faults: %0d in %s", faults_of[name], name);
+    for (int rule = 1; rule < RULES && whole; rule++)
+      if (probes_per_rule[rule] > 0 && enabled_edges[rule] == 0)
+        fail($sformatf("the enable rule of %s was never required high", rule_example[rule]));
+    total = errors + faults + (model == null ? 0 : model.errors);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total);
+    $finish;
+  endfunction
+
+  // Two threads are joined by a flag rather than by fork and join, which
+  // the simulator's C++ output splits apart in a long initial block.
+  task automatic run_traffic();
+    bit side_done;
+    start_clients();
+    mixed_traffic(6, 0);
+    register_traffic();
+    mixed_traffic(10, 1);
+    for (int shift = 0; shift < 4; shift++)
+      restart_traffic(shift);
+    side_done = 0;
+    fork
+      begin
+        register_traffic();
+        side_done = 1;
+      end
+    join_none
+    mixed_traffic(12, 1);
+    wait (side_done);
+
+    // a core reset in traffic, and the sweep again
+    side_done = 0;
+    fork
+      begin
+        gap(30);
+        core_reset();
+        side_done = 1;
+      end
+    join_none
+    mixed_traffic(4, 1);
+    wait (side_done);
+    start_clients();
+    mixed_traffic(6, 0);
+    register_traffic();
+    gap(40);
+  endtask
+
+  // MAIN
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 10.0;
+    pclk_period = 2 * period;
+    void'($urandom(seed));
+    core_edges = 0;
+    judging = 0;
+    results = 0;
+    consumed = 0;
+    sweep_first = -100000;
+    quiet_from = -1;
+    quiet_to = -1;
+    apb_last_finish = -1.0e9;
+    core_rst_n = 1;
+    presetn = 1;
+    ing_valid = 0;
+    ing_record = '0;
+    apb_sel = 0;
+    apb_enable = 0;
+    apb_write = 0;
+    apb_addr = '0;
+    apb_wdata = '0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    model = new(40, period, pclk_period);
+    start_clocks();
+
+    // the engine runs from its power-up state before the first reset, and
+    // nothing is judged until the reset has acted
+    repeat (8) begin
+      @(posedge core_clk);
+      ing_valid = 1'($urandom);
+    end
+    core_reset();
+    run_traffic();
+    finish_run(1);
+  end
+
+  initial begin
+    #(1ms);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+endmodule
