@@ -12,7 +12,7 @@ include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/pce.toml
 
-.PHONY: help ci signoff signoff-fast signoff-early own-checks
+.PHONY: help ci signoff signoff-fast signoff-early own-checks release
 
 help:
 	@echo "make ci          the landing checks (bench, flow through placement, equivalence, early sign-off)"
@@ -21,6 +21,7 @@ help:
 	@echo "make gds         the layout flow through the merged GDS"
 	@echo "make handoff     GDS, abstract, timing models, netlists, parasitics, SDC and pin order"
 	@echo "make signoff     the whole sign-off from a clean build"
+	@echo "make release     make signoff, then the sign-off command's release bars"
 	@echo "make model       the protocol and pipeline models (needs rumur)"
 
 # LANDING CHECKS
@@ -37,12 +38,20 @@ ci: signoff-fast model-test mfg-test flow-ci signoff-early
 # views, runs the sign-off command, then the project's own checks on the
 # routed database.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff:
 	rm -rf $(FLOW_BUILD) build/signoff/pce
 	$(MAKE) gds handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+
+# RELEASE
+# The release bars are judged on the build that make signoff has just
+# passed, so nothing is rebuilt in between.
+release:
+	$(MAKE) signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release
 
 own-checks:
 	$(MAKE) mfg-check
