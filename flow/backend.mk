@@ -97,10 +97,10 @@ final: $(FINAL_DEF)
 
 # GDS
 # The kit's cell and SRAM layouts are read where they are installed. The
-# block's own fill goes into the merged GDS alone and keeps off the reserved
-# Metal5 tracks. On Metal2 to Metal5 it stands 0.6 um from the block's
-# wires, over the kit's 0.42 um, because sign-off extracts the database
-# without it.
+# block's own fill goes into the merged GDS alone. Metal5 takes drawn strips
+# midway between the reserved tracks, and the other layers take the kit's
+# filler. On Metal2 to Metal5 the fill stands 0.6 um from the block's wires,
+# over the kit's 0.42 um, because sign-off extracts the database without it.
 FILL_WIRE_SPACING = 0.6
 
 define stream_gds

@@ -18,12 +18,13 @@ KIT_LAYERS = "libs.tech/klayout/tech/sg13g2.lyp"
 DEVICE_LAYERS = ("Activ", "GatPoly", "Cont", "nSD", "pSD", "NWell", "PWell", "nBuLay",
                  "ThickGateOx", "SalBlock", "TRANS")
 MACRO_METALS = ("Metal1", "Metal2", "Metal3", "Metal4")
-METALS = MACRO_METALS + ("Metal5",)
+METAL5_OBSTACLES = ("Metal5.drawing", "Metal5.pin", "Metal5.filler", "Via4.drawing", "TopVia1.drawing")
+METAL5_SEGMENT = 10.0  # um, longest Metal5 strip
 
 # Fill-to-fill space of each layer. The kit's rule table gives these values,
 # which are at or over what its deck checks.
 FILL_SPACE = {"Activ": "AFil_b", "GatPoly": "GFil_c", "Metal1": "MFil_b", "Metal2": "MFil_b",
-              "Metal3": "MFil_b", "Metal4": "MFil_b", "Metal5": "MFil_b", "TopMetal1": "TM1Fil_b"}
+              "Metal3": "MFil_b", "Metal4": "MFil_b", "TopMetal1": "TM1Fil_b"}
 
 # FILL TILES
 # Each pass places one tile, of boxes (x1, y1, x2, y2) on one or more layers,
@@ -47,8 +48,6 @@ TILES = {
                ({"Metal3": (0, 0, 1.0, 1.0)}, (0.6, 0.6))],
     "Metal4": [({"Metal4": (0, 0, 2.4, 4.8)}, (0.6, 0.6)), ({"Metal4": (0, 0, 1.0, 4.8)}, (0.6, 0.6)),
                ({"Metal4": (0, 0, 1.0, 1.0)}, (0.6, 0.6))],
-    "Metal5": [({"Metal5": (0, 0, 4.8, 2.4)}, (0.6, 0.6)), ({"Metal5": (0, 0, 4.8, 1.0)}, (0.6, 0.6)),
-               ({"Metal5": (0, 0, 1.0, 1.0)}, (0.6, 0.6))],
     "TopMetal1": [({"TopMetal1": (0, 0, 6.0, 6.0)}, (3.0, 3.0))],
 }
 
@@ -89,7 +88,7 @@ def layer_shapes(layout, top, layers, names, store):
     return region
 
 
-def reserved_bands(outline, offset, period, half_height):
+def periodic_bands(outline, offset, period, half_height):
     bands = db.Region()
     box = outline.bbox()
     y = box.bottom - (box.bottom - offset) % period
@@ -150,6 +149,26 @@ def drop_crowded(placed, space):
     crowded = grown.merged().interacting(grown, 2)
     kept = tiles.not_interacting(crowded)
     return kept, tiles.count() - kept.count()
+
+
+def metal5_strips(free, bands, half_height, segment, gap, shortest):
+    """Full-height strips of each band where it is free, cut into segments."""
+    # A band that is blocked over part of its height is dropped over the whole
+    # x range of the obstacle, so every strip keeps the band's exact width.
+    blocked = bands - free
+    columns = blocked.sized(0, 2 * half_height, 2) & bands
+    cuts = db.Region()
+    box = bands.bbox()
+    x = box.left + segment
+    while x < box.right:
+        cuts.insert(db.Box(x, box.bottom, x + gap, box.top))
+        x += segment + gap
+    strips = db.Region()
+    for polygon in ((bands - columns) - cuts).each():
+        piece = polygon.bbox()
+        if piece.width() >= shortest and piece.height() == 2 * half_height:
+            strips.insert(piece)
+    return strips
 
 
 # FILL
@@ -223,24 +242,49 @@ def fill_top(layout, top, args):
     for name in FRONT_END:
         record(name, layer_shapes(layout, top, layers, [f"{name}.drawing"], store), placed[name])
 
-    # METAL1 TO METAL5
+    # METAL1 TO METAL4
     # Metal1 holds only cells and rails, and its fill keeps the kit's spacing.
     # The routing layers may keep a wider one. The kit's SRAMs own Metal1 to
-    # Metal4 over their whole outline. On Metal5 the reserved tracks are kept
-    # clear by the chip's wire and the fill spacing on each side.
+    # Metal4 over their whole outline.
     wire_space = size(max(args.wire_spacing, rules["MFil_c"]))
-    bands = reserved_bands(outline, size(args.reserved_offset), size(mfg["reserved_period_um"]),
-                           size(mfg["chip_wire_width_um"]) // 2 + wire_space)
-    for name in METALS:
+    for name in MACRO_METALS:
         metal_space = size(rules["MFil_c"]) if name == "Metal1" else wire_space
         drawn = layer_shapes(layout, top, layers, [f"{name}.drawing", f"{name}.pin"], store)
-        free = outline.sized(-metal_space) - drawn.sized(metal_space)
-        if name in MACRO_METALS:
-            free -= macros.sized(metal_space)
-        if name == "Metal5":
-            free -= bands
+        free = outline.sized(-metal_space) - drawn.sized(metal_space) - macros.sized(metal_space)
         placed = place_tiles(free, TILES[name], grid, units)
         record(name, layer_shapes(layout, top, layers, [f"{name}.drawing"], store), placed[name])
+
+    # METAL5
+    # No filler fits between two reserved tracks, since it needs 1 um of
+    # width and 0.42 um to the chip's wire on each side. The slot midway
+    # between them takes a floating strip of drawn Metal5 instead, as wide as
+    # the kit's wide-metal spacing to both chip wires allows, wherever both
+    # regular tracks of the slot are free. Strips are cut into segments at the
+    # kit's minimum space.
+    period = size(mfg["reserved_period_um"])
+    chip_wire = size(mfg["chip_wire_width_um"])
+    half_strip = (period - chip_wire) // 2 - size(rules["Mn_e"])
+    if 2 * half_strip <= size(rules["Mn_e_w"]):
+        raise FillError(f"a Metal5 strip of {2 * half_strip / units} um is not wide metal")
+    strip_space = max(wire_space, size(rules["Mn_e"]))
+    obstacles = layer_shapes(layout, top, layers, METAL5_OBSTACLES, store)
+    free = outline.sized(-strip_space) - obstacles.sized(strip_space)
+    bands = periodic_bands(outline, size(args.reserved_offset) + period // 2, period, half_strip) & outline
+    shortest = -(-round(rules["Mn_d"] * units ** 2) // (2 * half_strip))
+    strips = metal5_strips(free, bands, half_strip, size(METAL5_SEGMENT), size(rules["Mn_b"]), shortest)
+    drawn_area = layer_shapes(layout, top, layers, ["Metal5.drawing"], store).area()
+    strip_area = strips.area()
+    figures["layers"]["Metal5"] = {
+        "shapes": strips.count(),
+        "dropped": 0,
+        "fill_um2": round(strip_area / units ** 2, 1),
+        "strip_width_um": 2 * half_strip / units,
+        "drawn_pct": round(100.0 * drawn_area / outline_area, 2),
+        "filled_pct": round(100.0 * (drawn_area + strip_area) / outline_area, 2),
+    }
+    target = layout.layer(*layers["Metal5.drawing"])
+    for polygon in strips.each():
+        top.shapes(target).insert(polygon.bbox())
 
     # TOPMETAL1
     top_space = size(rules["TM1Fil_c"])

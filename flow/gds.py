@@ -76,8 +76,9 @@ def main():
         sys.exit(f"gds: {pin_shapes} pin shapes and {labels} labels in the top cell")
 
     # FILL
-    # Fill goes into the top cell as plain shapes on the kit's filler
-    # datatype, so the database and the cells stay as they were routed.
+    # Fill goes into the top cell as plain shapes, on the kit's filler
+    # datatype and, between the reserved tracks, on drawn Metal5, so the
+    # database and the cells stay as they were routed.
     if args.fill:
         try:
             fill.run(layout, top, args)

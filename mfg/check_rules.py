@@ -624,8 +624,9 @@ def run_checks(args):
 
     # MERGED GDS
     # Fill lives in the GDS alone, so the reserved tracks and the chip's
-    # layers are checked again there, with fill held to the kit's fill
-    # spacing from the chip's wire.
+    # layers are checked again there. Filler is held to the kit's fill
+    # spacing from the chip's wire, and drawn Metal5 fill, like every drawn
+    # shape, to the plain and wide-metal spacings.
     if args.gds:
         gds_dbu, gds = gds_regions(args.gds, args.kit)
         if abs(gds_dbu - dbu) > 1e-9:

@@ -37,7 +37,9 @@ mfg-check: mfg-apply
 # (joined by +), and a missing layout must stop the check rather than pass
 # it. The GDS cases are streamed as the flow streams the block, the clean one
 # with the block's fill. Their rails lie on multiples of 1.26 um, so their
-# reserved tracks start at 0.63 um.
+# reserved tracks start at 0.63 um. The clean case streamed with its fill
+# drawn for tracks 20 nm higher puts drawn Metal5 strips 0.22 um from a chip
+# wire, inside the wide-metal spacing but outside the plain one.
 MFG_FAILING_CASES = \
   wide_stripe:M5.e \
   via_array:M5.e \
@@ -90,6 +92,12 @@ mfg-test: mfg-apply
 	  verdict "$$(failed_on $$status $$rules $(MFG_REPORTS)/test/$${name}_gds.log && echo yes)" \
 	    "$$name GDS fails on $$rules" $${name}_gds; \
 	done; \
+	$(MFG_TEST_STREAM) --def tests/cases/mfg_clean.def $(MFG_TEST_FILL) --reserved-offset 0.65 \
+	  --output $(MFG_REPORTS)/test/strip_offset.gds > $(MFG_REPORTS)/test/strip_offset_gds.log 2>&1; \
+	$(MFG_TEST_RUN) tests/cases/mfg_clean.def --gds $(MFG_REPORTS)/test/strip_offset.gds \
+	  >> $(MFG_REPORTS)/test/strip_offset_gds.log; status=$$?; \
+	verdict "$$(failed_on $$status gds_M5.e $(MFG_REPORTS)/test/strip_offset_gds.log && echo yes)" \
+	  "strips drawn for tracks 20 nm off fail on gds_M5.e" strip_offset_gds; \
 	$(MFG_TEST_RUN) --reserved-offset 0.21 tests/cases/mfg_clean.def > $(MFG_REPORTS)/test/offset.log; \
 	status=$$?; \
 	verdict "$$([ $$status -eq 1 ] && grep -q "^FAIL  rail_phase " $(MFG_REPORTS)/test/offset.log && echo yes)" \

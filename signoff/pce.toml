@@ -148,6 +148,12 @@ scheme = "qualified"
 from = ["u_regs.resp_err_q", "u_regs.resp_rdata_q"]
 reason = "held response, stable while the acknowledge is high, loaded on the APB side only when the synchronized acknowledge is seen"
 
+# DECKS
+# The block carries its own fill in the merged GDS, so the kit's density
+# rules run on the block alone.
+[decks]
+density = true
+
 # POWER
 # The chip feeds the block through TopVia2 where its TopMetal2 straps cross
 # the block's TopMetal1 straps. We take the chip's straps as horizontal, one
