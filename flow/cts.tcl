@@ -112,7 +112,25 @@ set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set trunk_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set root [odb::dbInst_create $block $trunk_master clock_trunk_root]
 set band_b_driver [odb::dbInst_create $block $trunk_master clock_trunk_band_b]
-$root setLocation [expr {[$core xMin] + [um 2]}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+# The root buffer is held in the row just south of the pin's centre line.
+# Left to the legalizer it can land a row north, and the router then jogs
+# from the pin to the trunk's slot track on narrow Metal4.
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root_row ""
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] <= $pin_centre && [$row_box xMin] <= [$core xMin]
+      && ($root_row eq "" || [$row_box yMax] > [[$root_row getBBox] yMax])} {
+    set root_row $row
+  }
+}
+if {$root_row eq ""} {
+  error "no row lies south of the core_clk pin"
+}
+set site_width [[$root_row getSite] getWidth]
+set root_x [expr {[[$root_row getBBox] xMin] + ([um 2] + $site_width - 1) / $site_width * $site_width}]
+$root setOrient [$root_row getOrient]
+$root setLocation $root_x [[$root_row getBBox] yMin]
 $band_b_driver setLocation [expr {([$core xMin] + $west_edge) / 2}] $band_b_centre
 # The nets take names of their own, because a net named like an instance
 # stops netlist readers that keep both in one name space.
@@ -135,7 +153,7 @@ foreach iterm $gate_pins {
 [$root findITerm X] connect $root_net
 [$band_b_driver findITerm A] connect $root_net
 [$band_b_driver findITerm X] connect $band_b_net
-$root setPlacementStatus PLACED
+$root setPlacementStatus FIRM
 $band_b_driver setPlacementStatus PLACED
 set_dont_touch [list [$root getName] [$band_b_driver getName]]
 puts "cts: [llength $gate_pins] clock gates,\
@@ -166,18 +184,42 @@ source $::env(MFG_TCL_DIR)/clock_trunk.tcl
 
 # The tree builder can put two buffers of one trunk net side by side, and
 # the router then joins their inputs on Metal3 below the trunk layers. A
-# site of padding on each side of every trunk buffer keeps them apart.
+# double-width Metal4 wire also takes the tracks on both sides of its own,
+# so trunk cells that stand close leave each other's pins no Metal4 above
+# them and the router jogs on Metal3 to reach one. Padding on each side of
+# every trunk buffer and of every clock gate on the trunk keeps them apart.
 set trunk_buffers {}
+set trunk_gates {}
 foreach net_name $::mfg_trunk_nets {
   set net [$block findNet $net_name]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
       lappend trunk_buffers [[$iterm getInst] getName]
+    } else {
+      lappend trunk_gates [[$iterm getInst] getName]
     }
   }
 }
-set_placement_padding -instances [get_cells $trunk_buffers] -left $::env(TRUNK_BUFFER_PADDING) \
-  -right $::env(TRUNK_BUFFER_PADDING)
+
+# The pins of the two smallest buffers lie about a micron apart, too close
+# for a double-width Metal4 wire above each, so the router takes one of the
+# trunk nets along Metal3 to reach Metal4. Trunk buffers take the smallest
+# size whose output pin reaches far enough from its input.
+set trunk_master_min [$db findMaster $::env(TRUNK_BUFFER_MIN)]
+set resized 0
+foreach name $trunk_buffers {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] in $::env(TRUNK_BUFFER_SMALL)} {
+    $inst swapMaster $trunk_master_min
+    incr resized
+  }
+}
+puts "cts: [llength $trunk_buffers] trunk buffers, $resized resized to $::env(TRUNK_BUFFER_MIN)"
+set_placement_padding -instances [get_cells [concat $trunk_buffers $trunk_gates]] \
+  -left $::env(TRUNK_BUFFER_PADDING) -right $::env(TRUNK_BUFFER_PADDING)
 
 # PORT BUDGETS
 # The constraints put the port delays against the mean arrival at the
