@@ -42,7 +42,7 @@ HANDOFF_PCLK_PORTS = apb_sel apb_wdata[0] apb_ready apb_rdata[31]
 # Largest difference in port slack allowed between the hand-off SDC and the
 # block's own, and between a timing model and the netlist it stands for.
 # The hand-off SDC names one reference register for all corners, where the
-# helper picks the register nearest the mean at each corner alone.
+# sign-off SDC procedure picks the register nearest the mean at each corner alone.
 HANDOFF_SDC_TOLERANCE = 0.010
 HANDOFF_MODEL_TOLERANCE = 0.025
 
@@ -106,7 +106,7 @@ $(HANDOFF_DIR)/gds.txt: $(HANDOFF_PIN_ORDER) $(HANDOFF_STAMP) flow/handoff.py
 
 # CONSTRAINTS
 # The reference session loads all three corners and reads the block's own
-# SDC, whose helper then names the register nearest the mean clock arrival
+# SDC, whose sign-off procedure then names the register nearest the mean clock arrival
 # at every corner. The hand-off SDC names that register outright.
 HANDOFF_CORNER_LIBS = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))")
 
@@ -131,7 +131,7 @@ HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/sdc_check
 HANDOFF_TEST_DIR = $(HANDOFF_DIR)/test
 
 # Arguments: log, SDC, corner, kind (handoff for a file that must read on
-# its own, block for the block's SDC with the helper).
+# its own, block for the block's SDC with the sign-off procedure).
 define handoff_timer_check
 $(1): $(2) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_TIMER_SCRIPTS)
 	@mkdir -p $$(@D)
@@ -226,7 +226,7 @@ $(HANDOFF_DIR)/handoff.ok: $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_LEF) $
 #   draws on TopMetal2,
 # - the abstract and GDS checks against a DEF with one pin moved, as from
 #   another database,
-# - the SDC check on the block's own SDC, which sources the sign-off helper,
+# - the SDC check on the block's own SDC, which sources the sign-off SDC procedure,
 #   on one with a port name that matches nothing, and on one that leaves the
 #   result outputs without a delay,
 # - the model check with the slow model timed at the fast corner.

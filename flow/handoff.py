@@ -379,11 +379,11 @@ def read_references(path):
 
 
 def standalone_sdc(text, references, name):
-    """The block's SDC with the sign-off helper's words written out.
+    """The block's SDC with the sign-off SDC procedure's words written out.
 
-    The helper gives '-clock CLOCK -reference_pin PIN' for each clock. Those
+    The procedure gives '-clock CLOCK -reference_pin PIN' for each clock. Those
     words and the port groups held in Tcl variables are substituted into
-    every command, so that the file reads in any timer without the helper.
+    every command, so that the file reads in any timer without the procedure.
     """
     reference_of = {}
     objects = {}

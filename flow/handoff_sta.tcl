@@ -57,7 +57,7 @@ if {$task eq "wrapper"} {
 # source command, so a file that reads another one fails here as it would
 # on the chip's machine, and reading goes on past an error so that every
 # failing line is listed. The block's own constraints source the sign-off
-# helper and time against the built tree.
+# SDC procedure and time against the built tree.
 if {$task eq "reference" || $::env(HANDOFF_SDC_KIND) eq "block"} {
   set ::clock_tree_built 1
 } else {
