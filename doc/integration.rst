@@ -53,11 +53,76 @@ VSS     horizontal  200, 400, ... 1,600 um (8)      200 um
 
 The static IR drop limit of the specification is 3% per rail for the chip
 and the block together, since the two drops add. The block takes 2% and
-signoff-01 measured 0.14% on its worst rail with the feed points above.
+release-1.0 measured 0.13% on its worst rail with the feed points above.
 The chip must keep its own drop, from its supply to those feed points,
 within the remaining 1%. The strap positions are an assumption until the
 chip fixes its straps, and the block's drop must be checked again with
 the chip's real positions.
+
+Fill and density
+----------------
+
+The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline,
+so the chip's fill cannot reach inside the block. The block's GDS therefore
+carries its own fill. We add it to the merged GDS only, as plain shapes in
+the top cell. The routed database, the netlists and the parasitics do not
+contain it. Tiles are placed in passes, each in the space the earlier
+passes left, and every tile lies on the 5 nm grid.
+
+=====================  ==========================================  =========================================
+Layer                  Tiles (um)                                  Keep-out
+=====================  ==========================================  =========================================
+Activ and GatPoly      3.8 x 3.8 Activ crossed by a 4.2 x 1.0      1.1 um from every cell and SRAM outline
+                       GatPoly bar, 5.0 pitch. Then 1.5 x 1.5      and from the block's edge
+                       Activ, 2.5 pitch
+Metal1, Metal3         4.8 x 2.4, 4.8 x 1.0 and 1.0 x 1.0, gaps    Metal1 0.42 um, Metal3 0.6 um from the
+                       of 0.6, long side along x                   block's metal and edge. Off the SRAMs
+Metal2, Metal4         2.4 x 4.8, 1.0 x 4.8 and 1.0 x 1.0, gaps    0.6 um from the block's wires, pins and
+                       of 0.6, long side along y                   edge. Off the SRAMs
+Metal5                 Drawn Metal5 strips 0.58 wide and at most   0.24 um from a 0.20 um chip wire on each
+                       10.0 long, gaps of 0.21, long side along    reserved track. 0.6 um from the block's
+                       x, centred midway between two reserved      wires, vias, pins and edge. Only where
+                       tracks                                      both regular tracks are free
+TopMetal1              6.0 x 6.0, gaps of 3.0                      3.0 um from the straps and the edge
+TopVia2, TopMetal2     none                                        the chip's layers
+=====================  ==========================================  =========================================
+
+Fill on Activ to Metal4 and TopMetal1 is on the kit's filler datatype.
+Metal5 filler does not fit between two reserved tracks, because it needs
+1 um of width and 0.42 um to the chip's wire on each side. Metal5 therefore
+takes floating strips on the drawn layer, also over the SRAMs, away from
+their grid stripes. Their edges lie on the abstract's blockage edge,
+0.34 um from each track's centre line, so a chip wire on a reserved track
+must be at most 0.20 um wide and centred on it. The chip's buses on the
+reserved tracks run beside these strips over most of the block, and the
+chip's extraction sees them only in the GDS.
+
+The SRAMs are the kit's and keep their own Activ, GatPoly and Metal1 to
+Metal4. TopMetal1 over them is filled. Fill on Metal2 to Metal5 stands
+0.6 um from the block's wires, over the kit's 0.42 um, because sign-off
+extracts the database without it. Its effect on timing has not been
+measured.
+
+The kit's density rules pass on the merged GDS of run release-1.0 for
+every layer that the block draws, and every 800 x 800 um window on Metal5
+is in range. TopMetal2 is the chip's, and the chip's straps and fill must
+bring it into range there. The table gives global densities in percent:
+without fill as the fill step measures them, with fill as the kit's
+density rules report them.
+
+=========  ============  =========  =======  =======
+Layer      Without fill  With fill  Minimum  Maximum
+=========  ============  =========  =======  =======
+Activ      31.90         36.59      35       55
+GatPoly    20.73         22.00      15
+Metal1     28.50         41.95      35       60
+Metal2     23.63         38.57      35       60
+Metal3     27.70         40.73      35       60
+Metal4     27.19         45.16      35       60
+Metal5     13.96         40.29      35       60
+TopMetal1  19.67         39.50      25       70
+TopMetal2  0             0          25       70
+=========  ============  =========  =======  =======
 
 Clocks and resets
 -----------------
@@ -68,20 +133,20 @@ pins carry the tester's 25 MHz shift clock in one phase.
 
 The chip's clock tree must allow for the block's insertion delay below,
 from the clock pin to the register clock pins. The figures were read by
-the hand-off's timer on the routed database of signoff-01 (commit
-d43920a), with the 5% derates applied. Earliest and latest cover every
+the hand-off's timer on the routed database of release-1.0 (commit
+342482d), with the 5% derates applied. Earliest and latest cover every
 register and SRAM clock pin. The mean is taken over the flops, midway
 between early and late, and is what the port budgets count from.
 
 ==========  ===============  ========  =====  ======
 Clock       Corner           Earliest  Mean   Latest
 ==========  ===============  ========  =====  ======
-core_clk    slow_1p08V_125C  1.585     1.812  2.081
-core_clk    typ_1p20V_25C    1.026     1.177  1.381
-core_clk    fast_1p32V_m40C  0.697     0.801  0.998
-pclk        slow_1p08V_125C  0.416     0.453  0.486
-pclk        typ_1p20V_25C    0.263     0.287  0.308
-pclk        fast_1p32V_m40C  0.176     0.193  0.207
+core_clk    slow_1p08V_125C  1.431     1.806  1.969
+core_clk    typ_1p20V_25C    0.937     1.195  1.336
+core_clk    fast_1p32V_m40C  0.646     0.843  0.965
+pclk        slow_1p08V_125C  0.419     0.464  0.485
+pclk        typ_1p20V_25C    0.265     0.292  0.308
+pclk        fast_1p32V_m40C  0.177     0.195  0.208
 ==========  ===============  ========  =====  ======
 
 All figures are in ns. A chip flop clocked straight from the block's clock
@@ -118,7 +183,8 @@ database, and it fails where a check on the views fails.
 View                File                                      Use
 ==================  ========================================  =============================================
 Layout              gds/pce_top.gds                           The block merged with the kit's cell and SRAM
-                                                              layouts, for the chip's merge, DRC and LVS.
+                                                              layouts and its own fill, for the chip's
+                                                              merge, DRC and LVS.
 Abstract            lef/pce_top.lef                           Placement of the block and routing over it.
 Timing models       lib/pce_top_slow_1p08V_125C.lib,          Chip timing in functional mode: setup at the
                     lib/pce_top_typ_1p20V_25C.lib,            slow corner, hold at the slow and fast
@@ -167,7 +233,7 @@ Abstract
   nothing on TopVia2 or TopMetal2.
 * Signal pins are on Metal3 on the west and east edges and on Metal2 on the
   south edge, except ``core_clk``, which is on Metal5 (centre at y =
-  1,248.87 um) between two reserved tracks, so that the double-width trunk
+  1,248.66 um, the centre line of a slot) between two reserved tracks, so that the double-width trunk
   leaves it at full width. The pins carry the antenna figures of the nets
   behind them.
 
@@ -175,7 +241,7 @@ Constraints
 ~~~~~~~~~~~
 
 The block's own SDC files count every port delay from the mean clock
-arrival at its registers, through a helper of the sign-off tools that the
+arrival at its registers, through a procedure of the sign-off tools that the
 chip does not have. The hand-off writes them out without it. Each port
 delay names its clock and a reference register, the one nearest the mean
 arrival at every corner, and the files read in any timer that has the
@@ -184,15 +250,16 @@ kit's libraries, the netlist and its parasitics.
 ========  ============================================
 Clock     Reference register (clock pin)
 ========  ============================================
-core_clk  ``u_vclock.s7_image[76]$_DFF_P_/CLK``
-pclk      ``u_apb.wdata_q[9]$_DFFE_PP_/CLK``
+core_clk  ``u_matcher.s3_image[25]$_DFF_P_/CLK``
+pclk      ``u_apb.req_q$_DFFE_PN0P_/CLK``
 ========  ============================================
 
 Sign-off picks the register nearest the mean at each corner alone, so the
 port slacks of the two files may differ by the spread between those
-registers. We allow 10 ps. In signoff-01's hand-off the largest difference
-over both modes and all three corners was 5.4 ps (hold of ``dreq_desc`` at
-the fast corner).
+registers. We allow 10 ps. In release-1.0's hand-off the largest
+difference over both modes and all three corners was 8.9 ps (setup of
+``core_rst_n`` in functional mode and of ``dreq_desc[0]`` in shift mode,
+at the typical corner).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -228,22 +295,25 @@ OpenSTA once with the model as a cell and once with the netlist and its
 parasitics, under the block's clocks, derates and mode and the false paths
 that the model holds. The worst setup and hold slack of every port path
 must agree within 25 ps, half the hold uncertainty. The results of
-signoff-01's hand-off, model minus netlist, are given below.
+release-1.0's hand-off, model minus netlist, are given below.
 
 ===============  ============  ===========  ==========
 Corner           Port slacks   Worst setup  Worst hold
 ===============  ============  ===========  ==========
-slow_1p08V_125C  1,056         -22.0 ps     +21.2 ps
-typ_1p20V_25C    1,056         -13.1 ps     +14.6 ps
-fast_1p32V_m40C  1,056         -8.3 ps      +7.4 ps
+slow_1p08V_125C  1,056         -21.1 ps     +18.3 ps
+typ_1p20V_25C    1,056         -13.1 ps     +11.1 ps
+fast_1p32V_m40C  1,056         -8.2 ps      +5.6 ps
 ===============  ============  ===========  ==========
 
-The largest differences are on ``ing_record``, whose nets run from the
-west edge to their input buffers. The model holds each such net as one
-pin capacitance, with its delay taken from an ideal driver. The model's
-hold slack on these inputs is up to 21 ps better than the netlist's, so
-the chip must keep that much hold margin on them. Every other port agrees
-within 13 ps.
+The largest differences are on the long port nets: ``ing_record``, whose
+nets run from the west edge to their input buffers, and ``res_data`` and
+``dreq_desc``, whose nets run from their last buffers to the east edge.
+The model holds each such net as one pin capacitance, with its delay
+taken from an ideal driver. At the slow corner its hold slack on
+``ing_record`` is up to 18.3 ps better than the netlist's, and on
+``res_data`` up to 15.4 ps, so the chip must keep that much hold margin on
+them. Its setup slack is up to 21.1 ps worse on ``res_data``, which errs
+on the safe side. Every other port agrees within 7 ps.
 
 Parasitics
 ~~~~~~~~~~

@@ -7,3 +7,4 @@ route-01,b7b6a51,routed and finished,1.246,0.000,0.052,,49,
 route-02,2600e08,GDS and whole sign-off,1.221,0.000,0.054,894 tracks on 375 edges,0,659569
 signoff-01,d43920a,make signoff: GDS hand-off views and whole sign-off,1.221,0.000,0.054,,0,659569
 route-03,f80bac6,GDS and sign-off slack and electrical,1.168,0.000,0.063,0 tracks,0,663516
+release-1.0,342482d,make release: GDS hand-off views whole sign-off and release bars,0.872,0.000,0.064,0 tracks,1 (TM2.c density),667618

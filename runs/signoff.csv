@@ -2,16 +2,16 @@ name,figure,value
 pce,bench_dreq_latency_cycles,6
 pce,bench_result_latency_cycles,15
 pce,bench_throughput_mrps,100
-pce,cell_area_um2,659569
+pce,cell_area_um2,667618
 pce,core_area_um2,4.52144e+06
 pce,die_area_um2,4.61435e+06
 pce,excepted_endpoints,174
 pce,exceptions,14
-pce,hold_slack_ns,0.054169
+pce,hold_slack_ns,0.063949
 pce,max_delays_ns,30
 pce,period_ns,10
-pce,power_mw,49.6213
-pce,setup_slack_ns,1.221
-pce,synth_cells,29283
-pce,timed_endpoints,23538
-pce,wire_length_um,3.16377e+06
+pce,power_mw,49.3861
+pce,setup_slack_ns,0.871954
+pce,synth_cells,29450
+pce,timed_endpoints,23650
+pce,wire_length_um,3.07583e+06
