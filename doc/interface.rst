@@ -118,6 +118,10 @@ and at ``D + 5`` for a table read. A master that holds ``apb_sel`` high from
 before p5 therefore sees ``apb_ready`` rise at p9 or p10 with ``test_mode``
 low, and at p7 or p8 with ``test_mode`` high (the core already ready).
 
+The same decision rule and timing hold for every transfer that starts at
+an idle slave, one whose previous transfer ended 6 or more ``pclk`` cycles
+earlier, with ``D`` the first edge at which it samples ``apb_sel`` high.
+
 Registers
 ---------
 
