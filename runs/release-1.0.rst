@@ -51,10 +51,14 @@ cell output reaches 52% of its 300 fF limit at the slow corner. Route-03
 gives the worst three loads and slews of each run before and after the
 repair margin.
 
-Mutants: the main bench alone catches 29 of 30 and 18 of 20. With the
-power-saving bench, which counts outside a release, all 30 and 20 are
-caught and mutant 23 (a clock gate's test pin, which only scan mode
-raises) is set aside by rule. signoff-01's survivors were 4, 27, 96, 103
+Mutants: the main bench alone, as the release bars count it, catches 29
+of 30 and 18 of 20. Mutants 97 (the SRAM read enable of u_ingress raised
+for every valid record) and 104 (the timestamp SRAMs enabled in every
+cycle) survive, and mutant 7 (a stage clock gate of u_delay enabled in
+every cycle) is set aside by rule. All three change only a power-saving
+enable that no port can see. With the power-saving bench, which counts
+outside a release, all 30 and 20 are caught and mutant 23 (a clock gate's
+test pin, which only scan mode raises) is set aside by rule. signoff-01's survivors were 4, 27, 96, 103
 and 109 of its own draw. The test-mode bypass (4) is now caught by the apb
 run and the two remaining power-saving enables by the power-saving bench.
 

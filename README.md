@@ -103,8 +103,8 @@ Notes that a reader should know:
   clock-gate enable against the specification in every cycle. It counts
   for coverage and mutants only; the sign-off command runs neither it at a
   release nor on the netlists. By the main bench alone 29 of 30 and 18 of
-  20 mutants are caught; the two survivors change only a power-saving
-  enable that no port can see.
+  20 mutants are caught. The two survivors and the one set aside change
+  only a power-saving enable that no port can see (runs/release-1.0.rst).
 
 ## Release 1.0
 
