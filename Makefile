@@ -12,7 +12,7 @@ include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/pce.toml
 
-.PHONY: help ci signoff signoff-fast signoff-early own-checks release
+.PHONY: help ci signoff signoff-fast signoff-early signoff-density own-checks release
 
 help:
 	@echo "make ci          the landing checks (bench, flow through placement, equivalence, early sign-off)"
@@ -22,6 +22,7 @@ help:
 	@echo "make handoff     GDS, abstract, timing models, netlists, parasitics, SDC and pin order"
 	@echo "make signoff     the whole sign-off from a clean build"
 	@echo "make release     make signoff, then the sign-off command's release bars"
+	@echo "make signoff-density  the kit's density rules on the merged GDS (after make signoff)"
 	@echo "make model       the protocol and pipeline models (needs rumur)"
 
 # LANDING CHECKS
@@ -41,10 +42,20 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(FLOW_BUILD) build/signoff/pce
+	rm -rf $(FLOW_BUILD) build/signoff/pce $(DENSITY_OUT)
 	$(MAKE) gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-density
 	$(MAKE) own-checks
+
+# DENSITY
+# The kit's density rules on the same merged GDS, as the variant
+# pce-density. Its only listed item is the chip's TopMetal2 (signoff/pending);
+# any other rule that fails ends the run in SIGNOFF FAIL, and make with it.
+DENSITY_OUT = build/signoff/pce-density
+
+signoff-density:
+	signoff run $(SIGNOFF_CONFIG) -D decks=-density --only drc -j $(SIGNOFF_CORES) --out $(DENSITY_OUT)
 
 # RELEASE
 # The release bars are judged on the build that make signoff has just

@@ -1,4 +1,11 @@
-include = "signoff/pce.limits.toml"
+# The block is signed off with the decks of a plain block. The density
+# variant (-D decks=-density) adds the kit's density rules on the same GDS,
+# under the name pce-density, so that what it leaves open is its own.
+include = ["signoff/pce.limits.toml", "signoff/decks$decks.toml"]
+name = "pce$decks"
+
+[vars]
+decks = ""
 design = "design.json"
 
 # About 45,000 placed cells and nine SRAMs on a 4.6 mm2 die, flat, take
@@ -147,12 +154,6 @@ reason = "held transfer, stable while the request is high, loaded on the core si
 scheme = "qualified"
 from = ["u_regs.resp_err_q", "u_regs.resp_rdata_q"]
 reason = "held response, stable while the acknowledge is high, loaded on the APB side only when the synchronized acknowledge is seen"
-
-# DECKS
-# The block carries its own fill in the merged GDS, so the kit's density
-# rules run on the block alone.
-[decks]
-density = true
 
 # POWER
 # The chip feeds the block through TopVia2 where its TopMetal2 straps cross
