@@ -193,8 +193,8 @@ Netlist             netlist/pce_top.v                         Simulation, equiva
                                                               cells are left out, antenna diodes stay in.
 Netlist, supplies   netlist/pce_top.pg.v                      LVS. Every cell, fill included, with its VDD
                                                               and VSS connections.
-Parasitics          spef/pce_top_slow_1p08V_125C.spef and     Flat timing of the block with
-                    the same for typ and fast                 netlist/pce_top.v.
+Parasitics          spef/pce_top.spef, one file for all       Flat timing of the block with
+                    three corners, at nominal RC              netlist/pce_top.v.
 Constraints         sdc/func.sdc, sdc/shift.sdc,              The block's constraints in each mode, and
                     sdc/budgets.txt                           the port budgets that they set.
 Pin order           pin_order.csv                             Edge, position, layer and direction of every
@@ -318,8 +318,13 @@ on the safe side. Every other port agrees within 7 ps.
 Parasitics
 ~~~~~~~~~~
 
-The kit's extraction rules hold one process model, so one extraction
-serves every corner. The three corner files link to spef/pce_top.spef.
+The parasitics are extracted with the kit's OpenRCX rules, the set that
+the kit's own flow set-up names for its nominal corners. They hold one
+process model, so spef/pce_top.spef is at nominal RC and serves the slow,
+typical and fast corners of the cells alike; no minimum or maximum RC
+corner is extracted. Sign-off extracts the same database with the same
+rules. The fill is not in the database, so the file holds no fill; its
+effect on timing is estimated in section Fill and density.
 The antenna diodes stay in netlist/pce_top.v because the parasitics end
 on their pins.
 

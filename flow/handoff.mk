@@ -73,16 +73,15 @@ $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds: $(HANDOFF_STAMP)
 	cp $(HANDOFF_GDS) $@
 
 # ABSTRACT, NETLISTS AND PARASITICS
-# One session on the database. The kit's extraction rules hold one process
-# model, so one SPEF serves every corner and each corner's name links to it.
+# One session on the database. The kit's extraction rules are those that its
+# own set-up names for the nominal process, and they hold one process model,
+# so the one SPEF, at nominal RC, serves every corner of the cells.
 $(HANDOFF_SPEF) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.lef &: $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_DIR)/run $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/spef
 	HANDOFF_VIEW=layout HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_slow_1p08V_125C)" \
 	  $(ROUTER_RUN) $(HANDOFF_DIR)/layout.log flow/handoff.tcl > /dev/null
 	@grep '^handoff:' $(HANDOFF_DIR)/layout.log
-	cd $(HANDOFF_DIR)/spef && for corner in $(HANDOFF_CORNERS); do \
-	  ln -sf $(DESIGN_TOP).spef $(DESIGN_TOP)_$$corner.spef; done
 
 $(HANDOFF_LEF): $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.lef $(HANDOFF_STAMP) $(HANDOFF_RULES) flow/handoff.py
 	$(PYTHON) flow/handoff.py abstract --input $< --def $(HANDOFF_DEF) --rules $(HANDOFF_RULES) --output $@

@@ -123,7 +123,7 @@ final database of that run, and they are what goes to the chip top:
 | Timing model, fast | lib/pce_top_fast_1p32V_m40C.lib | 1,723,535 bytes |
 | Netlist | netlist/pce_top.v | 4,817,382 bytes |
 | Netlist with supplies | netlist/pce_top.pg.v | 12,065,714 bytes |
-| Parasitics (one file, linked per corner) | spef/pce_top.spef | 60,237,031 bytes |
+| Parasitics (one file at nominal RC, for every corner) | spef/pce_top.spef | 60,237,031 bytes |
 | Constraints | sdc/func.sdc, sdc/shift.sdc, sdc/budgets.txt | 5,433, 2,876 and 1,477 bytes |
 | Pin order | pin_order.csv | 32,138 bytes |
 
