@@ -136,7 +136,7 @@ PICTURE_DEF ?= $(FINAL_DEF)
 PICTURE_OUTPUT ?= $(FINAL_DIR)/layout.png
 
 picture: $(PICTURE_DEF)
-	$(KLAYOUT_PYTHON) flow/picture.py --def $(PICTURE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	$(KLAYOUT_PYTHON) flow/picture.py --skip-cells sg13g2_fill --def $(PICTURE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) \
 	  $(addprefix --lef ,$(MACRO_LEFS)) --output $(PICTURE_OUTPUT)
 
 # ECO

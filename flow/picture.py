@@ -7,14 +7,14 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Drawn bottom up: cell outlines, macros, then the signal layers by name.
-CELLS = ("OUTLINE", "#eceff1", "#eceff1")
+# Drawn bottom up: the outline, cell outlines, macros, then the top two
+# signal layers by name, see-through, so that the cells show under them.
+DIE = ("DIE", "#ffffff", "#263238")
+CELLS = ("OUTLINE", "#81c784", "#81c784")
 MACROS = ("MACRO", "#b0bec5", "#263238")
 LAYERS = [
-    ("Metal2", "#f48fb1"),
-    ("Metal3", "#a5d6a7"),
-    ("Metal4", "#ffb74d"),
-    ("Metal5", "#9575cd"),
+    ("Metal4", "#ffcc80", 0),
+    ("Metal5", "#4527a0", 0),
 ]
 
 
@@ -22,7 +22,7 @@ def colour(text):
     return int(text[1:], 16)
 
 
-def add_layer(view, layout, name, fill, frame, dither):
+def add_layer(view, layout, name, fill, frame, dither, transparent=False):
     infos = [info for info in layout.layer_infos() if info.name == name]
     if not infos:
         return
@@ -31,6 +31,7 @@ def add_layer(view, layout, name, fill, frame, dither):
     properties.fill_color = colour(fill)
     properties.frame_color = colour(frame)
     properties.dither_pattern = dither
+    properties.transparent = transparent
     view.insert_layer(view.end_layers(), properties)
 
 
@@ -39,12 +40,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
     parser.add_argument("--output", required=True)
-    parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--skip-cells", action="append", default=[],
+                        help="prefix of masters, such as fill cells, whose outlines are left out")
     args = parser.parse_args()
+    args.skip_cells = tuple(args.skip_cells)
 
     # LAYOUT
     # Cells are drawn from their LEF outlines, and the supply grid, pins and
     # vias are left out, so that macros, bands and routes stay readable.
+    # Metal2 and Metal3 are left out too: at this scale they hide the bands.
     options = db.LoadLayoutOptions()
     options.warn_level = 0
     config = options.lefdef_config
@@ -64,6 +69,17 @@ def main():
     if box.empty():
         sys.exit(f"picture: {args.def_file} holds no shapes")
 
+    # Fill and tap cells cover every free site of the rows; their outlines
+    # are dropped, so that the logic cells show where the bands are.
+    outlines = [layout.layer(info) for info in layout.layer_infos() if info.name == CELLS[0]]
+    if not outlines:
+        sys.exit(f"picture: {args.def_file} gave no cell outlines")
+    for cell in layout.each_cell():
+        if cell.name.startswith(args.skip_cells):
+            cell.shapes(outlines[0]).clear()
+    top.shapes(outlines[0]).clear()
+    top.shapes(layout.layer(db.LayerInfo(DIE[0]))).insert(box)
+
     # Macros are the instances far larger than a cell row.
     macro_layer = layout.layer(db.LayerInfo(MACROS[0]))
     for instance in top.each_inst():
@@ -80,10 +96,11 @@ def main():
     view.cellview(index).layout().assign(layout)
     view.cellview(index).cell = view.cellview(index).layout().top_cell()
     view.clear_layers()
+    add_layer(view, layout, *DIE, 1)
     add_layer(view, layout, *CELLS, 0)
     add_layer(view, layout, *MACROS, 0)
-    for name, layer_colour in LAYERS:
-        add_layer(view, layout, name, layer_colour, layer_colour, 0)
+    for name, layer_colour, dither in LAYERS:
+        add_layer(view, layout, name, layer_colour, layer_colour, dither, True)
     view.max_hier()
     view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
 
