@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/fill_timing.mk
 include mfg/mfg.mk
 include model/model.mk
 include scripts/checks.mk
@@ -23,6 +24,7 @@ help:
 	@echo "make signoff     the whole sign-off from a clean build"
 	@echo "make release     make signoff, then the sign-off command's release bars"
 	@echo "make signoff-density  the kit's density rules on the merged GDS (after make signoff)"
+	@echo "make fill-timing the final database timed with its fill (an estimate)"
 	@echo "make model       the protocol and pipeline models (needs rumur)"
 
 # LANDING CHECKS
@@ -42,7 +44,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(FLOW_BUILD) build/signoff/pce $(DENSITY_OUT)
+	rm -rf $(FLOW_BUILD) build/signoff/pce $(DENSITY_OUT) $(RELEASE_OUT)
 	$(MAKE) gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-density
@@ -59,10 +61,15 @@ signoff-density:
 
 # RELEASE
 # The release bars are judged on the build that make signoff has just
-# passed, so nothing is rebuilt in between.
+# passed, so nothing is rebuilt in between. They write to a folder of their
+# own, so that the sign-off report stays. The fill timing estimate then
+# times the final database with its fill.
+RELEASE_OUT = build/signoff/pce-release
+
 release:
 	$(MAKE) signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(RELEASE_OUT)
+	$(MAKE) fill-timing
 
 own-checks:
 	$(MAKE) mfg-check

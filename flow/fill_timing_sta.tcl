@@ -1,0 +1,142 @@
+proc report_line {args} {
+  puts "fill-timing: [join $args]"
+}
+
+# ONE CORNER
+foreach lib $::env(FILL_TIMING_LIBS) {
+  read_liberty $lib
+  report_line read liberty $lib
+}
+read_verilog $::env(FILL_TIMING_NETLIST)
+link_design $::env(DESIGN_TOP)
+report_line read netlist $::env(FILL_TIMING_NETLIST)
+read_spef $::env(FILL_TIMING_SPEF)
+report_line read parasitics $::env(FILL_TIMING_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(FILL_TIMING_SDC)
+report_line read sdc $::env(FILL_TIMING_SDC)
+
+# ANNOTATION
+# Both extractions must leave the same drivers without parasitics, which
+# here are the unused SRAM outputs.
+set annotation [file rootname $::env(FILL_TIMING_OUTPUT)].annotation
+report_parasitic_annotation > $annotation
+set stream [open $annotation]
+foreach line [split [string trim [read $stream]] "\n"] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+    report_line annotation [string map {" " _} $kind] $count
+  }
+}
+close $stream
+file delete $annotation
+
+# WORST PATHS
+# Setup takes in every late check (setup, recovery, output and max delay),
+# hold every early one.
+proc worst_path {delay} {
+  set worst {}
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  return $worst
+}
+
+foreach {check delay} {setup max hold min} {
+  set worst [worst_path $delay]
+  if {$worst eq ""} {
+    report_line $check none
+  } else {
+    lassign $worst slack start end
+    report_line $check [format %.4f $slack] $start $end
+  }
+}
+
+# SIGN-OFF PATHS
+# The worst paths that sign-off names for this mode and corner, timed
+# here as they stand.
+set stream [open $::env(FILL_TIMING_REFERENCES)]
+foreach line [split [string trim [read $stream]] "\n"] {
+  lassign $line check start end
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set from [get_pins -quiet $start]
+  set through -through
+  if {![llength $from]} {
+    set from [get_ports -quiet $start]
+    set through -from
+  }
+  set to [get_pins -quiet $end]
+  if {![llength $to]} {
+    set to [get_ports -quiet $end]
+  }
+  set slacks {}
+  if {[llength $from] && [llength $to]} {
+    foreach path [find_timing_paths $through $from -to $to -path_delay $delay] {
+      lappend slacks [sta::time_sta_ui [$path slack]]
+    }
+  }
+  if {[llength $slacks]} {
+    report_line reference $check [format %.4f [tcl::mathfunc::min {*}$slacks]] $start $end
+  } else {
+    report_line reference $check none $start $end
+  }
+}
+close $stream
+
+# LIMITS
+# Worst slack against the slew and capacitance limits of the libraries.
+set limits [file rootname $::env(FILL_TIMING_OUTPUT)].limits
+report_check_types -max_slew -max_capacitance -digits 4 > $limits
+set stream [open $limits]
+set kind ""
+foreach line [split [read $stream] "\n"] {
+  if {$line in {"max slew" "max capacitance"}} {
+    set kind [lindex $line 1]
+  } elseif {$kind ne "" && [regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)} $line -> pin limit value slack]} {
+    set count [expr {$kind eq "slew" ? [sta::max_slew_violation_count] : [sta::max_capacitance_violation_count]}]
+    report_line limit $kind $slack $pin $value $limit $count
+    set kind ""
+  }
+}
+close $stream
+file delete $limits
+
+# WORST SLEW
+# A pin of the clock network counts as a clock pin, every other pin and
+# port as a data pin.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set worst [dict create clock {-1 none} data {-1 none}]
+foreach pin [get_pins -hierarchical *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} {
+    continue
+  }
+  set kind [expr {[sta::is_clock $pin] ? "clock" : "data"}]
+  if {$slew > [lindex [dict get $worst $kind] 0]} {
+    dict set worst $kind [list $slew [get_full_name $pin]]
+  }
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set slew [get_property $port slew_max]
+  if {$slew eq ""} {
+    continue
+  }
+  set kind [expr {[get_full_name $port] in $clock_ports ? "clock" : "data"}]
+  if {$slew > [lindex [dict get $worst $kind] 0]} {
+    dict set worst $kind [list $slew [get_full_name $port]]
+  }
+}
+foreach kind {clock data} {
+  lassign [dict get $worst $kind] slew pin
+  report_line slew $kind [format %.4f $slew] $pin
+}
+report_line done
