@@ -53,7 +53,7 @@ VSS     horizontal  200, 400, ... 1,600 um (8)      200 um
 
 The static IR drop limit of the specification is 3% per rail for the chip
 and the block together, since the two drops add. The block takes 2% and
-release-1.0 measured 0.13% on its worst rail with the feed points above.
+release-02 measured 0.13% on its worst rail with the feed points above.
 The chip must keep its own drop, from its supply to those feed points,
 within the remaining 1%. The strap positions are an assumption until the
 chip fixes its straps, and the block's drop must be checked again with
@@ -100,15 +100,19 @@ chip's extraction sees them only in the GDS.
 The SRAMs are the kit's and keep their own Activ, GatPoly and Metal1 to
 Metal4. TopMetal1 over them is filled. Fill on Metal2 to Metal5 stands
 0.6 um from the block's wires, over the kit's 0.42 um, because sign-off
-extracts the database without it. Its effect on timing has not been
-measured.
+extracts the database without it. Its effect on timing is estimated in
+section Fill and timing.
 
-The kit's density rules pass on the merged GDS of run release-1.0 for
-every layer that the block draws, and every 800 x 800 um window on Metal5
-is in range. TopMetal2 is the chip's, and the chip's straps and fill must
-bring it into range there. The table gives global densities in percent:
-without fill as the fill step measures them, with fill as the kit's
-density rules report them.
+The block is signed off with the decks of a plain block. The kit's density
+rules run on the same merged GDS in a variant of the sign-off of its own,
+pce-density (``make signoff-density``, part of ``make signoff``). In run
+release-02 every density rule of the layers that the block draws passed,
+every 800 x 800 um window on Metal5 among them. The variant's one listed
+item is the global TopMetal2 minimum (TM2.c): TopMetal2 is the chip's, the
+block draws none, and the chip's straps and fill must bring it into range.
+The table gives global densities in percent: without fill as the fill step
+measures them, with fill as the variant's density run reported them in
+release-02.
 
 =========  ============  =========  =======  =======
 Layer      Without fill  With fill  Minimum  Maximum
@@ -124,6 +128,37 @@ TopMetal1  19.67         39.50      25       70
 TopMetal2  0             0          25       70
 =========  ============  =========  =======  =======
 
+Fill and timing
+~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed database, which holds no fill. Our own
+estimate, ``make fill-timing``, puts the metal fill of the GDS into a copy
+of the database as grounded wiring, since the extractor takes no floating
+metal, extracts both copies with the kit's rules and times them at the
+slow and fast corners in both modes. Grounded fill bounds from above the
+capacitance that floating fill adds to a net. In run release-02 the fill
+added 11.3% to the block's wire capacitance, and on sign-off's worst paths
+it moved the slack as below (ns; the estimate is sign-off's slack plus the
+change with fill, at nominal RC):
+
+=====  ===============  =====  ========  ======  ========
+Mode   Corner           Check  Sign-off  Change  Estimate
+=====  ===============  =====  ========  ======  ========
+func   slow_1p08V_125C  setup  +0.512    -0.162  +0.350
+func   slow_1p08V_125C  hold   +0.289    +0.012  +0.300
+func   fast_1p32V_m40C  setup  +3.768    -0.049  +3.719
+func   fast_1p32V_m40C  hold   +0.026    +0.031  +0.056
+shift  slow_1p08V_125C  setup  +18.964   -0.034  +18.930
+shift  fast_1p32V_m40C  hold   +0.026    +0.031  +0.056
+=====  ===============  =====  ========  ======  ========
+
+The worst clock slew rose by 34 ps at the slow corner and 29 ps at the
+fast one, and no pin went over a library limit at nominal RC. One net,
+``u_vclock.s8_path_sum[5]``, keeps only 19 fF to its driver's 0.29 pF
+limit with grounded fill at nominal RC, and would exceed it by about
+14 fF at the slow corner's max RC. The chip's extraction of the merged
+block, with the fill floating, should confirm that pin.
+
 Clocks and resets
 -----------------
 
@@ -133,8 +168,8 @@ pins carry the tester's 25 MHz shift clock in one phase.
 
 The chip's clock tree must allow for the block's insertion delay below,
 from the clock pin to the register clock pins. The figures were read by
-the hand-off's timer on the routed database of release-1.0 (commit
-342482d), with the 5% derates applied. Earliest and latest cover every
+the hand-off's timer on the routed database of release-02 (commit
+91f0d18), with the 5% derates applied. Earliest and latest cover every
 register and SRAM clock pin. The mean is taken over the flops, midway
 between early and late, and is what the port budgets count from.
 
@@ -204,20 +239,20 @@ Pin order           pin_order.csv                             Edge, position, la
 The hand-off runs these checks and stops on any failure. ``make
 handoff-test`` shows each of them failing on a bad input.
 
-==========  ======================================================  ==================================
-Check       What must hold                                          Bad input that it fails on
-==========  ======================================================  ==================================
-Abstract    No shape on TopMetal2, every reserved Metal5 track      A blockage on TopMetal2 and over
-            open, and every pin where the DEF places it             the tracks. A DEF with
-                                                                    ``ing_valid`` moved.
-GDS         Every pin label and pin shape, and the outline, as in   The same moved pin
-            the DEF, and every pin order row at its label
-Constraints Each SDC reads on its own in OpenSTA at every corner,   The block's own SDC, a port name
-            with no error, warning or unconstrained endpoint, and   that matches nothing, and the
-            times every port as the block's SDC does                result outputs left without a delay
-Models      Each model times a wrapper as the netlist does          The slow model at the fast corner
-Corners     Each output is faster at the fast corner                The slow and fast models swapped
-==========  ======================================================  ==================================
+===========  ======================================================  ==================================
+Check        What must hold                                          Bad input that it fails on
+===========  ======================================================  ==================================
+Abstract     No shape on TopMetal2, every reserved Metal5 track      A blockage on TopMetal2 and over
+             open, and every pin where the DEF places it             the tracks. A DEF with
+                                                                     ``ing_valid`` moved.
+GDS          Every pin label and pin shape, and the outline, as in   The same moved pin
+             the DEF, and every pin order row at its label
+Constraints  Each SDC reads on its own in OpenSTA at every corner,   The block's own SDC, a port name
+             with no error, warning or unconstrained endpoint, and   that matches nothing, and the
+             times every port as the block's SDC does                result outputs left without a delay
+Models       Each model times a wrapper as the netlist does          The slow model at the fast corner
+Corners      Each output is faster at the fast corner                The slow and fast models swapped
+===========  ======================================================  ==================================
 
 Abstract
 ~~~~~~~~
@@ -256,7 +291,7 @@ pclk      ``u_apb.req_q$_DFFE_PN0P_/CLK``
 
 Sign-off picks the register nearest the mean at each corner alone, so the
 port slacks of the two files may differ by the spread between those
-registers. We allow 10 ps. In release-1.0's hand-off the largest
+registers. We allow 10 ps. In release-02's hand-off the largest
 difference over both modes and all three corners was 8.9 ps (setup of
 ``core_rst_n`` in functional mode and of ``dreq_desc[0]`` in shift mode,
 at the typical corner).
@@ -295,7 +330,7 @@ OpenSTA once with the model as a cell and once with the netlist and its
 parasitics, under the block's clocks, derates and mode and the false paths
 that the model holds. The worst setup and hold slack of every port path
 must agree within 25 ps, half the hold uncertainty. The results of
-release-1.0's hand-off, model minus netlist, are given below.
+release-02's hand-off, model minus netlist, are given below.
 
 ===============  ============  ===========  ==========
 Corner           Port slacks   Worst setup  Worst hold
@@ -324,7 +359,18 @@ process model, so spef/pce_top.spef is at nominal RC and serves the slow,
 typical and fast corners of the cells alike; no minimum or maximum RC
 corner is extracted. Sign-off extracts the same database with the same
 rules. The fill is not in the database, so the file holds no fill; its
-effect on timing is estimated in section Fill and density.
+effect on timing is estimated in section Fill and timing.
+
+Sign-off times the slow corner at max RC and the fast corner at min RC.
+The kit's rules are nominal only, so those are the extracted capacitance
+times 1.12 and 0.88, as the sign-off command reports. The hand-off SPEF
+and the timing models are at nominal RC. Flat timing at the chip must
+apply its own RC corners to the SPEF as to its own nets, and the models'
+arcs hold the block's inner nets at nominal RC, which is not the
+sign-off's max RC at the slow corner.
+
+Every timing view and figure here uses the kit's installed Liberty views
+of the cells (revision 0.1.4) and of the SRAMs.
 The antenna diodes stay in netlist/pce_top.v because the parasitics end
 on their pins.
 

@@ -7,11 +7,11 @@ pce,core_area_um2,4.52144e+06
 pce,die_area_um2,4.61435e+06
 pce,excepted_endpoints,174
 pce,exceptions,14
-pce,hold_slack_ns,0.063949
+pce,hold_slack_ns,0.025786
 pce,max_delays_ns,30
 pce,period_ns,10
-pce,power_mw,49.3861
-pce,setup_slack_ns,0.871954
+pce,power_mw,49.9472
+pce,setup_slack_ns,0.512324
 pce,synth_cells,29450
 pce,timed_endpoints,23650
 pce,wire_length_um,3.07583e+06
