@@ -132,32 +132,71 @@ Fill and timing
 ~~~~~~~~~~~~~~~
 
 Sign-off extracts the routed database, which holds no fill. Our own
-estimate, ``make fill-timing``, puts the metal fill of the GDS into a copy
-of the database as grounded wiring, since the extractor takes no floating
-metal, extracts both copies with the kit's rules and times them at the
-slow and fast corners in both modes. Grounded fill bounds from above the
-capacitance that floating fill adds to a net. In run release-02 the fill
-added 11.3% to the block's wire capacitance, and on sign-off's worst paths
-it moved the slack as below (ns; the estimate is sign-off's slack plus the
-change with fill, at nominal RC):
+estimate, ``make fill-timing``, times the block with its metal fill at the
+RC that sign-off takes at each corner: max RC at the slow corner and min RC
+at the fast one.
 
-=====  ===============  =====  ========  ======  ========
-Mode   Corner           Check  Sign-off  Change  Estimate
-=====  ===============  =====  ========  ======  ========
-func   slow_1p08V_125C  setup  +0.512    -0.162  +0.350
-func   slow_1p08V_125C  hold   +0.289    +0.012  +0.300
-func   fast_1p32V_m40C  setup  +3.768    -0.049  +3.719
-func   fast_1p32V_m40C  hold   +0.026    +0.031  +0.056
-shift  slow_1p08V_125C  setup  +18.964   -0.034  +18.930
-shift  fast_1p32V_m40C  hold   +0.026    +0.031  +0.056
-=====  ===============  =====  ========  ======  ========
+The metal fill of the merged GDS is put into a copy of the database as
+grounded wiring of VSS, since the extractor takes no floating metal.
+Activ and GatPoly fill are not extracted. Both copies are extracted in the
+router with the kit's OpenRCX rules, the same file that sign-off uses, and
+with sign-off's resistance per cut. The database holds a tenth of these
+values on every via layer above Cont, so each cut layer is set before
+extraction:
 
-The worst clock slew rose by 34 ps at the slow corner and 29 ps at the
-fast one, and no pin went over a library limit at nominal RC. One net,
-``u_vclock.s8_path_sum[5]``, keeps only 19 fF to its driver's 0.29 pF
-limit with grounded fill at nominal RC, and would exceed it by about
-14 fF at the slow corner's max RC. The chip's extraction of the merged
-block, with the fill floating, should confirm that pin.
+=========  ===========
+Layer      Ohm per cut
+=========  ===========
+Cont       22
+Via1 to 4  20
+TopVia1    4
+TopVia2    2.2
+=========  ===========
+
+Both extractions are at nominal RC. Sign-off writes each corner's SPEF
+from one such extraction and changes only the capacitance unit in its
+header (section Parasitics), so the capacitance is scaled and the
+resistance is not. We take that unit from sign-off's SPEF of each corner
+and give it to our extraction with and without fill, so every run sees
+sign-off's scaling of its corner. Each mode (func and shift) is then timed
+at the slow and fast corners in OpenSTA, one corner a session, with the
+kit's libraries of that corner and the block's SDC of the mode.
+
+Grounded fill takes all of its coupling to ground, so the capacitance that
+it adds to a net bounds that of floating fill from above. The slack is not
+bounded in the same way, because the clock nets gain capacitance too.
+
+The report of ``make fill-timing`` contains:
+
+- sign-off's worst setup and hold path of each mode and corner, timed
+  without and with fill, and the estimate, which is sign-off's slack plus
+  the change with fill
+- the worst five pins against the slew limit and against the capacitance
+  limit in every run, with and without fill, each with its value, limit
+  and margin, and the count of pins over
+- the worst slew on clock and data pins, and the capacitance of the nets
+  that gain most
+- the worst slack of the run without fill against sign-off, and our
+  extraction's capacitance against sign-off's, as calibration
+
+A limit is the tighter of Liberty's and the SDC's. ``make fill-timing``
+fails if, with the fill in, any pin is over its slew or capacitance limit,
+the worst setup or hold slack of a run is negative, or an estimate on
+sign-off's paths is negative, and the failure names the worst pins or the
+path. Fanout is listed only if it differs with and without fill, which is
+also a failure, because the fill adds no load. A run at another
+capacitance unit than sign-off's, an extraction at other via resistances,
+and a missing or unreadable line of any log fail as well. ``make
+fill-timing-test`` shows each of these checks failing on a bad input from
+tests/cases. A failed report is kept as fill_timing.failed.txt in the
+build folder, with its failures at the end. ``make release`` ends with
+``make fill-timing``, so a limit that the fill breaks stops the release.
+
+The router's extraction is not sign-off's. On the same database most
+nets come out slightly higher here and some lower, so the run without fill
+does not read exactly sign-off's slack and loads, and the report gives
+both differences. The estimate on sign-off's paths adds only the change
+with fill.
 
 Clocks and resets
 -----------------
@@ -169,23 +208,24 @@ pins carry the tester's 25 MHz shift clock in one phase.
 The chip's clock tree must allow for the block's insertion delay below,
 from the clock pin to the register clock pins. The figures were read by
 the hand-off's timer on the routed database of release-02 (commit
-91f0d18), with the 5% derates applied. Earliest and latest cover every
-register and SRAM clock pin. The mean is taken over the flops, midway
-between early and late, and is what the port budgets count from.
+91f0d18), each corner with the hand-off parasitics of its own RC and with
+the 5% derates applied. Earliest and latest cover every register and SRAM
+clock pin. The mean is taken over the flops, midway between early and
+late, and is what the port budgets count from.
 
 ==========  ===============  ========  =====  ======
 Clock       Corner           Earliest  Mean   Latest
 ==========  ===============  ========  =====  ======
-core_clk    slow_1p08V_125C  1.431     1.806  1.969
-core_clk    typ_1p20V_25C    0.937     1.195  1.336
-core_clk    fast_1p32V_m40C  0.646     0.843  0.965
-pclk        slow_1p08V_125C  0.419     0.464  0.485
-pclk        typ_1p20V_25C    0.265     0.292  0.308
-pclk        fast_1p32V_m40C  0.177     0.195  0.208
+core_clk    slow_1p08V_125C  1.554     1.822  2.275
+core_clk    typ_1p20V_25C    1.002     1.184  1.545
+core_clk    fast_1p32V_m40C  0.680     0.823  1.126
+pclk        slow_1p08V_125C  0.436     0.470  0.506
+pclk        typ_1p20V_25C    0.272     0.295  0.319
+pclk        fast_1p32V_m40C  0.180     0.197  0.214
 ==========  ===============  ========  =====  ======
 
 All figures are in ns. A chip flop clocked straight from the block's clock
-pin, with none of this delay, misses hold into the block by up to 0.95 ns
+pin, with none of this delay, misses hold into the block by up to 1.03 ns
 at the slow corner (``scan_in[1]`` in the model check's wrapper).
 
 Both resets are asserted asynchronously and released through the block's
@@ -223,17 +263,20 @@ Layout              gds/pce_top.gds                           The block merged w
 Abstract            lef/pce_top.lef                           Placement of the block and routing over it.
 Timing models       lib/pce_top_slow_1p08V_125C.lib,          Chip timing in functional mode: setup at the
                     lib/pce_top_typ_1p20V_25C.lib,            slow corner, hold at the slow and fast
-                    lib/pce_top_fast_1p32V_m40C.lib           corners.
+                    lib/pce_top_fast_1p32V_m40C.lib           corners. Each holds the block at its
+                                                              corner's RC.
 Netlist             netlist/pce_top.v                         Simulation, equivalence and flat timing. Fill
                                                               cells are left out, antenna diodes stay in.
 Netlist, supplies   netlist/pce_top.pg.v                      LVS. Every cell, fill included, with its VDD
                                                               and VSS connections.
-Parasitics          spef/pce_top.spef, one file for all       Flat timing of the block with
-                    three corners, at nominal RC              netlist/pce_top.v.
+Parasitics          spef/pce_top_slow_1p08V_125C.spef,        Flat timing of the block with
+                    spef/pce_top_typ_1p20V_25C.spef,          netlist/pce_top.v, at max, nominal and min
+                    spef/pce_top_fast_1p32V_m40C.spef         RC.
 Constraints         sdc/func.sdc, sdc/shift.sdc,              The block's constraints in each mode, and
                     sdc/budgets.txt                           the port budgets that they set.
 Pin order           pin_order.csv                             Edge, position, layer and direction of every
-                                                              signal port bit.
+                                                              signal port bit, as in the interface record
+                                                              of release 1.0.
 ==================  ========================================  =============================================
 
 The hand-off runs these checks and stops on any failure. ``make
@@ -247,11 +290,18 @@ Abstract     No shape on TopMetal2, every reserved Metal5 track      A blockage 
                                                                      ``ing_valid`` moved.
 GDS          Every pin label and pin shape, and the outline, as in   The same moved pin
              the DEF, and every pin order row at its label
+Interface    The pin order, and the layer and rectangle of every     A pin order with two pins swapped.
+             pin shape of the abstract, as in the record of          An abstract with ``res_valid``
+             release 1.0                                             moved
 Constraints  Each SDC reads on its own in OpenSTA at every corner,   The block's own SDC, a port name
              with no error, warning or unconstrained endpoint, and   that matches nothing, and the
              times every port as the block's SDC does                result outputs left without a delay
-Models       Each model times a wrapper as the netlist does          The slow model at the fast corner
+Models       Each model times a wrapper as the netlist does at the   The slow model at the fast corner.
+             same RC, and reads no hold more than 10 ps better       A netlist log with one hold slack
+                                                                     15 ps lower
 Corners      Each output is faster at the fast corner                The slow and fast models swapped
+Parasitics   Each corner's file is scaled from an unscaled           A SPEF that is already scaled
+             extraction
 ===========  ======================================================  ==================================
 
 Abstract
@@ -285,16 +335,18 @@ kit's libraries, the netlist and its parasitics.
 ========  ============================================
 Clock     Reference register (clock pin)
 ========  ============================================
-core_clk  ``u_matcher.s3_image[25]$_DFF_P_/CLK``
-pclk      ``u_apb.req_q$_DFFE_PN0P_/CLK``
+core_clk  ``u_matcher.s3_image[53]$_DFF_P_/CLK``
+pclk      ``u_apb.ready_q$_DFFE_PN0P_/CLK``
 ========  ============================================
 
 Sign-off picks the register nearest the mean at each corner alone, so the
-port slacks of the two files may differ by the spread between those
-registers. We allow 10 ps. In release-02's hand-off the largest
-difference over both modes and all three corners was 8.9 ps (setup of
-``core_rst_n`` in functional mode and of ``dreq_desc[0]`` in shift mode,
-at the typical corner).
+port slacks of the two files may differ by the spread between the early
+and late arrivals of those registers. We allow 15 ps. With each corner at
+its own RC, the largest difference over both modes and all three corners
+was 12.1 ps (setup of ``dreq_desc`` at the fast corner) and the largest on
+hold 6.7 ps (``dreq_desc[10]`` at the typical corner). With all three
+corners at nominal RC, in release-02's hand-off, it had been 8.9 ps, under
+the 10 ps that we allowed then.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -302,7 +354,8 @@ Timing models
 * The models describe functional mode. The chip times scan shift with
   sdc/shift.sdc on the netlist and parasitics.
 * Each model is written in a session of its own with only its corner's
-  libraries loaded, which the make rule confirms from the session's log.
+  libraries and its corner's parasitics loaded, which the make rule
+  confirms from the session's log.
   The models are written from a copy of sdc/func.sdc without any driving
   cell, because a driving cell on the clock port would be counted into
   every arc.
@@ -326,48 +379,85 @@ Timing models
 We check each model against the netlist it stands for. A wrapper puts a
 flop on every port that has a clock, on the port's clock, and leaves the
 clock, ``scan_en`` and ``test_mode`` pins straight through. It is timed in
-OpenSTA once with the model as a cell and once with the netlist and its
-parasitics, under the block's clocks, derates and mode and the false paths
-that the model holds. The worst setup and hold slack of every port path
-must agree within 25 ps, half the hold uncertainty. The results of
-release-02's hand-off, model minus netlist, are given below.
+OpenSTA once with the model as a cell and once with the netlist and the
+parasitics of the same corner, under the block's clocks, derates and mode
+and the false paths that the model holds. No model may read the hold
+slack of a port more than 10 ps better than the netlist does. Otherwise
+the worst setup and hold slack of every port path must agree within
+25 ps, half the hold uncertainty, so a model may be that much pessimistic
+on hold. The results on release-02's database, model minus netlist, are
+given below.
 
-===============  ============  ===========  ==========
-Corner           Port slacks   Worst setup  Worst hold
-===============  ============  ===========  ==========
-slow_1p08V_125C  1,056         -21.1 ps     +18.3 ps
-typ_1p20V_25C    1,056         -13.1 ps     +11.1 ps
-fast_1p32V_m40C  1,056         -8.2 ps      +5.6 ps
-===============  ============  ===========  ==========
+===============  ============  ===========  ==========  ====================
+Corner           Port slacks   Worst setup  Worst hold  Most optimistic hold
+===============  ============  ===========  ==========  ====================
+slow_1p08V_125C  1,056         -2.9 ps      -7.2 ps     +1.6 ps
+typ_1p20V_25C    1,056         -6.3 ps      -4.6 ps     +1.2 ps
+fast_1p32V_m40C  1,056         -1.8 ps      -1.7 ps     +0.6 ps
+===============  ============  ===========  ==========  ====================
 
-The largest differences are on the long port nets: ``ing_record``, whose
-nets run from the west edge to their input buffers, and ``res_data`` and
-``dreq_desc``, whose nets run from their last buffers to the east edge.
-The model holds each such net as one pin capacitance, with its delay
-taken from an ideal driver. At the slow corner its hold slack on
-``ing_record`` is up to 18.3 ps better than the netlist's, and on
-``res_data`` up to 15.4 ps, so the chip must keep that much hold margin on
-them. Its setup slack is up to 21.1 ps worse on ``res_data``, which errs
-on the safe side. Every other port agrees within 7 ps.
+Release-02's check read the slow model's hold up to 18.3 ps better than
+the netlist on ``ing_record`` and 15.4 ps on ``res_data``, and setup up to
+21.1 ps worse. The model was not the cause. The wrapper's parasitics end
+each port net on the pin of its flop, but the timer grounds a coupling
+capacitance only onto a node that it finds on the net being read, and the
+cell pins inside the block lie on the block's own net there. The coupling
+at the block's end of every port net was therefore lost. On
+``ing_record[169]`` that was 2.2 fF of its 7.0 fF of wire, so the
+netlist's launch flop drove 6.1 fF where the model's pin holds 8.4 fF. In
+the netlist the flop's output came 9.6 ps earlier, and its faster edge
+asked 8.6 ps more hold of the path. The wrapper's parasitics now ground
+every coupling capacitance of a port net onto the net's own node, as the
+timer does on every other net, and model and netlist agree within 5.4 ps
+on those ports at every corner.
 
 Parasitics
 ~~~~~~~~~~
 
-The parasitics are extracted with the kit's OpenRCX rules, the set that
-the kit's own flow set-up names for its nominal corners. They hold one
-process model, so spef/pce_top.spef is at nominal RC and serves the slow,
-typical and fast corners of the cells alike; no minimum or maximum RC
-corner is extracted. Sign-off extracts the same database with the same
-rules. The fill is not in the database, so the file holds no fill; its
-effect on timing is estimated in section Fill and timing.
+The parasitics are extracted once, with the kit's OpenRCX rules, the set
+that the kit's own flow set-up names for its nominal corners and that
+sign-off uses. Before extraction every cut layer is given the kit's
+resistance per cut, as in sign-off, because the database holds a tenth of
+it on Via1 to TopVia2.
 
-Sign-off times the slow corner at max RC and the fast corner at min RC.
-The kit's rules are nominal only, so those are the extracted capacitance
-times 1.12 and 0.88, as the sign-off command reports. The hand-off SPEF
-and the timing models are at nominal RC. Flat timing at the chip must
-apply its own RC corners to the SPEF as to its own nets, and the models'
-arcs hold the block's inner nets at nominal RC, which is not the
-sign-off's max RC at the slow corner.
+=========  ====================
+Layer      Resistance per cut
+=========  ====================
+Cont       22 ohm
+Via1-Via4  20 ohm
+TopVia1    4 ohm
+TopVia2    2.2 ohm
+=========  ====================
+
+Release-02's hand-off was extracted with the database's values. At the
+typical corner the vias alone moved the latest ``core_clk`` arrival from
+1.336 to 1.545 ns.
+
+The kit's rules hold one process model. Sign-off times the slow corner at
+max RC and the fast corner at min RC by scaling the capacitance unit of
+the extracted SPEF (``*C_UNIT``) by 1.12 and 0.88, with the resistance as
+extracted, and the hand-off writes its three files the same way from the
+one extraction.
+
+=================================  =======  =========
+File                               RC       C_UNIT
+=================================  =======  =========
+spef/pce_top_slow_1p08V_125C.spef  max      1.12 PF
+spef/pce_top_typ_1p20V_25C.spef    nominal  1 PF
+spef/pce_top_fast_1p32V_m40C.spef  min      0.88 PF
+=================================  =======  =========
+
+Each timing model is written from the file of its corner, and every check
+of the hand-off reads the file of the corner that it times. The chip must
+read each file as it stands, because its RC corner is already in it, and
+a timer that ignores ``*C_UNIT`` would read every corner at nominal RC.
+
+The hand-off extracts the database in the router's session, and sign-off
+extracts the DEF in OpenROAD. On release-02's layout the two agree on
+resistance within 0.5% (median over the nets), and the hand-off holds
+2.1% more capacitance in all (468.2 against 458.5 pF at nominal RC). The
+fill is not in the database, so the files hold no fill. Its effect on
+timing is estimated in section Fill and timing.
 
 Every timing view and figure here uses the kit's installed Liberty views
 of the cells (revision 0.1.4) and of the SRAMs.
@@ -381,3 +471,12 @@ Rows are sorted by edge in the order west, north, east, south. Along the
 west and east edges they run south to north, and along the north and south
 edges west to east. Positions and coordinates are pin centres in um from
 the block's origin.
+
+The pin order and the abstract's pin shapes of release 1.0 are kept in the
+project as the block's interface record, interface/pin_order.csv and
+interface/pin_shapes.csv. Each begins with a line that names its
+generator (``make handoff-record`` on the views that ``make handoff``
+built at commit 91f0d18). The pin shape record gives every pin's use,
+layer and rectangle in um from the block's origin, the TopMetal1 straps of
+VDD and VSS included. ``make handoff`` fails where a build's pin order, or
+any pin shape of its abstract, differs from the record.

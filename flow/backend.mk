@@ -19,10 +19,34 @@ export CORE_CLOCK_PORT = core_clk
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
+# A gate is copied where its clock pins span more than this, in um, into
+# parts of no fewer pins than the minimum.
+export CLOCK_GATE_SPAN = 400
+export CLOCK_GATE_MIN_PINS = 4
 export TRUNK_BUFFER_PADDING = 4
 export TRUNK_BUFFER_SMALL = sg13g2_buf_1 sg13g2_buf_2
 export TRUNK_BUFFER_MIN = sg13g2_buf_4
 export SETUP_MARGIN = 0.0
+# Release 1.0 kept 0.512 ns of setup at sign-off. The routed repair, which
+# times sign-off's parasitics, aims at 0.6 ns, so that the rerouting after
+# it can't take a path under that.
+export ROUTED_SETUP_MARGIN = 0.6
+# Before routing, hold is repaired only where it misses by more than 50 ps,
+# because the clocks move again when the routed tree is balanced. The
+# routed repair times sign-off's parasitics and keeps 30 ps at every end,
+# over the 26 ps that the fast corner needs. The ECO keeps an extra 100 ps
+# of hold uncertainty at the SRAM clock pins, since it times the router's
+# own extraction.
+export PLACED_HOLD_MARGIN = -0.05
+# Release 1.0 kept 0.289 ns of hold at the slow corner. The routed repair
+# keeps 0.30 there with a buffer before the pin, at ends with over 1 ns of
+# setup slack.
+export SLOW_HOLD_FLOOR = 0.30
+export SLOW_HOLD_SETUP_ROOM = 1.0
+export SLOW_HOLD_BUFFER = sg13g2_buf_1
+# Release 1.0 kept 18.964 ns of setup in shift mode.
+export SHIFT_SETUP_FLOOR = 18.97
+export SHIFT_SPLIT_BUFFER = sg13g2_buf_2
 export HOLD_MARGIN = 0.03
 export SRAM_HOLD_UNCERTAINTY = 0.15
 export BACKEND_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
@@ -36,6 +60,18 @@ export BACKEND_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfr
 # Metal2 share left them short of tracks.
 export ROUTING_ADJUSTMENTS = Metal2 0.2 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Routed repairs time the extraction that sign-off makes, by OpenROAD's own
+# extractor, with the capacitance scaled by 1.12 at the slow corner (max
+# RC) and 0.88 at the fast one (min RC), as sign-off scales it.
+export RC_EXTRACT_RUN = openroad -threads $(FLOW_THREADS) -no_splash -exit
+export RC_CORNER_SCALES = slow 1.12 fast 0.88
+# After routing, gates whose earliest clock pin is more than the window
+# before the latest pin get clock buffers of about the step's delay each.
+export CLOCK_BALANCE_ROUNDS = 3
+export CLOCK_BALANCE_WINDOW = 0.17
+export CLOCK_BALANCE_STEP = 0.08
+export CLOCK_BALANCE_BUFFER = sg13g2_buf_4
+export ROUTED_REPAIR_ROUNDS = 2
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export ANTENNA_ROUNDS = 3
@@ -48,9 +84,13 @@ export CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export MACRO_GDS = $(foreach master,$(MACRO_MASTERS),$(KIT_DIR)/sg13g2_sram/gds/$(master).gds)
 export LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-BACKEND_SETTINGS = $(CORE_CLOCK_PORT) $(CONSTANT_PORTS) $(CLOCK_TRUNK_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(TRUNK_BUFFER_PADDING) $(TRUNK_BUFFER_SMALL) $(TRUNK_BUFFER_MIN) \
-  $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_UNCERTAINTY) $(BACKEND_DONT_USE) $(ROUTING_ADJUSTMENTS) \
+BACKEND_SETTINGS = $(CORE_CLOCK_PORT) $(CONSTANT_PORTS) $(CLOCK_TRUNK_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) \
+  $(CLOCK_GATE_SPAN) $(CLOCK_GATE_MIN_PINS) $(TRUNK_BUFFER_PADDING) $(TRUNK_BUFFER_SMALL) $(TRUNK_BUFFER_MIN) \
+  $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_UNCERTAINTY) $(BACKEND_DONT_USE) $(ROUTING_ADJUSTMENTS) \
   $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
+  $(RC_EXTRACT_RUN) $(RC_CORNER_SCALES) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_BALANCE_WINDOW) $(CLOCK_BALANCE_STEP) \
+  $(CLOCK_BALANCE_BUFFER) $(ROUTED_REPAIR_ROUNDS) $(PLACED_HOLD_MARGIN) $(SLOW_HOLD_FLOOR) \
+  $(SLOW_HOLD_SETUP_ROOM) $(SLOW_HOLD_BUFFER) $(SHIFT_SETUP_FLOOR) $(SHIFT_SPLIT_BUFFER) \
   $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN)
 
 BACKEND_RUN = FUNC_SDC=$(FUNC_SDC) $(ROUTER_RUN)
@@ -59,7 +99,9 @@ BACKEND_SCRIPTS = flow/common.tcl flow/backend.mk tools/backend.mk $(BACKEND_TOO
 # CLOCK TREE
 CTS_DIR = $(FLOW_BUILD)/cts
 
-$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/place.odb $(FLOW_BUILD)/mfg.sha $(FUNC_SDC) $(SHIFT_SDC) \
+export SCAN_CHAINS_FILE = $(PLACE_DIR)/chains.txt
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/place.odb $(SCAN_CHAINS_FILE) $(FLOW_BUILD)/mfg.sha $(FUNC_SDC) $(SHIFT_SDC) \
     flow/cts.tcl $(BACKEND_SCRIPTS) FORCE
 	$(call hash_inputs,$(BACKEND_SETTINGS))
 
@@ -73,7 +115,7 @@ cts: $(CTS_DIR)/cts.odb
 ROUTE_DIR = $(FLOW_BUILD)/route
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb $(FLOW_BUILD)/mfg.sha $(FUNC_SDC) $(SHIFT_SDC) \
-    flow/route.tcl $(BACKEND_SCRIPTS) FORCE
+    flow/route.tcl flow/extract.tcl $(BACKEND_SCRIPTS) FORCE
 	$(call hash_inputs,$(BACKEND_SETTINGS))
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha

@@ -71,6 +71,73 @@ set west_edge [row_edge [lindex $rows 1] 0 min]
 set band_b_centre [expr {([row_edge [lindex $rows 0] 3 max] + $middle_bottom) / 2}]
 set core [$block getCoreArea]
 
+# GATE COPIES
+# The registers behind one gate can spread over most of a band, and the
+# gate's own tree then runs millimetres of default-width wire, whose delay
+# moves more with the wire's RC than the trunk's does. A gate whose clock
+# pins span more than CLOCK_GATE_SPAN in either direction is copied, one copy
+# for each part of its pins, halved along the longer side until every part
+# fits, so that the trunk carries the clock across the band. Every copy
+# takes the same enable and test enable as the gate.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_pins {pins span min_pins} {
+  set xs [lmap pin $pins {lindex [pin_centre $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_centre $pin] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span || [llength $pins] < 2 * $min_pins} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [pin_centre $a] $axis] - [lindex [pin_centre $b] $axis]}
+  }} $axis] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $span $min_pins] \
+    [split_pins [lrange $sorted $half end] $span $min_pins]]
+}
+
+set gate_span [um $::env(CLOCK_GATE_SPAN)]
+set copies 0
+foreach iterm [[[$block findBTerm $::env(CORE_CLOCK_PORT)] getNet] getITerms] {
+  set gate [$iterm getInst]
+  if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+    continue
+  }
+  set gclk [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach sink [$gclk getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend pins $sink
+    }
+  }
+  set parts [split_pins $pins $gate_span $::env(CLOCK_GATE_MIN_PINS)]
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+    foreach input [$gate getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[$gclk getName]_copy_$index"]
+    [$copy findITerm GCLK] connect $net
+    foreach sink $part {
+      $sink disconnect
+      $sink connect $net
+    }
+    $copy setLocation {*}[pin_centre [lindex $part 0]]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+puts "cts: $copies gate copies"
+
 # CLOCK GATES
 # Each gate stands in the middle of the clock pins that it drives, where the
 # tree builder would move it, and is held there, so that the trunk is laid
@@ -95,6 +162,10 @@ foreach iterm [[[$block findBTerm $::env(CORE_CLOCK_PORT)] getNet] getITerms] {
   }
   lappend gates $gate
 }
+# The gates take the trunk cells' padding before they are held, so that
+# two copies can't stand too close for it once they are fixed.
+set_placement_padding -instances [get_cells [lmap gate $gates {$gate getName}]] \
+  -left $::env(TRUNK_BUFFER_PADDING) -right $::env(TRUNK_BUFFER_PADDING)
 detailed_placement
 foreach gate $gates {
   $gate setPlacementStatus FIRM
@@ -176,6 +247,98 @@ foreach clock_name $::env(CLOCK_PORTS) {
     puts "cts: $clock_name had no tree, so a root buffer was added"
   }
 }
+
+# SCAN ORDER
+# Chains were stitched by place before the tree stood. Within the part of
+# each chain behind its last lockup, the flops are now taken leaf by leaf,
+# so that consecutive flops share a clock buffer where they can and their
+# shift paths see no skew. Leaves follow the mean place of their flops in
+# the stitched order, so the chain keeps its way out and back.
+proc leaf_of {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+set chain_file [open $::env(SCAN_CHAINS_FILE)]
+set shared 0
+set links 0
+while {[gets $chain_file line] >= 0} {
+  set cells [lassign $line in_port out_port]
+  set last_lockup [lsearch -exact -all $cells @lockup]
+  set start [expr {$last_lockup eq {} ? 0 : [lindex $last_lockup end] + 1}]
+  set flops [lmap name [lrange $cells $start end] {$block findInst $name}]
+  set entry [[[lindex $flops 0] findITerm SCD] getNet]
+  set position [dict create]
+  set place [dict create]
+  set index 0
+  foreach flop $flops {
+    dict lappend position [leaf_of $flop] $index
+    dict set place [$flop getName] $index
+    incr index
+  }
+  set order [lsort -command [list apply {{position place a b} {
+    set leaf_a [leaf_of $a]
+    set leaf_b [leaf_of $b]
+    set mean_a [tcl::mathop::/ [tcl::mathop::+ 0.0 {*}[dict get $position $leaf_a]] [llength [dict get $position $leaf_a]]]
+    set mean_b [tcl::mathop::/ [tcl::mathop::+ 0.0 {*}[dict get $position $leaf_b]] [llength [dict get $position $leaf_b]]]
+    if {$mean_a != $mean_b} {
+      return [expr {$mean_a < $mean_b ? -1 : 1}]
+    }
+    return [expr {[dict get $place [$a getName]] - [dict get $place [$b getName]]}]
+  }} $position $place] $flops]
+
+  # A chain must not end on the first stage of a synchronizer.
+  set last [expr {[llength $order] - 1}]
+  if {[string first $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $order $last] getName]] >= 0} {
+    for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
+      if {[string first $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $order $other] getName]] < 0} {
+        set swap [lindex $order $other]
+        lset order $other [lindex $order $last]
+        lset order $last $swap
+        break
+      }
+    }
+  }
+
+  # The way out is the input of the buffer or inverter nearest the last
+  # flop on the way back from the scan output. Repairs add inverters only
+  # in pairs, so the way keeps its sense.
+  set exit_pin NULL
+  set net [[$block findBTerm $out_port] getNet]
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set exit_pin [$driver findITerm A]
+    set net [$exit_pin getNet]
+  }
+  if {$exit_pin eq "NULL" || $driver ne [lindex $flops end]} {
+    error "chain to $out_port: no buffer between the last flop and the port"
+  }
+  set previous $entry
+  set previous_leaf ""
+  foreach flop $order {
+    set scd [$flop findITerm SCD]
+    $scd disconnect
+    $scd connect $previous
+    if {[leaf_of $flop] eq $previous_leaf} {
+      incr shared
+    }
+    incr links
+    set previous [[$flop findITerm Q] getNet]
+    set previous_leaf [leaf_of $flop]
+  }
+  $exit_pin disconnect
+  $exit_pin connect $previous
+
+}
+close $chain_file
+puts "cts: scan order by leaf, $shared of $links shift paths within one leaf"
 
 # TRUNK RULE
 # Every net from the pin to the gate inputs takes the double-width rule on
@@ -290,9 +453,9 @@ proc report_trees {file} {
 report_trees $::env(STAGE_DIR)/tree_built.rpt
 
 # REPAIR
-# Hold into the kit's SRAMs needs about 0.1 ns more than the flow's own
-# timing shows. The margin stands as hold uncertainty on the macro clock
-# pins for the hold repair only.
+# Hold is repaired here only where it misses by more than the margin's
+# size. The clocks move once more when the routed tree is balanced, and the
+# routed repair then pads every end on sign-off's parasitics.
 # Scan enable and test mode are constant in both modes, so the timer gives
 # their buffer trees no slew. Their case analysis is lifted while the limits
 # are repaired, and the constraints are read again after.
@@ -306,26 +469,7 @@ read_sdc -mode shift $::env(SHIFT_SDC)
 set_scene func_slow
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] == "BLOCK"} {
-    foreach iterm [$inst getITerms] {
-      if {[string match *_CLK [[$iterm getMTerm] getName]]} {
-        lappend sram_clock_pins [$inst getName]/[[$iterm getMTerm] getName]
-      }
-    }
-  }
-}
-foreach mode {func shift} {
-  set_mode $mode
-  set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) [get_pins $sram_clock_pins]
-}
-set_scene func_slow
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-foreach mode {func shift} {
-  set_mode $mode
-  unset_clock_uncertainty -hold [get_pins $sram_clock_pins]
-}
+repair_timing -hold -hold_margin $::env(PLACED_HOLD_MARGIN)
 set_scene func_slow
 detailed_placement
 check_placement

@@ -32,7 +32,10 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The placer's own buffering and sizing is left out. At this clock it put
+# in some 5,900 buffers, and the repairs after placement buffer only the
+# nets that need it.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
 # SCAN CELLS FOR STITCHING
 # One line per scan flop: name, centre, clock port behind its clock pin, and

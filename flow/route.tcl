@@ -88,30 +88,6 @@ global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 repair_antennas $::env(ANTENNA_CELL) -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
 
 # TIMING ON GLOBAL ROUTES
-# Hold into the SRAMs keeps its extra margin, as in the clock tree stage,
-# through every repair of this stage.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] == "BLOCK"} {
-    foreach iterm [$inst getITerms] {
-      if {[string match *_CLK [[$iterm getMTerm] getName]]} {
-        lappend sram_clock_pins [$inst getName]/[[$iterm getMTerm] getName]
-      }
-    }
-  }
-}
-proc sram_hold_margin {pins apply} {
-  foreach mode {func shift} {
-    set_mode $mode
-    if {$apply} {
-      set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) [get_pins $pins]
-    } else {
-      unset_clock_uncertainty -hold [get_pins $pins]
-    }
-  }
-  set_scene func_slow
-}
-
 global_route -start_incremental
 estimate_parasitics -global_routing
 # Scan enable and test mode are constant in both modes, so the timer gives
@@ -127,8 +103,7 @@ read_sdc -mode shift $::env(SHIFT_SDC)
 set_scene func_slow
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-sram_hold_margin $sram_clock_pins 1
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(PLACED_HOLD_MARGIN)
 detailed_placement
 check_placement
 global_connect
@@ -153,35 +128,213 @@ proc route_details {} {
 }
 route_details
 
-# TIMING ON EXTRACTED WIRES
-# The repair works on extracted parasitics and routes its changes, and leaves
-# antennas to the repair below.
-repair_routed_design $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(RCX_RULES) \
-  [list -droute_end_iter $::env(ROUTE_ITERATIONS) {*}$::env(ROUTE_TOOL_ARGS)]
-sram_hold_margin $sram_clock_pins 0
-
-# LIMITS ON EXTRACTED WIRES
-# The routed repair mends only limits that are broken, so a net that detailed
-# routing took round the end of a macro row can stay inside the margin.
-# Slew and load are repaired again on the extracted wires, with the margin,
-# and the changed nets routed again.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(STAGE_DIR)/routed.spef
-read_spef $::env(STAGE_DIR)/routed.spef
-global_route -start_incremental
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports $::env(CONSTANT_PORTS)]
+# SIGN-OFF PARASITICS
+# The router's own extraction reads the clock tree faster than sign-off
+# does (0.30 against 0.45 ns of skew at nominal RC on one layout), so the
+# repairs on routed wires time the extraction that sign-off makes: the
+# design goes out as DEF, is extracted apart with the cut resistances of
+# the technology LEF, and each corner reads the file with the capacitance
+# scaled as sign-off scales it (max RC at the slow corner, min RC at the
+# fast one).
+proc signoff_parasitics {tag} {
+  set def $::env(STAGE_DIR)/$tag.def
+  set spef $::env(STAGE_DIR)/$tag.spef
+  write_def $def
+  exec env RC_DEF=$def RC_SPEF=$spef {*}$::env(RC_EXTRACT_RUN) flow/extract.tcl > $::env(STAGE_DIR)/$tag.log 2>@1
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  foreach {corner scale} $::env(RC_CORNER_SCALES) {
+    set scaled $::env(STAGE_DIR)/${tag}_$corner.spef
+    set out [open $scaled w]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" corner_text]} {
+      error "$spef has no capacitance unit of 1 PF"
+    }
+    puts -nonewline $out $corner_text
+    close $out
+    foreach scene [list func_$corner shift_$corner] {
+      read_spef -corner $scene $scaled
+    }
+  }
+  file delete $def
 }
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-read_sdc -mode func $::env(FUNC_SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
-set_scene func_slow
-detailed_placement
-check_placement
-global_connect
-global_route -end_incremental
-route_details
+
+# Every clock pin behind a gate, through the gate's own tree.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+      lappend sinks {*}[clock_sinks [$output getNet]]
+    } elseif {$master ne $::env(ANTENNA_CELL)} {
+      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+
+# CLOCK BALANCE
+# The tree builder balances the gates' trees on estimated wires, and the
+# routed tree at the slow corner comes out some 0.3 ns wider. Each round
+# measures the late arrival at every clock pin of core_clk, and every gate
+# whose earliest pin lies more than CLOCK_BALANCE_WINDOW before the latest
+# pin of the clock gets clock buffers after its output, about one for each
+# CLOCK_BALANCE_STEP that it lacks, as long as its own latest pin stays
+# inside the clock's latest. The buffers stand beside the gate.
+set balance [open $::env(STAGE_DIR)/balance.rpt w]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)
+      && [port_behind [[$inst findITerm CLK] getNet]] eq $::env(CORE_CLOCK_PORT)} {
+    lappend gates $inst
+  }
+}
+set added 0
+for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+  signoff_parasitics balance_$round
+  set_scene func_slow
+  set spans [dict create]
+  foreach gate $gates {
+    set arrivals [lmap pin [clock_sinks [[$gate findITerm GCLK] getNet]] {
+      get_property [get_pins $pin] arrival_max_rise
+    }]
+    dict set spans $gate [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {gate span} $spans {lindex $span 1}]]
+  set earliest [tcl::mathfunc::min {*}[lmap {gate span} $spans {lindex $span 0}]]
+  puts $balance [format "round %d: core_clk pins %.3f to %.3f ns, skew %.3f ns" $round $earliest $latest \
+    [expr {$latest - $earliest}]]
+  # The first round's latest pin is the aim of every round, because the
+  # buffers must not carry the latest pin later.
+  if {$round == 1} {
+    set aim $latest
+  }
+  set moves {}
+  dict for {gate span} $spans {
+    lassign $span early late
+    set wanted [expr {$aim - $::env(CLOCK_BALANCE_WINDOW) - $early}]
+    set room [expr {$aim - $late}]
+    set buffers [expr {min(int($wanted / $::env(CLOCK_BALANCE_STEP) + 0.5), int($room / $::env(CLOCK_BALANCE_STEP)))}]
+    if {$wanted > 0 && $buffers > 0} {
+      lappend moves $gate $buffers
+      puts $balance [format "  %-48s %.3f to %.3f ns, %d buffers" [$gate getName] $early $late $buffers]
+    }
+  }
+  if {$moves eq {}} {
+    break
+  }
+  global_route -start_incremental
+  foreach {gate buffers} $moves {
+    set box [$gate getBBox]
+    for {set index 0} {$index < $buffers} {incr index} {
+      set net [[$gate findITerm GCLK] getNet]
+      insert_buffer -net [$net getName] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
+        -buffer_name clkbuf_balance -net_name clkbuf_balance \
+        -location [list [expr {[$box xMax] / double([um 1])}] [expr {[$box yMin] / double([um 1])}]]
+      set buffer [lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+      }] 0]
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+          odb::dbWire_destroy [[$iterm getNet] getWire]
+        }
+      }
+      incr added
+    }
+  }
+  detailed_placement
+  check_placement
+  global_connect
+  global_route -end_incremental
+  route_details
+}
+puts $balance "$added balance buffers"
+close $balance
+puts "route: $added clock balance buffers"
+
+# TIMING ON SIGN-OFF PARASITICS
+# Setup, hold and the slew and load limits are repaired on sign-off's
+# parasitics, and the changed nets routed again.
+for {set round 1} {$round <= $::env(ROUTED_REPAIR_ROUNDS)} {incr round} {
+  signoff_parasitics repair_$round
+  global_route -start_incremental
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $::env(CONSTANT_PORTS)]
+  }
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+  read_sdc -mode func $::env(FUNC_SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_scene func_slow
+  repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+  # The margin above holds at the fast corner. At the slow corner every end
+  # keeps SLOW_HOLD_FLOOR, and one that lacks it gets a buffer before its
+  # pin, where setup has room for it. The constraints are read again first,
+  # so that the port delays stand against the clock as it is now.
+  read_sdc -mode func $::env(FUNC_SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_scene func_slow
+  set floor_pins {}
+  foreach scene {func_slow shift_slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $::env(SLOW_HOLD_FLOOR)] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin slack_max] <= $::env(SLOW_HOLD_SETUP_ROOM)} {
+        continue
+      }
+      if {![$pin is_top_level_port]} {
+        lappend floor_pins [get_full_name $pin]
+        continue
+      }
+      # At an output the buffer goes before the port's own buffer.
+      foreach iterm [[[$block findBTerm [get_full_name $pin]] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+          lappend floor_pins [[$iterm getInst] getName]/A
+        }
+      }
+    }
+  }
+  foreach pin [lsort -unique $floor_pins] {
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(SLOW_HOLD_BUFFER) \
+      -buffer_name hold_floor -net_name hold_floor
+  }
+  puts "route: round $round, [llength [lsort -unique $floor_pins]] slow corner hold buffers"
+
+  # Shift paths keep SHIFT_SETUP_FLOOR. Where one ends under it, the other
+  # loads of the net into its end go behind a buffer, so that the launching
+  # register drives the end alone.
+  set split 0
+  foreach path [find_timing_paths -path_delay max -scenes shift_slow -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $::env(SHIFT_SETUP_FLOOR)] {
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port]} {
+      continue
+    }
+    set others {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $end]] {
+      if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne [get_full_name $end]} {
+        lappend others $pin
+      }
+    }
+    if {$others ne {}} {
+      insert_buffer -load_pins $others -buffer_cell $::env(SHIFT_SPLIT_BUFFER) -buffer_name split -net_name split
+      incr split
+    }
+  }
+  puts "route: round $round, $split shift paths given their own net"
+  detailed_placement
+  check_placement
+  global_connect
+  global_route -end_incremental
+  route_details
+}
 
 # ANTENNAS ON DETAILED ROUTES
 # Diodes come first, because they leave every wire where it is.

@@ -111,6 +111,106 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SRAM TIES
+# Synthesis leaves one tie cell of each value for the whole block, behind
+# buffers and inverters, and a repair would give every tied SRAM pin a tie
+# cell of its own. The tied pins of each SRAM are taken instead in runs of
+# up to SRAM_TIE_PINS neighbours of one value along its pin edge, no wider
+# than SRAM_TIE_SPAN, and each run gets one tie cell in front of its middle
+# pin. Buffers and inverters left without loads go. The tie nets are held
+# whole with dont_touch, so that the repairs leave them.
+set tie_masters [dict create 0 [$db findMaster $::env(SRAM_TIE_LOW_CELL)] 1 [$db findMaster $::env(SRAM_TIE_HIGH_CELL)]]
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list $::env(SRAM_TIE_LOW_CELL) $::env(SRAM_TIE_HIGH_CELL)]} {
+    lappend ties $inst
+  }
+}
+set macro_pins [dict create]
+set drivers {}
+foreach tie $ties {
+  set value [expr {[[$tie getMaster] getName] eq $::env(SRAM_TIE_HIGH_CELL)}]
+  set nets [list [list [[lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet] $value]]
+  while {$nets ne {}} {
+    set nets [lassign $nets item]
+    lassign $item net value
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set name [[$load getMaster] getName]
+      if {[[$load getMaster] getType] eq "BLOCK"} {
+        dict lappend macro_pins [list $load $value] $iterm
+      } elseif {[string match sg13g2_buf_* $name]} {
+        lappend drivers $load
+        lappend nets [list [[$load findITerm X] getNet] $value]
+      } elseif {[string match sg13g2_inv_* $name]} {
+        lappend drivers $load
+        lappend nets [list [[$load findITerm Y] getNet] [expr {!$value}]]
+      }
+    }
+  }
+}
+
+set tie_runs 0
+set tie_pins 0
+dict for {key pins} $macro_pins {
+  lassign $key macro value
+  set master [dict get $tie_masters $value]
+  set output [lindex [lmap mterm [$master getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}}] 0]
+  set pins [lsort -command [list apply {{a b} {
+    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}] $pins]
+  set runs {}
+  set run {}
+  foreach pin $pins {
+    if {[llength $run] == $::env(SRAM_TIE_PINS) || ($run ne {}
+        && [[$pin getBBox] xMax] - [[[lindex $run 0] getBBox] xMin] > [um $::env(SRAM_TIE_SPAN)])} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $pin
+  }
+  lappend runs $run
+  set macro_box [$macro getBBox]
+  foreach run $runs {
+    set name "[$macro getName]_tie_$tie_runs"
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    [$tie findITerm $output] connect $net
+    foreach pin $run {
+      $pin disconnect
+      $pin connect $net
+    }
+    set middle [[lindex $run [expr {[llength $run] / 2}]] getBBox]
+    set y [expr {[$middle yMin] < ([$macro_box yMin] + [$macro_box yMax]) / 2
+      ? [$macro_box yMin] - [$master getHeight] : [$macro_box yMax]}]
+    $tie setLocation [$middle xMin] $y
+    $tie setPlacementStatus PLACED
+    set_dont_touch [get_nets $name]
+    set_dont_touch [get_cells $name]
+    incr tie_runs
+    incr tie_pins [llength $run]
+  }
+}
+
+set removed 0
+foreach driver [lreverse $drivers] {
+  set output [expr {[$driver findITerm X] ne "NULL" ? [$driver findITerm X] : [$driver findITerm Y]}]
+  set net [$output getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "stitch: $tie_pins tied SRAM pins on $tie_runs tie cells, $removed buffers and inverters behind the ties taken out"
+
 # PORT BUFFERS
 # Every switching port meets a buffer before any logic. The buffer command
 # skips ports under case analysis, so scan enable and test mode get theirs

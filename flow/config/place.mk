@@ -11,3 +11,10 @@ export CONSTANT_PORTS = $(SCAN_ENABLE_PORT) test_mode
 # Width and depth of the blockage at the top of the west channel, beside
 # the pin edge of the middle row's west SRAM.
 export CHANNEL_CORNER_KEEPOUT = 40
+
+# Largest run of neighbouring SRAM pins on one tie cell, and its width in
+# um. A tie output is a constant, so its fanout and wire time nothing.
+export SRAM_TIE_PINS = 16
+export SRAM_TIE_SPAN = 60
+export SRAM_TIE_LOW_CELL = sg13g2_tielo
+export SRAM_TIE_HIGH_CELL = sg13g2_tiehi
