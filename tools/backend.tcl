@@ -7,10 +7,3 @@
 proc keep_net_layers {nets bottom top} {
   set_net_routing -layers $bottom-$top [lmap net $nets {$net getName}]
 }
-
-# Setup and hold repair on extracted wires, with the changed nets routed
-# again and bad rounds undone. Antennas are repaired by the flow afterwards.
-proc repair_routed_design {setup_margin hold_margin rules route_args} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -route_args $route_args -skip_antennas
-}
