@@ -10,7 +10,8 @@ include tools/tools.mk
 endif
 include tools/checks_sim.mk
 
-.PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-netlist scan-shift clock-report checks-selftest
+.PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-netlist scan-shift clock-report clock-limits-test \
+  power-groups power-groups-test checks-selftest
 
 # KIT MODELS
 CHECK_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -95,9 +96,9 @@ scan-shift:
 # CLOCK TREES
 # Skew, insertion delay and the slew at every pin of each clock tree, in
 # every mode and corner, from one session each. A routed layout takes
-# sign-off's extraction where it is newer than the database, else the
-# flow's own, else one made here with the flow's rules. Before routing the
-# nets are estimated from placement.
+# sign-off's extraction of a corner where it is newer than the database,
+# else one made here with the flow's rules and scaled as sign-off scales
+# it. Before routing the nets are estimated from placement.
 CLOCK_MODES = func shift
 CLOCK_SDC_func = constraints/func.sdc
 CLOCK_SDC_shift = constraints/shift.sdc
@@ -111,6 +112,23 @@ CLOCK_MACRO_LIB_typ = typ_1p20V_25C
 clock_libs = $(KIT_DIR)/sg13g2_stdcell/lib/$(CLOCK_CELL_LIB_$(1)).lib \
   $(foreach master,$(MACRO_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(master)_$(CLOCK_MACRO_LIB_$(1)).lib)
 
+# Capacitance unit of each corner's SPEF header. Sign-off extracts at
+# nominal RC and writes the slow corner at max RC and the fast at min RC.
+CLOCK_RC_SCALE_slow = 1.12
+CLOCK_RC_SCALE_typ = 1
+CLOCK_RC_SCALE_fast = 0.88
+
+# TREE LIMITS
+# Judged on core_clk at the slow corner in every mode, over every register
+# and SRAM clock pin of the tree, from late rising arrivals with the
+# constraints' derates.
+CLOCK_LIMITED = core_clk
+CLOCK_LIMITED_CORNER = slow
+# Setup on the SRAM read paths and hold at the fast corner both pay for skew.
+CLOCK_SKEW_LIMIT = 0.25
+# Release 1.0's latest sink (run release-02), which the chip's tree allows for.
+CLOCK_INSERTION_LIMIT = 2.262
+
 clock_stage_dir = $(notdir $(patsubst %/,%,$(dir $(CLOCK_DB))))
 CLOCK_STAGE = $(if $(filter final route,$(clock_stage_dir)),route,$(clock_stage_dir))
 CLOCK_TREE = $(if $(filter route cts,$(CLOCK_STAGE)),1,0)
@@ -119,21 +137,38 @@ CLOCK_FLOW_SPEF = $(CHECKS_BUILD)/clock/flow_rules.spef
 SIGNOFF_OUT ?= build/signoff/pce
 SIGNOFF_SPEFS = $(if $(filter route,$(CLOCK_STAGE)),$(shell find $(SIGNOFF_OUT) -name '*.spef' -newer $(CLOCK_DB) 2>/dev/null))
 signoff_spef = $(firstword $(foreach spef,$(SIGNOFF_SPEFS),$(if $(findstring $(1),$(notdir $(spef))),$(spef))))
-STAGE_SPEF = $(if $(filter route,$(CLOCK_STAGE)),$(shell find $(dir $(CLOCK_DB)) -maxdepth 1 -name '*.spef' -newer $(CLOCK_DB) 2>/dev/null))
-clock_spef = $(if $(filter route,$(CLOCK_STAGE)),$(or $(call signoff_spef,$(1)),$(firstword $(STAGE_SPEF)),$(CLOCK_FLOW_SPEF)))
-CLOCK_EXTRACT = $(if $(filter route,$(CLOCK_STAGE)),$(if $(STAGE_SPEF),,$(strip \
-  $(foreach corner,$(CLOCK_CORNERS),$(if $(call signoff_spef,$(corner)),,$(corner))))))
+clock_spef = $(if $(filter route,$(CLOCK_STAGE)),$(or $(call signoff_spef,$(1)),$(basename $(CLOCK_FLOW_SPEF))_$(1).spef))
+CLOCK_EXTRACT = $(if $(filter route,$(CLOCK_STAGE)),$(strip \
+  $(foreach corner,$(CLOCK_CORNERS),$(if $(call signoff_spef,$(corner)),,$(corner)))))
 CLOCK_SESSIONS = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(mode)_$(corner)))
 
 # CLOCK_REQUIRED_STAGE=route makes an estimate before routing fail, as
 # sign-off needs.
 CLOCK_REQUIRED_STAGE ?=
 
+# The routed DEF is extracted in OpenROAD with the kit's views, as sign-off
+# extracts it (scripts/clock_extract.tcl says why).
+CLOCK_EXTRACTOR = openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
+CLOCK_DEF = $(firstword $(wildcard $(basename $(CLOCK_DB)).def $(dir $(CLOCK_DB))route.def))
+
+# $(call clock_extract,LOG) extracts with the flow's rules and writes a copy
+# for each corner that sign-off has not extracted.
+define clock_extract
+@echo "clock-report: extraction of $(CLOCK_DEF) with $(CLOCK_RCX_RULES) for $(CLOCK_EXTRACT)"
+@test -n "$(CLOCK_DEF)" || { echo "CLOCK REPORT FAIL: no DEF beside $(CLOCK_DB)"; exit 1; }
+@CLOCK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CLOCK_DEF=$(CLOCK_DEF) CLOCK_RCX_RULES=$(CLOCK_RCX_RULES) \
+  CLOCK_SPEF_OUT=$(CLOCK_FLOW_SPEF) CLOCK_RC_SCALES="$(foreach corner,$(CLOCK_EXTRACT),$(corner) $(CLOCK_RC_SCALE_$(corner)))" \
+  $(CLOCK_EXTRACTOR) scripts/clock_extract.tcl > $(1) 2>&1 \
+  || { tail -5 $(1); echo "CLOCK REPORT FAIL: extraction"; exit 1; }
+
+endef
+
 # $(call clock_session,MODE,CORNER,SDC,OUTPUT)
 define clock_session
 @echo "clock-report: $(1) mode, $(2) corner"
 @CLOCK_DB=$(CLOCK_DB) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_TREE=$(CLOCK_TREE) CLOCK_SDC=$(3) \
-  CLOCK_LIBS="$(call clock_libs,$(2))" CLOCK_SPEF="$(call clock_spef,$(2))" CLOCK_OUT=$(4).tsv \
+  CLOCK_LIBS="$(call clock_libs,$(2))" CLOCK_SPEF="$(call clock_spef,$(2))" \
+  CLOCK_RC_SCALE=$(CLOCK_RC_SCALE_$(2)) CLOCK_OUT=$(4).tsv \
   $(ROUTER_RUN) $(4).log scripts/clock_report.tcl > /dev/null \
   || { tail -5 $(4).log; echo "CLOCK REPORT FAIL: session $(1) $(2)"; exit 1; }
 
@@ -142,25 +177,91 @@ endef
 clock-report:
 	@test -n "$(CLOCK_DB)" || { echo "clock-report: no placed or routed database under $(FLOW_BUILD)"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)/clock
-	@rm -f $(CHECKS_BUILD)/clock/*.tsv $(CLOCK_FLOW_SPEF)
+	@rm -f $(CHECKS_BUILD)/clock/*.tsv $(CHECKS_BUILD)/clock/*.spef
 	@echo "clock-report: $(CLOCK_DB) ($(CLOCK_STAGE))"
 	@test -z "$(CLOCK_REQUIRED_STAGE)" || test "$(CLOCK_STAGE)" = "$(CLOCK_REQUIRED_STAGE)" \
 	  || { echo "CLOCK REPORT FAIL: $(CLOCK_REQUIRED_STAGE) database needed"; exit 1; }
-	$(if $(CLOCK_EXTRACT),@echo "clock-report: extraction with $(CLOCK_RCX_RULES)" && \
-	  CLOCK_DB=$(CLOCK_DB) CLOCK_RCX_RULES=$(CLOCK_RCX_RULES) CLOCK_SPEF_OUT=$(CLOCK_FLOW_SPEF) \
-	  $(ROUTER_RUN) $(CHECKS_BUILD)/clock/extract.log scripts/clock_extract.tcl > /dev/null)
+	$(if $(CLOCK_EXTRACT),$(call clock_extract,$(CHECKS_BUILD)/clock/extract.log))
 	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
 	  $(call clock_session,$(mode),$(corner),$(CLOCK_SDC_$(mode)),$(CHECKS_BUILD)/clock/$(mode)_$(corner))))
 	$(PYTHON) scripts/clock_summary.py $(foreach session,$(CLOCK_SESSIONS),$(CHECKS_BUILD)/clock/$(session).tsv) \
-	  --violations $(CHECKS_BUILD)/clock/violations.tsv
+	  --violations $(CHECKS_BUILD)/clock/violations.tsv --gates $(CHECKS_BUILD)/clock/gates.tsv \
+	  --limited-clock $(CLOCK_LIMITED) --limited-corner $(CLOCK_LIMITED_CORNER) \
+	  --skew-limit $(CLOCK_SKEW_LIMIT) --insertion-limit $(CLOCK_INSERTION_LIMIT)
+
+# POWER BY GROUP
+# Sign-off's power of each instance over the workload, summed by the step
+# that put the cell in and held to the power check's total. POWER_RUN names
+# the run, and POWER_GROUPS=runs/RUN-power.csv keeps its grouped table. Two
+# or more grouped tables go side by side with
+# python3 scripts/power_groups.py table LABEL=CSV LABEL=CSV.
+POWER_RUN ?=
+POWER_GROUPS ?= $(CHECKS_BUILD)/power/groups.csv
+
+power-groups:
+	@test -n "$(POWER_RUN)" || { echo "power-groups: POWER_RUN must name the run"; exit 1; }
+	@mkdir -p $(dir $(POWER_GROUPS))
+	@$(PYTHON) scripts/power_groups.py group $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json \
+	  --run $(POWER_RUN) --output $(POWER_GROUPS)
+
+# Every written table but the first must fail: a cell of no known cause, a
+# short line, a missing column and a row whose parts miss its total. The
+# good table must then fail against another total, and two grouped files
+# with a wrong total row and an unknown group must fail to print.
+POWER_TEST = $(CHECKS_BUILD)/power_test
+POWER_BAD_TABLES = power_unknown_cell power_short_line power_no_leakage power_row_total
+
+# $(call expect_power_failure,NAME,COMMAND)
+define expect_power_failure
+@log=$(POWER_TEST)/$(1).log; status=0; $(PYTHON) scripts/power_groups.py $(2) > $$log 2>&1 || status=$$?; \
+  $(call expect_failure,$$log,POWER GROUPS)
+
+endef
+
+power-groups-test:
+	@rm -rf $(POWER_TEST) && mkdir -p $(POWER_TEST)
+	@log=$(POWER_TEST)/power_good.log; status=0; \
+	  $(PYTHON) scripts/power_groups.py group tests/cases/power_good.tsv --report tests/cases/power_report.json \
+	  --run power_good --output $(POWER_TEST)/power_good.csv > $$log 2>&1 || status=$$?; \
+	  $(call judge,$$log,POWER GROUPS)
+	$(foreach table,$(POWER_BAD_TABLES),$(call expect_power_failure,$(table),group tests/cases/$(table).tsv \
+	  --report tests/cases/power_report.json --run $(table)))
+	$(call expect_power_failure,power_other_total,group tests/cases/power_good.tsv \
+	  --report tests/cases/power_report_other.json --run power_other_total)
+	$(call expect_power_failure,power_groups_total,table good=$(POWER_TEST)/power_good.csv \
+	  tests/cases/power_groups_total.csv)
+	$(call expect_power_failure,power_groups_unknown,table good=$(POWER_TEST)/power_good.csv \
+	  tests/cases/power_groups_unknown.csv)
+	@echo "POWER GROUPS TEST PASS"
 
 # CHECKS ON BAD INPUTS
 # Each check must fail here: the reset skipped, the post-reset sweep taken
 # out of the RTL, one chain cut, one chain with its scan enable tied low,
-# and a clock path limit that no clock net can meet.
+# a clock path limit that no clock net can meet, and two written clock
+# trees, one with a sink later than the insertion limit and one with a sink
+# so early that the skew is over its limit.
 SELFTEST = $(CHECKS_BUILD)/selftest
+CLOCK_LIMITS_TEST = $(CHECKS_BUILD)/clock_limits
 
-checks-selftest:
+# $(call expect_tree_failure,CASE,LIMIT) runs the summary on a written tree,
+# which must fail on that limit alone.
+define expect_tree_failure
+@log=$(CLOCK_LIMITS_TEST)/$(1).log; status=0; \
+  $(PYTHON) scripts/clock_summary.py tests/cases/$(1)_func_slow.tsv --limited-clock $(CLOCK_LIMITED) \
+  --limited-corner $(CLOCK_LIMITED_CORNER) --skew-limit $(CLOCK_SKEW_LIMIT) \
+  --insertion-limit $(CLOCK_INSERTION_LIMIT) > $$log || status=$$?; \
+  grep -q '^       $(2) .*: over$$' $$log && ! grep -v '^       $(2) ' $$log | grep -q ': over$$' \
+  || { cat $$log; echo "$(1): not failed on the $(2) limit alone"; exit 1; }; \
+  $(call expect_failure,$$log,CLOCK REPORT)
+
+endef
+
+clock-limits-test:
+	@rm -rf $(CLOCK_LIMITS_TEST) && mkdir -p $(CLOCK_LIMITS_TEST)
+	$(call expect_tree_failure,clock_late_sink,insertion)
+	$(call expect_tree_failure,clock_early_sink,skew)
+
+checks-selftest: clock-limits-test
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)/rtl
 	@log=$(SELFTEST)/skip_reset.log; \
 	  $(call FOUR_STATE_RUN,$(CHECK_MODELS) $(RTL_SOURCES) $(XCHECK_BENCH) +skip_reset,pce_reset_xcheck_tb,1,,$$log); \
@@ -182,10 +283,10 @@ checks-selftest:
 	  status=$$?; $(call expect_failure,$$log,SCAN SHIFT)
 	@test -n "$(CLOCK_DB)" || { echo "checks-selftest: no placed database under $(FLOW_BUILD)"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)/clock
-	$(if $(CLOCK_EXTRACT),@CLOCK_DB=$(CLOCK_DB) CLOCK_RCX_RULES=$(CLOCK_RCX_RULES) CLOCK_SPEF_OUT=$(CLOCK_FLOW_SPEF) \
-	  $(ROUTER_RUN) $(SELFTEST)/extract.log scripts/clock_extract.tcl > /dev/null)
+	$(if $(CLOCK_EXTRACT),$(call clock_extract,$(SELFTEST)/extract.log))
 	$(call clock_session,func,slow,tests/cases/clock_limit.sdc,$(SELFTEST)/clock_func_slow)
 	@log=$(SELFTEST)/clock_summary.log; status=0; \
 	  $(PYTHON) scripts/clock_summary.py $(SELFTEST)/clock_func_slow.tsv --judge-before-routing > $$log || status=$$?; \
+	  grep -q 'over their transition limit' $$log || { tail -5 $$log; echo "clock slew limit not caught"; exit 1; }; \
 	  $(call expect_failure,$$log,CLOCK REPORT)
 	@echo "CHECKS SELFTEST PASS"

@@ -37,9 +37,23 @@ if {$::env(CLOCK_TREE) == 1} {
 read_sdc $::env(CLOCK_SDC)
 
 # PARASITICS
+# Every corner's file holds the same nominal extraction, and its *C_UNIT
+# header carries the corner's capacitance scale. A file whose scale is not
+# the corner's stops the session, so that no corner is timed at the wrong RC.
 if {$::env(CLOCK_SPEF) ne ""} {
+  set spef [open $::env(CLOCK_SPEF)]
+  set unit ""
+  for {set line 0} {$line < 100 && [gets $spef text] >= 0} {incr line} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+PF\s*$} $text -> unit]} {
+      break
+    }
+  }
+  close $spef
+  if {$unit eq "" || abs($unit - $::env(CLOCK_RC_SCALE)) > 1e-6} {
+    error "$::env(CLOCK_SPEF): capacitance unit '$unit PF', but the corner takes $::env(CLOCK_RC_SCALE) PF"
+  }
   read_spef $::env(CLOCK_SPEF)
-  set parasitics "extracted, $::env(CLOCK_SPEF)"
+  set parasitics "extracted, $::env(CLOCK_SPEF), capacitance unit $unit PF"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
@@ -55,13 +69,15 @@ if {$::env(CLOCK_TREE) != 1} {
 # TREE PINS
 # From each clock port through buffers, inverters and the clock pins of
 # clock gates. Every other input reached is a sink (a clock pin), a load
-# without outputs (an antenna diode) or other logic.
+# without outputs (an antenna diode) or other logic. Each row carries the
+# nearest clock gate above it and the number of buffers and inverters
+# between that gate (or the port) and the pin.
 proc tree_pins {port} {
-  set rows [list [list [get_full_name [get_ports $port]] port]]
-  set nets [list [get_nets -of_objects [get_ports $port]]]
+  set rows [list [list [get_full_name [get_ports $port]] port - - 0]]
+  set nets [list [list [get_nets -of_objects [get_ports $port]] - 0]]
   set seen [dict create]
   while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net gate depth
     set nets [lrange $nets 1 end]
     if {[dict exists $seen [get_full_name $net]]} {
       continue
@@ -73,11 +89,10 @@ proc tree_pins {port} {
       }
       set cell [get_cells -of_objects $pin]
       set lib_cell [get_property $cell liberty_cell]
-      set through [expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]}]
-      if {[get_property $lib_cell is_clock_gate] && [get_property $pin is_clock]} {
-        set through 1
-      }
-      if {!$through} {
+      set master [get_name $lib_cell]
+      set buffer [expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]}]
+      set clock_gate [expr {[get_property $lib_cell is_clock_gate] && [get_property $pin is_clock]}]
+      if {!$buffer && !$clock_gate} {
         if {[get_property $pin is_register_clock]} {
           set kind sink
         } elseif {[llength [get_pins -quiet -of_objects $cell -filter "direction == output"]] == 0} {
@@ -85,15 +100,21 @@ proc tree_pins {port} {
         } else {
           set kind other
         }
-        lappend rows [list [get_full_name $pin] $kind]
+        lappend rows [list [get_full_name $pin] $kind $master $gate $depth]
         continue
       }
-      lappend rows [list [get_full_name $pin] tree]
+      if {$clock_gate} {
+        lappend rows [list [get_full_name $pin] gate $master $gate $depth]
+        set below [list [get_full_name $cell] 0]
+      } else {
+        lappend rows [list [get_full_name $pin] tree $master $gate $depth]
+        set below [list $gate [expr {$depth + 1}]]
+      }
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        lappend rows [list [get_full_name $output] tree]
+        lappend rows [list [get_full_name $output] tree $master {*}$below]
         set output_net [get_nets -quiet -of_objects $output]
         if {[llength $output_net] > 0} {
-          lappend nets $output_net
+          lappend nets [list $output_net {*}$below]
         }
       }
     }
@@ -102,7 +123,8 @@ proc tree_pins {port} {
 }
 
 # MEASUREMENT
-# One row per pin: slew at this corner, rising arrival (latency) for sinks.
+# One row per pin: slew at this corner, and the late rising arrival (with
+# the derates) at sinks and at the clock pins of clock gates.
 set out [open $::env(CLOCK_OUT) w]
 puts $out "note\tstage\t$::env(CLOCK_STAGE)"
 puts $out "note\tparasitics\t$parasitics"
@@ -113,17 +135,17 @@ foreach clock [get_clocks *] {
   set name [get_name $clock]
   foreach source [get_property $clock sources] {
     foreach row [tree_pins [get_full_name $source]] {
-      lassign $row pin_name kind
+      lassign $row pin_name kind master gate depth
       set pin [get_pins -quiet $pin_name]
       if {[llength $pin] == 0} {
         set pin [get_ports $pin_name]
       }
       set slew [get_property $pin slew_max]
       set arrival ""
-      if {$kind eq "sink"} {
+      if {$kind in {sink gate}} {
         set arrival [get_property $pin arrival_max_rise]
       }
-      puts $out "pin\t$name\t$kind\t$pin_name\t$slew\t$arrival"
+      puts $out "pin\t$name\t$kind\t$pin_name\t$master\t$slew\t$arrival\t$gate\t$depth"
     }
   }
 }

@@ -1,35 +1,106 @@
 import argparse
 import os
 import sys
+from collections import defaultdict
+
+SHOWN_SINKS = 5
 
 
 def read_session(path):
     notes, limits, pins = {}, {}, []
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
-        if fields[0] == "note" and len(fields) == 3:
-            notes[fields[1]] = fields[2]
-        elif fields[0] == "limit" and len(fields) == 3:
-            limits[fields[1]] = float(fields[2])
-        elif fields[0] == "pin" and len(fields) == 6:
-            _, clock, kind, name, slew, arrival = fields
-            pins.append({"clock": clock, "kind": kind, "name": name, "slew": float(slew),
-                         "arrival": float(arrival) if arrival else None})
-        else:
-            raise ValueError(f"{path}:{number}: unreadable line")
+        try:
+            if fields[0] == "note" and len(fields) == 3:
+                notes[fields[1]] = fields[2]
+            elif fields[0] == "limit" and len(fields) == 3:
+                limits[fields[1]] = float(fields[2])
+            elif fields[0] == "pin" and len(fields) == 9:
+                _, clock, kind, name, cell, slew, arrival, gate, depth = fields
+                pins.append({"clock": clock, "kind": kind, "name": name, "cell": cell, "slew": float(slew),
+                             "arrival": float(arrival) if arrival else None,
+                             "gate": None if gate == "-" else gate, "depth": int(depth)})
+            else:
+                raise ValueError
+        except ValueError:
+            raise ValueError(f"{path}:{number}: unreadable line") from None
     return notes, limits, pins
+
+
+def gate_rows(mode, corner, clock, tree):
+    """One row per clock gate: its sinks, their arrivals, the gate's own clock arrival and the leaf depth."""
+    gate_arrival = {pin["name"].rsplit("/", 1)[0]: pin["arrival"] for pin in tree if pin["kind"] == "gate"}
+    sinks = defaultdict(list)
+    for pin in tree:
+        if pin["kind"] == "sink":
+            sinks[pin["gate"] or "-"].append(pin)
+    rows = []
+    for gate in sorted(sinks):
+        group = sinks[gate]
+        arrivals = [pin["arrival"] for pin in group]
+        depths = [pin["depth"] for pin in group]
+        clock_pin = gate_arrival.get(gate)
+        rows.append((mode, corner, clock, gate, len(group), f"{min(arrivals):.3f}", f"{max(arrivals):.3f}",
+                     f"{max(arrivals) - min(arrivals):.3f}", "-" if clock_pin is None else f"{clock_pin:.3f}",
+                     min(depths), max(depths)))
+    return rows
+
+
+def print_sinks(title, sinks):
+    print(f"       {title}")
+    for pin in sinks:
+        print(f"         {pin['arrival']:.3f}  {pin['name']:<48} {pin['gate'] or 'no clock gate'}")
+
+
+def judge_tree(mode, corner, clock, tree, notes, args, shown):
+    """The limited clock's sinks against the skew and insertion limits; returns the limits that were exceeded."""
+    sinks = sorted((pin for pin in tree if pin["kind"] == "sink"), key=lambda pin: (pin["arrival"], pin["name"]))
+    arrivals = [pin["arrival"] for pin in sinks]
+    earliest, latest = arrivals[0], arrivals[-1]
+    skew = latest - earliest
+    macros = sum(1 for pin in sinks if pin["cell"].startswith("RM_"))
+    loads = sum(1 for pin in tree if pin["kind"] == "load")
+    print(f"\n{clock}, {mode} mode, {corner} corner: {notes.get('parasitics', 'parasitics unknown')}")
+    key = tuple((pin["name"], round(pin["arrival"], 6)) for pin in sinks)
+    if key in shown:
+        print(f"       the same sinks and arrivals as in {shown[key]} mode")
+    else:
+        shown[key] = mode
+        print(f"       {len(sinks)} sinks ({len(sinks) - macros} register clock pins, {macros} SRAM clock pins), "
+              f"antenna diode pins aside: {loads}")
+        print(f"       arrival min {earliest:.3f}, mean {sum(arrivals) / len(arrivals):.3f}, max {latest:.3f} ns")
+        print_sinks(f"{SHOWN_SINKS} earliest sinks and their clock gates", sinks[:SHOWN_SINKS])
+        print_sinks(f"{SHOWN_SINKS} latest sinks and their clock gates", sinks[-SHOWN_SINKS:][::-1])
+    over = []
+    for label, value, limit in (("skew", skew, args.skew_limit), ("insertion", latest, args.insertion_limit)):
+        verdict = "over" if value > limit else "within"
+        print(f"       {label} {value:.4f} ns, limit {limit:.3f} ns: {verdict}")
+        if value > limit:
+            over.append(f"{mode} {corner} {clock}: {label} {value:.4f} ns over {limit:.3f} ns")
+    return over
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sessions", nargs="+", help="MODE_CORNER.tsv written by clock_report.tcl")
     parser.add_argument("--violations", help="every pin over its limit")
+    parser.add_argument("--gates", help="table of the clock gates, written here")
+    parser.add_argument("--limited-clock", help="clock whose skew and insertion are judged")
+    parser.add_argument("--limited-corner", default="slow", help="corner at which they are judged")
+    parser.add_argument("--skew-limit", type=float, help="ns, over every sink of the limited clock")
+    parser.add_argument("--insertion-limit", type=float, help="ns, the latest sink of the limited clock")
     parser.add_argument("--judge-before-routing", action="store_true",
                         help="apply the limits to a placed or clock tree database too")
     args = parser.parse_args()
+    tree_limits = [args.limited_clock, args.skew_limit, args.insertion_limit]
+    if any(value is not None for value in tree_limits) and None in tree_limits:
+        parser.error("--limited-clock, --skew-limit and --insertion-limit go together")
 
     problems = []
     over = []
+    beyond_tree = []
+    gates = []
+    sessions = []
     stages = set()
     limited = False
     print(f"{'mode':<6} {'corner':<6} {'clock':<9} {'sinks':>6} {'insertion min/mean/max ns':>26} "
@@ -56,6 +127,8 @@ def main():
             if not sinks or None in sinks:
                 problems.append(f"{mode} {corner} {clock}: no sinks, or a sink without a clock arrival")
                 continue
+            sessions.append((mode, corner, clock, tree, notes))
+            gates += gate_rows(mode, corner, clock, tree)
             worst = max(tree, key=lambda pin: pin["slew"])
             limit = limits.get(clock)
             beyond = [pin for pin in tree if limit is not None and pin["slew"] > limit]
@@ -70,10 +143,48 @@ def main():
                 print(f"       {clock} also reaches {len(others)} pins that are not clock pins, such as {others[0]}")
         print(f"       {mode} {corner}: {notes.get('parasitics', 'parasitics unknown')}")
 
+    # TREE LIMITS
+    if args.limited_clock:
+        shown = {}
+        judged = [session for session in sessions
+                  if session[1] == args.limited_corner and session[2] == args.limited_clock]
+        if not judged:
+            problems.append(f"no session of {args.limited_clock} at the {args.limited_corner} corner")
+        for mode, corner, clock, tree, notes in judged:
+            beyond_tree += judge_tree(mode, corner, clock, tree, notes, args, shown)
+
+    # SIGN-OFF'S OWN FIGURES
+    # Clock-pin slew at the typical corner is judged by sign-off, so it is
+    # printed here for information only.
+    shown = {}
+    for mode in dict.fromkeys(session[0] for session in sessions):
+        pins = [pin for session in sessions if session[:2] == (mode, "typ")
+                for pin in session[3] if pin["kind"] == "sink"]
+        if not pins:
+            continue
+        registers = [pin for pin in pins if not pin["cell"].startswith("RM_")]
+        macros = [pin for pin in pins if pin["cell"].startswith("RM_")]
+        parts = [f"{max(group, key=lambda pin: pin['slew'])['slew'] * 1000:.0f} ps on {label} "
+                 f"({max(group, key=lambda pin: pin['slew'])['name']})"
+                 for label, group in (("register clock pins", registers), ("SRAM clock pins", macros)) if group]
+        text = " and ".join(parts)
+        if text in shown:
+            print(f"\ntyp corner, {mode} mode: clock-pin slew as in {shown[text]} mode")
+            continue
+        shown[text] = mode
+        print(f"\ntyp corner, {mode} mode: clock-pin slew up to {text}, for information (sign-off judges it)")
+
     if args.violations:
         with open(args.violations, "w") as handle:
             for row in over:
                 handle.write("%s\t%s\t%s\t%s\t%.3f\t%.3f\n" % row)
+    if args.gates:
+        with open(args.gates, "w") as handle:
+            handle.write("mode\tcorner\tclock\tclock_gate\tsinks\tearliest_ns\tlatest_ns\tspread_ns"
+                         "\tgate_clock_pin_ns\tleaf_depth_min\tleaf_depth_max\n")
+            for row in gates:
+                handle.write("\t".join(str(value) for value in row) + "\n")
+        print(f"\nclock report: {len(gates)} clock gate rows in {args.gates}")
 
     if problems:
         for problem in problems:
@@ -87,8 +198,14 @@ def main():
         if not args.judge_before_routing:
             print("CLOCK REPORT ESTIMATE")
             return 0
+    failed = False
     if over:
         print(f"clock report: {len(over)} clock pins over their transition limit")
+        failed = True
+    for line in beyond_tree:
+        print(f"clock report: {line}")
+        failed = True
+    if failed:
         print("CLOCK REPORT FAIL")
         return 1
     print("CLOCK REPORT PASS")

@@ -1,0 +1,235 @@
+import argparse
+import csv
+import json
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import cell_causes  # noqa: E402
+
+GROUPS = ["SRAMs", "flops", "clock tree and gates", "logic", "hold buffers", "other buffers",
+          "tie cells", "antenna diodes", "fill"]
+COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+POWERS = ["internal", "switching", "leakage", "total"]
+CSV_COLUMNS = ["group", "cells"] + [f"{power}_mw" for power in POWERS]
+
+FLOP = re.compile(r"^sg13g2_(s?df|dl[lh])")
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
+TIE = re.compile(r"^sg13g2_tie")
+BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+
+# Causes as flow/cell_causes.py names them. Those left out are split by
+# master: synthesis and timing repair into logic and buffers, the scan
+# lockups into the latch and its tie.
+CAUSE_GROUPS = {
+    "macros": "SRAMs",
+    "fill": "fill",
+    "antenna diodes": "antenna diodes",
+    "clock tree": "clock tree and gates",
+    "hold buffers at SRAM inputs": "hold buffers",
+    "hold buffers at scan data inputs": "hold buffers",
+    "hold buffers at other ends": "hold buffers",
+    "SRAM tie cells": "tie cells",
+    "other tie cells": "tie cells",
+    "port buffers": "other buffers",
+    "scan output buffers": "other buffers",
+    "slew, load and fanout repair": "other buffers",
+}
+
+
+class TableError(Exception):
+    pass
+
+
+def group_of(name, master):
+    # The power table drops the escapes that the DEF and the cause patterns
+    # keep on bus indices.
+    cause = cell_causes.cause(re.sub(r"([\[\]])", r"\\\1", name), master)
+    if cause == "other":
+        raise TableError(f"{name} ({master}) has no known cause")
+    if FLOP.match(master):
+        return "flops"
+    if CLOCK_GATE.match(master):
+        return "clock tree and gates"
+    if TIE.match(master):
+        return "tie cells"
+    if cause in CAUSE_GROUPS:
+        return CAUSE_GROUPS[cause]
+    if cause == "timing repair" and BUFFER.match(master):
+        return "other buffers"
+    return "logic"
+
+
+def number(text, where):
+    try:
+        value = float(text)
+    except ValueError:
+        raise TableError(f"{where}: '{text}' is not a number") from None
+    if not math.isfinite(value):
+        raise TableError(f"{where}: '{text}' is not a finite number")
+    return value
+
+
+def read_instances(path):
+    """Power in mW and cell counts by group, from sign-off's instance table."""
+    totals = {group: dict.fromkeys(POWERS, 0.0) for group in GROUPS}
+    cells = dict.fromkeys(GROUPS, 0)
+    seen = set()
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        missing = [column for column in COLUMNS if column not in header]
+        if missing:
+            raise TableError(f"{path}: no column {', '.join(missing)}")
+        index = [header.index(column) for column in COLUMNS]
+        for number_of_line, line in enumerate(handle, 2):
+            where = f"{path}:{number_of_line}"
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise TableError(f"{where}: {len(fields)} fields, the header has {len(header)}")
+            name, master, *values = [fields[position] for position in index]
+            internal, switching, leakage, total = [number(value, where) for value in values]
+            if abs(internal + switching + leakage - total) > 1e-12 + 1e-6 * abs(total):
+                raise TableError(f"{where}: {name} totals {total} W, its parts {internal + switching + leakage} W")
+            if name in seen:
+                raise TableError(f"{where}: {name} appears twice")
+            seen.add(name)
+            try:
+                group = group_of(name, master)
+            except TableError as error:
+                raise TableError(f"{where}: {error}") from None
+            cells[group] += 1
+            for power, value in zip(POWERS, (internal, switching, leakage, total)):
+                totals[group][power] += value * 1e3
+    if not seen:
+        raise TableError(f"{path}: no instances")
+    return cells, totals
+
+
+def power_check_figures(path):
+    """The power check's figures in mW, by name."""
+    with open(path) as handle:
+        report = json.load(handle)
+    try:
+        figures = {name: float(figure["value"]) for name, figure in report["checks"]["power"]["figures"].items()
+                   if name.endswith("_mw")}
+    except (KeyError, TypeError, ValueError, AttributeError):
+        figures = {}
+    if "power_mw" not in figures:
+        raise TableError(f"{path}: no power_mw figure of the power check")
+    return figures
+
+
+def milliwatts(value):
+    return f"{value:.3f}".replace("-0.000", "0.000")
+
+
+def write_groups(path, command, cells, totals):
+    with open(path, "w", newline="") as handle:
+        handle.write(f"# Generated by: {command}\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(CSV_COLUMNS)
+        for group in GROUPS + ["total"]:
+            row = totals[group] if group != "total" else {
+                power: sum(totals[name][power] for name in GROUPS) for power in POWERS}
+            count = cells[group] if group != "total" else sum(cells.values())
+            writer.writerow([group, count] + [f"{row[power]:.6f}" for power in POWERS])
+
+
+def read_groups(path):
+    """Total mW by group from a grouped file, checked against its own total row."""
+    rows = {}
+    with open(path, newline="") as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    reader = csv.reader(lines)
+    header = next(reader, None)
+    if header != CSV_COLUMNS:
+        raise TableError(f"{path}: header {header}, not {CSV_COLUMNS}")
+    for row in reader:
+        if len(row) != len(CSV_COLUMNS):
+            raise TableError(f"{path}: row {row} has {len(row)} fields")
+        if row[0] not in GROUPS + ["total"] or row[0] in rows:
+            raise TableError(f"{path}: unknown or repeated group '{row[0]}'")
+        rows[row[0]] = number(row[-1], f"{path}, {row[0]}")
+    missing = [group for group in GROUPS + ["total"] if group not in rows]
+    if missing:
+        raise TableError(f"{path}: no row for {', '.join(missing)}")
+    if abs(sum(rows[group] for group in GROUPS) - rows["total"]) > 1e-5:
+        raise TableError(f"{path}: the groups add up to {sum(rows[group] for group in GROUPS):.6f} mW, "
+                         f"the total row says {rows['total']:.6f} mW")
+    return rows
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(line[column])) for line in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{text:<{width}}" for text, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(f"{text:<{width}}" for text, width in zip(row, widths)).rstrip() for row in rows]
+    return "\n".join(lines + [rule])
+
+
+def group_command(args):
+    cells, totals = read_instances(args.instances)
+    total = sum(totals[group]["total"] for group in GROUPS)
+    figures = power_check_figures(args.report)
+    checked = figures["power_mw"]
+    if abs(total - checked) > 1e-6 * abs(checked) + 1e-6:
+        raise TableError(f"the instances add up to {total:.6f} mW, the power check says {checked:.6f} mW")
+    rows = [[group, f"{cells[group]:,}"] + [milliwatts(totals[group][power]) for power in POWERS]
+            for group in GROUPS]
+    rows.append(["total", f"{sum(cells.values()):,}"] + [
+        milliwatts(sum(totals[group][power] for group in GROUPS)) for power in POWERS])
+    print(f"Power by group of run {args.run}, in mW (power check: {checked:.3f} mW)")
+    print(rst_table(["Group", "Cells", "Internal", "Switching", "Leakage", "Total"], rows))
+    classes = [f"{name.removesuffix('_power_mw')} {figures[name]:.3f}" for name in
+               ("macro_power_mw", "sequential_power_mw", "clock_power_mw", "combinational_power_mw") if name in figures]
+    if classes:
+        print(f"The power check's own classes, in mW: {', '.join(classes)}")
+    if args.output:
+        command = " ".join(["python3", "scripts/power_groups.py"] + sys.argv[1:])
+        write_groups(args.output, command, cells, totals)
+        print(f"power groups: wrote {args.output}")
+    print("POWER GROUPS PASS")
+
+
+def table_command(args):
+    labels, columns = [], []
+    for entry in args.runs:
+        label, _, path = entry.rpartition("=")
+        labels.append(label or os.path.basename(path).removesuffix(".csv").removesuffix("-power"))
+        columns.append(read_groups(path))
+    header = ["Group (mW)"] + labels + (["Change"] if len(columns) == 2 else [])
+    rows = []
+    for group in GROUPS + ["total"]:
+        values = [column[group] for column in columns]
+        change = [f"{values[1] - values[0]:+.2f}".replace("-0.00", "0.00").replace("+0.00", "0.00")] \
+            if len(values) == 2 else []
+        rows.append([group if group != "total" else "Total"] + [f"{value:.2f}" for value in values] + change)
+    print(rst_table(header, rows))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    group = commands.add_parser("group", help="group sign-off's instance power table")
+    group.add_argument("instances", help="power/instances.tsv of a sign-off run")
+    group.add_argument("--report", required=True, help="report.json of the same run, whose power check gives the total")
+    group.add_argument("--run", required=True, help="name of the run")
+    group.add_argument("--output", help="grouped CSV to write")
+    table = commands.add_parser("table", help="grouped CSVs side by side as an RST table")
+    table.add_argument("runs", nargs="+", help="LABEL=CSV, or CSV")
+    args = parser.parse_args()
+    try:
+        if args.command == "group":
+            group_command(args)
+        else:
+            table_command(args)
+    except (OSError, TableError) as error:
+        print(f"POWER GROUPS FAIL: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
