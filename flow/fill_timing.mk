@@ -1,6 +1,6 @@
 # Read after flow/handoff.mk, whose corner libraries the timer sessions load.
 # Sign-off extracts the database without the block's own fill, so these
-# runs estimate what the fill does to timing.
+# runs estimate what the fill does to timing at sign-off's RC corners.
 
 .PHONY: fill-timing fill-timing-test
 
@@ -10,6 +10,16 @@ FILL_TIMING_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 FILL_TIMING_MODES = func shift
 FILL_TIMING_KINDS = nofill fill
 FILL_TIMING_TIMER = sta -no_splash -threads $(FLOW_THREADS) -exit
+FILL_TIMING_LIMIT_PINS = 5
+
+# SIGN-OFF PARASITICS
+# Sign-off extracts once at nominal RC and writes each corner's SPEF with
+# its own capacitance unit (max RC at the slow corner, min RC at the fast
+# one). Each run here takes that unit from sign-off's SPEF of its corner.
+FILL_TIMING_SIGNOFF_SPEF_DIR = $(dir $(FILL_TIMING_SIGNOFF))parasitics
+
+# Ohm a cut, as sign-off sets them before its extraction.
+FILL_TIMING_CUT_RESISTANCE = Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
 
 # Nets whose capacitance the table lists by name, besides those that gain
 # most: both clock ports, the start of the worst setup path and the net
@@ -68,11 +78,20 @@ $(FILL_TIMING_DB_fill): $(FILL_TIMING_SHAPES) $(FILL_TIMING_STAMP) flow/fill_tim
 
 # EXTRACTION
 # Both databases are extracted in the router by one script with the kit's
-# rules, as the hand-off extracts its parasitics.
+# rules, as the hand-off extracts its parasitics, and with sign-off's via
+# resistances. The file of those resistances changes only with them.
+FILL_TIMING_CUTS = $(FILL_TIMING_DIR)/cut_resistance.txt
+
+$(FILL_TIMING_CUTS): FORCE
+	@mkdir -p $(@D)
+	@echo '$(FILL_TIMING_CUT_RESISTANCE)' | cmp -s - $@ || echo '$(FILL_TIMING_CUT_RESISTANCE)' > $@
+
 define fill_timing_extraction
-$(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).spef $(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).v &: $(FILL_TIMING_DB_$(1)) flow/fill_timing.tcl
+$(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).spef $(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).v &: $(FILL_TIMING_DB_$(1)) flow/fill_timing.tcl \
+    $(FILL_TIMING_CUTS)
 	@mkdir -p $$(@D)
 	$$(call fill_timing_step,extract_$(1),FILL_TIMING_TASK=extract FILL_TIMING_DB=$(FILL_TIMING_DB_$(1)) \
+	  FILL_TIMING_CUT_RESISTANCE="$(FILL_TIMING_CUT_RESISTANCE)" \
 	  FILL_TIMING_SPEF=$(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).spef FILL_TIMING_NETLIST=$(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).v \
 	  $(ROUTER_RUN) $(FILL_TIMING_DIR)/$(1)/extract.log flow/fill_timing.tcl > /dev/null \
 	  || { tail -5 $(FILL_TIMING_DIR)/$(1)/extract.log; exit 1; })
@@ -80,11 +99,28 @@ endef
 
 $(foreach kind,$(FILL_TIMING_KINDS),$(eval $(call fill_timing_extraction,$(kind))))
 
+# CORNER PARASITICS
+# Arguments: kind, corner.
+define fill_timing_corner_spef
+$(FILL_TIMING_DIR)/$(1)/$(2).spef: $(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).spef $(FILL_TIMING_SIGNOFF_SPEF_DIR)/$(2).spef \
+    flow/fill_timing.py
+	$(PYTHON) flow/fill_timing.py corner --spef $(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).spef \
+	  --signoff-spef $(FILL_TIMING_SIGNOFF_SPEF_DIR)/$(2).spef --output $$@
+endef
+
+$(foreach kind,$(FILL_TIMING_KINDS),$(foreach corner,$(FILL_TIMING_CORNERS),\
+  $(eval $(call fill_timing_corner_spef,$(kind),$(corner)))))
+
 FILL_TIMING_CAPACITANCE = $(FILL_TIMING_DIR)/capacitance.json
 
-$(FILL_TIMING_CAPACITANCE): $(foreach kind,$(FILL_TIMING_KINDS),$(FILL_TIMING_DIR)/$(kind)/$(DESIGN_TOP).spef) flow/fill_timing.py
+# Sign-off's typical SPEF is at nominal RC, as the extractions here are.
+FILL_TIMING_NOMINAL_SPEF = $(FILL_TIMING_SIGNOFF_SPEF_DIR)/typ_1p20V_25C.spef
+
+$(FILL_TIMING_CAPACITANCE): $(foreach kind,$(FILL_TIMING_KINDS),$(FILL_TIMING_DIR)/$(kind)/$(DESIGN_TOP).spef) \
+    $(FILL_TIMING_NOMINAL_SPEF) flow/fill_timing.py
 	$(call fill_timing_step,capacitance,$(PYTHON) flow/fill_timing.py capacitance \
 	  --nofill $(FILL_TIMING_DIR)/nofill/$(DESIGN_TOP).spef --fill $(FILL_TIMING_DIR)/fill/$(DESIGN_TOP).spef \
+	  --signoff-spef $(FILL_TIMING_NOMINAL_SPEF) \
 	  $(foreach net,$(FILL_TIMING_NETS),--net '$(net)') --output $@)
 
 # SIGN-OFF PATHS
@@ -98,15 +134,16 @@ $(FILL_TIMING_REFERENCES) &: $(FILL_TIMING_SIGNOFF) flow/fill_timing.py
 	  $(addprefix --corner ,$(FILL_TIMING_CORNERS)) --output $(FILL_TIMING_DIR)/references
 
 # TIMER SESSIONS
-# One session per run, with one corner's libraries and one mode's SDC.
-# Arguments: kind, mode, corner.
+# One session per run, with one corner's libraries and parasitics and one
+# mode's SDC. Arguments: kind, mode, corner.
 define fill_timing_session
-$(FILL_TIMING_DIR)/sta/$(1)_$(2)_$(3).log: $(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).spef $(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).v \
+$(FILL_TIMING_DIR)/sta/$(1)_$(2)_$(3).log: $(FILL_TIMING_DIR)/$(1)/$(3).spef $(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).v \
     $(FILL_TIMING_DIR)/references/$(2)_$(3).paths constraints/$(2).sdc flow/fill_timing_sta.tcl
 	@mkdir -p $$(@D)
 	$$(call fill_timing_step,sta_$(1)_$(2)_$(3),FILL_TIMING_LIBS="$(HANDOFF_LIBS_$(3))" \
-	  FILL_TIMING_NETLIST=$(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).v FILL_TIMING_SPEF=$(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).spef \
+	  FILL_TIMING_NETLIST=$(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).v FILL_TIMING_SPEF=$(FILL_TIMING_DIR)/$(1)/$(3).spef \
 	  FILL_TIMING_SDC=constraints/$(2).sdc FILL_TIMING_REFERENCES=$(FILL_TIMING_DIR)/references/$(2)_$(3).paths \
+	  FILL_TIMING_LIMIT_PINS=$(FILL_TIMING_LIMIT_PINS) \
 	  FILL_TIMING_OUTPUT=$$@ $(FILL_TIMING_TIMER) flow/fill_timing_sta.tcl > $$@ 2>&1 || { tail -5 $$@; exit 1; })
 endef
 
@@ -118,15 +155,21 @@ FILL_TIMING_LOGS = $(foreach kind,$(FILL_TIMING_KINDS),$(foreach mode,$(FILL_TIM
 
 # TABLE
 # The table fails on a session that did not finish, a missing or unparsed
-# line, negative slack with fill, or a fill copy without fill.
+# line, a run not at sign-off's RC or via resistance, negative slack with
+# fill, a pin over its slew or capacitance limit with fill, a fanout that
+# changed, or a fill copy without fill.
+FILL_TIMING_SIGNOFF_SPEFS = $(foreach corner,$(FILL_TIMING_CORNERS),$(FILL_TIMING_SIGNOFF_SPEF_DIR)/$(corner).spef)
 FILL_TIMING_INPUTS = $(FILL_TIMING_LOGS) $(FILL_TIMING_SHAPE_SUMMARY) $(FILL_TIMING_CAPACITANCE) \
-  $(foreach kind,$(FILL_TIMING_KINDS),$(FILL_TIMING_DIR)/$(kind)/$(DESIGN_TOP).spef) $(FILL_TIMING_SIGNOFF)
+  $(foreach kind,$(FILL_TIMING_KINDS),$(foreach corner,$(FILL_TIMING_CORNERS),$(FILL_TIMING_DIR)/$(kind)/$(corner).spef)) \
+  $(FILL_TIMING_SIGNOFF) $(FILL_TIMING_SIGNOFF_SPEFS)
 
 FILL_TIMING_TABLE = $(PYTHON) flow/fill_timing.py table \
   $(foreach kind,$(FILL_TIMING_KINDS),$(foreach mode,$(FILL_TIMING_MODES),$(foreach corner,$(FILL_TIMING_CORNERS),\
     --run $(kind):$(mode):$(corner)=$(FILL_TIMING_DIR)/sta/$(kind)_$(mode)_$(corner).log))) \
   $(foreach kind,$(FILL_TIMING_KINDS),--extract $(kind)=$(FILL_TIMING_DIR)/$(kind)/extract.log \
-    --spef $(kind)=$(FILL_TIMING_DIR)/$(kind)/$(DESIGN_TOP).spef) \
+    $(foreach corner,$(FILL_TIMING_CORNERS),--spef $(kind):$(corner)=$(FILL_TIMING_DIR)/$(kind)/$(corner).spef)) \
+  $(foreach corner,$(FILL_TIMING_CORNERS),--signoff-spef $(corner)=$(FILL_TIMING_SIGNOFF_SPEF_DIR)/$(corner).spef) \
+  --cut-resistance "$(FILL_TIMING_CUT_RESISTANCE)" \
   --shapes $(FILL_TIMING_SHAPE_SUMMARY) --capacitance $(FILL_TIMING_CAPACITANCE) --signoff $(FILL_TIMING_SIGNOFF) \
   --times $(FILL_TIMING_DIR)/times
 
@@ -134,13 +177,14 @@ $(FILL_TIMING_DIR)/fill_timing.txt: $(FILL_TIMING_INPUTS) flow/fill_timing.py
 	$(FILL_TIMING_TABLE) --output $@
 
 # CHECKS ON BAD INPUTS
-# Each must make the table or the capacitance comparison fail, and for its
-# own reason: a fill run with negative setup slack, a session that stopped
-# before its end, one without its hold line, one with a line cut short, the
-# extraction log of a copy without fill, and the SPEF without fill given as
-# the one with fill.
+# Each must make the table, the capacitance comparison or the corner copy
+# fail, and for its own reason. A bad timer log stands in for the fill run
+# at func slow or func fast, and its pattern names that run, because the
+# real logs may fail a check of their own.
 FILL_TIMING_TEST = $(FILL_TIMING_DIR)/test
-FILL_TIMING_BAD_RUN = $(FILL_TIMING_DIR)/sta/fill_func_slow_1p08V_125C.log
+FILL_TIMING_SLOW_RUN = $(FILL_TIMING_DIR)/sta/fill_func_slow_1p08V_125C.log
+FILL_TIMING_FAST_RUN = $(FILL_TIMING_DIR)/sta/fill_func_fast_1p32V_m40C.log
+FILL_TIMING_FILL_EXTRACTION = $(FILL_TIMING_DIR)/fill/extract.log
 
 # Arguments: name, command, pattern that its output must hold.
 define fill_timing_expect_failure
@@ -153,16 +197,30 @@ endef
 # Arguments: file to take out of the table's inputs, bad input in its place.
 fill_timing_table_with = $(subst =$(1) ,=$(2) ,$(FILL_TIMING_TABLE) ) --output $(FILL_TIMING_TEST)/fill_timing.txt
 
+# Arguments: name, file to take out, pattern.
+fill_timing_bad_table = $(call fill_timing_expect_failure,$(1),$(call fill_timing_table_with,$(2),tests/cases/fill_timing_$(1).log),$(3))
+
 fill-timing-test: $(FILL_TIMING_INPUTS) $(wildcard tests/cases/fill_timing_*)
 	@mkdir -p $(FILL_TIMING_TEST)
-	$(call fill_timing_expect_failure,negative,$(call fill_timing_table_with,$(FILL_TIMING_BAD_RUN),tests/cases/fill_timing_negative.log),setup slack with fill is negative)
-	$(call fill_timing_expect_failure,stopped,$(call fill_timing_table_with,$(FILL_TIMING_BAD_RUN),tests/cases/fill_timing_stopped.log),no done section)
-	$(call fill_timing_expect_failure,no_hold,$(call fill_timing_table_with,$(FILL_TIMING_BAD_RUN),tests/cases/fill_timing_no_hold.log),no hold section)
-	$(call fill_timing_expect_failure,cut,$(call fill_timing_table_with,$(FILL_TIMING_BAD_RUN),tests/cases/fill_timing_cut.log),cannot parse)
-	$(call fill_timing_expect_failure,no_fill,$(call fill_timing_table_with,$(FILL_TIMING_DIR)/fill/extract.log,tests/cases/fill_timing_no_fill.log),fill copy holds no fill)
+	$(call fill_timing_bad_table,negative,$(FILL_TIMING_SLOW_RUN),setup slack with fill is negative at func slow_1p08V_125C)
+	$(call fill_timing_bad_table,estimate,$(FILL_TIMING_FAST_RUN),estimated hold slack with fill is negative at func fast_1p32V_m40C)
+	$(call fill_timing_bad_table,cap_over,$(FILL_TIMING_FAST_RUN),capacitance limit broken with fill at func fast_1p32V_m40C)
+	$(call fill_timing_bad_table,slew_over,$(FILL_TIMING_FAST_RUN),slew limit broken with fill at func fast_1p32V_m40C)
+	$(call fill_timing_bad_table,miscount,$(FILL_TIMING_FAST_RUN),fill func fast_1p32V_m40C: 0 pins over the slew limit)
+	$(call fill_timing_bad_table,fanout,$(FILL_TIMING_FAST_RUN),fanout changed with fill at func fast_1p32V_m40C)
+	$(call fill_timing_bad_table,no_limits,$(FILL_TIMING_FAST_RUN),no capacitance limit section)
+	$(call fill_timing_bad_table,nominal,$(FILL_TIMING_SLOW_RUN),fill func slow_1p08V_125C: timed at C_UNIT 1 PF)
+	$(call fill_timing_bad_table,stopped,$(FILL_TIMING_SLOW_RUN),no done section)
+	$(call fill_timing_bad_table,no_hold,$(FILL_TIMING_SLOW_RUN),no hold section)
+	$(call fill_timing_bad_table,cut,$(FILL_TIMING_SLOW_RUN),cannot parse)
+	$(call fill_timing_bad_table,no_fill,$(FILL_TIMING_FILL_EXTRACTION),fill copy holds no fill)
+	$(call fill_timing_bad_table,cuts,$(FILL_TIMING_FILL_EXTRACTION),fill extraction: cut resistance of Via1)
 	$(call fill_timing_expect_failure,same_spef,$(PYTHON) flow/fill_timing.py capacitance \
 	  --nofill $(FILL_TIMING_DIR)/nofill/$(DESIGN_TOP).spef --fill $(FILL_TIMING_DIR)/nofill/$(DESIGN_TOP).spef \
-	  --output $(FILL_TIMING_TEST)/capacitance.json,did not rise with fill)
+	  --signoff-spef $(FILL_TIMING_NOMINAL_SPEF) --output $(FILL_TIMING_TEST)/capacitance.json,did not rise with fill)
+	$(call fill_timing_expect_failure,scaled_twice,$(PYTHON) flow/fill_timing.py corner \
+	  --spef $(FILL_TIMING_DIR)/fill/slow_1p08V_125C.spef --signoff-spef $(FILL_TIMING_SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef \
+	  --output $(FILL_TIMING_TEST)/scaled_twice.spef,is not at nominal RC)
 
 # Every run keeps to the flow's thread count, so the sessions go one at a
 # time even under make -j.

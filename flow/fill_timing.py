@@ -7,6 +7,8 @@ from pathlib import Path
 KINDS = ("nofill", "fill")
 KIND_TITLES = {"nofill": "no fill", "fill": "fill"}
 METALS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
+LIMITS = ("slew", "capacitance", "fanout")
+UNITS = ["1ns", "1pF"]
 
 # Sign-off slack items that count as the worst late and early checks.
 LATE_ITEMS = ("setup", "output_setup", "recovery")
@@ -45,6 +47,51 @@ def read_spef(path):
     return {names.get(key, key): value * unit for key, value in totals.items()}
 
 
+def spef_units(path):
+    """The unit lines of a SPEF header, by keyword."""
+    units = {}
+    with open(path, errors="replace") as text:
+        for line in text:
+            if line.startswith(("*NAME_MAP", "*D_NET")):
+                break
+            words = line.split()
+            if words and words[0] in ("*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT"):
+                units[words[0][1:]] = words[1:]
+    return units
+
+
+def capacitance_unit(units, path):
+    """The capacitance unit of a SPEF header in pF."""
+    words = units.get("C_UNIT", [])
+    if len(words) != 2 or words[1].upper() != "PF" or not re.fullmatch(r"\d+(?:\.\d+)?", words[0]):
+        raise ValueError(f"{path} gives no capacitance unit in PF ({' '.join(words) or 'none'})")
+    return float(words[0])
+
+
+def write_corner(args):
+    """A copy of the extraction with the capacitance unit of sign-off's SPEF of the corner."""
+    try:
+        extracted, signoff = spef_units(args.spef), spef_units(args.signoff_spef)
+        if capacitance_unit(extracted, args.spef) != 1:
+            raise ValueError(f"{args.spef} is not at nominal RC ({' '.join(extracted['C_UNIT'])})")
+        scale = capacitance_unit(signoff, args.signoff_spef)
+        for key in ("T_UNIT", "R_UNIT", "L_UNIT"):
+            if extracted.get(key) != signoff.get(key):
+                raise ValueError(f"{key} is {extracted.get(key)} in {args.spef} and {signoff.get(key)} in {args.signoff_spef}")
+    except (OSError, ValueError) as error:
+        print(f"fill-timing: FAIL {error}")
+        return 1
+    replaced = False
+    with open(args.spef, errors="replace") as source, open(args.output, "w") as output:
+        for line in source:
+            if not replaced and line.startswith("*C_UNIT"):
+                line = f"*C_UNIT {signoff['C_UNIT'][0]} PF\n"
+                replaced = True
+            output.write(line)
+    print(f"fill-timing: {args.output} at C_UNIT {signoff['C_UNIT'][0]} PF, as {args.signoff_spef}")
+    return 0
+
+
 def compare_capacitance(args):
     caps = {"nofill": read_spef(args.nofill), "fill": read_spef(args.fill)}
     failures = []
@@ -56,12 +103,26 @@ def compare_capacitance(args):
     if totals["fill"] <= totals["nofill"]:
         failures.append(f"the total capacitance did not rise with fill ({totals['nofill']:.3f} pF, "
                         f"{totals['fill']:.3f} pF), so the extractor did not see the fill")
+
+    # SIGN-OFF'S EXTRACTION
+    # Sign-off's nominal SPEF of the same layout without fill, for
+    # calibration of the router's extraction.
+    signoff = {}
+    try:
+        if capacitance_unit(spef_units(args.signoff_spef), args.signoff_spef) != 1:
+            failures.append(f"{args.signoff_spef} is not at nominal RC")
+        signoff = read_spef(args.signoff_spef)
+    except (OSError, ValueError) as error:
+        failures.append(str(error))
+    shared = [name for name in common if name in signoff]
+    ratios = sorted(caps["nofill"][name] / signoff[name] for name in shared if signoff[name] > 0.005)
+
     named = {}
     for name in args.net:
         if name not in caps["nofill"] or name not in caps["fill"]:
             failures.append(f"net {name} is missing from an extraction")
             continue
-        named[name] = [caps["nofill"][name], caps["fill"][name]]
+        named[name] = [caps["nofill"][name], caps["fill"][name], signoff.get(name)]
         if caps["fill"][name] <= caps["nofill"][name]:
             failures.append(f"the capacitance of net {name} did not rise with fill")
     rises = sorted(common, key=lambda name: caps["fill"][name] - caps["nofill"][name], reverse=True)
@@ -69,10 +130,15 @@ def compare_capacitance(args):
     result = {
         "nofill_spef": args.nofill,
         "fill_spef": args.fill,
+        "signoff_spef": args.signoff_spef,
         "nets": len(common),
         "total_pf": [totals["nofill"], totals["fill"]],
+        "signoff_nets": len(shared),
+        "signoff_total_pf": [sum(caps["nofill"][name] for name in shared), sum(signoff[name] for name in shared)],
+        "signoff_median_ratio": ratios[len(ratios) // 2] if ratios else None,
         "named": named,
-        "largest_rises": [[name, caps["nofill"][name], caps["fill"][name]] for name in rises[:args.top]],
+        "largest_rises": [[name, caps["nofill"][name], caps["fill"][name], signoff.get(name)]
+                          for name in rises[:args.top]],
         "nets_fell": len(fell),
         "nets_fell_example": fell[:5],
     }
@@ -90,7 +156,7 @@ def compare_capacitance(args):
 def read_extraction(path, failures, label):
     """Fill boxes per layer that the extraction session found in its database."""
     counts = {}
-    result = {"counts": counts, "rules": None, "done": False}
+    result = {"counts": counts, "rules": None, "cuts": {}, "done": False}
     if not Path(path).is_file():
         failures.append(f"{label}: no log {path}")
         return result
@@ -102,6 +168,8 @@ def read_extraction(path, failures, label):
             counts[words[1]] = int(words[2])
         elif len(words) == 2 and words[0] == "rules":
             result["rules"] = words[1]
+        elif len(words) == 4 and words[0] == "cut" and all(re.fullmatch(r"\d+(?:\.\d+)?", word) for word in words[2:]):
+            result["cuts"][words[1]] = (float(words[2]), float(words[3]))
         elif words == ["done"]:
             result["done"] = True
         else:
@@ -118,7 +186,7 @@ def read_extraction(path, failures, label):
 
 def read_run(path, failures, label):
     """Sections of one timer session's log."""
-    run = {"libs": [], "annotation": {}}
+    run = {"libs": [], "annotation": {}, "limits": {kind: [] for kind in LIMITS}, "over": {}}
     if not Path(path).is_file():
         failures.append(f"{label}: no log {path}")
         return run
@@ -147,18 +215,33 @@ def read_run(path, failures, label):
                 failures.append(f"{label}: the sign-off {words[1]} path {words[3]} to {words[4]} is not timed in {path}")
             else:
                 run[f"reference_{words[1]}"] = {"slack": float(words[2]), "start": words[3], "end": words[4]}
-        elif len(words) == 7 and words[:2] in (["limit", "slew"], ["limit", "capacitance"]) \
-                and all(re.fullmatch(number, word) for word in words[2:3] + words[4:7]):
-            run[f"limit_{words[1]}"] = {"slack": float(words[2]), "pin": words[3], "value": float(words[4]),
-                                       "limit": float(words[5]), "violations": int(words[6])}
+        elif len(words) == 3 and words[0] == "units":
+            run["units"] = words[1:]
+        elif len(words) == 6 and words[0] == "limit" and words[1] in LIMITS \
+                and all(re.fullmatch(number, word) for word in words[3:6]):
+            run["limits"][words[1]].append({"pin": words[2], "value": float(words[3]), "limit": float(words[4]),
+                                            "margin": float(words[5])})
+        elif len(words) == 3 and words[0] == "over" and words[1] in LIMITS and words[2].isdigit():
+            run["over"][words[1]] = int(words[2])
         elif words == ["done"]:
             run["done"] = True
         else:
             failures.append(f"{label}: cannot parse '{line}' in {path}")
-    for section in ("netlist", "parasitics", "sdc", "setup", "hold", "reference_setup", "reference_hold",
-                    "limit_slew", "limit_capacitance", "slew_clock", "slew_data", "done"):
+    for section in ("netlist", "parasitics", "sdc", "units", "setup", "hold", "reference_setup", "reference_hold",
+                    "slew_clock", "slew_data", "done"):
         if section not in run:
             failures.append(f"{label}: no {section.replace('_', ' ')} section in {path}")
+    if run.get("units", UNITS) != UNITS:
+        failures.append(f"{label}: the timer's units are {' '.join(run['units'])}, not {' '.join(UNITS)}, in {path}")
+    for kind in LIMITS:
+        rows, over = run["limits"][kind], run["over"].get(kind)
+        if not rows:
+            failures.append(f"{label}: no {kind} limit section in {path}")
+        if over is None:
+            failures.append(f"{label}: no count of pins over the {kind} limit in {path}")
+        elif rows and (over > 0) != (min(row["margin"] for row in rows) < 0):
+            failures.append(f"{label}: {over} pins over the {kind} limit, but the worst listed margin is "
+                            f"{min(row['margin'] for row in rows)} in {path}")
     if not run["libs"]:
         failures.append(f"{label}: no liberty read in {path}")
     if "unannotated" not in run["annotation"]:
@@ -224,6 +307,23 @@ def signed(value, digits=3):
     return "-" if value is None else f"{value:+.{digits}f}"
 
 
+def cut_values(text):
+    """Resistance per cut in ohm, by layer, from 'LAYER OHMS ...'."""
+    words = text.split()
+    if len(words) % 2 or not words:
+        raise ValueError(f"cannot read the cut resistances '{text}'")
+    return {name: float(ohms) for name, ohms in zip(words[::2], words[1::2])}
+
+
+def limit_text(kind, row):
+    """Value and limit of one limit row, in the table's units."""
+    if kind == "capacitance":
+        return f"{1000 * row['value']:.1f} fF (limit {1000 * row['limit']:.1f} fF)"
+    if kind == "slew":
+        return f"{row['value']:.4f} ns (limit {row['limit']:.4f} ns)"
+    return f"{row['value']:.0f} (limit {row['limit']:.0f})"
+
+
 def write_table(args):
     failures = []
     runs = {}
@@ -234,7 +334,21 @@ def write_table(args):
         runs[(kind, mode, corner)]["log"] = path
     modes = list(dict.fromkeys(key[1] for key in runs))
     corners = list(dict.fromkeys(key[2] for key in runs))
-    spefs = dict(entry.partition("=")[::2] for entry in args.spef)
+    spefs = {tuple(key.split(":")): path for key, path in (entry.partition("=")[::2] for entry in args.spef)}
+
+    # CORNER RC
+    # Every run must have read a SPEF with the capacitance unit of sign-off's
+    # SPEF of its corner.
+    scales = {}
+    for entry in args.signoff_spef:
+        corner, _, path = entry.partition("=")
+        try:
+            scales[corner] = capacitance_unit(spef_units(path), path)
+        except (OSError, ValueError) as error:
+            failures.append(f"sign-off parasitics of {corner}: {error}")
+    for corner in corners:
+        if corner not in scales:
+            failures.append(f"no capacitance unit of sign-off's parasitics for {corner}")
 
     # SESSIONS
     for (kind, mode, corner), run in runs.items():
@@ -243,8 +357,19 @@ def write_table(args):
         others = [lib for lib in run["libs"] if tag not in Path(lib).name]
         if others:
             failures.append(f"{label}: a library of another corner was read ({others[0]})")
-        if run.get("parasitics") not in (None, spefs.get(kind)):
-            failures.append(f"{label}: read {run['parasitics']}, not {spefs.get(kind)}")
+        read = run.get("parasitics")
+        if read is None:
+            continue
+        if read != spefs.get((kind, corner)):
+            failures.append(f"{label}: read {read}, not {spefs.get((kind, corner))}")
+        try:
+            run["scale"] = capacitance_unit(spef_units(read), read)
+        except (OSError, ValueError) as error:
+            failures.append(f"{label}: {error}")
+            continue
+        if corner in scales and run["scale"] != scales[corner]:
+            failures.append(f"{label}: timed at C_UNIT {run['scale']:g} PF, where sign-off takes "
+                            f"{scales[corner]:g} PF at {corner} ({read})")
     for mode in modes:
         for corner in corners:
             both = [runs.get((kind, mode, corner)) for kind in KINDS]
@@ -276,12 +401,46 @@ def write_table(args):
     if len(rules) > 1:
         failures.append(f"the extractions used different rules: {', '.join(sorted(map(str, rules)))}")
 
+    # VIA RESISTANCE
+    cuts = cut_values(args.cut_resistance)
+    for kind, extraction in extractions.items():
+        used = {name: after for name, (_, after) in extraction["cuts"].items()}
+        if used != cuts:
+            wrong = [name for name in list(cuts) + sorted(used.keys() - cuts.keys()) if used.get(name) != cuts.get(name)]
+            failures.append(f"{KIND_TITLES[kind]} extraction: cut resistance of {', '.join(wrong)} is "
+                            f"{', '.join(str(used.get(name, 'not set')) for name in wrong)} ohm, sign-off takes "
+                            f"{', '.join(str(cuts.get(name, 'none')) for name in wrong)}")
+
     # NEGATIVE SLACK
     for (kind, mode, corner), run in runs.items():
         for check in ("setup", "hold"):
             if kind == "fill" and check in run and run[check]["slack"] < 0:
                 failures.append(f"{check} slack with fill is negative at {mode} {corner}: "
                                 f"{run[check]['slack']:.4f} ns, {run[check]['start']} to {run[check]['end']}")
+
+    # LIMITS WITH FILL
+    for (kind, mode, corner), run in runs.items():
+        if kind != "fill":
+            continue
+        for limit in ("slew", "capacitance"):
+            over = run["over"].get(limit, 0)
+            worst = [row for row in run["limits"][limit] if row["margin"] < 0][:3]
+            if over:
+                failures.append(f"{limit} limit broken with fill at {mode} {corner}: {over} pins over, worst "
+                                + ", ".join(f"{row['pin']} {limit_text(limit, row)}" for row in worst))
+
+    # FANOUT
+    # The fill adds no load, so a change here means that the two runs did
+    # not time the same netlist.
+    fanout_changes = []
+    for mode in modes:
+        for corner in corners:
+            both = [runs.get((kind, mode, corner), {}) for kind in KINDS]
+            seen = [(run.get("over", {}).get("fanout"), run.get("limits", {}).get("fanout")) for run in both]
+            if seen[0] != seen[1]:
+                fanout_changes.append((mode, corner))
+                failures.append(f"fanout changed with fill at {mode} {corner}: {seen[0][0]} pins over without fill, "
+                                f"{seen[1][0]} with")
 
     signoff = read_signoff(args.signoff, modes, corners, failures)
     capacitance = json.loads(Path(args.capacitance).read_text())
@@ -290,15 +449,29 @@ def write_table(args):
     out = lines.append
 
     # FILL
-    out("Timing with the block's metal fill (estimate)")
+    out("Timing with the block's metal fill at sign-off's RC corners (estimate)")
     out("")
     out(f"Fill is taken from {shapes['gds']} and drawn as grounded special wiring of the ground net")
     out("in a copy of the routed database. Activ and GatPoly fill is not extracted. Both databases are")
-    out(f"extracted in the router with {extractions.get('fill', {}).get('rules')} and timed in OpenSTA,")
-    out("one corner a session, with the kit's libraries of that corner and the block's SDC of the mode.")
+    out(f"extracted in the router with {extractions.get('fill', {}).get('rules')}")
+    out("and sign-off's via resistances, and timed in OpenSTA, one corner a session, with the kit's")
+    out("libraries of that corner and the block's SDC of the mode. Each corner reads the extraction")
+    out("with the capacitance unit of sign-off's SPEF of that corner, so the wire capacitance is scaled")
+    out("as sign-off scales it and the resistance is not.")
     out("Grounded fill takes all of its coupling to ground, so the capacitance it adds to each net bounds")
     out("that of floating fill from above. Slack is not bounded in the same way, because the added")
     out("capacitance slows the clock paths as well as the data paths.")
+    out("")
+    out(f"{'corner':<16} {'C_UNIT (PF)':>11}  sign-off SPEF")
+    for entry in args.signoff_spef:
+        corner, _, path = entry.partition("=")
+        out(f"{corner:<16} {number(scales.get(corner), 2):>11}  {path}")
+    out("")
+    database = extractions.get("nofill", {}).get("cuts", {})
+    out(f"{'cut layer':<10} {'database':>9} {'extracted':>9}  (ohm a cut)")
+    for name in cuts:
+        before = database.get(name, (None, None))[0]
+        out(f"{name:<10} {number(before, 2):>9} {cuts[name]:>9.2f}")
     out("")
     out(f"{'layer':<10} {'report':>8} {'GDS':>8} {'copy':>8} {'fill um2':>11}")
     for name in ("Activ", "GatPoly") + METALS:
@@ -312,15 +485,21 @@ def write_table(args):
 
     # CAPACITANCE
     before, after = capacitance["total_pf"]
-    out(f"Capacitance of {capacitance['nets']} nets (pF)")
+    out(f"Capacitance of {capacitance['nets']} nets at nominal RC, before the corner's scale (pF)")
     out("")
-    out(f"{'net':<40} {'no fill':>9} {'fill':>9} {'change':>8}")
+    out("The last column is sign-off's extraction of the same net without fill, at nominal RC.")
+    out("")
+    out(f"{'net':<40} {'no fill':>9} {'fill':>9} {'change':>8} {'sign-off':>9}")
     out(f"{'all nets':<40} {before:>9.3f} {after:>9.3f} {100 * (after / before - 1):>+7.1f}%")
-    for name, (first, second) in list(capacitance["named"].items()) + \
+    for name, (first, second, third) in list(capacitance["named"].items()) + \
             [(row[0], row[1:]) for row in capacitance["largest_rises"]]:
         change = f"{100 * (second / first - 1):>+7.1f}%" if first > 0 else "-"
-        out(f"{name:<40} {first:>9.5f} {second:>9.5f} {change:>8}")
+        out(f"{name:<40} {first:>9.5f} {second:>9.5f} {change:>8} {number(third, 5):>9}")
     out(f"Nets with less capacitance with fill than without: {capacitance['nets_fell']}")
+    ours, theirs = capacitance["signoff_total_pf"]
+    out(f"Without fill, the {capacitance['signoff_nets']} nets that sign-off extracts too hold {ours:.3f} pF here "
+        f"and {theirs:.3f} pF in sign-off's extraction ({100 * (ours / theirs - 1):+.1f}%; the median net over 5 fF "
+        f"{100 * (capacitance['signoff_median_ratio'] - 1):+.1f}%).")
     out("")
 
     # SLACK
@@ -329,7 +508,7 @@ def write_table(args):
         change = values[1] - values[0] if None not in values else None
         return values + [change]
 
-    out("Worst slack without fill and with fill, estimate (ns)")
+    out("Worst slack without fill and with fill at the corner's RC, estimate (ns)")
     out("")
     out(f"{'mode':<6} {'corner':<16} {'check':<6} {'no fill':>8} {'fill':>8} {'change':>8}")
     for mode in modes:
@@ -361,6 +540,9 @@ def write_table(args):
                 if item is None:
                     continue
                 estimate = item["slack"] + change if change is not None else None
+                if estimate is not None and estimate < 0:
+                    failures.append(f"estimated {check} slack with fill is negative at {mode} {corner}: "
+                                    f"{estimate:.4f} ns on sign-off's path {item['start']} to {item['end']}")
                 out(f"{mode:<6} {corner:<16} {check:<6} {item['slack']:>9.3f} {number(before):>8} {number(after):>8} "
                     f"{signed(change):>8} {number(estimate):>9}")
     out("")
@@ -390,7 +572,7 @@ def write_table(args):
                     f"{path['slack'] - item['slack']:>+8.3f}  {same}")
     out("")
 
-    # SLEW AND LIMITS
+    # SLEW
     out("Worst slew without fill and with fill, estimate (ns)")
     out("")
     out(f"{'mode':<6} {'corner':<16} {'nets':<6} {'no fill':>8} {'fill':>8} {'change':>8}  pin with fill")
@@ -401,16 +583,38 @@ def write_table(args):
                 pin = runs.get(("fill", mode, corner), {}).get(f"slew_{net}", {}).get("pin", "-")
                 out(f"{mode:<6} {corner:<16} {net:<6} {number(before):>8} {number(after):>8} {signed(change):>8}  {pin}")
     out("")
-    out("Worst slack against the libraries' slew (ns) and capacitance (pF) limits, estimate")
-    out("")
-    out(f"{'mode':<6} {'corner':<16} {'limit':<12} {'no fill':>8} {'fill':>8} {'over':>5}  pin with fill")
-    for mode in modes:
-        for corner in corners:
-            for limit in ("slew", "capacitance"):
-                before, after, _ = pair(mode, corner, f"limit_{limit}", "slack")
-                row = runs.get(("fill", mode, corner), {}).get(f"limit_{limit}", {})
-                out(f"{mode:<6} {corner:<16} {limit:<12} {number(before, 4):>8} {number(after, 4):>8} "
-                    f"{row.get('violations', '-'):>5}  {row.get('pin', '-')}")
+
+    # LIMITS
+    for limit, unit, scale, digits in (("slew", "ns", 1, 4), ("capacitance", "fF", 1000, 1)):
+        out(f"Worst pins against the {limit} limits of Liberty and the SDC, estimate ({unit})")
+        out("")
+        out(f"{'mode':<6} {'corner':<16} {'run':<8} {'over':>5}  {'pin':<44} {'value':>8} {'limit':>8} {'margin':>8}")
+        for mode in modes:
+            for corner in corners:
+                for kind in KINDS:
+                    run = runs.get((kind, mode, corner), {})
+                    rows = run.get("limits", {}).get(limit, [])
+                    over = run.get("over", {}).get(limit, "-")
+                    for index, row in enumerate(rows or [None]):
+                        head = f"{mode:<6} {corner:<16} {KIND_TITLES[kind]:<8} {over:>5}" if index == 0 else " " * 38
+                        if row is None:
+                            out(f"{head}  -")
+                            continue
+                        out(f"{head}  {row['pin']:<44} {scale * row['value']:>8.{digits}f} "
+                            f"{scale * row['limit']:>8.{digits}f} {scale * row['margin']:>+8.{digits}f}")
+        out("")
+
+    # FANOUT
+    if fanout_changes:
+        out("Fanout changed with fill")
+        out("")
+        for mode, corner in fanout_changes:
+            for kind in KINDS:
+                run = runs.get((kind, mode, corner), {})
+                out(f"{mode} {corner} {KIND_TITLES[kind]}: {run.get('over', {}).get('fanout')} pins over, worst "
+                    + ", ".join(f"{row['pin']} {limit_text('fanout', row)}" for row in run.get("limits", {}).get("fanout", [])))
+    else:
+        out("Fanout is the same with and without fill in every run.")
     out("")
 
     # STEPS
@@ -424,15 +628,23 @@ def write_table(args):
     out("Runs")
     out("")
     for key in sorted(runs):
-        out(f"{' '.join(key)}: {runs[key]['log']}")
+        out(f"{' '.join(key)}: {runs[key]['log']} ({runs[key].get('parasitics', 'no parasitics')})")
 
     text = "\n".join(lines) + "\n"
     print(text, end="")
     for failure in failures:
         print(f"fill-timing: FAIL {failure}")
+
+    # A failed table is kept beside the output, with its failures, and the
+    # output is removed so that no earlier pass stands in for it.
+    output = Path(args.output)
+    failed = output.with_name(f"{output.stem}.failed{output.suffix}")
     if failures:
+        output.unlink(missing_ok=True)
+        failed.write_text(text + "".join(f"fill-timing: FAIL {failure}\n" for failure in failures))
         return 1
-    Path(args.output).write_text(text)
+    failed.unlink(missing_ok=True)
+    output.write_text(text)
     return 0
 
 
@@ -443,6 +655,7 @@ def main():
     capacitance = commands.add_parser("capacitance")
     capacitance.add_argument("--nofill", required=True, help="SPEF without fill")
     capacitance.add_argument("--fill", required=True, help="SPEF with fill")
+    capacitance.add_argument("--signoff-spef", required=True, help="sign-off's SPEF at nominal RC")
     capacitance.add_argument("--net", action="append", default=[], help="a net whose capacitance is listed")
     capacitance.add_argument("--top", type=int, default=5, help="number of nets with the largest rise")
     capacitance.add_argument("--output", required=True)
@@ -450,7 +663,9 @@ def main():
     table = commands.add_parser("table")
     table.add_argument("--run", action="append", required=True, help="KIND:MODE:CORNER=LOG of a timer session")
     table.add_argument("--extract", action="append", required=True, help="KIND=LOG of an extraction session")
-    table.add_argument("--spef", action="append", required=True, help="KIND=SPEF")
+    table.add_argument("--spef", action="append", required=True, help="KIND:CORNER=SPEF that the runs must read")
+    table.add_argument("--signoff-spef", action="append", required=True, help="CORNER=SPEF of the sign-off")
+    table.add_argument("--cut-resistance", required=True, help="'LAYER OHMS ...' that sign-off extracts with")
     table.add_argument("--shapes", required=True, help="summary of the fill shapes taken from the GDS")
     table.add_argument("--capacitance", required=True)
     table.add_argument("--signoff", required=True, help="report.json of the sign-off")
@@ -463,7 +678,14 @@ def main():
     references.add_argument("--corner", action="append", required=True)
     references.add_argument("--output", required=True, help="folder for one MODE_CORNER.paths each")
 
+    corner = commands.add_parser("corner")
+    corner.add_argument("--spef", required=True, help="SPEF of the extraction, at nominal RC")
+    corner.add_argument("--signoff-spef", required=True, help="sign-off's SPEF of the corner")
+    corner.add_argument("--output", required=True)
+
     args = parser.parse_args()
+    if args.command == "corner":
+        sys.exit(write_corner(args))
     if args.command == "capacitance":
         sys.exit(compare_capacitance(args))
     if args.command == "references":

@@ -60,6 +60,26 @@ if {$task eq "insert"} {
     puts "fill-timing: fill $name $count"
   }
 
+  # VIA RESISTANCE
+  # The database holds a tenth of sign-off's resistance on every via layer
+  # above Cont (2 ohm a cut on Via1 to Via4). Each cut layer is set to
+  # sign-off's value before extraction, so that both see the same wires.
+  set cuts $::env(FILL_TIMING_CUT_RESISTANCE)
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "CUT" && ![dict exists $cuts [$layer getName]]} {
+      error "no resistance given for cut layer [$layer getName]"
+    }
+  }
+  dict for {name ohms} $cuts {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
+      error "$name is no cut layer of the technology"
+    }
+    set before [$layer getResistance]
+    $layer setResistance $ohms
+    puts "fill-timing: cut $name $before [$layer getResistance]"
+  }
+
   # PARASITICS
   puts "fill-timing: rules $::env(RCX_RULES)"
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -88,22 +88,30 @@ foreach line [split [string trim [read $stream]] "\n"] {
 close $stream
 
 # LIMITS
-# Worst slack against the slew and capacitance limits of the libraries.
+# The worst pins against the slew, capacitance and fanout limits, which
+# are the tighter of Liberty's and the SDC's, and the number of pins over
+# each.
+report_line units [sta::unit_scale_suffix time] [sta::unit_scale_suffix capacitance]
 set limits [file rootname $::env(FILL_TIMING_OUTPUT)].limits
-report_check_types -max_slew -max_capacitance -digits 4 > $limits
+report_check_types -max_slew -max_capacitance -max_fanout -max_count $::env(FILL_TIMING_LIMIT_PINS) \
+  -digits 4 -no_line_splits > $limits
 set stream [open $limits]
 set kind ""
 foreach line [split [read $stream] "\n"] {
-  if {$line in {"max slew" "max capacitance"}} {
+  if {$line in {"max slew" "max capacitance" "max fanout"}} {
     set kind [lindex $line 1]
-  } elseif {$kind ne "" && [regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)} $line -> pin limit value slack]} {
-    set count [expr {$kind eq "slew" ? [sta::max_slew_violation_count] : [sta::max_capacitance_violation_count]}]
-    report_line limit $kind $slack $pin $value $limit $count
-    set kind ""
+  } elseif {$kind ne "" && [regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$} $line \
+      -> pin limit value margin]} {
+    report_line limit $kind $pin $value $limit $margin
+  } elseif {$kind ne "" && [string trim $line] ne "" && ![regexp {^(Pin\s|-+$)} $line]} {
+    report_line unread limit line [string map {" " _} $line]
   }
 }
 close $stream
 file delete $limits
+report_line over slew [sta::max_slew_violation_count]
+report_line over capacitance [sta::max_capacitance_violation_count]
+report_line over fanout [sta::max_fanout_violation_count]
 
 # WORST SLEW
 # A pin of the clock network counts as a clock pin, every other pin and
