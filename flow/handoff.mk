@@ -2,7 +2,7 @@
 # DEF and GDS in HANDOFF_SOURCE, which make gds builds first.
 # HANDOFF_SOURCE=build/flow/eco/final takes the ECO's.
 
-.PHONY: handoff handoff-test
+.PHONY: handoff handoff-test handoff-record
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SOURCE ?= $(FINAL_DIR)
@@ -25,14 +25,30 @@ HANDOFF_LIBS_typ_1p20V_25C = $(CELL_LIB_TYP) $(MACRO_LIBS_TYP)
 HANDOFF_LIBS_fast_1p32V_m40C = $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 HANDOFF_MODES = func shift
 
+# RC CORNERS
+# Sign-off times the slow corner at max RC and the fast corner at min RC.
+# The kit's extraction rules are nominal only, so sign-off scales the
+# capacitance unit of the one extracted SPEF by these factors and keeps the
+# resistance as extracted. The hand-off scales its parasitics the same way.
+HANDOFF_RC_SCALE_slow_1p08V_125C = 1.12
+HANDOFF_RC_SCALE_typ_1p20V_25C = 1
+HANDOFF_RC_SCALE_fast_1p32V_m40C = 0.88
+
+# Resistance per cut in ohms, as the kit's technology LEF and sign-off give it
+HANDOFF_CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+
 HANDOFF_LEF = $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef
 HANDOFF_NETLIST = $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v
 HANDOFF_NETLISTS = $(HANDOFF_NETLIST) $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).pg.v
-HANDOFF_SPEF = $(HANDOFF_DIR)/spef/$(DESIGN_TOP).spef
+HANDOFF_EXTRACTED_SPEF = $(HANDOFF_DIR)/run/$(DESIGN_TOP).spef
+handoff_spef = $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(1).spef
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner)))
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
 HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/run/func_model.sdc
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib)
 HANDOFF_PIN_ORDER = $(HANDOFF_DIR)/pin_order.csv
+HANDOFF_PIN_ORDER_RECORD = interface/pin_order.csv
+HANDOFF_PIN_SHAPES_RECORD = interface/pin_shapes.csv
 
 # Ports whose arcs the corner report prints.
 HANDOFF_REPORT_PORTS = ing_valid ing_record[0] ing_record[223] dreq_valid dreq_desc[0] res_valid \
@@ -42,9 +58,13 @@ HANDOFF_PCLK_PORTS = apb_sel apb_wdata[0] apb_ready apb_rdata[31]
 # Largest difference in port slack allowed between the hand-off SDC and the
 # block's own, and between a timing model and the netlist it stands for.
 # The hand-off SDC names one reference register for all corners, where the
-# sign-off SDC procedure picks the register nearest the mean at each corner alone.
-HANDOFF_SDC_TOLERANCE = 0.010
+# sign-off SDC procedure picks the register nearest the mean at each corner
+# alone, so the slacks differ by the spread between the two registers' early
+# and late arrivals, which grows when each corner has its own RC.
+# A model may read hold no more than the hold bar better than the netlist.
+HANDOFF_SDC_TOLERANCE = 0.015
 HANDOFF_MODEL_TOLERANCE = 0.025
+HANDOFF_MODEL_HOLD_BAR = 0.010
 
 handoff: $(HANDOFF_DIR)/handoff.ok
 
@@ -75,13 +95,19 @@ $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds: $(HANDOFF_STAMP)
 # ABSTRACT, NETLISTS AND PARASITICS
 # One session on the database. The kit's extraction rules are those that its
 # own set-up names for the nominal process, and they hold one process model,
-# so the one SPEF, at nominal RC, serves every corner of the cells.
-$(HANDOFF_SPEF) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.lef &: $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)
-	@mkdir -p $(HANDOFF_DIR)/run $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/spef
+# so the extraction is at nominal RC.
+$(HANDOFF_EXTRACTED_SPEF) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.lef &: $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)
+	@mkdir -p $(HANDOFF_DIR)/run $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/netlist
 	HANDOFF_VIEW=layout HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  HANDOFF_LIBS="$(HANDOFF_LIBS_slow_1p08V_125C)" \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_slow_1p08V_125C)" HANDOFF_SPEF=$(HANDOFF_EXTRACTED_SPEF) \
+	  HANDOFF_CUT_RESISTANCE="$(HANDOFF_CUT_RESISTANCE)" \
 	  $(ROUTER_RUN) $(HANDOFF_DIR)/layout.log flow/handoff.tcl > /dev/null
 	@grep '^handoff:' $(HANDOFF_DIR)/layout.log
+
+# One SPEF for each corner of the cells, at that corner's RC
+$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef: $(HANDOFF_EXTRACTED_SPEF) flow/handoff.py flow/handoff.mk
+	@mkdir -p $(@D)
+	$(PYTHON) flow/handoff.py spef-corner --input $< --scale $(HANDOFF_RC_SCALE_$*) --output $@
 
 $(HANDOFF_LEF): $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.lef $(HANDOFF_STAMP) $(HANDOFF_RULES) flow/handoff.py
 	$(PYTHON) flow/handoff.py abstract --input $< --def $(HANDOFF_DEF) --rules $(HANDOFF_RULES) --output $@
@@ -91,6 +117,28 @@ $(HANDOFF_LEF): $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.lef $(HANDOFF_STAMP) $
 $(HANDOFF_PIN_ORDER): $(HANDOFF_STAMP) flow/handoff.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/handoff.py pins --def $(HANDOFF_DEF) --output $@ | tee $(HANDOFF_DIR)/pins.txt
+
+# INTERFACE RECORD
+# The pin order and the abstract's pin shapes of release 1.0 are committed
+# under interface/. Every hand-off must give them unchanged.
+define handoff_interface_check
+$(PYTHON) flow/handoff.py check-interface --pin-order $(1) --lef $(2) \
+  --pin-order-record $(HANDOFF_PIN_ORDER_RECORD) --pin-shapes-record $(HANDOFF_PIN_SHAPES_RECORD)
+endef
+
+$(HANDOFF_DIR)/interface.txt: $(HANDOFF_PIN_ORDER) $(HANDOFF_LEF) $(HANDOFF_PIN_ORDER_RECORD) \
+    $(HANDOFF_PIN_SHAPES_RECORD) flow/handoff.py
+	$(call handoff_interface_check,$(HANDOFF_PIN_ORDER),$(HANDOFF_LEF)) > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# The record is written from the views as they stand, so this never rebuilds
+# them, and the commit that built them must be named.
+handoff-record:
+	@test -n "$(HANDOFF_RECORD_COMMIT)" || { echo "give HANDOFF_RECORD_COMMIT, the commit that built $(HANDOFF_DIR)"; exit 1; }
+	@mkdir -p $(dir $(HANDOFF_PIN_ORDER_RECORD))
+	$(PYTHON) flow/handoff.py record --pin-order $(HANDOFF_PIN_ORDER) --lef $(HANDOFF_LEF) \
+	  --commit $(HANDOFF_RECORD_COMMIT) --pin-order-record $(HANDOFF_PIN_ORDER_RECORD) \
+	  --pin-shapes-record $(HANDOFF_PIN_SHAPES_RECORD)
 
 # The GDS's pin labels and shapes and its outline must match the DEF that
 # the abstract and the pin order were read from.
@@ -109,10 +157,12 @@ $(HANDOFF_DIR)/gds.txt: $(HANDOFF_PIN_ORDER) $(HANDOFF_STAMP) flow/handoff.py
 # at every corner. The hand-off SDC names that register outright.
 HANDOFF_CORNER_LIBS = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))")
 
-$(HANDOFF_DIR)/run/reference_%.log: constraints/%.sdc $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_TIMER_SCRIPTS)
+HANDOFF_CORNER_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(call handoff_spef,$(corner)))
+
+$(HANDOFF_DIR)/run/reference_%.log: constraints/%.sdc $(HANDOFF_SPEFS) $(HANDOFF_NETLIST) $(HANDOFF_TIMER_SCRIPTS)
 	@mkdir -p $(@D)
-	HANDOFF_TASK=reference HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_CORNER_LIBS) \
-	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$< HANDOFF_OUTPUT=$@ \
+	HANDOFF_TASK=reference HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_CORNER_LIBS) $(HANDOFF_CORNER_SPEFS) \
+	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SDC=$< HANDOFF_OUTPUT=$@ \
 	  $(HANDOFF_TIMER) flow/handoff_sta.tcl > $@ 2>&1 || { cat $@; exit 1; }
 
 $(HANDOFF_SDC) $(HANDOFF_DIR)/sdc/budgets.txt $(HANDOFF_MODEL_SDC) &: \
@@ -124,18 +174,18 @@ $(HANDOFF_SDC) $(HANDOFF_DIR)/sdc/budgets.txt $(HANDOFF_MODEL_SDC) &: \
 
 # CONSTRAINT CHECKS
 # Each hand-off SDC is read in a fresh timer session with the kit's
-# libraries, the netlist and its parasitics, at every corner, and the
-# block's own SDC on the same netlist gives the port slacks to match.
+# libraries, the netlist and the corner's parasitics, at every corner, and
+# the block's own SDC on the same netlist gives the port slacks to match.
 HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/sdc_check
 HANDOFF_TEST_DIR = $(HANDOFF_DIR)/test
 
 # Arguments: log, SDC, corner, kind (handoff for a file that must read on
 # its own, block for the block's SDC with the sign-off procedure).
 define handoff_timer_check
-$(1): $(2) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_TIMER_SCRIPTS)
+$(1): $(2) $(call handoff_spef,$(3)) $(HANDOFF_NETLIST) $(HANDOFF_TIMER_SCRIPTS)
 	@mkdir -p $$(@D)
 	HANDOFF_TASK=check HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
-	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(2) HANDOFF_SDC_KIND=$(4) HANDOFF_OUTPUT=$$@ \
+	  HANDOFF_SPEF=$(call handoff_spef,$(3)) HANDOFF_SDC=$(2) HANDOFF_SDC_KIND=$(4) HANDOFF_OUTPUT=$$@ \
 	  $(HANDOFF_TIMER) flow/handoff_sta.tcl > $$@ 2>&1 || true
 endef
 
@@ -154,14 +204,17 @@ $(HANDOFF_DIR)/sdc_check.txt: $(HANDOFF_CHECK_LOGS) flow/handoff.py
 	done; done > $@; cat $@; exit $$status
 
 # TIMING MODELS
-# One session for each corner, with only that corner's libraries loaded,
-# which the log must show.
-$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC) $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)
+# One session for each corner, with only that corner's libraries and
+# parasitics loaded, which the log must show.
+$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef $(HANDOFF_MODEL_SDC) $(HANDOFF_STAMP) \
+    $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
 	HANDOFF_VIEW=timing HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_SPEF=$< \
 	  $(ROUTER_RUN) $(HANDOFF_DIR)/lib/$*.log flow/handoff.tcl > /dev/null
 	@grep '^handoff:' $(HANDOFF_DIR)/lib/$*.log
+	@if ! grep -qx 'handoff: $* parasitics $<' $(HANDOFF_DIR)/lib/$*.log; then \
+	  echo "FAIL the $* model session read no parasitics of its own corner"; rm -f $@; exit 1; fi
 	@read_libs=$$(awk '$$1 == "read" && $$2 ~ /\.lib$$/ {print $$2}' $(HANDOFF_DIR)/lib/$*.log | sort); \
 	  if [ "$$read_libs" != "$$(printf '%s\n' $(HANDOFF_LIBS_$*) | sort)" ]; then \
 	  echo "FAIL the $* model session read other libraries: $$read_libs"; rm -f $@; exit 1; fi
@@ -180,23 +233,25 @@ $(HANDOFF_DIR)/corners.txt: $(HANDOFF_LIBERTY) flow/handoff.py
 # MODEL CHECK
 # A wrapper puts a flop on every registered port of the block, clocked by
 # the port's clock. It is timed with the model as a cell and with the
-# netlist and its parasitics, at each corner, and the slack of every port
-# path must agree.
+# netlist and the corner's parasitics, at each corner, and the slack of
+# every port path must agree.
 HANDOFF_WRAPPER_DIR = $(HANDOFF_DIR)/model_check
-HANDOFF_WRAPPER_FILES = $(addprefix $(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.,v sdc map spef)
+HANDOFF_WRAPPER_FILES = $(addprefix $(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.,v sdc map) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper_$(corner).spef)
 
-$(HANDOFF_WRAPPER_FILES) &: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/sdc/func.sdc $(HANDOFF_SPEF) flow/handoff.py
+$(HANDOFF_WRAPPER_FILES) &: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/sdc/func.sdc $(HANDOFF_SPEFS) flow/handoff.py
 	$(PYTHON) flow/handoff.py wrapper --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_DIR)/sdc/func.sdc \
-	  --spef $(HANDOFF_SPEF) --top $(DESIGN_TOP)_wrapper --instance u_block --flop sg13g2_dfrbpq_1 \
-	  --output $(HANDOFF_WRAPPER_DIR)
+	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(call handoff_spef,$(corner))) \
+	  --top $(DESIGN_TOP)_wrapper --instance u_block --flop sg13g2_dfrbpq_1 --output $(HANDOFF_WRAPPER_DIR)
 
-# Arguments: log, corner of the cells, view (model or netlist), model.
+# Arguments: log, corner, view (model or netlist), model.
 define handoff_wrapper_timing
 $(1): $(4) $(HANDOFF_WRAPPER_FILES) $(HANDOFF_TIMER_SCRIPTS)
 	HANDOFF_TASK=wrapper HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_BLOCK_VIEW=$(3) HANDOFF_MODEL=$(4) \
 	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_WRAPPER=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.v \
 	  HANDOFF_WRAPPER_TOP=$(DESIGN_TOP)_wrapper HANDOFF_WRAPPER_MAP=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.map \
-	  HANDOFF_SPEF=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.spef HANDOFF_SDC=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.sdc \
+	  HANDOFF_SPEF=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper_$(2).spef \
+	  HANDOFF_SDC=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.sdc \
 	  HANDOFF_SDC_KIND=handoff HANDOFF_OUTPUT=$$@ $(HANDOFF_TIMER) flow/handoff_sta.tcl > $$@ 2>&1 || true
 endef
 
@@ -208,13 +263,13 @@ $(HANDOFF_DIR)/model_check.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WR
     $(HANDOFF_WRAPPER_DIR)/$(corner)_netlist.log) flow/handoff.py
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
 	  $(PYTHON) flow/handoff.py check-model --label $$corner --tolerance $(HANDOFF_MODEL_TOLERANCE) \
-	    --model $(HANDOFF_WRAPPER_DIR)/$${corner}_model.log --netlist $(HANDOFF_WRAPPER_DIR)/$${corner}_netlist.log \
+	    --hold-bar $(HANDOFF_MODEL_HOLD_BAR) --model $(HANDOFF_WRAPPER_DIR)/$${corner}_model.log --netlist $(HANDOFF_WRAPPER_DIR)/$${corner}_netlist.log \
 	    || status=1; \
 	done > $@; cat $@; exit $$status
 
-$(HANDOFF_DIR)/handoff.ok: $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) \
-    $(HANDOFF_DIR)/corners.txt $(HANDOFF_PIN_ORDER) $(HANDOFF_DIR)/gds.txt $(HANDOFF_DIR)/sdc_check.txt \
-    $(HANDOFF_DIR)/model_check.txt
+$(HANDOFF_DIR)/handoff.ok: $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) \
+    $(HANDOFF_DIR)/corners.txt $(HANDOFF_PIN_ORDER) $(HANDOFF_DIR)/interface.txt $(HANDOFF_DIR)/gds.txt \
+    $(HANDOFF_DIR)/sdc_check.txt $(HANDOFF_DIR)/model_check.txt
 	@touch $@
 	@echo "hand-off views in $(HANDOFF_DIR)"
 
@@ -228,7 +283,12 @@ $(HANDOFF_DIR)/handoff.ok: $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_LEF) $
 # - the SDC check on the block's own SDC, which sources the sign-off SDC procedure,
 #   on one with a port name that matches nothing, and on one that leaves the
 #   result outputs without a delay,
-# - the model check with the slow model timed at the fast corner.
+# - the model check with the slow model timed at the fast corner, and with
+#   one port's hold slack in the netlist's log lowered by 15 ps, within the
+#   tolerance but over the hold bar,
+# - the interface check on a pin order with two pins swapped and on an
+#   abstract with one pin shape moved,
+# - the corner SPEF step on a SPEF that is already scaled.
 $(HANDOFF_TEST_DIR)/%.sdc: $(HANDOFF_DIR)/sdc/func.sdc tests/cases/handoff_%.sed
 	@mkdir -p $(@D)
 	sed -f tests/cases/handoff_$*.sed $< > $@
@@ -248,10 +308,12 @@ endef
 
 HANDOFF_ABSTRACT_CHECK = $(PYTHON) flow/handoff.py check-abstract --rules $(HANDOFF_RULES)
 HANDOFF_SDC_CHECK = $(PYTHON) flow/handoff.py check-sdc
-HANDOFF_MODEL_CHECK = $(PYTHON) flow/handoff.py check-model --tolerance $(HANDOFF_MODEL_TOLERANCE)
+HANDOFF_MODEL_CHECK = $(PYTHON) flow/handoff.py check-model --tolerance $(HANDOFF_MODEL_TOLERANCE) \
+  --hold-bar $(HANDOFF_MODEL_HOLD_BAR)
 HANDOFF_BAD_LOGS = $(addprefix $(HANDOFF_TEST_DIR)/,present.log unmatched.log unconstrained.log wrong_corner.log)
+HANDOFF_BAD_CASES = $(addprefix tests/cases/handoff_,moved_pin.sed swapped_pins.sed moved_shape.sed optimistic_hold.awk)
 
-handoff-test: $(HANDOFF_DIR)/handoff.ok $(HANDOFF_BAD_LOGS) tests/cases/handoff_moved_pin.sed
+handoff-test: $(HANDOFF_DIR)/handoff.ok $(HANDOFF_BAD_LOGS) $(HANDOFF_BAD_CASES)
 	@mkdir -p $(HANDOFF_TEST_DIR)
 	$(call handoff_expect_failure,swapped,$(call handoff_corner_check,$(HANDOFF_DIR),slow_1p08V_125C fast_1p32V_m40C),FAIL .* from)
 	@sed -e 's/^    LAYER TopMetal1 ;/    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;\n&/' \
@@ -264,3 +326,10 @@ handoff-test: $(HANDOFF_DIR)/handoff.ok $(HANDOFF_BAD_LOGS) tests/cases/handoff_
 	$(call handoff_expect_failure,unmatched,$(HANDOFF_SDC_CHECK) --label unmatched --log $(HANDOFF_TEST_DIR)/unmatched.log,core_reset_n.*not found)
 	$(call handoff_expect_failure,unconstrained,$(HANDOFF_SDC_CHECK) --label unconstrained --log $(HANDOFF_TEST_DIR)/unconstrained.log,check_setup: .*(missing set_output_delay|unconstrained))
 	$(call handoff_expect_failure,wrong_corner,$(HANDOFF_MODEL_CHECK) --label wrong_corner --model $(HANDOFF_TEST_DIR)/wrong_corner.log --netlist $(HANDOFF_WRAPPER_DIR)/fast_1p32V_m40C_netlist.log,FAIL .* (setup|hold): model)
+	@awk -f tests/cases/handoff_optimistic_hold.awk $(HANDOFF_WRAPPER_DIR)/slow_1p08V_125C_netlist.log > $(HANDOFF_TEST_DIR)/optimistic_hold.log
+	$(call handoff_expect_failure,optimistic_hold,$(HANDOFF_MODEL_CHECK) --label optimistic_hold --model $(HANDOFF_WRAPPER_DIR)/slow_1p08V_125C_model.log --netlist $(HANDOFF_TEST_DIR)/optimistic_hold.log,FAIL ing_record.169. hold: the model reads 1[0-9].[0-9] ps better than the netlist .* over the 10 ps bar)
+	@sed -f tests/cases/handoff_swapped_pins.sed $(HANDOFF_PIN_ORDER) > $(HANDOFF_TEST_DIR)/swapped_pins.csv
+	$(call handoff_expect_failure,swapped_pins,$(call handoff_interface_check,$(HANDOFF_TEST_DIR)/swapped_pins.csv,$(HANDOFF_LEF)),FAIL pin order row [0-9]+: record .*ing_record.5.* build .*ing_record.6)
+	@sed -f tests/cases/handoff_moved_shape.sed $(HANDOFF_LEF) > $(HANDOFF_TEST_DIR)/moved_shape.lef
+	$(call handoff_expect_failure,moved_shape,$(call handoff_interface_check,$(HANDOFF_PIN_ORDER),$(HANDOFF_TEST_DIR)/moved_shape.lef),FAIL pin res_valid: abstract SIGNAL Metal3 .* record SIGNAL Metal3)
+	$(call handoff_expect_failure,scaled_twice,$(PYTHON) flow/handoff.py spef-corner --input $(call handoff_spef,slow_1p08V_125C) --scale 1.12 --output $(HANDOFF_TEST_DIR)/scaled_twice.spef,C_UNIT 1.12 PF. where the extraction writes)

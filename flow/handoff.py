@@ -3,6 +3,7 @@ import csv
 import json
 import math
 import re
+import shutil
 import sys
 from pathlib import Path
 
@@ -128,6 +129,103 @@ def write_pin_order(args):
         print(f"FAIL {len(stray)} signal pins on no single edge: {' '.join(stray[:10])}")
         return 1
     return 0
+
+
+# INTERFACE RECORD
+PIN_SHAPE_FIELDS = ["pin", "use", "layer", "left_um", "bottom_um", "right_um", "top_um"]
+
+
+def lef_pin_shapes(path):
+    """Layer and rectangle of every port shape of every pin of an abstract, in um."""
+    text = Path(path).read_text()
+    rows = []
+    for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
+        use = re.search(r"\bUSE (\S+) ;", body)
+        layer = None
+        for line in body.split("PORT", 1)[-1].splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                if layer is None or len(words) != 6:
+                    raise SystemExit(f"{path}: pin {name}: unread shape {line.strip()}")
+                rows.append([name, use.group(1) if use else "SIGNAL", layer,
+                             *(f"{float(value):.3f}" for value in words[1:5])])
+    if not rows:
+        raise SystemExit(f"{path}: no pin shapes")
+    return sorted(rows, key=lambda row: (row[0], row[2], *map(float, row[3:])))
+
+
+def read_record(path):
+    """Rows of a committed record, below its generator line."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("# "):
+        raise SystemExit(f"{path} does not begin with its generator line")
+    return list(csv.reader(lines[1:]))
+
+
+def write_record(args):
+    rows = list(csv.reader(Path(args.pin_order).read_text().splitlines()))
+    with open(args.pin_order_record, "w", newline="") as output:
+        output.write(f"# Written by make handoff-record (flow/handoff.py record) from the pin order that "
+                     f"make handoff (flow/handoff.py pins) made at commit {args.commit}\n")
+        csv.writer(output, lineterminator="\n").writerows(rows)
+    shapes = lef_pin_shapes(args.lef)
+    with open(args.pin_shapes_record, "w", newline="") as output:
+        output.write(f"# Written by make handoff-record (flow/handoff.py record) from the pin shapes of the "
+                     f"abstract that make handoff (flow/handoff.py abstract) made at commit {args.commit}\n")
+        writer = csv.writer(output, lineterminator="\n")
+        writer.writerow(PIN_SHAPE_FIELDS)
+        writer.writerows(shapes)
+    print(f"record: {len(rows) - 1} pin order rows in {args.pin_order_record}, "
+          f"{len(shapes)} pin shapes in {args.pin_shapes_record}")
+    return 0
+
+
+def check_interface(args):
+    failures = []
+
+    # Pin order
+    recorded = read_record(args.pin_order_record)
+    built = list(csv.reader(Path(args.pin_order).read_text().splitlines()))
+    if recorded[:1] != built[:1]:
+        failures.append(f"pin order columns {built[:1]} against the record's {recorded[:1]}")
+    differing = [(index, old, new) for index, (old, new) in enumerate(zip(recorded, built)) if old != new]
+    for index, old, new in differing[:10]:
+        failures.append(f"pin order row {index}: record {','.join(old)}, build {','.join(new)}")
+    if len(recorded) != len(built):
+        failures.append(f"pin order has {len(built) - 1} rows, the record {len(recorded) - 1}")
+    if differing or len(recorded) != len(built):
+        count = len(differing) + abs(len(recorded) - len(built))
+        failures.append(f"pin order {args.pin_order} differs from the interface record {args.pin_order_record} "
+                        f"in {count} {'row' if count == 1 else 'rows'}")
+
+    # Pin shapes
+    recorded_shapes = read_record(args.pin_shapes_record)
+    if recorded_shapes[:1] != [PIN_SHAPE_FIELDS]:
+        failures.append(f"pin shape columns {recorded_shapes[:1]} in {args.pin_shapes_record}")
+    by_pin = {}
+    for source, rows in (("record", recorded_shapes[1:]), ("abstract", lef_pin_shapes(args.lef))):
+        for row in rows:
+            by_pin.setdefault(row[0], {"record": [], "abstract": []})[source].append(" ".join(row[1:]))
+    moved = sorted(pin for pin, shapes in by_pin.items() if sorted(shapes["record"]) != sorted(shapes["abstract"]))
+    for pin in moved[:10]:
+        shapes = by_pin[pin]
+        only_record = sorted(set(shapes["record"]) - set(shapes["abstract"]))
+        only_abstract = sorted(set(shapes["abstract"]) - set(shapes["record"]))
+        failures.append(f"pin {pin}: abstract {'; '.join(only_abstract) or 'nothing else'}, "
+                        f"record {'; '.join(only_record) or 'nothing else'}")
+    if moved:
+        failures.append(f"pin shapes of {args.lef} differ from the interface record {args.pin_shapes_record} "
+                        f"on {len(moved)} {'pin' if len(moved) == 1 else 'pins'}")
+
+    print(f"interface: {len(built) - 1} pin order rows against {len(recorded) - 1} recorded, "
+          f"{sum(len(shapes['abstract']) for shapes in by_pin.values())} pin shapes against "
+          f"{len(recorded_shapes) - 1} recorded")
+    for failure in failures[:24]:
+        print(f"FAIL {failure}")
+    print("interface check " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
 
 
 # ABSTRACT
@@ -500,6 +598,27 @@ def budget_note(path):
     return "\n".join(lines) + "\n"
 
 
+# CORNER PARASITICS
+def write_corner_spef(args):
+    """A copy of the extracted SPEF with its capacitance unit scaled, as sign-off scales it."""
+    with open(args.input) as spef, open(args.output, "w") as result:
+        for line in spef:
+            words = line.split()
+            if words[:1] in (["*NAME_MAP"], ["*D_NET"]):
+                raise SystemExit(f"{args.input}: no *C_UNIT line in the header")
+            if words[:1] == ["*C_UNIT"]:
+                if words[1:] != ["1", "PF"]:
+                    raise SystemExit(f"{args.input}: {line.strip()}, where the extraction writes *C_UNIT 1 PF")
+                result.write(f"*C_UNIT {args.scale:g} PF\n")
+                break
+            result.write(line)
+        else:
+            raise SystemExit(f"{args.input}: no *C_UNIT line")
+        shutil.copyfileobj(spef, result)
+    print(f"spef: {args.output} at {args.scale:g} times the extracted capacitance, resistance as extracted")
+    return 0
+
+
 # TIMER SESSIONS
 def read_session(path):
     """What a session of flow/handoff_sta.tcl printed. A line it doesn't know is kept as unparsed."""
@@ -709,7 +828,12 @@ def write_wrapper(args):
                                                   for port, direction, _, flop in registered))
     pins = {port: (net(port), f"{flop}:{'Q' if direction == 'input' else 'D'}", direction, args.flop)
             for port, direction, _, flop in registered}
-    nets = write_wrapper_spef(args.spef, output / f"{wrapper}.spef", args.instance, pins, inputs)
+    parasitics = []
+    for entry in args.spef:
+        corner, path = entry.split("=", 1)
+        nets, grounded = write_wrapper_spef(path, output / f"{wrapper}_{corner}.spef", args.instance, pins, inputs)
+        parasitics.append(f"wrapper: {corner} parasitics from {path}, {nets} port nets, "
+                          f"{grounded} coupling capacitances of port nets grounded")
 
     # CONSTRAINTS
     # Clocks, modes and derates as the block has them. The model writer
@@ -737,7 +861,8 @@ def write_wrapper(args):
             raise SystemExit(f"no rule for the wrapper in: {command}")
     (output / f"{wrapper}.sdc").write_text("\n".join(kept) + "\n")
     print(f"wrapper: {counts['input']} launch and {counts['output']} capture flops around {top}, "
-          f"{len(inputs)} ports straight through ({' '.join(inputs)}), {nets} port nets in its parasitics")
+          f"{len(inputs)} ports straight through ({' '.join(inputs)})")
+    print("\n".join(parasitics))
     for command in dropped:
         print(f"wrapper: left out, as the model does: {command}")
     return 0
@@ -751,10 +876,21 @@ def write_wrapper_spef(source, output, instance, pins, through):
     port net of the block becomes the wrapper's net and ends on the pin of
     its launch or capture flop, so those nets keep their wires. pins holds
     the wrapper's net, flop pin, direction and cell of each port.
+
+    The timer grounds every coupling capacitance, but only onto a node that
+    it finds on the net being read. A pin inside the instance lies on the
+    block's own net there, not on the wrapper's, so the coupling at the
+    block's end of each port net would be lost. Each coupling capacitance
+    of a port net is therefore written as a ground capacitance on the node
+    of the net itself.
     """
     found = set()
+    grounded = 0
     with open(source) as spef, open(output, "w") as result:
         section = ""
+        current = ""
+        own = set()
+        port_net = False
         for number, line in enumerate(spef, 1):
             words = line.split()
             if not words:
@@ -763,6 +899,11 @@ def write_wrapper_spef(source, output, instance, pins, through):
             if words[0].startswith("*") and not words[0][1:].isdigit():
                 if words[0] not in ("*P", "*I"):
                     section = words[0]
+                if words[0] == "*D_NET":
+                    current, own, port_net = words[1], set(), False
+                elif words[0] in ("*P", "*I"):
+                    own.add(words[1])
+                    port_net = port_net or words[0] == "*P"
                 if words[0] == "*DESIGN":
                     line = f'*DESIGN "{instance}"\n'
                 elif words[0] == "*P" and words[1] in pins:
@@ -784,6 +925,12 @@ def write_wrapper_spef(source, output, instance, pins, through):
                 if words[0] in through:
                     result.write(line)
             elif section in ("*CAP", "*RES"):
+                if section == "*CAP" and port_net and len(words) == 4:
+                    local = [word for word in words[1:3] if word in own or word.startswith(current + ":")]
+                    if not local:
+                        raise SystemExit(f"{source} line {number}: no node of net {current} in {line.strip()}")
+                    words = [words[0], local[0], words[3]]
+                    grounded += 1
                 nodes = []
                 for word in words[1:-1]:
                     if word in pins:
@@ -796,7 +943,7 @@ def write_wrapper_spef(source, output, instance, pins, through):
                 result.write(line)
     if found != set(pins):
         raise SystemExit(f"{len(set(pins) - found)} port nets missing from {source}")
-    return len(found)
+    return len(found), grounded
 
 
 def check_model(args):
@@ -804,9 +951,23 @@ def check_model(args):
     netlist = read_session(args.netlist)
     failures = [f"model: {failure}" for failure in session_failures(model)]
     failures += [f"netlist: {failure}" for failure in session_failures(netlist)]
+
     differences, worst, compared = compare_slacks(model["slack"], netlist["slack"], args.tolerance,
                                                   ("model", "netlist"))
     failures += differences
+
+    # A model may read hold worse than the netlist by up to the tolerance,
+    # but better by no more than the hold bar.
+    optimistic = (0.0, "")
+    for port in sorted(set(model["slack"]) & set(netlist["slack"])):
+        one, other = model["slack"][port][1], netlist["slack"][port][1]
+        if one is None or other is None:
+            continue
+        if one - other > optimistic[0]:
+            optimistic = (one - other, port)
+        if one - other > args.hold_bar:
+            failures.append(f"{port} hold: the model reads {(one - other) * 1000:.1f} ps better than the netlist "
+                            f"({one:.4f} against {other:.4f} ns), over the {args.hold_bar * 1000:.0f} ps bar")
 
     # Worst difference of each port group, model minus netlist
     groups = {}
@@ -819,8 +980,10 @@ def check_model(args):
     for (group, check), difference in sorted(groups.items()):
         print(f"  {group:12s} {check:5s} {difference * 1000:+8.1f} ps")
     print(f"model check {args.label}: {compared} port slacks, tolerance {args.tolerance * 1000:.0f} ps, "
+          f"hold bar {args.hold_bar * 1000:.0f} ps, "
           f"worst setup {worst['setup'][0] * 1000:+.1f} ps ({worst['setup'][1] or '-'}), "
-          f"worst hold {worst['hold'][0] * 1000:+.1f} ps ({worst['hold'][1] or '-'})")
+          f"worst hold {worst['hold'][0] * 1000:+.1f} ps ({worst['hold'][1] or '-'}), "
+          f"most optimistic hold {optimistic[0] * 1000:+.1f} ps ({optimistic[1] or '-'})")
     for failure in failures[:20]:
         print(f"FAIL {failure}")
     if len(failures) > 20:
@@ -929,6 +1092,21 @@ def main():
     pins.add_argument("--output", required=True)
     pins.set_defaults(run=write_pin_order)
 
+    record = commands.add_parser("record")
+    record.add_argument("--pin-order", required=True)
+    record.add_argument("--lef", required=True)
+    record.add_argument("--commit", required=True, help="commit that built the views")
+    record.add_argument("--pin-order-record", required=True)
+    record.add_argument("--pin-shapes-record", required=True)
+    record.set_defaults(run=write_record)
+
+    interface = commands.add_parser("check-interface")
+    interface.add_argument("--pin-order", required=True)
+    interface.add_argument("--lef", required=True)
+    interface.add_argument("--pin-order-record", required=True)
+    interface.add_argument("--pin-shapes-record", required=True)
+    interface.set_defaults(run=check_interface)
+
     abstract = commands.add_parser("abstract")
     abstract.add_argument("--input", required=True)
     abstract.add_argument("--def", dest="def_file", required=True)
@@ -964,20 +1142,27 @@ def main():
     sdc_check.add_argument("--label", required=True)
     sdc_check.set_defaults(run=check_sdc)
 
+    spef = commands.add_parser("spef-corner")
+    spef.add_argument("--input", required=True, help="the extracted SPEF, at nominal RC")
+    spef.add_argument("--scale", type=float, required=True, help="capacitance factor of the corner")
+    spef.add_argument("--output", required=True)
+    spef.set_defaults(run=write_corner_spef)
+
     wrapper = commands.add_parser("wrapper")
     wrapper.add_argument("--netlist", required=True)
     wrapper.add_argument("--sdc", required=True)
     wrapper.add_argument("--top", required=True)
     wrapper.add_argument("--instance", required=True)
     wrapper.add_argument("--flop", required=True, help="cell with CLK, D, RESET_B and Q")
-    wrapper.add_argument("--spef", required=True, help="the block's parasitics")
+    wrapper.add_argument("--spef", action="append", required=True, help="CORNER=FILE, the block's parasitics")
     wrapper.add_argument("--output", required=True)
     wrapper.set_defaults(run=write_wrapper)
 
     model = commands.add_parser("check-model")
     model.add_argument("--model", required=True, help="wrapper session log with the timing model")
     model.add_argument("--netlist", required=True, help="wrapper session log with the netlist")
-    model.add_argument("--tolerance", type=float, required=True, help="ns")
+    model.add_argument("--tolerance", type=float, required=True, help="ns, either way")
+    model.add_argument("--hold-bar", type=float, required=True, help="ns, hold slack of the model over the netlist's")
     model.add_argument("--label", required=True)
     model.set_defaults(run=check_model)
 

@@ -36,8 +36,17 @@ if {$::env(HANDOFF_VIEW) eq "layout"} {
   write_verilog -include_pwr_gnd $out/netlist/$top.pg.v
 
   # PARASITICS
+  # The database holds a tenth of the kit's resistance per cut on Via1 to
+  # TopVia2 (2 ohm on Via1, where the technology LEF gives 20). Every cut
+  # layer gets the kit's value again before extraction, as in sign-off.
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $::env(HANDOFF_CUT_RESISTANCE) {
+    set cut [$tech findLayer $layer]
+    puts "handoff: cut resistance $layer [$cut getResistance] set to $ohms"
+    $cut setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $out/spef/$top.spef
+  write_spef $::env(HANDOFF_SPEF)
 
 } else {
 
@@ -45,6 +54,7 @@ if {$::env(HANDOFF_VIEW) eq "layout"} {
   set corner $::env(HANDOFF_CORNER)
   read_sdc $::env(HANDOFF_SDC)
   read_spef $::env(HANDOFF_SPEF)
+  puts "handoff: $corner parasitics $::env(HANDOFF_SPEF)"
   write_timing_model -library_name ${top}_$corner -cell_name $top $out/lib/${top}_$corner.lib
 
   report_checks -path_delay max -group_path_count 5 -digits 3 > $out/lib/${top}_$corner.setup.rpt

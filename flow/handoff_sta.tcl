@@ -44,12 +44,13 @@ if {$task eq "wrapper"} {
   report_line read netlist $::env(HANDOFF_NETLIST)
   if {$task eq "reference"} {
     foreach corner $::env(HANDOFF_CORNERS) {
-      read_spef -corner $corner $::env(HANDOFF_SPEF)
+      read_spef -corner $corner $::env(HANDOFF_SPEF_$corner)
+      report_line read parasitics $corner $::env(HANDOFF_SPEF_$corner)
     }
   } else {
     read_spef $::env(HANDOFF_SPEF)
+    report_line read parasitics $::env(HANDOFF_SPEF)
   }
-  report_line read parasitics $::env(HANDOFF_SPEF)
 }
 
 # CONSTRAINTS
