@@ -175,9 +175,11 @@ dict for {key pins} $macro_pins {
   lappend runs $run
   set macro_box [$macro getBBox]
   foreach run $runs {
+    # The net takes a name of its own, because a net named like an
+    # instance stops netlist and parasitics readers.
     set name "[$macro getName]_tie_$tie_runs"
     set tie [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "[$macro getName]_tied_$tie_runs"]
     [$tie findITerm $output] connect $net
     foreach pin $run {
       $pin disconnect
@@ -188,7 +190,7 @@ dict for {key pins} $macro_pins {
       ? [$macro_box yMin] - [$master getHeight] : [$macro_box yMax]}]
     $tie setLocation [$middle xMin] $y
     $tie setPlacementStatus PLACED
-    set_dont_touch [get_nets $name]
+    set_dont_touch [get_nets [$net getName]]
     set_dont_touch [get_cells $name]
     incr tie_runs
     incr tie_pins [llength $run]
