@@ -34,9 +34,6 @@ HANDOFF_RC_SCALE_slow_1p08V_125C = 1.12
 HANDOFF_RC_SCALE_typ_1p20V_25C = 1
 HANDOFF_RC_SCALE_fast_1p32V_m40C = 0.88
 
-# Resistance per cut in ohms, as the kit's technology LEF and sign-off give it
-HANDOFF_CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
-
 HANDOFF_LEF = $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef
 HANDOFF_NETLIST = $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v
 HANDOFF_NETLISTS = $(HANDOFF_NETLIST) $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).pg.v
@@ -59,10 +56,9 @@ HANDOFF_PCLK_PORTS = apb_sel apb_wdata[0] apb_ready apb_rdata[31]
 # block's own, and between a timing model and the netlist it stands for.
 # The hand-off SDC names one reference register for all corners, where the
 # sign-off SDC procedure picks the register nearest the mean at each corner
-# alone, so the slacks differ by the spread between the two registers' early
-# and late arrivals, which grows when each corner has its own RC.
-# A model may read hold no more than the hold bar better than the netlist.
-HANDOFF_SDC_TOLERANCE = 0.015
+# alone. A model may read hold no more than the hold bar better than the
+# netlist.
+HANDOFF_SDC_TOLERANCE = 0.010
 HANDOFF_MODEL_TOLERANCE = 0.025
 HANDOFF_MODEL_HOLD_BAR = 0.010
 
@@ -92,17 +88,25 @@ $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds: $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_GDS) $@
 
-# ABSTRACT, NETLISTS AND PARASITICS
-# One session on the database. The kit's extraction rules are those that its
-# own set-up names for the nominal process, and they hold one process model,
-# so the extraction is at nominal RC.
-$(HANDOFF_EXTRACTED_SPEF) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.lef &: $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)
+# ABSTRACT AND NETLISTS
+# One session on the database.
+$(HANDOFF_NETLISTS) $(HANDOFF_DIR)/run/$(DESIGN_TOP).occupied.lef &: $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_DIR)/run $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/netlist
 	HANDOFF_VIEW=layout HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  HANDOFF_LIBS="$(HANDOFF_LIBS_slow_1p08V_125C)" HANDOFF_SPEF=$(HANDOFF_EXTRACTED_SPEF) \
-	  HANDOFF_CUT_RESISTANCE="$(HANDOFF_CUT_RESISTANCE)" \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_slow_1p08V_125C)" \
 	  $(ROUTER_RUN) $(HANDOFF_DIR)/layout.log flow/handoff.tcl > /dev/null
 	@grep '^handoff:' $(HANDOFF_DIR)/layout.log
+
+# PARASITICS
+# The DEF is extracted as sign-off extracts it, by the flow's own extraction
+# step (flow/extract.tcl), with the kit's nominal rules and its resistance per
+# cut. The kit's rules hold one process model, so the extraction is at
+# nominal RC.
+$(HANDOFF_EXTRACTED_SPEF): $(HANDOFF_STAMP) flow/extract.tcl
+	@mkdir -p $(@D)
+	RC_DEF=$(HANDOFF_DEF) RC_SPEF=$@ $(RC_EXTRACT_RUN) flow/extract.tcl > $(HANDOFF_DIR)/run/extract.log 2>&1 \
+	  || { tail -5 $(HANDOFF_DIR)/run/extract.log; exit 1; }
+	@grep '^extract:' $(HANDOFF_DIR)/run/extract.log
 
 # One SPEF for each corner of the cells, at that corner's RC
 $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef: $(HANDOFF_EXTRACTED_SPEF) flow/handoff.py flow/handoff.mk

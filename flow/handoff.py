@@ -740,6 +740,15 @@ def block_ports(netlist):
     return module.group(1), ports
 
 
+def unread_inputs(netlist, ports):
+    """Input ports of the first module that no cell of the netlist reads."""
+    module = re.search(r"\bmodule\s+\S+\s*\(.*?\);(.*?)\bendmodule\b", Path(netlist).read_text(), re.S)
+    read = set()
+    for expression in re.findall(r"\.\w+\s*\(\s*([^()]*?)\s*\)", module.group(1)):
+        read.update(word.strip() for word in expression.strip("{}").split(","))
+    return {port for port, direction in ports if direction == "input" and port not in read}
+
+
 def port_regex(pattern):
     return re.compile(re.escape(pattern).replace(r"\*", ".*"))
 
@@ -831,7 +840,8 @@ def write_wrapper(args):
     parasitics = []
     for entry in args.spef:
         corner, path = entry.split("=", 1)
-        nets, grounded = write_wrapper_spef(path, output / f"{wrapper}_{corner}.spef", args.instance, pins, inputs)
+        nets, grounded = write_wrapper_spef(path, output / f"{wrapper}_{corner}.spef", args.instance, pins, inputs,
+                                            unread_inputs(args.netlist, ports))
         parasitics.append(f"wrapper: {corner} parasitics from {path}, {nets} port nets, "
                           f"{grounded} coupling capacitances of port nets grounded")
 
@@ -868,7 +878,7 @@ def write_wrapper(args):
     return 0
 
 
-def write_wrapper_spef(source, output, instance, pins, through):
+def write_wrapper_spef(source, output, instance, pins, through, unread):
     """The block's parasitics in the wrapper's names.
 
     A timer reads a block's parasitics under an instance path, but it leaves
@@ -883,6 +893,9 @@ def write_wrapper_spef(source, output, instance, pins, through):
     block's end of each port net would be lost. Each coupling capacitance
     of a port net is therefore written as a ground capacitance on the node
     of the net itself.
+
+    An input that no cell reads has no wire, and the extraction writes no
+    net for it, so only such inputs may be missing from the file.
     """
     found = set()
     grounded = 0
@@ -941,8 +954,9 @@ def write_wrapper_spef(source, output, instance, pins, through):
                 result.write(" ".join([words[0], *nodes, words[-1]]) + "\n")
             else:
                 result.write(line)
-    if found != set(pins):
-        raise SystemExit(f"{len(set(pins) - found)} port nets missing from {source}")
+    missing = set(pins) - found - unread
+    if missing:
+        raise SystemExit(f"{len(missing)} port nets missing from {source}, such as {sorted(missing)[0]}")
     return len(found), grounded
 
 

@@ -35,19 +35,6 @@ if {$::env(HANDOFF_VIEW) eq "layout"} {
   write_verilog -remove_cells $physical_masters $out/netlist/$top.v
   write_verilog -include_pwr_gnd $out/netlist/$top.pg.v
 
-  # PARASITICS
-  # The database holds a tenth of the kit's resistance per cut on Via1 to
-  # TopVia2 (2 ohm on Via1, where the technology LEF gives 20). Every cut
-  # layer gets the kit's value again before extraction, as in sign-off.
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} $::env(HANDOFF_CUT_RESISTANCE) {
-    set cut [$tech findLayer $layer]
-    puts "handoff: cut resistance $layer [$cut getResistance] set to $ohms"
-    $cut setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(HANDOFF_SPEF)
-
 } else {
 
   # TIMING MODEL
