@@ -34,7 +34,7 @@ signoff-fast:
 signoff-early: $(PLACE_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def
 
-ci: signoff-fast model-test mfg-test flow-ci signoff-early
+ci: signoff-fast model-test mfg-test flow-ci signoff-early clock-limits-test power-groups-test
 
 # SIGN-OFF
 # Rebuilds the block from an empty build folder to GDS and the hand-off
