@@ -299,27 +299,20 @@ while {[gets $chain_file line] >= 0} {
     }
   }
 
-  # The way out is the input of the buffer or inverter nearest the last
-  # flop on the way back from the scan output. Repairs add inverters only
-  # in pairs, so the way keeps its sense.
+  # The way out is the input of the buffer that drives the scan output.
+  # Buffers and inverters that the repairs put between the old last flop
+  # and that buffer can also drive other loads, so the chain's new end
+  # joins the port's buffer itself, and what is left without loads goes.
   set exit_pin NULL
-  set net [[$block findBTerm $out_port] getNet]
-  while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+  foreach iterm [[[$block findBTerm $out_port] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set exit_pin [[$iterm getInst] findITerm A]
     }
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-      break
-    }
-    set exit_pin [$driver findITerm A]
-    set net [$exit_pin getNet]
   }
-  if {$exit_pin eq "NULL" || $driver ne [lindex $flops end]} {
-    error "chain to $out_port: no buffer between the last flop and the port"
+  if {$exit_pin eq "NULL"} {
+    error "chain to $out_port: no buffer drives the port"
   }
+  set old_exit [$exit_pin getNet]
   set previous $entry
   set previous_leaf ""
   foreach flop $order {
@@ -335,7 +328,25 @@ while {[gets $chain_file line] >= 0} {
   }
   $exit_pin disconnect
   $exit_pin connect $previous
-
+  while {$old_exit ne $previous} {
+    set loads 0
+    set driver NULL
+    foreach iterm [$old_exit getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads > 0 || [llength [$old_exit getBTerms]] > 0 || $driver eq "NULL"
+        || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_exit
+    set old_exit $upstream
+  }
 }
 close $chain_file
 puts "cts: scan order by leaf, $shared of $links shift paths within one leaf"
