@@ -414,11 +414,12 @@ on those ports at every corner.
 Parasitics
 ~~~~~~~~~~
 
-The parasitics are extracted once, with the kit's OpenRCX rules, the set
-that the kit's own flow set-up names for its nominal corners and that
-sign-off uses. Before extraction every cut layer is given the kit's
-resistance per cut, as in sign-off, because the database holds a tenth of
-it on Via1 to TopVia2.
+The parasitics are extracted once from the final DEF, in OpenROAD, with
+the kit's OpenRCX rules, the set that the kit's own flow set-up names for
+its nominal corners and that sign-off uses. Before extraction every cut
+layer takes the resistance per cut that the kit's technology LEF gives it,
+as in sign-off (flow/extract.tcl, the same step that the routed repairs
+time).
 
 =========  ====================
 Layer      Resistance per cut
@@ -429,9 +430,11 @@ TopVia1    4 ohm
 TopVia2    2.2 ohm
 =========  ====================
 
-Release-02's hand-off was extracted with the database's values. At the
-typical corner the vias alone moved the latest ``core_clk`` arrival from
-1.336 to 1.545 ns.
+The layout database holds a tenth of these values on Via1 to TopVia2, from
+the place-and-route platform's wire settings. Release-02's hand-off was
+extracted in the router with the database's values, and at the typical
+corner the vias alone moved the latest ``core_clk`` arrival from 1.336 to
+1.545 ns.
 
 The kit's rules hold one process model. Sign-off times the slow corner at
 max RC and the fast corner at min RC by scaling the capacitance unit of
@@ -452,12 +455,14 @@ of the hand-off reads the file of the corner that it times. The chip must
 read each file as it stands, because its RC corner is already in it, and
 a timer that ignores ``*C_UNIT`` would read every corner at nominal RC.
 
-The hand-off extracts the database in the router's session, and sign-off
-extracts the DEF in OpenROAD. On release-02's layout the two agree on
-resistance within 0.5% (median over the nets), and the hand-off holds
-2.1% more capacitance in all (468.2 against 458.5 pF at nominal RC). The
-fill is not in the database, so the files hold no fill. Its effect on
-timing is estimated in section Fill and timing.
+This extraction reproduces sign-off's own: on release-02's layout its
+SPEF differed from the one that sign-off wrote only in the date line. The
+router's extraction of the same database, with the kit's cut resistances,
+held 2.1% more capacitance (468.2 against 458.5 pF at nominal RC). An
+input that no cell reads (``apb_enable``, ``apb_addr[1:0]`` and
+``ing_record[223:222]``) has no wire and no net in the file. The fill is
+not in the DEF, so the files hold no fill. Its effect on timing is
+estimated in section Fill and timing.
 
 Every timing view and figure here uses the kit's installed Liberty views
 of the cells (revision 0.1.4) and of the SRAMs.

@@ -699,7 +699,13 @@ behind a clock gate, so the trunk from the pin ends at clock-gate inputs
 only. The trunk runs on Metal4 and Metal5 at double width: a Metal4 spine
 in the west channel from the pin, which sits on Metal5 in a slot between
 reserved tracks, and Metal5 spines along both bands. Leaf trees below the
-gates use the default rule.
+gates use the default rule. A gate whose registers spread over more than
+400 um is copied, one copy for each part of its registers, so that the
+trunk and not a gate's own tree carries the clock across a band. After
+routing, the tree is balanced on sign-off's parasitics at the slow
+corner's max RC: a gate whose earliest clock pin comes too early gets
+clock buffers behind its output, until every ``core_clk`` pin arrives
+within 0.25 ns of the latest.
 
 RTL freeze
 ----------
