@@ -24,13 +24,18 @@ export CTS_MAX_SKEW = 0.15
 export CLOCK_GATE_SPAN = 400
 export CLOCK_GATE_MIN_PINS = 4
 export TRUNK_BUFFER_PADDING = 4
+# Clock pins of two gates closer than the column width in x and the row
+# span in y, in um, share a Metal4 track, so one gate moves by the shift.
+export TRUNK_GATE_COLUMN = 2.0
+export TRUNK_GATE_ROWS = 8.0
+export TRUNK_GATE_SHIFT = 4.8
 export TRUNK_BUFFER_SMALL = sg13g2_buf_1 sg13g2_buf_2
 export TRUNK_BUFFER_MIN = sg13g2_buf_4
 export SETUP_MARGIN = 0.0
 # Release 1.0 kept 0.512 ns of setup at sign-off. The routed repair, which
-# times sign-off's parasitics, aims at 0.6 ns, so that the rerouting after
+# times sign-off's parasitics, aims at 0.53 ns, so that the rerouting after
 # it can't take a path under that.
-export ROUTED_SETUP_MARGIN = 0.6
+export ROUTED_SETUP_MARGIN = 0.53
 # Before routing, hold is repaired only where it misses by more than 50 ps,
 # because the clocks move again when the routed tree is balanced. The
 # routed repair times sign-off's parasitics and keeps 30 ps at every end,
@@ -76,6 +81,14 @@ export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export ANTENNA_ROUNDS = 3
 export ROUTE_ITERATIONS = 64
+# The manufacturability rules' pin access length, in um, and the moves in
+# sites that a trunk cell reached from further off tries in turn.
+export TRUNK_PIN_ACCESS = 1.0
+export TRUNK_ACCESS_STEPS = 2 -2 3 -3 4 -4 5 -5
+export TRUNK_ACCESS_ROUNDS = 3
+export TRUNK_ACCESS_PYTHON = $(or $(PYTHON_EXE),python3)
+export TRUNK_ACCESS_LEFS = $(MFG_OUT)/lef/sg13g2_tech.lef $(MFG_OUT)/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(MACRO_MASTERS),$(MFG_OUT)/lef/$(master).lef)
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # VIEWS
@@ -85,9 +98,10 @@ export MACRO_GDS = $(foreach master,$(MACRO_MASTERS),$(KIT_DIR)/sg13g2_sram/gds/
 export LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 BACKEND_SETTINGS = $(CORE_CLOCK_PORT) $(CONSTANT_PORTS) $(CLOCK_TRUNK_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) \
-  $(CLOCK_GATE_SPAN) $(CLOCK_GATE_MIN_PINS) $(TRUNK_BUFFER_PADDING) $(TRUNK_BUFFER_SMALL) $(TRUNK_BUFFER_MIN) \
+  $(CLOCK_GATE_SPAN) $(CLOCK_GATE_MIN_PINS) $(TRUNK_GATE_COLUMN) $(TRUNK_GATE_ROWS) $(TRUNK_GATE_SHIFT) $(TRUNK_BUFFER_PADDING) $(TRUNK_BUFFER_SMALL) $(TRUNK_BUFFER_MIN) \
   $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_UNCERTAINTY) $(BACKEND_DONT_USE) $(ROUTING_ADJUSTMENTS) \
   $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
+  $(TRUNK_PIN_ACCESS) $(TRUNK_ACCESS_STEPS) $(TRUNK_ACCESS_ROUNDS) \
   $(RC_EXTRACT_RUN) $(RC_CORNER_SCALES) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_BALANCE_WINDOW) $(CLOCK_BALANCE_STEP) \
   $(CLOCK_BALANCE_BUFFER) $(ROUTED_REPAIR_ROUNDS) $(PLACED_HOLD_MARGIN) $(SLOW_HOLD_FLOOR) \
   $(SLOW_HOLD_SETUP_ROOM) $(SLOW_HOLD_BUFFER) $(SHIFT_SETUP_FLOOR) $(SHIFT_SPLIT_BUFFER) \
@@ -115,7 +129,7 @@ cts: $(CTS_DIR)/cts.odb
 ROUTE_DIR = $(FLOW_BUILD)/route
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb $(FLOW_BUILD)/mfg.sha $(FUNC_SDC) $(SHIFT_SDC) \
-    flow/route.tcl flow/extract.tcl $(BACKEND_SCRIPTS) FORCE
+    flow/route.tcl flow/extract.tcl flow/antenna_check.tcl flow/trunk_access.py mfg/check_rules.py $(BACKEND_SCRIPTS) FORCE
 	$(call hash_inputs,$(BACKEND_SETTINGS))
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha

@@ -167,6 +167,37 @@ foreach iterm [[[$block findBTerm $::env(CORE_CLOCK_PORT)] getNet] getITerms] {
 set_placement_padding -instances [get_cells [lmap gate $gates {$gate getName}]] \
   -left $::env(TRUNK_BUFFER_PADDING) -right $::env(TRUNK_BUFFER_PADDING)
 detailed_placement
+
+# Two gates whose clock pins stand in one column, a row or two apart, would
+# want the same Metal4 track above their pins, and the router then reaches
+# one of them along Metal3. The later gate of such a pair moves east by
+# TRUNK_GATE_SHIFT until no two share a column.
+proc clock_pin_centre {gate} {
+  return [pin_centre [$gate findITerm CLK]]
+}
+for {set round 1} {$round <= 5} {incr round} {
+  set shifted 0
+  set columns [lsort -integer -index 1 [lmap gate $gates {list $gate {*}[clock_pin_centre $gate]}]]
+  for {set first 0} {$first < [llength $columns]} {incr first} {
+    lassign [lindex $columns $first] gate x y
+    for {set other [expr {$first + 1}]} {$other < [llength $columns]} {incr other} {
+      lassign [lindex $columns $other] other_gate other_x other_y
+      if {$other_x - $x >= [um $::env(TRUNK_GATE_COLUMN)]} {
+        break
+      }
+      if {abs($other_y - $y) < [um $::env(TRUNK_GATE_ROWS)]} {
+        set box [$other_gate getBBox]
+        $other_gate setLocation [expr {[$box xMin] + [um $::env(TRUNK_GATE_SHIFT)]}] [$box yMin]
+        incr shifted
+      }
+    }
+  }
+  puts "cts: round $round, $shifted gates moved out of a shared clock pin column"
+  if {$shifted == 0} {
+    break
+  }
+  detailed_placement
+}
 foreach gate $gates {
   $gate setPlacementStatus FIRM
 }

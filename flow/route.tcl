@@ -393,6 +393,156 @@ if {[check_antennas] > 0} {
   route_details
 }
 
+# TRUNK PIN ACCESS
+# Where the Metal4 track over a trunk pin is taken, the router reaches the
+# pin along Metal3 from another track, which the manufacturability rules
+# allow only up to the pin access length. The cell of each such pin moves
+# a few sites along its row, to a place that is free with its padding, and
+# its nets are routed again.
+proc place_is_free {inst x} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set site [[lindex [$block getRows] 0] getSite]
+  set pad [expr {$::env(TRUNK_BUFFER_PADDING) * [$site getWidth]}]
+  set left [expr {$x - $pad}]
+  set right [expr {$x + [$box dx] + $pad}]
+  set core [$block getCoreArea]
+  if {$left < [$core xMin] || $right > [$core xMax]} {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $right && [$other_box xMax] > $left
+        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+for {set round 1} {$round <= $::env(TRUNK_ACCESS_ROUNDS)} {incr round} {
+  write_def $::env(STAGE_DIR)/trunk_access.def
+  exec $::env(TRUNK_ACCESS_PYTHON) flow/trunk_access.py $::env(STAGE_DIR)/trunk_access.def \
+    {*}[concat {*}[lmap lef $::env(TRUNK_ACCESS_LEFS) {list --lef $lef}]] --clock-port $::env(CORE_CLOCK_PORT) \
+    --pin-access $::env(TRUNK_PIN_ACCESS) --output $::env(STAGE_DIR)/trunk_access.txt
+  file delete $::env(STAGE_DIR)/trunk_access.def
+  set faults [open $::env(STAGE_DIR)/trunk_access.txt]
+  set cells [lsort -unique [lmap line [split [string trim [read $faults]] \n] {lindex $line 1}]]
+  close $faults
+  puts "route: trunk access round $round, [llength $cells] cells reached off Metal4 and Metal5"
+  if {$cells eq {}} {
+    break
+  }
+  # Where no place is free, the cell takes the first move anyway, and every
+  # cell that the legalizer then moves has its nets routed again too.
+  global_route -start_incremental
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before $inst [[$inst getBBox] xMin],[[$inst getBBox] yMin]
+  }
+  foreach name $cells {
+    set inst [$block findInst $name]
+    set x [[$inst getBBox] xMin]
+    set steps [lmap step $::env(TRUNK_ACCESS_STEPS) {
+      expr {[place_is_free $inst [expr {$x + $step * $site_width}]] ? $step : [continue]}
+    }]
+    set step [lindex [concat $steps $::env(TRUNK_ACCESS_STEPS)] 0]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $step * $site_width}] [[$inst getBBox] yMin]
+    puts "route: $name moved by $step sites[expr {$steps eq {} ? ", the legalizer makes room" : ""}]"
+    detailed_placement
+    $inst setPlacementStatus $status
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before $inst] || [dict get $before $inst] ne "[[$inst getBBox] xMin],[[$inst getBBox] yMin]"} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+          odb::dbWire_destroy [[$iterm getNet] getWire]
+        }
+      }
+    }
+  }
+  puts "route: trunk access round $round, $moved cells moved in all"
+  global_connect
+  global_route -end_incremental
+  route_details
+}
+if {[check_antennas] > 0} {
+  repair_antennas $::env(ANTENNA_CELL) -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
+  route_details
+}
+
+# ANTENNAS AS SIGN-OFF READS THEM
+# The router's antenna check and sign-off's read some wires differently, so
+# the routed DEF is checked apart, as sign-off checks it. A buffer or
+# inverter at a pin over the ratio takes the next size up, whose larger gate
+# carries the wire, and any other cell gets a diode beside it.
+set diode_master [$db findMaster $::env(ANTENNA_CELL)]
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  write_def $::env(STAGE_DIR)/antenna_check.def
+  exec env ANTENNA_DEF=$::env(STAGE_DIR)/antenna_check.def ANTENNA_REPORT=$::env(STAGE_DIR)/antenna_check.rpt \
+    {*}$::env(RC_EXTRACT_RUN) flow/antenna_check.tcl > $::env(STAGE_DIR)/antenna_check.log 2>@1
+  file delete $::env(STAGE_DIR)/antenna_check.def
+  set report [open $::env(STAGE_DIR)/antenna_check.rpt]
+  set pins {}
+  set pin ""
+  foreach line [split [read $report] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match *(VIOLATED)* $line] && $pin ne "" && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $report
+  puts "route: antenna check round $round, [llength $pins] pins over the ratio"
+  if {$pins eq {}} {
+    break
+  }
+  global_route -start_incremental
+  set diodes 0
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    set iterm [$inst findITerm [file tail $pin]]
+    set net [$iterm getNet]
+    set larger NULL
+    if {[regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+      set larger [$db findMaster $family[expr {2 * $size}]]
+    }
+    if {$larger ne "NULL"} {
+      puts "route: [$inst getName] from [[$inst getMaster] getName] to [$larger getName] for its antenna ratio"
+      $inst swapMaster $larger
+      foreach other [$inst getITerms] {
+        if {[$other getNet] ne "NULL" && [[$other getNet] getWire] ne "NULL"} {
+          odb::dbWire_destroy [[$other getNet] getWire]
+        }
+      }
+    } else {
+      set diode [odb::dbInst_create $block $diode_master "ANTENNA_signoff_[incr diodes]_$round"]
+      set box [$inst getBBox]
+      $diode setLocation [$box xMax] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "route: diode beside [$inst getName] for its antenna ratio"
+    }
+  }
+  detailed_placement
+  check_placement
+  global_connect
+  global_route -end_incremental
+  route_details
+}
+
 # CHECKS
 global_connect
 set violations 0

@@ -122,11 +122,13 @@ foreach inst [$block getInsts] {
 set tie_masters [dict create 0 [$db findMaster $::env(SRAM_TIE_LOW_CELL)] 1 [$db findMaster $::env(SRAM_TIE_HIGH_CELL)]]
 set ties {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in [list $::env(SRAM_TIE_LOW_CELL) $::env(SRAM_TIE_HIGH_CELL)]} {
+  if {[[$inst getMaster] getName] in [list $::env(SRAM_TIE_LOW_CELL) $::env(SRAM_TIE_HIGH_CELL)]
+      && ![string match scan_lockup_tie_* [$inst getName]]} {
     lappend ties $inst
   }
 }
 set macro_pins [dict create]
+set logic_pins [dict create]
 set drivers {}
 foreach tie $ties {
   set value [expr {[[$tie getMaster] getName] eq $::env(SRAM_TIE_HIGH_CELL)}]
@@ -148,6 +150,10 @@ foreach tie $ties {
       } elseif {[string match sg13g2_inv_* $name]} {
         lappend drivers $load
         lappend nets [list [[$load findITerm Y] getNet] [expr {!$value}]]
+      } else {
+        set box [$iterm getBBox]
+        dict lappend logic_pins [list [expr {[$box xMin] / [um $::env(LOGIC_TIE_SPAN)]}] \
+          [expr {[$box yMin] / [um $::env(LOGIC_TIE_SPAN)]}] $value] $iterm
       }
     }
   }
@@ -197,9 +203,48 @@ dict for {key pins} $macro_pins {
   }
 }
 
+# OTHER TIES
+# Flops without a reset take their reset pin from a tie cell too, and the
+# repairs would give every six of them a tie cell of their own. The other
+# tied pins are taken in groups of up to LOGIC_TIE_PINS of one value inside
+# squares of LOGIC_TIE_SPAN, each group on one tie cell in its middle, and
+# are held whole like the SRAM ties.
+set logic_runs 0
+set logic_count 0
+dict for {key pins} $logic_pins {
+  lassign $key column row value
+  set master [dict get $tie_masters $value]
+  set output [lindex [lmap mterm [$master getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}}] 0]
+  set pins [lsort -command [list apply {{a b} {
+    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}] $pins]
+  for {set first 0} {$first < [llength $pins]} {incr first $::env(LOGIC_TIE_PINS)} {
+    set group [lrange $pins $first [expr {$first + $::env(LOGIC_TIE_PINS) - 1}]]
+    set name "tie_${value}_$logic_runs"
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "tied_${value}_$logic_runs"]
+    [$tie findITerm $output] connect $net
+    set x 0
+    set y 0
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $net
+      incr x [[$pin getBBox] xMin]
+      incr y [[$pin getBBox] yMin]
+    }
+    $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    set_dont_touch [get_nets [$net getName]]
+    set_dont_touch [get_cells $name]
+    incr logic_runs
+    incr logic_count [llength $group]
+  }
+}
+puts "stitch: $logic_count other tied pins on $logic_runs tie cells"
+
 set removed 0
-foreach driver [lreverse $drivers] {
-  set output [expr {[$driver findITerm X] ne "NULL" ? [$driver findITerm X] : [$driver findITerm Y]}]
+foreach driver [concat [lreverse $drivers] $ties] {
+  set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   set net [$output getNet]
   set loads 0
   foreach iterm [$net getITerms] {
@@ -211,7 +256,7 @@ foreach driver [lreverse $drivers] {
     incr removed
   }
 }
-puts "stitch: $tie_pins tied SRAM pins on $tie_runs tie cells, $removed buffers and inverters behind the ties taken out"
+puts "stitch: $tie_pins tied SRAM pins on $tie_runs tie cells, $removed cells left without loads taken out"
 
 # PORT BUFFERS
 # Every switching port meets a buffer before any logic. The buffer command

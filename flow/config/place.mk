@@ -18,3 +18,7 @@ export SRAM_TIE_PINS = 16
 export SRAM_TIE_SPAN = 60
 export SRAM_TIE_LOW_CELL = sg13g2_tielo
 export SRAM_TIE_HIGH_CELL = sg13g2_tiehi
+# Other tied pins, mostly the reset pins of flops without a reset, go in
+# groups of up to this many pins inside squares of this side, in um.
+export LOGIC_TIE_PINS = 16
+export LOGIC_TIE_SPAN = 40
