@@ -54,11 +54,14 @@ HANDOFF_PCLK_PORTS = apb_sel apb_wdata[0] apb_ready apb_rdata[31]
 
 # Largest difference in port slack allowed between the hand-off SDC and the
 # block's own, and between a timing model and the netlist it stands for.
-# The hand-off SDC names one reference register for all corners, where the
-# sign-off SDC procedure picks the register nearest the mean at each corner
-# alone. A model may read hold no more than the hold bar better than the
-# netlist.
-HANDOFF_SDC_TOLERANCE = 0.010
+# The hand-off SDC names one reference register for all corners, the one
+# whose worst distance from each corner's mean is least, where the sign-off
+# SDC procedure picks the register nearest the mean at each corner alone.
+# With each corner at its own RC the two picks lie up to 10.7 ps apart at
+# the typical corner (release 1.1's layout), so the files may differ by
+# that much. A model may read hold no more than the hold bar better than
+# the netlist.
+HANDOFF_SDC_TOLERANCE = 0.015
 HANDOFF_MODEL_TOLERANCE = 0.025
 HANDOFF_MODEL_HOLD_BAR = 0.010
 
