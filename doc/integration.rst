@@ -53,7 +53,8 @@ VSS     horizontal  200, 400, ... 1,600 um (8)      200 um
 
 The static IR drop limit of the specification is 3% per rail for the chip
 and the block together, since the two drops add. The block takes 2% and
-release-02 measured 0.13% on its worst rail with the feed points above.
+release-03 measured 0.12% on VDD and 0.18% on VSS with the feed points
+above.
 The chip must keep its own drop, from its supply to those feed points,
 within the remaining 1%. The strap positions are an assumption until the
 chip fixes its straps, and the block's drop must be checked again with
@@ -106,24 +107,24 @@ section Fill and timing.
 The block is signed off with the decks of a plain block. The kit's density
 rules run on the same merged GDS in a variant of the sign-off of its own,
 pce-density (``make signoff-density``, part of ``make signoff``). In run
-release-02 every density rule of the layers that the block draws passed,
+release-03 every density rule of the layers that the block draws passed,
 every 800 x 800 um window on Metal5 among them. The variant's one listed
 item is the global TopMetal2 minimum (TM2.c): TopMetal2 is the chip's, the
 block draws none, and the chip's straps and fill must bring it into range.
 The table gives global densities in percent: without fill as the fill step
 measures them, with fill as the variant's density run reported them in
-release-02.
+release-03.
 
 =========  ============  =========  =======  =======
 Layer      Without fill  With fill  Minimum  Maximum
 =========  ============  =========  =======  =======
-Activ      31.90         36.59      35       55
-GatPoly    20.73         22.00      15
-Metal1     28.50         41.95      35       60
-Metal2     23.63         38.57      35       60
-Metal3     27.70         40.73      35       60
-Metal4     27.19         45.16      35       60
-Metal5     13.96         40.29      35       60
+Activ      31.84         36.53      35       55
+GatPoly    20.89         22.16      15
+Metal1     28.34         42.15      35       60
+Metal2     23.52         39.51      35       60
+Metal3     27.78         40.83      35       60
+Metal4     27.47         44.54      35       60
+Metal5     14.56         39.86      35       60
 TopMetal1  19.67         39.50      25       70
 TopMetal2  0             0          25       70
 =========  ============  =========  =======  =======
@@ -192,6 +193,11 @@ tests/cases. A failed report is kept as fill_timing.failed.txt in the
 build folder, with its failures at the end. ``make release`` ends with
 ``make fill-timing``, so a limit that the fill breaks stops the release.
 
+In release-03 no pin went over a limit with the fill in: the closest load
+was 286.1 fF of 300 fF at the slow corner, and on sign-off's worst paths
+setup was estimated at +0.624 ns and fast hold at +0.082 ns
+(runs/release-03.rst).
+
 The router's extraction is not sign-off's. On the same database most
 nets come out slightly higher here and some lower, so the run without fill
 does not read exactly sign-off's slack and loads, and the report gives
@@ -207,8 +213,8 @@ pins carry the tester's 25 MHz shift clock in one phase.
 
 The chip's clock tree must allow for the block's insertion delay below,
 from the clock pin to the register clock pins. The figures were read by
-the hand-off's timer on the routed database of release-02 (commit
-91f0d18), each corner with the hand-off parasitics of its own RC and with
+the hand-off's timer on the routed database of release-03 (commit
+330d3f4), each corner with the hand-off parasitics of its own RC and with
 the 5% derates applied. Earliest and latest cover every register and SRAM
 clock pin. The mean is taken over the flops, midway between early and
 late, and is what the port budgets count from.
@@ -216,17 +222,17 @@ late, and is what the port budgets count from.
 ==========  ===============  ========  =====  ======
 Clock       Corner           Earliest  Mean   Latest
 ==========  ===============  ========  =====  ======
-core_clk    slow_1p08V_125C  1.554     1.822  2.275
-core_clk    typ_1p20V_25C    1.002     1.184  1.545
-core_clk    fast_1p32V_m40C  0.680     0.823  1.126
-pclk        slow_1p08V_125C  0.436     0.470  0.506
-pclk        typ_1p20V_25C    0.272     0.295  0.319
-pclk        fast_1p32V_m40C  0.180     0.197  0.214
+core_clk    slow_1p08V_125C  1.534     1.737  2.005
+core_clk    typ_1p20V_25C    0.972     1.118  1.292
+core_clk    fast_1p32V_m40C  0.644     0.765  0.904
+pclk        slow_1p08V_125C  0.462     0.501  0.539
+pclk        typ_1p20V_25C    0.291     0.317  0.343
+pclk        fast_1p32V_m40C  0.192     0.211  0.229
 ==========  ===============  ========  =====  ======
 
 All figures are in ns. A chip flop clocked straight from the block's clock
-pin, with none of this delay, misses hold into the block by up to 1.03 ns
-at the slow corner (``scan_in[1]`` in the model check's wrapper).
+pin, with none of this delay, misses hold into the block by up to 0.97 ns
+at the slow corner (``ing_record[175]`` in the model check's wrapper).
 
 Both resets are asserted asynchronously and released through the block's
 own synchronizers. Their minimum lengths are given below, and the chip
@@ -335,18 +341,19 @@ kit's libraries, the netlist and its parasitics.
 ========  ============================================
 Clock     Reference register (clock pin)
 ========  ============================================
-core_clk  ``u_matcher.s3_image[53]$_DFF_P_/CLK``
-pclk      ``u_apb.ready_q$_DFFE_PN0P_/CLK``
+core_clk  ``u_ingress.s1_sv_image[75]$_DFF_P_/CLK``
+pclk      ``u_apb.wdata_q[5]$_DFFE_PP_/CLK``
 ========  ============================================
 
 Sign-off picks the register nearest the mean at each corner alone, so the
 port slacks of the two files may differ by the spread between the early
-and late arrivals of those registers. We allow 15 ps. With each corner at
-its own RC, the largest difference over both modes and all three corners
-was 12.1 ps (setup of ``dreq_desc`` at the fast corner) and the largest on
-hold 6.7 ps (``dreq_desc[10]`` at the typical corner). With all three
-corners at nominal RC, in release-02's hand-off, it had been 8.9 ps, under
-the 10 ps that we allowed then.
+and late arrivals of those registers. The hand-off's register is the one
+whose worst distance from each corner's mean is least. With each corner at
+its own RC the largest difference in release-03, over both modes and all
+three corners, was 10.7 ps (setup of ``dreq_desc`` at the typical corner)
+and 10.0 ps on hold, and we allow 15 ps. With all three corners at
+nominal RC, in release-02's hand-off, it had been 8.9 ps, under the 10 ps
+that we allowed then.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -385,15 +392,15 @@ and the false paths that the model holds. No model may read the hold
 slack of a port more than 10 ps better than the netlist does. Otherwise
 the worst setup and hold slack of every port path must agree within
 25 ps, half the hold uncertainty, so a model may be that much pessimistic
-on hold. The results on release-02's database, model minus netlist, are
+on hold. The results on release-03's database, model minus netlist, are
 given below.
 
 ===============  ============  ===========  ==========  ====================
 Corner           Port slacks   Worst setup  Worst hold  Most optimistic hold
 ===============  ============  ===========  ==========  ====================
-slow_1p08V_125C  1,056         -2.9 ps      -7.2 ps     +1.6 ps
-typ_1p20V_25C    1,056         -6.3 ps      -4.6 ps     +1.2 ps
-fast_1p32V_m40C  1,056         -1.8 ps      -1.7 ps     +0.6 ps
+slow_1p08V_125C  1,056         -3.2 ps      -7.3 ps     +1.7 ps
+typ_1p20V_25C    1,056         -2.0 ps      -3.5 ps     +1.5 ps
+fast_1p32V_m40C  1,056         -2.3 ps      -1.7 ps     +0.8 ps
 ===============  ============  ===========  ==========  ====================
 
 Release-02's check read the slow model's hold up to 18.3 ps better than

@@ -12,56 +12,65 @@ handed to the chip top as a hard macro.
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run release-02, drawn by `make picture`
-from its final DEF (west edge on the left): the nine SRAMs in three rows
-(grey), the logic cells (green) in the west column and the two bands
-between the SRAM rows, and Metal4 (orange) and Metal5 (purple) drawn
-see-through over them. The front end and sequence matcher sit in the upper
-band, the arithmetic and servo in the lower band. The west-to-east buses
-cross the block on Metal5 along the bands, and Metal4 runs north-south in
-the channels between the SRAMs. Fill, fill cells, Metal2, Metal3 and the
-supply grid are not drawn.
+The picture is the routed block of run release-03 (release 1.1), drawn by
+`make picture` from its final DEF (west edge on the left): the nine SRAMs
+in three rows (grey), the logic cells (green) in the west column and the
+two bands between the SRAM rows, and Metal4 (orange) and Metal5 (purple)
+drawn see-through over them. The front end and sequence matcher sit in
+the upper band, the arithmetic and servo in the lower band. The
+west-to-east buses cross the block on Metal5 along the bands, and Metal4
+runs north-south in the channels between the SRAMs. Fill, fill cells,
+Metal2, Metal3 and the supply grid are not drawn.
 
 ## Targets and results
 
-Figures come from run release-02: `make release SIGNOFF_FLAGS=--record`
-in a clean clone of commit 91f0d18 with an empty build folder and HOME,
+Figures come from run release-03: `make release SIGNOFF_FLAGS=--record`
+in a clean clone of commit 330d3f4 with an empty build folder and HOME,
 which rebuilt the block to GDS and the hand-off views, ran the whole
 sign-off (with `--record`), its density variant and the project's own
 checks, then the sign-off command's release bars, and last the fill timing
-estimate. The record is runs/release-02.rst, with excerpts in
-runs/release-02-report.txt, the fill timing table in
-runs/release-02-fill-timing.txt and the recorded figures in
-runs/signoff.csv.
+estimate. The record is runs/release-03.rst, with excerpts in
+runs/release-03-report.txt, the fill timing table in
+runs/release-03-fill-timing.txt, the power by group in
+runs/release-03-power.csv and the recorded figures in runs/signoff.csv.
+Release 1.0's figures (run release-02) stand beside them where release 1.1
+was held to them.
 
-| Target | Required | Measured | From |
-|---|---|---|---|
-| Throughput | 100 M records/s, one a cycle | 100 M records/s | bench workload run |
-| Delay_Req latency | constant, at most 6 cycles | 6 on every descriptor | bench, all runs |
-| Result latency | constant, at most 15 cycles | 15 on every result | bench, all runs |
-| Servo updates of one client | in arrival order, none lost | held, back to back too | bench backtoback and restart runs, pipeline model |
-| Setup, func, slow corner (5% OCV, 300 ps) | 0 ns or more | +0.512 ns | release-02 |
-| Hold, func and shift, fast corner | 0 ns or more | +0.026 ns | release-02 |
-| Hold, func, slow corner | 0 ns or more | +0.289 ns | release-02 |
-| Setup, shift, slow corner | 0 ns or more | +18.96 ns | release-02 |
-| Setup and fast hold with the fill (our estimate) | none stated | +0.350 ns and +0.056 ns | make fill-timing in release-02 |
-| Port register skew, core_clk | 500 ps or less | 153 ps | release-02 |
-| Clock pin slew, typical | 150 ps or less | 66 ps | release-02 |
-| Static IR drop per rail (block share) | 2% or less | 0.13% VDD, 0.13% VSS | release-02 |
-| Manufacturability rules on the routed database and the GDS | 0 violations | 0 | make mfg-check in release-02 |
-| DRC and LVS (IHP decks of a plain block, no waiver) | clean | clean | release-02 |
-| Metal density (the kit's density rules, variant pce-density) | in range | every layer the block draws in range; TopMetal2 is the chip's | release-02 |
-| Scan | 8 chains within 10% | 8 chains of 657 to 658 flops | release-02, make scan-shift |
-| Cells | about 30,000 | 29,450 synthesized (41,768 placed with buffers, fill aside) | release-02 |
-| Starting utilization | 50% per band | 50% per band at floorplan | specification, section Floorplan |
-| Outline | 1.5:1, fixed at RTL freeze | 2,630.88 x 1,753.92 um | release-02 |
-| RTL coverage | 90% of lines and branches | 99.4% and 99.4% | release-02 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (30 and 18 at the release bars, by the main bench alone) | release-02 |
-| Power (workload activity) | none stated | 49.9 mW | release-02 |
+| Target | Required | Release 1.1 | Release 1.0 | From |
+|---|---|---|---|---|
+| Throughput | 100 M records/s, one a cycle | 100 M records/s | same | bench workload run |
+| Delay_Req latency | constant, at most 6 cycles | 6 on every descriptor | same | bench, all runs |
+| Result latency | constant, at most 15 cycles | 15 on every result | same | bench, all runs |
+| Servo updates of one client | in arrival order, none lost | held, back to back too | same | bench backtoback and restart runs, pipeline model |
+| Setup, func, slow corner (5% OCV, 300 ps) | 0 ns or more, and no worse than release 1.0 | +0.773 ns | +0.512 ns | release-03 |
+| Hold, func and shift, fast corner | 0 ns or more, and no worse than release 1.0 | +0.086 ns | +0.026 ns | release-03 |
+| Hold, func, slow corner | no worse than release 1.0 | +0.307 ns | +0.289 ns | release-03 |
+| Setup, shift, slow corner | no worse than release 1.0 | +19.00 ns | +18.96 ns | release-03 |
+| core_clk skew over all 5,189 clock pins, slow corner, max RC | 0.25 ns or less | 0.209 ns | 0.501 ns | make clock-report in release-03 |
+| core_clk insertion, slow corner, max RC | no longer than release 1.0 | 1.797 to 2.006 ns | 1.761 to 2.262 ns | make clock-report in release-03 |
+| Port register skew, core_clk | 500 ps or less | 60 ps | 153 ps | release-03 |
+| Clock pin slew, typical | 150 ps or less | 72 ps | 66 ps | release-03 |
+| Hold buffers | 1,500 or fewer | 1,207 | 3,455 | make cell-causes in release-03 |
+| SRAM tie cells | 250 or fewer | 210 | 2,089 | make cell-causes in release-03 |
+| Placed standard cells (fill aside) | 38,000 or fewer | 37,469 | 41,768 | release-03 |
+| Static IR drop per rail (block share) | 2%, and no worse than release 1.0's 0.13% | 0.12% VDD, 0.18% VSS (not met, listed open) | 0.13%, 0.13% | release-03 |
+| Power (workload activity) | no higher than release 1.0 | 51.0 mW (not met, listed open) | 49.9 mW | release-03 |
+| Fill: limits and slack at sign-off's corner RC (our estimate) | no pin over a limit, slack positive | none over (closest 286 fF of 300 fF); setup +0.624 ns, fast hold +0.082 ns on sign-off's paths | nominal RC only | make fill-timing in release-03 |
+| Timing models against the netlist, hold | no model arc over 10 ps better | 1.7 ps at most | 18.3 ps (nominal RC) | make handoff in release-03 |
+| Pin order and pin shapes | those of release 1.0 | equal to interface/ | | make handoff in release-03 |
+| Manufacturability rules on the routed database and the GDS | 0 violations | 0 | 0 | make mfg-check in release-03 |
+| DRC and LVS (IHP decks of a plain block, no waiver) | clean | clean | clean | release-03 |
+| Metal density (the kit's density rules, variant pce-density) | in range | every layer the block draws in range; TopMetal2 is the chip's | same | release-03 |
+| Scan | 8 chains within 10% | 8 chains of 657 to 658 flops | same | release-03, make scan-shift |
+| Cells | about 30,000 | 29,450 synthesized | same | release-03 |
+| Starting utilization | 50% per band | 50% per band at floorplan | same | specification, section Floorplan |
+| Outline | 1.5:1, fixed at RTL freeze | 2,630.88 x 1,753.92 um | same | release-03 |
+| RTL coverage | 90% of lines and branches | 99.4% and 99.4% | same | release-03 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (29 and 18 by the main bench alone, which binds at the release bars) | 30 of 30, 20 of 20 | release-03 |
 
 ## Status
 
-The whole `signoff run signoff/pce.toml` of release-02 ended in
+The whole `signoff run signoff/pce.toml` of release-03 ended in
 
     SIGNOFF PASS pce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -76,19 +85,22 @@ with one listed item, rule/TM2.c, the kit's global TopMetal2 minimum of
 25%: TopMetal2 is the chip's layer, and the block draws none. Every other
 density rule passed. The project's own checks (`make own-checks`:
 manufacturability rules on the routed DEF and the merged GDS, four-state
-reset simulation, scan shift through every chain, clock skew, insertion
-and slew) passed on the routed database.
+reset simulation, scan shift through every chain, and the clock report,
+which now fails over 0.25 ns of core_clk skew or 2.262 ns of insertion at
+the slow corner's max RC) passed on the routed database.
 
 The release bars (`signoff run signoff/pce.toml --release`, the second
 step of `make release`) on the same build ended in
 
     SIGNOFF PASS pce: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Sign-off now times the cells with the kit's installed Liberty views, the
-ones that synthesis, the layout flow and the hand-off models use. Run
-release-1.0 was judged with the place-and-route platform's older copy,
-which read setup 0.360 ns and fast hold 0.038 ns better on the same
-layout.
+(record 18 of 18 items passed against runs/signoff.csv).
+
+Two targets of release 1.1 are not met and stand in signoff/pending under
+keys of their own: the power on the sign-off workload, 51.0 mW against
+release 1.0's 49.9 mW, and the static drop on VSS, 0.18% against 0.13%
+(section Release 1.1). Neither is a limit of the specification: the
+sign-off's power and IR checks passed.
 
 The RTL was frozen for the outline at commit bea73f5. It has since changed
 only for review cases 19 to 21 (restart requests and Delay_Req IDs), with
@@ -105,32 +117,32 @@ Notes that a reader should know:
 - The SRAM timing comes from the kit's Liberty views. The fast views are
   characterized at -55 C, the nearest that the kit has to -40 C.
 - The manufacturability check lets the router's taper of the double-width
-  clock trunk stand where it lies over the pin that the wire enters (17
-  such pieces in release-02), because the router narrows a wire over the
-  whole length of its target pin. Everywhere else the trunk is at double
-  width on Metal4 and Metal5, and no trunk wire runs more than 0.96 um off
-  them.
+  clock trunk stand where it lies over the pin that the wire enters,
+  because the router narrows a wire over the whole length of its target
+  pin. Everywhere else the trunk is at double width on Metal4 and Metal5,
+  and no trunk wire runs more than 1.0 um off them.
+- The routed repairs, the hand-off parasitics and the clock report time
+  the extraction that sign-off makes (OpenROAD's extractor with the kit's
+  rules and cut resistances), because the router's own extraction read the
+  clock tree faster (tools/README.rst).
 - The block's metal fill is in the GDS only, and sign-off extracts the
   database without it. `make fill-timing` is our own estimate of its
-  effect, with the fill taken as grounded: on sign-off's worst paths setup
-  falls by 0.162 ns to +0.350 ns and fast hold rises to +0.056 ns. One
-  net, `u_vclock.s8_path_sum[5]`, would come about 14 fF over its driver's
-  capacitance limit at the slow corner's max RC with grounded fill
-  (runs/release-02.rst). The Metal5 strips sit exactly at the kit's
+  effect at sign-off's corner RC, with the fill taken as grounded
+  (runs/release-03.rst). The Metal5 strips sit exactly at the kit's
   wide-metal spacing to a 0.20 um chip wire on each reserved track
   (doc/integration.rst, section Fill and density).
-- The hand-off SPEF and timing models are at nominal RC. Sign-off times
-  the slow corner at the capacitance times 1.12 and the fast at 0.88.
+- The hand-off SDC names one reference register for all three corners.
+  With each corner at its own RC, its port slacks differ from the block's
+  by up to 10.7 ps, and the hand-off check allows 15 ps
+  (doc/integration.rst, section Constraints).
 - The `cells` entry of the specification's limits (60,000) is a ceiling
   at twice the 30,000-cell estimate, because synthesis settings alone can
   move a count by about half. The design is sized against the estimate.
 - The power-saving bench (tb/pce_power_tb.sv) checks every memory and
   clock-gate enable against the specification in every cycle. It counts
   for coverage and mutants only; the sign-off command runs neither it at a
-  release nor on the netlists. At the release bars of release-02, by the
-  main bench alone, 30 of 30 and 18 of 20 mutants are caught, with 7 and 23
-  set aside by rule. The two survivors (97 and 104) and mutant 7 change
-  only a power-saving enable that no port can see (runs/release-1.0.rst).
+  release nor on the netlists. By the main bench alone 29 of 30 and 18 of
+  20 mutants are caught in release-03, with mutant 23 set aside by rule.
 
 ## Release 1.0
 
@@ -142,7 +154,7 @@ chip's TopMetal2 as its one listed item. An earlier attempt, run
 release-1.0 at commit 342482d, ran the density rules inside the sign-off
 and so ended in SIGNOFF OPEN and its release bars in SIGNOFF FAIL on that
 item (runs/release-1.0.rst). `make handoff` built these views from the
-final database of release-02, and they are what goes to the chip top:
+final database of release-02, and they went to the chip top:
 
 | View | File | Size |
 |---|---|---|
@@ -171,6 +183,91 @@ What stays open or assumed:
 - The hand-off SPEF and timing models are at nominal RC.
 - The timing models read up to 18.3 ps of hold better than the netlist on
   the long input nets (doc/integration.rst, section Timing models).
+
+## Release 1.1
+
+Release 1.1 is run release-03 at commit 330d3f4 (`make release
+SIGNOFF_FLAGS=--record` from a clean clone, an empty build folder and an
+empty HOME; runs/release-03.rst). Its sign-off and its release bars both
+ended in SIGNOFF PASS, its density variant in SIGNOFF PARTIAL with the
+chip's TopMetal2 as its one listed item, and the own checks passed. It
+recovers the same block: the RTL, outline, macro places and orientations,
+pin order and pin shapes, supply grid and feed points, constraints and
+locked limits are those of release 1.0. What changed:
+
+- Clock tree. Gates whose registers span more than 400 um are copied,
+  so the double-width trunk on Metal4 and Metal5 reaches 265 gate inputs,
+  and after routing the tree is balanced on sign-off's parasitics at max
+  RC. core_clk skew over all 5,189 clock pins at the slow corner went from
+  0.501 to 0.209 ns, and the latest insertion from 2.262 to 2.006 ns.
+- Hold. Scan chains are reordered leaf by leaf once the tree stands (4,027
+  of 5,175 shift paths within one clock buffer), and hold is repaired on
+  sign-off's parasitics. Hold buffers fell from 3,455 to 1,207.
+- Ties. Each SRAM's tied pins share tie cells in runs of up to 16 along
+  its pin edge: 210 tie cells for 2,089 pins, against one each.
+- Cells. 37,469 placed standard cells (fill aside), against 41,768. The
+  placer no longer buffers on its own.
+- Hand-off. The slow and fast timing models and parasitics are at max and
+  min RC, typical at nominal, extracted as sign-off extracts. The models
+  read no hold more than 1.7 ps better than the netlist (18.3 ps in
+  release 1.0). make handoff fails where the pin order or the abstract's
+  pin shapes differ from interface/, release 1.0's record.
+- Fill. make fill-timing works at sign-off's corner RC and fails on any pin
+  over its limit or a negative slack. With the fill in, no pin is over;
+  the closest load is 286 fF of 300 fF at the slow corner, and on
+  sign-off's worst paths setup is estimated at +0.624 ns and fast hold at
+  +0.082 ns (runs/release-03-fill-timing.txt).
+
+| Figure | Release 1.0 (release-02) | Release 1.1 (release-03) |
+|---|---|---|
+| Setup, func, slow corner | +0.512 ns | +0.773 ns |
+| Hold, fast corner | +0.026 ns | +0.086 ns |
+| Hold, func, slow corner | +0.289 ns | +0.307 ns |
+| Setup, shift, slow corner | +18.964 ns | +19.004 ns |
+| core_clk skew over all clock pins, slow, max RC | 0.501 ns | 0.209 ns |
+| Insertion, slow, max RC | 1.761 to 2.262 ns | 1.797 to 2.006 ns |
+| Hold buffers | 3,455 | 1,207 |
+| SRAM tie cells | 2,089 | 210 |
+| Placed standard cells | 41,768 | 37,469 |
+| Cell area | 667,618 um2 | 638,469 um2 |
+| Power | 49.9 mW | 51.0 mW |
+| Static drop, VDD and VSS | 0.13%, 0.13% | 0.12%, 0.18% |
+
+The hand-off views of release 1.1, built by `make handoff` from the final
+database of release-03:
+
+| View | File | Size |
+|---|---|---|
+| Layout, with the block's fill | gds/pce_top.gds | 104,067,498 bytes |
+| Abstract | lef/pce_top.lef | 278,584 bytes |
+| Timing model, slow, max RC | lib/pce_top_slow_1p08V_125C.lib | 1,731,826 bytes |
+| Timing model, typical, nominal RC | lib/pce_top_typ_1p20V_25C.lib | 1,731,693 bytes |
+| Timing model, fast, min RC | lib/pce_top_fast_1p32V_m40C.lib | 1,744,721 bytes |
+| Netlist | netlist/pce_top.v | 4,660,627 bytes |
+| Netlist with supplies | netlist/pce_top.pg.v | 11,804,829 bytes |
+| Parasitics, slow, max RC | spef/pce_top_slow_1p08V_125C.spef | 45,091,609 bytes |
+| Parasitics, typical, nominal RC | spef/pce_top_typ_1p20V_25C.spef | 45,091,606 bytes |
+| Parasitics, fast, min RC | spef/pce_top_fast_1p32V_m40C.spef | 45,091,609 bytes |
+| Constraints | sdc/func.sdc, sdc/shift.sdc, sdc/budgets.txt | 5,481, 2,900 and 1,477 bytes |
+| Pin order | pin_order.csv | 32,138 bytes, equal to release 1.0's |
+
+What stays open or assumed:
+
+- Power, 51.0 mW against release 1.0's 49.9 mW. The balanced tree costs
+  it: the 194 gate copies take 0.55 mW, and clock tree and gates together
+  7.63 mW against 6.78. Three attempts missed it (signoff/pending).
+- The static drop on VSS, 0.18% against 0.13%, at a cluster of clock cells
+  in the west column (a trunk buffer, a gate copy's first buffer and a
+  leaf buffer on one rail near x = 145, y = 1,077 um). It was found in
+  this run, and no fix has been tried yet.
+- The kit's global TopMetal2 density (TM2.c) is the chip's to meet.
+- The IR drop rests on the assumed TopMetal2 strap positions of
+  doc/integration.rst.
+- The SRAMs' fast view is the kit's -55 C characterization.
+- The fill's effect on timing is our grounded-fill estimate, not a
+  sign-off figure.
+- The hand-off SDC differs from the block's by up to 10.7 ps of port
+  slack at the typical corner.
 
 ## Verification
 
@@ -204,7 +301,8 @@ the reference model's checks, the manufacturability rule tests, the flow
 through global placement with its constraint, macro and supply checks,
 the equivalence of the placed netlist with the RTL, the check of the
 sign-off feed points against the grid, the early sign-off on the placed
-DEF, and the floorplan and scan check.
+DEF, the floorplan and scan check, and the bad-input tests of the clock
+report's limits and of the power grouping.
 
 | Target | What it does |
 |---|---|
@@ -219,6 +317,9 @@ DEF, and the floorplan and scan check.
 | `make fill-timing` | our estimate of the fill's effect on timing, on the final database |
 | `make picture` | the layout picture from the final DEF |
 | `make cell-causes` | the cells that each stage added, by cause |
+| `make clock-report` | clock latency, skew over all clock pins and slew in both modes at every corner, with the skew and insertion limits |
+| `make power-groups POWER_RUN=NAME` | the sign-off power check's instance table grouped by cause |
+| `make handoff-record HANDOFF_RECORD_COMMIT=SHA` | writes interface/ from the views that `make handoff` built |
 
 `build/` may be a link to a scratch folder. Every stage saves its
 database under `build/flow/<stage>/` and reruns only when the content of
