@@ -31,6 +31,39 @@ export TRUNK_GATE_ROWS = 8.0
 export TRUNK_GATE_SHIFT = 4.8
 export TRUNK_BUFFER_SMALL = sg13g2_buf_1 sg13g2_buf_2
 export TRUNK_BUFFER_MIN = sg13g2_buf_4
+# SUPPLY SPREAD
+# With SUPPLY_SPREAD at routed, cells on the routed database move off the
+# rails whose static drop estimate (rails and stacks only, by
+# flow/supply_spread.py) is over the budget, before the tree is balanced;
+# none leaves them. The budget is in mV of the estimate, which read 1.0 mV
+# where sign-off's static drop on release-03 read 1.52 mV at most, under
+# the 0.13% of 1.2 V (1.56 mV) that the release keeps. A flop's and another
+# cell's power are release-03's means at the sign-off workload (17.5 mW
+# over 5,263 flops, 8.1 mW over 29,660 cells); a clock cell's is the
+# timer's on sign-off's parasitics, scaled by the 1.42 by which sign-off's
+# clock power exceeded it on release-03. Flops and logic move up to the
+# rows and the reach given, in um, unless their setup slack is under the
+# room, in ns. Other clock cells stay, but one of the wide current, in uA,
+# such as a trunk buffer, moves within the wide rows and reach off a rail
+# whose estimate is over the wide budget, in mV: each such move changes the
+# tree. A place's present drop is read over the window, in um along its
+# rails.
+export SUPPLY_SPREAD = none
+export SUPPLY_RAIL_BUDGET = 1.0
+export SUPPLY_POWER_VOLTS = 1.2
+export SUPPLY_FLOP_POWER = 3.33
+export SUPPLY_LOGIC_POWER = 0.27
+export SUPPLY_CLOCK_SCALE = 1.42
+export SUPPLY_SPREAD_ROWS = 6
+export SUPPLY_SPREAD_REACH = 30
+export SUPPLY_SPREAD_WINDOW = 30
+export SUPPLY_SPREAD_MOVES = 3000
+export SUPPLY_WIDE_CURRENT = 10
+export SUPPLY_WIDE_ROWS = 3
+export SUPPLY_WIDE_REACH = 100
+export SUPPLY_WIDE_BUDGET = 1.5
+export SUPPLY_SLACK_ROOM = 1.0
+export SUPPLY_SPREAD_PYTHON = $(or $(PYTHON_EXE),python3)
 export SETUP_MARGIN = 0.0
 # Release 1.0 kept 0.512 ns of setup at sign-off. The routed repair, which
 # times sign-off's parasitics, aims at 0.53 ns, so that the rerouting after
@@ -72,7 +105,7 @@ export RC_EXTRACT_RUN = openroad -threads $(FLOW_THREADS) -no_splash -exit
 export RC_CORNER_SCALES = slow 1.12 fast 0.88
 # After routing, gates whose earliest clock pin is more than the window
 # before the latest pin get clock buffers of about the step's delay each.
-export CLOCK_BALANCE_ROUNDS = 3
+export CLOCK_BALANCE_ROUNDS = 5
 export CLOCK_BALANCE_WINDOW = 0.17
 export CLOCK_BALANCE_STEP = 0.08
 export CLOCK_BALANCE_BUFFER = sg13g2_buf_4
@@ -105,7 +138,10 @@ BACKEND_SETTINGS = $(CORE_CLOCK_PORT) $(CONSTANT_PORTS) $(CLOCK_TRUNK_BUFFER) $(
   $(RC_EXTRACT_RUN) $(RC_CORNER_SCALES) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_BALANCE_WINDOW) $(CLOCK_BALANCE_STEP) \
   $(CLOCK_BALANCE_BUFFER) $(ROUTED_REPAIR_ROUNDS) $(PLACED_HOLD_MARGIN) $(SLOW_HOLD_FLOOR) \
   $(SLOW_HOLD_SETUP_ROOM) $(SLOW_HOLD_BUFFER) $(SHIFT_SETUP_FLOOR) $(SHIFT_SPLIT_BUFFER) \
-  $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN)
+  $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) \
+  $(SUPPLY_SPREAD) $(SUPPLY_RAIL_BUDGET) $(SUPPLY_POWER_VOLTS) $(SUPPLY_FLOP_POWER) $(SUPPLY_LOGIC_POWER) $(SUPPLY_CLOCK_SCALE) \
+  $(SUPPLY_SPREAD_ROWS) $(SUPPLY_SPREAD_REACH) $(SUPPLY_SPREAD_WINDOW) $(SUPPLY_SPREAD_MOVES) \
+  $(SUPPLY_WIDE_CURRENT) $(SUPPLY_WIDE_ROWS) $(SUPPLY_WIDE_REACH) $(SUPPLY_WIDE_BUDGET) $(SUPPLY_SLACK_ROOM)
 
 BACKEND_RUN = FUNC_SDC=$(FUNC_SDC) $(ROUTER_RUN)
 BACKEND_SCRIPTS = flow/common.tcl flow/backend.mk tools/backend.mk $(BACKEND_TOOL_PROCS)
@@ -129,7 +165,8 @@ cts: $(CTS_DIR)/cts.odb
 ROUTE_DIR = $(FLOW_BUILD)/route
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb $(FLOW_BUILD)/mfg.sha $(FUNC_SDC) $(SHIFT_SDC) \
-    flow/route.tcl flow/extract.tcl flow/antenna_check.tcl flow/trunk_access.py mfg/check_rules.py $(BACKEND_SCRIPTS) FORCE
+    flow/route.tcl flow/supply_spread.tcl flow/supply_spread.py flow/extract.tcl flow/antenna_check.tcl \
+    flow/trunk_access.py mfg/check_rules.py $(BACKEND_SCRIPTS) FORCE
 	$(call hash_inputs,$(BACKEND_SETTINGS))
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha

@@ -178,14 +178,85 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# SUPPLY SPREAD
+# A rail reaches the straps through a single cut on each layer at each strap
+# of its supply, so the stacks, not the straps, set most of the static drop,
+# and the rails beside the macros, which end short of a strap, have the
+# fewest stacks. With SUPPLY_SPREAD at routed, on the routed database,
+# flops and logic move off the rails whose estimate is over the budget into
+# free places a few rows away, and so do the clock cells of the wide
+# current, such as trunk buffers, which may go further. A clock cell's power
+# is read on sign-off's parasitics here. The moved cells' nets are routed
+# again before the tree is balanced and the timing repaired.
+if {$::env(SUPPLY_SPREAD) eq "routed"} {
+  source flow/supply_spread.tcl
+  signoff_parasitics supply
+  set_scene func_slow
+  global_route -start_incremental
+  set spread [supply_spread $::env(STAGE_DIR) routed {F L W} $::env(SUPPLY_RAIL_BUDGET) {} 0]
+  set moves [open $::env(STAGE_DIR)/supply_routed_moves.txt]
+  while {[gets $moves line] >= 0} {
+    foreach iterm [[$block findInst [lindex $line 0]] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  close $moves
+  detailed_placement
+  check_placement
+  global_connect
+  global_route -end_incremental
+  route_details
+  puts "route: $spread cells moved for the supply"
+}
+
 # CLOCK BALANCE
 # The tree builder balances the gates' trees on estimated wires, and the
 # routed tree at the slow corner comes out some 0.3 ns wider. Each round
 # measures the late arrival at every clock pin of core_clk, and every gate
 # whose earliest pin lies more than CLOCK_BALANCE_WINDOW before the latest
 # pin of the clock gets clock buffers after its output, about one for each
-# CLOCK_BALANCE_STEP that it lacks, as long as its own latest pin stays
-# inside the clock's latest. The buffers stand beside the gate.
+# step that it lacks, as long as its own latest pin stays inside the
+# clock's latest. The buffers stand beside the gate. A buffer's delay
+# depends on the tree that it drives: the first round takes
+# CLOCK_BALANCE_STEP for it, and later rounds take what the gate's own
+# buffers added, each. A gate that a round carried more than half a step
+# past the first round's latest pin loses buffers again, the one at its
+# output first; one left less than half a step past it stays, and the
+# others are balanced against its latest pin.
+proc remove_balance_buffer {gate} {
+  set gclk [[$gate findITerm GCLK] getNet]
+  set buffer ""
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_balance* [[$iterm getInst] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    error "no balance buffer at the output of [$gate getName]"
+  }
+  set out_net [[$buffer findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach net [list $gclk $out_net] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $gclk
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out_net
+}
+
 set balance [open $::env(STAGE_DIR)/balance.rpt w]
 set gates {}
 foreach inst [$block getInsts] {
@@ -195,6 +266,10 @@ foreach inst [$block getInsts] {
   }
 }
 set added 0
+set removed 0
+set held [dict create]
+set steps [dict create]
+set last [dict create]
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   signoff_parasitics balance_$round
   set_scene func_slow
@@ -214,21 +289,63 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   if {$round == 1} {
     set aim $latest
   }
+  # What each buffer of the last round added to its gate's earliest pin.
+  dict for {gate change} $last {
+    lassign $change early_before count
+    set step [expr {([lindex [dict get $spans $gate] 0] - $early_before) / $count}]
+    dict set steps $gate [expr {max($step, $::env(CLOCK_BALANCE_STEP) / 2.0)}]
+  }
+  set last [dict create]
   set moves {}
+  set removals {}
+  set step_of [dict create]
+  set kept_latest $aim
   dict for {gate span} $spans {
     lassign $span early late
-    set wanted [expr {$aim - $::env(CLOCK_BALANCE_WINDOW) - $early}]
-    set room [expr {$aim - $late}]
-    set buffers [expr {min(int($wanted / $::env(CLOCK_BALANCE_STEP) + 0.5), int($room / $::env(CLOCK_BALANCE_STEP)))}]
-    if {$wanted > 0 && $buffers > 0} {
-      lappend moves $gate $buffers
-      puts $balance [format "  %-48s %.3f to %.3f ns, %d buffers" [$gate getName] $early $late $buffers]
+    dict set step_of $gate [expr {[dict exists $steps $gate] ? [dict get $steps $gate] : $::env(CLOCK_BALANCE_STEP)}]
+    set step [dict get $step_of $gate]
+    set own [expr {[dict exists $held $gate] ? [dict get $held $gate] : 0}]
+    set count [expr {min(int(ceil(($late - $aim) / $step - 0.5)), $own)}]
+    if {$own > 0 && $late > $aim + $step / 2.0 && $count > 0} {
+      lappend removals $gate $count
+      puts $balance [format "  %-48s %.3f to %.3f ns, %d buffers off (%.3f ns each)" [$gate getName] \
+        $early $late $count $step]
+    } else {
+      set kept_latest [expr {max($kept_latest, $late)}]
     }
   }
-  if {$moves eq {}} {
+  # A gate left less than half a step past the aim stays, and the others
+  # are balanced against its latest pin.
+  if {$kept_latest > $aim} {
+    puts $balance [format "  aim %.3f ns, the latest pin that stays" $kept_latest]
+  }
+  dict for {gate span} $spans {
+    lassign $span early late
+    if {[dict exists $removals $gate]} {
+      continue
+    }
+    set step [dict get $step_of $gate]
+    set wanted [expr {$kept_latest - $::env(CLOCK_BALANCE_WINDOW) - $early}]
+    set room [expr {$kept_latest - $late}]
+    set buffers [expr {min(int($wanted / $step + 0.5), int($room / $step))}]
+    if {$wanted > 0 && $buffers > 0} {
+      lappend moves $gate $buffers
+      dict set last $gate [list $early $buffers]
+      puts $balance [format "  %-48s %.3f to %.3f ns, %d buffers (%.3f ns each)" [$gate getName] \
+        $early $late $buffers $step]
+    }
+  }
+  if {$moves eq {} && $removals eq {}} {
     break
   }
   global_route -start_incremental
+  foreach {gate count} $removals {
+    for {set index 0} {$index < $count} {incr index} {
+      remove_balance_buffer $gate
+      dict incr held $gate -1
+      incr removed
+    }
+  }
   foreach {gate buffers} $moves {
     set box [$gate getBBox]
     for {set index 0} {$index < $buffers} {incr index} {
@@ -244,6 +361,7 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
           odb::dbWire_destroy [[$iterm getNet] getWire]
         }
       }
+      dict incr held $gate
       incr added
     }
   }
@@ -253,9 +371,9 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   global_route -end_incremental
   route_details
 }
-puts $balance "$added balance buffers"
+puts $balance "$added balance buffers added, $removed taken off again"
 close $balance
-puts "route: $added clock balance buffers"
+puts "route: [expr {$added - $removed}] clock balance buffers"
 
 # TIMING ON SIGN-OFF PARASITICS
 # Setup, hold and the slew and load limits are repaired on sign-off's
