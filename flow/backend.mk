@@ -48,7 +48,7 @@ export TRUNK_BUFFER_MIN = sg13g2_buf_4
 # whose estimate is over the wide budget, in mV: each such move changes the
 # tree. A place's present drop is read over the window, in um along its
 # rails.
-export SUPPLY_SPREAD = none
+export SUPPLY_SPREAD = routed
 export SUPPLY_RAIL_BUDGET = 1.0
 export SUPPLY_POWER_VOLTS = 1.2
 export SUPPLY_FLOP_POWER = 3.33
