@@ -55,10 +55,10 @@ HANDOFF_PCLK_PORTS = apb_sel apb_wdata[0] apb_ready apb_rdata[31]
 # Largest difference in port slack allowed between the hand-off SDC and the
 # block's own, and between a timing model and the netlist it stands for.
 # The hand-off SDC names one reference register for all corners, the one
-# whose worst distance from each corner's mean is least, where the sign-off
-# SDC procedure picks the register nearest the mean at each corner alone.
-# With each corner at its own RC the two picks lie up to 10.7 ps apart at
-# the typical corner (release 1.1's layout), so the files may differ by
+# whose largest distance from each corner's own pick is least, where the
+# sign-off SDC procedure picks the register nearest the mean at each corner
+# alone. With each corner at its own RC the two picks lay up to 10.7 ps
+# apart at the typical corner in release-03, so the files may differ by
 # that much. A model may read hold no more than the hold bar better than
 # the netlist.
 HANDOFF_SDC_TOLERANCE = 0.015
@@ -159,18 +159,28 @@ $(HANDOFF_DIR)/gds.txt: $(HANDOFF_PIN_ORDER) $(HANDOFF_STAMP) flow/handoff.py
 	@cat $@
 
 # CONSTRAINTS
-# The reference session loads all three corners and reads the block's own
-# SDC, whose sign-off procedure then names the register nearest the mean clock arrival
-# at every corner. The hand-off SDC names that register outright.
-HANDOFF_CORNER_LIBS = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))")
+# A reference session at each corner alone reads the block's own SDC, whose
+# sign-off procedure names the register nearest the mean clock arrival at
+# that corner, and lists every register's arrival. flow/handoff.py then
+# takes the register whose largest distance from the corners' picks is
+# least, and the hand-off SDC names that register outright.
+define handoff_reference_session
+$(HANDOFF_DIR)/run/reference_$(1)_$(2).log: constraints/$(1).sdc $(call handoff_spef,$(2)) $(HANDOFF_NETLIST) \
+    $(HANDOFF_TIMER_SCRIPTS)
+	@mkdir -p $$(@D)
+	HANDOFF_TASK=reference HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" \
+	  HANDOFF_SPEF=$(call handoff_spef,$(2)) HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SDC=$$< HANDOFF_OUTPUT=$$@ \
+	  $(HANDOFF_TIMER) flow/handoff_sta.tcl > $$@ 2>&1 || { cat $$@; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_reference_session,$(mode),$(corner)))))
 
-HANDOFF_CORNER_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(call handoff_spef,$(corner)))
-
-$(HANDOFF_DIR)/run/reference_%.log: constraints/%.sdc $(HANDOFF_SPEFS) $(HANDOFF_NETLIST) $(HANDOFF_TIMER_SCRIPTS)
-	@mkdir -p $(@D)
-	HANDOFF_TASK=reference HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_CORNER_LIBS) $(HANDOFF_CORNER_SPEFS) \
-	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SDC=$< HANDOFF_OUTPUT=$@ \
-	  $(HANDOFF_TIMER) flow/handoff_sta.tcl > $@ 2>&1 || { cat $@; exit 1; }
+$(HANDOFF_DIR)/run/reference_%.log: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/run/reference_%_$(corner).log) \
+    flow/handoff.py
+	$(PYTHON) flow/handoff.py reference \
+	  $(foreach corner,$(HANDOFF_CORNERS),--session $(corner)=$(HANDOFF_DIR)/run/reference_$*_$(corner).log) \
+	  --output $@ > $@.txt || { cat $@.txt; exit 1; }
+	@cat $@.txt
 
 $(HANDOFF_SDC) $(HANDOFF_DIR)/sdc/budgets.txt $(HANDOFF_MODEL_SDC) &: \
     $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc $(HANDOFF_DIR)/run/reference_$(mode).log) flow/handoff.py

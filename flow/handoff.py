@@ -476,6 +476,63 @@ def read_references(path):
     return session["reference"], session["mean"]
 
 
+def choose_references(args):
+    """One reference register of each clock for all corners, from one session a corner.
+
+    Sign-off's SDC procedure takes, at each corner alone, the register
+    nearest the mean arrival. The hand-off SDC names one register for every
+    corner, so its port delays differ from the block's by that register's
+    distance from each corner's pick, in its late arrival on setup and its
+    early arrival on hold. The register chosen is the one whose largest
+    such distance is least.
+    """
+    sessions = {}
+    for entry in args.session:
+        corner, path = entry.split("=", 1)
+        session = read_session(path)
+        failures = session_failures(session, slacks=False)
+        if failures:
+            for failure in failures[:20]:
+                print(f"FAIL {failure}")
+            raise SystemExit(f"reference session {path} failed")
+        sessions[corner] = session
+    clocks = None
+    for corner, session in sessions.items():
+        found = {clock for clock, at in session["pick"] if at == corner}
+        if not found:
+            raise SystemExit(f"reference session of {corner} picks no register")
+        clocks = found if clocks is None else clocks & found
+        if found != clocks:
+            raise SystemExit(f"reference sessions name different clocks: {sorted(found ^ clocks)}")
+    lines = []
+    for clock in sorted(clocks):
+        arrivals = {corner: session["arrival"].get((clock, corner), {}) for corner, session in sessions.items()}
+        picks = {corner: session["pick"][(clock, corner)] for corner, session in sessions.items()}
+        for corner, pin in picks.items():
+            if pin not in arrivals[corner]:
+                raise SystemExit(f"{clock} at {corner}: the picked register {pin} has no arrival")
+        pins = set.intersection(*(set(found) for found in arrivals.values()))
+        if not pins:
+            raise SystemExit(f"{clock}: no register clock pin has an arrival at every corner")
+        # Setup reads the reference's late arrival and hold its early one.
+        def distance(pin):
+            return max(abs(arrivals[corner][pin][edge] - arrivals[corner][picks[corner]][edge])
+                       for corner in arrivals for edge in (0, 1))
+        chosen = min(sorted(pins), key=distance)
+        lines.append(f"handoff: reference {clock} {chosen}")
+        for corner, session in sessions.items():
+            if clock not in session["mean"] or corner not in session["mean"][clock]:
+                raise SystemExit(f"{clock} at {corner}: no mean arrival")
+            lines.append(f"handoff: mean {clock} {corner} {session['mean'][clock][corner]:.4f}")
+        print(f"reference {clock}: {chosen}, {len(pins)} registers, largest distance from a corner's pick "
+              f"{distance(chosen) * 1000:.1f} ps")
+    lines.append("handoff: read sdc " + " ".join(sorted({entry for session in sessions.values()
+                                                          for entry in session["read"] if entry.startswith("sdc ")})))
+    lines.append("handoff: done")
+    Path(args.output).write_text("\n".join(lines) + "\n")
+    return 0
+
+
 def standalone_sdc(text, references, name):
     """The block's SDC with the sign-off SDC procedure's words written out.
 
@@ -623,7 +680,7 @@ def write_corner_spef(args):
 def read_session(path):
     """What a session of flow/handoff_sta.tcl printed. A line it doesn't know is kept as unparsed."""
     session = {"errors": [], "setup": [], "slack": {}, "latency": {}, "reference": {}, "mean": {},
-               "read": [], "done": False, "unparsed": []}
+               "pick": {}, "arrival": {}, "read": [], "done": False, "unparsed": []}
     with open(path) as log:
         for line in log:
             line = line.rstrip("\n")
@@ -647,6 +704,10 @@ def read_session(path):
                                                "latest": float(rest[6])}
             elif kind == "reference" and len(rest) == 2:
                 session["reference"][rest[0]] = rest[1]
+            elif kind == "pick" and len(rest) == 3:
+                session["pick"][(rest[0], rest[1])] = rest[2]
+            elif kind == "arrival" and len(rest) == 5 and all(re.fullmatch(r"-?\d+\.\d+", word) for word in rest[3:]):
+                session["arrival"].setdefault((rest[0], rest[1]), {})[rest[2]] = (float(rest[3]), float(rest[4]))
             elif kind == "mean" and len(rest) == 3 and re.fullmatch(r"-?\d+\.\d+", rest[2]):
                 session["mean"].setdefault(rest[0], {})[rest[1]] = float(rest[2])
             elif kind == "done" and not rest:
@@ -1179,6 +1240,11 @@ def main():
     model.add_argument("--hold-bar", type=float, required=True, help="ns, hold slack of the model over the netlist's")
     model.add_argument("--label", required=True)
     model.set_defaults(run=check_model)
+
+    reference = commands.add_parser("reference")
+    reference.add_argument("--session", action="append", required=True, help="CORNER=LOG")
+    reference.add_argument("--output", required=True)
+    reference.set_defaults(run=choose_references)
 
     corners = commands.add_parser("corners")
     corners.add_argument("--lib", action="append", required=True, help="CORNER=FILE")

@@ -5,21 +5,12 @@ proc report_line {args} {
 }
 
 # LIBRARIES
-# The reference session loads every corner at once, so that one register
-# serves as reference at all of them. Every other session loads one corner.
-if {$task eq "reference"} {
-  define_corners {*}$::env(HANDOFF_CORNERS)
-  foreach corner $::env(HANDOFF_CORNERS) {
-    foreach lib $::env(HANDOFF_LIBS_$corner) {
-      read_liberty -corner $corner $lib
-      report_line read liberty $corner $lib
-    }
-  }
-} else {
-  foreach lib $::env(HANDOFF_LIBS) {
-    read_liberty $lib
-    report_line read liberty $lib
-  }
+# Every session loads one corner. With several corners in one session the
+# clock arrivals of one corner took another's in part, so the reference
+# register is chosen from one session a corner.
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+  report_line read liberty $lib
 }
 
 # NETLIST AND PARASITICS
@@ -42,15 +33,8 @@ if {$task eq "wrapper"} {
   read_verilog $::env(HANDOFF_NETLIST)
   link_design $::env(DESIGN_TOP)
   report_line read netlist $::env(HANDOFF_NETLIST)
-  if {$task eq "reference"} {
-    foreach corner $::env(HANDOFF_CORNERS) {
-      read_spef -corner $corner $::env(HANDOFF_SPEF_$corner)
-      report_line read parasitics $corner $::env(HANDOFF_SPEF_$corner)
-    }
-  } else {
-    read_spef $::env(HANDOFF_SPEF)
-    report_line read parasitics $::env(HANDOFF_SPEF)
-  }
+  read_spef $::env(HANDOFF_SPEF)
+  report_line read parasitics $::env(HANDOFF_SPEF)
 }
 
 # CONSTRAINTS
@@ -77,7 +61,12 @@ if {[catch {read_sdc $::env(HANDOFF_SDC)} message]} {
 }
 
 # REFERENCE REGISTERS
+# At this session's corner: the register that the sign-off SDC procedure
+# picks, the mean arrival, and the early and late rising arrival at every
+# register clock pin of the clock, from which flow/handoff.py picks one register for
+# all corners.
 if {$task eq "reference"} {
+  set corner $::env(HANDOFF_CORNER)
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set words [at_mean_arrival $name]
@@ -85,9 +74,18 @@ if {$task eq "reference"} {
       report_line sdc-error at_mean_arrival $name gave $words
       continue
     }
-    report_line reference $name [get_full_name [lindex $words 3]]
-    foreach corner $::env(HANDOFF_CORNERS) {
-      report_line mean $name $corner [format %.4f [mean_clock_arrival $name $corner]]
+    report_line pick $name $corner [get_full_name [lindex $words 3]]
+    report_line mean $name $corner [format %.4f [mean_clock_arrival $name]]
+    set pins [all_registers -clock $name -clock_pins]
+    if {[lsearch -exact [lmap pin $pins {get_full_name $pin}] [get_full_name [lindex $words 3]]] < 0} {
+      lappend pins [lindex $words 3]
+    }
+    foreach pin $pins {
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {[string is double -strict $late] && [string is double -strict $early]} {
+        report_line arrival $name $corner [get_full_name $pin] [format %.5f $early] [format %.5f $late]
+      }
     }
   }
   report_line done
