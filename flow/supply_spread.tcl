@@ -1,11 +1,13 @@
 # SUPPLY SPREAD
 # Writes the rails, their stacks of cuts, the rows and the cells for
 # flow/supply_spread.py, which moves cells of the given classes (F flops,
-# C clock cells, W only the clock cells of the wide current, L other logic) off rails whose static drop estimate is over
-# the budget, in mV, then places the moved cells where it put them. Tie cells and cells that are held (FIRM, LOCKED, FIXED or
-# dont_touch) are not moved. A clock cell's current comes from the timer's
-# power, a flop's and any other cell's from the settings. The caller
-# legalises the moved cells.
+# C clock cells, W only clock cells of the wide current, L other logic)
+# off rails whose static drop estimate is over the budget, in mV, then
+# places the moved cells where it put them. Tie cells, cells that are held
+# (FIRM, LOCKED, FIXED or dont_touch), and flops and logic with less setup
+# slack than SUPPLY_SLACK_ROOM are not moved. A clock cell's current comes
+# from the timer's power, a flop's and any other cell's from the settings.
+# The caller legalises the moved cells and routes their nets again.
 proc supply_spread {stage_dir tag classes budget padded padding} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
