@@ -53,8 +53,8 @@ VSS     horizontal  200, 400, ... 1,600 um (8)      200 um
 
 The static IR drop limit of the specification is 3% per rail for the chip
 and the block together, since the two drops add. The block takes 2% and
-release-03 measured 0.12% on VDD and 0.18% on VSS with the feed points
-above.
+release-04 measured 0.12% on VDD (1.44 mV) and 0.13% on VSS (1.57 mV)
+with the feed points above.
 The chip must keep its own drop, from its supply to those feed points,
 within the remaining 1%. The strap positions are an assumption until the
 chip fixes its straps, and the block's drop must be checked again with
@@ -107,24 +107,24 @@ section Fill and timing.
 The block is signed off with the decks of a plain block. The kit's density
 rules run on the same merged GDS in a variant of the sign-off of its own,
 pce-density (``make signoff-density``, part of ``make signoff``). In run
-release-03 every density rule of the layers that the block draws passed,
+release-04 every density rule of the layers that the block draws passed,
 every 800 x 800 um window on Metal5 among them. The variant's one listed
 item is the global TopMetal2 minimum (TM2.c): TopMetal2 is the chip's, the
 block draws none, and the chip's straps and fill must bring it into range.
 The table gives global densities in percent: without fill as the fill step
 measures them, with fill as the variant's density run reported them in
-release-03.
+release-04.
 
 =========  ============  =========  =======  =======
 Layer      Without fill  With fill  Minimum  Maximum
 =========  ============  =========  =======  =======
-Activ      31.84         36.53      35       55
-GatPoly    20.89         22.16      15
-Metal1     28.34         42.15      35       60
-Metal2     23.52         39.51      35       60
-Metal3     27.78         40.83      35       60
-Metal4     27.47         44.54      35       60
-Metal5     14.56         39.86      35       60
+Activ      31.85         36.54      35       55
+GatPoly    20.88         22.15      15
+Metal1     28.36         42.16      35       60
+Metal2     23.55         39.44      35       60
+Metal3     27.90         40.79      35       60
+Metal4     27.51         44.52      35       60
+Metal5     14.50         39.91      35       60
 TopMetal1  19.67         39.50      25       70
 TopMetal2  0             0          25       70
 =========  ============  =========  =======  =======
@@ -193,10 +193,9 @@ tests/cases. A failed report is kept as fill_timing.failed.txt in the
 build folder, with its failures at the end. ``make release`` ends with
 ``make fill-timing``, so a limit that the fill breaks stops the release.
 
-In release-03 no pin went over a limit with the fill in: the closest load
-was 286.1 fF of 300 fF at the slow corner, and on sign-off's worst paths
-setup was estimated at +0.624 ns and fast hold at +0.082 ns
-(runs/release-03.rst).
+In release-04 no pin went over a limit with the fill in, and on sign-off's
+worst paths setup was estimated at +0.374 ns and fast hold at +0.091 ns
+(runs/release-04.rst).
 
 The router's extraction is not sign-off's. On the same database most
 nets come out slightly higher here and some lower, so the run without fill
@@ -213,8 +212,8 @@ pins carry the tester's 25 MHz shift clock in one phase.
 
 The chip's clock tree must allow for the block's insertion delay below,
 from the clock pin to the register clock pins. The figures were read by
-the hand-off's timer on the routed database of release-03 (commit
-330d3f4), each corner with the hand-off parasitics of its own RC and with
+the hand-off's timer on the routed database of release-04 (commit
+36fcb55), each corner with the hand-off parasitics of its own RC and with
 the 5% derates applied. Earliest and latest cover every register and SRAM
 clock pin. The mean is taken over the flops, midway between early and
 late, and is what the port budgets count from.
@@ -222,17 +221,17 @@ late, and is what the port budgets count from.
 ==========  ===============  ========  =====  ======
 Clock       Corner           Earliest  Mean   Latest
 ==========  ===============  ========  =====  ======
-core_clk    slow_1p08V_125C  1.534     1.737  2.005
-core_clk    typ_1p20V_25C    0.972     1.118  1.292
-core_clk    fast_1p32V_m40C  0.644     0.765  0.904
+core_clk    slow_1p08V_125C  1.559     1.749  2.027
+core_clk    typ_1p20V_25C    0.982     1.127  1.309
+core_clk    fast_1p32V_m40C  0.648     0.772  0.907
 pclk        slow_1p08V_125C  0.462     0.501  0.539
 pclk        typ_1p20V_25C    0.291     0.317  0.343
 pclk        fast_1p32V_m40C  0.192     0.211  0.229
 ==========  ===============  ========  =====  ======
 
 All figures are in ns. A chip flop clocked straight from the block's clock
-pin, with none of this delay, misses hold into the block by up to 0.97 ns
-at the slow corner (``ing_record[175]`` in the model check's wrapper).
+pin, with none of this delay, misses hold into the block by up to 0.98 ns
+at the slow corner (``ing_record[3]`` in the model check's wrapper).
 
 Both resets are asserted asynchronously and released through the block's
 own synchronizers. Their minimum lengths are given below, and the chip
@@ -334,26 +333,30 @@ Constraints
 The block's own SDC files count every port delay from the mean clock
 arrival at its registers, through a procedure of the sign-off tools that the
 chip does not have. The hand-off writes them out without it. Each port
-delay names its clock and a reference register, the one nearest the mean
-arrival at every corner, and the files read in any timer that has the
-kit's libraries, the netlist and its parasitics.
+delay names its clock and one reference register for every corner, and
+the files read in any timer that has the kit's libraries, the netlist and
+its parasitics.
 
 ========  ============================================
 Clock     Reference register (clock pin)
 ========  ============================================
-core_clk  ``u_ingress.s1_sv_image[75]$_DFF_P_/CLK``
-pclk      ``u_apb.wdata_q[5]$_DFFE_PP_/CLK``
+core_clk  ``u_ingress.s2_seq_snoop[19]$_DFF_P_/CLK``
+pclk      ``u_apb.rdata_q[0]$_DFFE_PN0P_/CLK``
 ========  ============================================
 
 Sign-off picks the register nearest the mean at each corner alone, so the
-port slacks of the two files may differ by the spread between the early
-and late arrivals of those registers. The hand-off's register is the one
-whose worst distance from each corner's mean is least. With each corner at
-its own RC the largest difference in release-03, over both modes and all
-three corners, was 10.7 ps (setup of ``dreq_desc`` at the typical corner)
-and 10.0 ps on hold, and we allow 15 ps. With all three corners at
-nominal RC, in release-02's hand-off, it had been 8.9 ps, under the 10 ps
-that we allowed then.
+port slacks of the two files differ by the distance between the hand-off's
+register and each corner's pick, in late arrival on setup and early
+arrival on hold. A timer session at each corner alone lists the pick and
+every register's arrivals, and the hand-off takes the register whose
+largest such distance is least. A session that loaded all three corners
+at once had read the arrivals of one corner partly with another's, and
+its register stood 15.6 ps from the slow corner's pick in release-04's
+layout. With one session a corner the largest difference in release-04,
+over both modes and all three corners, was 9.8 ps (setup at the slow
+corner) and 8.0 ps on hold (``res_data[141]`` at the typical corner), and
+we allow 15 ps. In release-03 it had been 10.7 ps, and with all three
+corners at nominal RC, in release-02's hand-off, 8.9 ps.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -392,15 +395,15 @@ and the false paths that the model holds. No model may read the hold
 slack of a port more than 10 ps better than the netlist does. Otherwise
 the worst setup and hold slack of every port path must agree within
 25 ps, half the hold uncertainty, so a model may be that much pessimistic
-on hold. The results on release-03's database, model minus netlist, are
+on hold. The results on release-04's database, model minus netlist, are
 given below.
 
 ===============  ============  ===========  ==========  ====================
 Corner           Port slacks   Worst setup  Worst hold  Most optimistic hold
 ===============  ============  ===========  ==========  ====================
-slow_1p08V_125C  1,056         -3.2 ps      -7.3 ps     +1.7 ps
-typ_1p20V_25C    1,056         -2.0 ps      -3.5 ps     +1.5 ps
-fast_1p32V_m40C  1,056         -2.3 ps      -1.7 ps     +0.8 ps
+slow_1p08V_125C  1,056         -3.3 ps      -7.2 ps     +1.8 ps
+typ_1p20V_25C    1,056         -1.9 ps      -3.4 ps     +1.5 ps
+fast_1p32V_m40C  1,056         -1.6 ps      -1.7 ps     +0.9 ps
 ===============  ============  ===========  ==========  ====================
 
 Release-02's check read the slow model's hold up to 18.3 ps better than

@@ -705,7 +705,19 @@ trunk and not a gate's own tree carries the clock across a band. After
 routing, the tree is balanced on sign-off's parasitics at the slow
 corner's max RC: a gate whose earliest clock pin comes too early gets
 clock buffers behind its output, until every ``core_clk`` pin arrives
-within 0.25 ns of the latest.
+within 0.25 ns of the latest. Each gate's buffers are counted by the
+delay that its own buffers added in the round before, and a gate carried
+more than half a buffer past the latest pin loses buffers again.
+
+Supply rails. Each Metal1 rail reaches the TopMetal1 straps of its supply
+through a stack of single cuts at every strap that it crosses, one strap
+in 40 um, and the stacks, not the straps, hold most of the static drop.
+The rails of the west column beside ``u_cfg`` and ``u_sv3`` end short of
+their last strap and have three stacks each. Once the block is routed,
+flops and logic are moved off the rails whose estimated drop is over a
+budget into free places a few rows away, and so is a trunk buffer that
+stands on a rail far over it, before the tree is balanced and the timing
+repaired. The supply grid itself is that of release 1.0.
 
 RTL freeze
 ----------

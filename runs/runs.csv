@@ -10,3 +10,4 @@ route-03,f80bac6,GDS and sign-off slack and electrical,1.168,0.000,0.063,0 track
 release-1.0,342482d,make release: GDS hand-off views whole sign-off and release bars,0.872,0.000,0.064,0 tracks,1 (TM2.c density),667618
 release-02,91f0d18,make release: GDS hand-off views whole sign-off density variant release bars and fill timing,0.512,0.000,0.026,0 tracks (layout as release-1.0),0,667618
 release-03,330d3f4,make release: GDS hand-off views whole sign-off density variant release bars and fill timing,0.773,0.000,0.086,0 tracks,0,638469
+release-04,36fcb55,make release: GDS hand-off views whole sign-off density variant release bars and fill timing,0.601,0.000,0.085,0 tracks,0,641842
