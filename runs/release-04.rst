@@ -95,19 +95,18 @@ holds; the drop is sign-off's (its power and IR items), skew our own
 clock measure on sign-off's max-RC extraction, and hold buffers and
 placed cells ``make cell-causes``:
 
-========================================  ==============  ======  ====  ======
-Spread                                    Drop VDD, VSS   Skew    Hold  Cells
-========================================  ==============  ======  ====  ======
-Flops and logic before the tree, clock    1.59, 1.63 mV   0.224   1,656 38,351
-cells after it (trunk cells 3 rows,
-100 um)
-The same, trunk cells 30 rows, 120 um     1.47, 1.79 mV   0.209   1,800 38,246
-Routed, after the balance                 1.52, 1.57 mV   0.292   1,252 38,052
-Routed, before the balance, every clock   1.82, 1.70 mV   0.235   1,200 38,345
-cell of 10 uA moving (7 moved)
-========================================  ==============  ======  ====  ======
+=============================================  ==============  =====  =====  ======
+Spread                                         Drop VDD, VSS   Skew   Hold   Cells
+=============================================  ==============  =====  =====  ======
+Before the tree (trunk cells 3 rows, 100 um)   1.59, 1.63 mV   0.224  1,656  38,351
+Before the tree (trunk cells 30 rows, 120 um)  1.47, 1.79 mV   0.209  1,800  38,246
+Routed, after the balance                      1.52, 1.57 mV   0.292  1,252  38,052
+Routed, before the balance, 7 clock cells      1.82, 1.70 mV   0.235  1,200  38,345
+=============================================  ==============  =====  =====  ======
 
-Skew in ns at the slow corner's max RC. The spreads before the tree
+"Before the tree" moved flops and logic before the clock tree and clock
+cells after it; "7 clock cells" moved every clock cell of 10 uA or more
+off a rail over the budget. Skew in ns at the slow corner's max RC. The spreads before the tree
 changed the tree that was built on them, and the balance then put 150 to
 370 buffers behind the gates, which moved more ends into hold repair. A
 trunk cell moved after the balance unbalanced its gates (0.292 ns), and
@@ -122,18 +121,18 @@ Clock tree
 ``make clock-report`` on the release database, at the slow corner on
 sign-off's max-RC parasitics, late arrival with the 5% derates:
 
-==========================  ===================  ===================  ===================
-Figure                      release-02           release-03           release-04
-==========================  ===================  ===================  ===================
-Clock pins (registers+SRAM) 5,189 (5,175 + 14)   5,189 (5,175 + 14)   5,189 (5,175 + 14)
-Clock gates on the trunk    71                   265 (194 copies)     265 (194 copies)
-Arrival, earliest           1.761 ns             1.797 ns             1.817 ns
-Arrival, mean               1.945 ns             1.865 ns             1.878 ns
-Arrival, latest             2.262 ns             2.006 ns             2.028 ns
-Skew over all clock pins    0.501 ns             0.209 ns             0.211 ns
-Port register skew          153 ps               60 ps                84 ps
-Clock pin slew, typical     66 ps                72 ps                88 ps
-==========================  ===================  ===================  ===================
+===========================  ==================  ==================  ==================
+Figure                       release-02          release-03          release-04
+===========================  ==================  ==================  ==================
+Clock pins (registers+SRAM)  5,189 (5,175 + 14)  5,189 (5,175 + 14)  5,189 (5,175 + 14)
+Clock gates on the trunk     71                  265 (194 copies)    265 (194 copies)
+Arrival, earliest            1.761 ns            1.797 ns            1.817 ns
+Arrival, mean                1.945 ns            1.865 ns            1.878 ns
+Arrival, latest              2.262 ns            2.006 ns            2.028 ns
+Skew over all clock pins     0.501 ns            0.209 ns            0.211 ns
+Port register skew           153 ps              60 ps               84 ps
+Clock pin slew, typical      66 ps               72 ps               88 ps
+===========================  ==================  ==================  ==================
 
 The skew's cause in release 1.0 and its fix (gate copies, the balance on
 sign-off's parasitics, the chains reordered by leaf) are in
