@@ -10,6 +10,7 @@ from collections import Counter
 # from the nets of the stage.
 CAUSES = [
     ("macros", None, r"^RM_"),
+    ("spare cells", r"^spare_c\d+_", None),
     ("fill", r"^FILLER_", None),
     ("antenna diodes", r"^ANTENNA_", r"^sg13g2_antennanp$"),
     ("clock tree", r"^(clkbuf_|clock_trunk_|clkload)|_root$|_copy_\d+$", None),
@@ -147,7 +148,7 @@ def main():
 
     # Each cell counts under the step that named it, so the synthesis row
     # falls where repairs remove or rebuild synthesized cells.
-    labels = [label for label, _, _ in CAUSES if label not in ("fill", "macros")]
+    labels = [label for label, _, _ in CAUSES if label not in ("fill", "macros", "spare cells")]
     print(f"{'cause':<32}" + "".join(f"{stage[0]:>9}" for stage in stages) + "   change")
     for name in labels:
         row = [stage[2][name] for stage in stages]
@@ -156,6 +157,10 @@ def main():
     totals = [sum(stage[2][name] for name in labels) for stage in stages]
     print(f"{'standard cells':<32}" + "".join(f"{total:>9}" for total in totals) + f"  {totals[-1] - totals[0]:+7d}")
 
+    # Spares stand apart from the design's cells.
+    row = [stage[2]["spare cells"] for stage in stages]
+    print(f"{'spare cells':<32}" + "".join(f"{count:>9}" for count in row) + f"  {row[-1] - row[0]:+7d}")
+
     if args.lef:
         sizes = read_sizes(args.lef)
         label, cells, counts, causes = stages[-1]
@@ -163,7 +168,7 @@ def main():
         for name, master in cells.items():
             area[causes[name]] += sizes.get(master, 0.0)
         print(f"\ncell area in {label}, um2")
-        for name in labels:
+        for name in labels + ["spare cells"]:
             if area[name]:
                 print(f"{name:<32}{area[name]:>12.0f}")
 

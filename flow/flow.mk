@@ -11,7 +11,7 @@ include flow/config/design.mk flow/config/synth.mk flow/config/floorplan.mk \
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pins scan grid place timing equiv flow-check flow-check-test flow-ci flow-ci-test \
+.PHONY: synth floorplan pins scan grid place timing equiv flow-check flow-check-test flow-check-spare-test flow-ci flow-ci-test \
   placement-check-case ir feed-points feed-points-check feed-points-check-test FORCE
 
 # INPUT HASHES
@@ -113,7 +113,7 @@ grid: $(GRID_DIR)/grid.odb
 PLACE_DIR = $(FLOW_BUILD)/place
 
 $(PLACE_DIR)/inputs.sha: $(GRID_DIR)/grid.odb $(FLOW_BUILD)/mfg.sha $(FUNC_SDC) flow/place.tcl flow/stitch.tcl flow/scan_chains.py \
-    flow/design_data.py flow/common.tcl flow/config/floorplan.mk flow/config/place.mk flow/config/scan.mk \
+    flow/spare_plan.py flow/design_data.py flow/common.tcl flow/config/floorplan.mk flow/config/place.mk flow/config/scan.mk \
     flow/config/repair.mk FORCE
 	$(call hash_inputs)
 
@@ -121,7 +121,8 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha
 	STAGE_DIR=$(@D) STAGE_INPUT=$(GRID_DIR)/grid.odb FUNC_SDC=$(FUNC_SDC) \
 	  $(ROUTER_RUN) $(@D)/global.log flow/place.tcl > /dev/null
 	$(PYTHON) flow/scan_chains.py $(@D)/scan_cells.txt $(@D)/chains.txt
-	STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/global.odb FUNC_SDC=$(FUNC_SDC) \
+	$(PYTHON) flow/spare_plan.py $(FLOORPLAN_DIR)/floorplan.json $(@D)/spare_plan.json $(@D)/spare_plan.tcl
+	STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/global.odb FUNC_SDC=$(FUNC_SDC) SPARE_PLAN_TCL=$(@D)/spare_plan.tcl \
 	  $(ROUTER_RUN) $(@D)/stitch.log flow/stitch.tcl > /dev/null
 	@grep '^stitch' $(@D)/stitch.log
 
@@ -141,7 +142,8 @@ timing: $(PLACE_DIR)/timing_summary.txt
 
 # FLOORPLAN AND SCAN CHECK
 flow-check: $(PLACE_DIR)/place.odb
-	$(PYTHON) scripts/check_floorplan.py $(PLACE_DIR)/place.def | tee $(PLACE_DIR)/check_floorplan.txt
+	$(PYTHON) scripts/check_floorplan.py --spare-plan $(PLACE_DIR)/spare_plan.json $(PLACE_DIR)/place.def \
+	  | tee $(PLACE_DIR)/check_floorplan.txt
 
 # The check must pass on the kept floorplan and fail on the same floorplan
 # with one macro flipped.
@@ -183,7 +185,24 @@ $(PLACE_DIR)/checks.ok: $(PLACE_DIR)/place.odb $(FUNC_SDC) flow/checks.tcl
 	$(call placement_checks,$(FUNC_SDC),$(PLACE_DIR)/checks)
 	@touch $@
 
-flow-ci: $(PLACE_DIR)/timing_summary.txt $(PLACE_DIR)/checks.ok flow-check flow-check-test equiv flow-ci-test \
+# The spare checks must each fail on the placed design with one spare
+# moved away, unfixed, missing, driving a net, off its tie, or with two
+# clusters gone.
+SPARE_CASES = far:within unfixed:fixed missing:clusters driving:drives untied:input cluster_gone:register
+
+flow-check-spare-test: $(PLACE_DIR)/place.odb
+	@for entry in $(SPARE_CASES); do \
+	  case=$${entry%%:*}; line=$${entry#*:}; \
+	  sed -f tests/cases/spare_$$case.sed $(PLACE_DIR)/place.def > $(FLOW_BUILD)/spare_$$case.def; \
+	  if $(PYTHON) scripts/check_floorplan.py --spare-plan $(PLACE_DIR)/spare_plan.json $(FLOW_BUILD)/spare_$$case.def \
+	      > $(FLOW_BUILD)/spare_$$case.txt; then \
+	    echo "the check passed tests/cases/spare_$$case.sed"; exit 1; \
+	  fi; \
+	  grep "^FAIL .*$$line" $(FLOW_BUILD)/spare_$$case.txt || { echo "tests/cases/spare_$$case.sed failed elsewhere"; exit 1; }; \
+	  rm -f $(FLOW_BUILD)/spare_$$case.def; \
+	done; echo "spare cases caught"
+
+flow-ci: $(PLACE_DIR)/timing_summary.txt $(PLACE_DIR)/checks.ok flow-check flow-check-test flow-check-spare-test equiv flow-ci-test \
   feed-points-check feed-points-check-test
 
 # Each CI check must fail once on a bad input: constraints without port
@@ -219,7 +238,7 @@ ir: $(PLACE_DIR)/place.odb
 # Sign-off's feed points are generated from the grid. feed-points writes them
 # into the configuration, and feed-points-check fails where the committed
 # table differs from what the grid gives.
-FEED_POINTS_CONFIG ?= signoff/pce.toml
+FEED_POINTS_CONFIG ?= signoff/block.toml
 FEED_POINTS_RUN = $(PYTHON) flow/feed_points.py --def $(GRID_DIR)/grid.def --pitch $(IR_SOURCE_PITCH) \
   --offset $(IR_SOURCE_OFFSET) --supplies $(POWER_NET) $(GROUND_NET)
 

@@ -3,6 +3,7 @@ read_libraries
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(FUNC_SDC)
 set_wire_values
+source $::env(SPARE_PLAN_TCL)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -258,6 +259,119 @@ foreach driver [concat [lreverse $drivers] $ties] {
 }
 puts "stitch: $tie_pins tied SRAM pins on $tie_runs tie cells, $removed cells left without loads taken out"
 
+# SPARE CELLS
+# Each cluster of the spare plan gets one cell of every kind, side by side
+# in SPARE_ROWS rows at its centre, with every input on a tie cell so that
+# a metal change can lift it. The flop takes its clock from the gated core
+# clock whose registers lie nearest, so that the tree gives it a leaf
+# nearby and it toggles only while that gate is open: a flop with a tied
+# clock would be an unclocked register in the timing checks. Its tied reset
+# holds its output at zero. Spares join no scan chain. The gates and tie
+# nets are held whole through the repairs.
+set spare_tie_master [$db findMaster $::env(SPARE_TIE_CELL)]
+set spare_tie_output [lindex [lmap mterm [$spare_tie_master getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}}] 0]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gated_clocks {}
+foreach iterm [[[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet] getITerms] {
+  set gate [$iterm getInst]
+  if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+    continue
+  }
+  set sinks {}
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      set box [$sink getBBox]
+      lappend sinks [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  lappend gated_clocks [list [[$gate findITerm GCLK] getNet] $sinks]
+}
+proc nearest_gated_clock {gated_clocks x y} {
+  set best ""
+  set best_distance 0
+  foreach entry $gated_clocks {
+    lassign $entry net sinks
+    foreach {sink_x sink_y} $sinks {
+      set d [expr {hypot($sink_x - $x, $sink_y - $y)}]
+      if {$best eq "" || $d < $best_distance} {
+        set best $net
+        set best_distance $d
+      }
+    }
+  }
+  return $best
+}
+set spare_cells 0
+foreach cluster $::spare_clusters {
+  lassign $cluster cluster_name centre_x centre_y
+  set spare_clock_net [nearest_gated_clock $gated_clocks [um $centre_x] [um $centre_y]]
+  set spares {}
+  foreach kind $::spare_kinds {
+    lassign $kind kind_name master_name
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] spare_${cluster_name}_$kind_name]
+    lappend spares $inst
+  }
+
+  # Ties, a new one every SPARE_TIE_FANOUT inputs
+  set tie_index 0
+  set tie_loads $::env(SPARE_TIE_FANOUT)
+  set ties {}
+  foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        $iterm connect $spare_clock_net
+        continue
+      }
+      if {$tie_loads == $::env(SPARE_TIE_FANOUT)} {
+        set tie [odb::dbInst_create $block $spare_tie_master spare_${cluster_name}_tie$tie_index]
+        set tie_net [odb::dbNet_create $block spare_${cluster_name}_tied$tie_index]
+        [$tie findITerm $spare_tie_output] connect $tie_net
+        lappend ties $tie
+        incr tie_index
+        set tie_loads 0
+      }
+      $iterm connect $tie_net
+      incr tie_loads
+    }
+  }
+
+  # Rows of cells, centred on the cluster's centre, each cell in turn on
+  # the narrowest row, widest cell first
+  set cells [concat $spares $ties]
+  set rows [lrepeat $::env(SPARE_ROWS) {}]
+  set widths [lrepeat $::env(SPARE_ROWS) 0]
+  foreach inst [lsort -decreasing -command [list apply {{a b} {
+    expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
+  }}] $cells] {
+    set line [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
+    lset rows $line [concat [lindex $rows $line] $inst]
+    lset widths $line [expr {[lindex $widths $line] + [[$inst getMaster] getWidth]}]
+  }
+  for {set line 0} {$line < $::env(SPARE_ROWS)} {incr line} {
+    set x [expr {[um $centre_x] - [lindex $widths $line] / 2}]
+    set y [expr {[um $centre_y] + ($line - $::env(SPARE_ROWS) / 2) * $row_height}]
+    foreach inst [lindex $rows $line] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr x [[$inst getMaster] getWidth]
+    }
+  }
+  foreach inst $cells {
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  foreach tie $ties {
+    set_dont_touch [get_nets [[[$tie findITerm $spare_tie_output] getNet] getName]]
+  }
+  incr spare_cells [llength $cells]
+}
+puts "stitch: $spare_cells spare cells in [llength $::spare_clusters] clusters"
+
 # PORT BUFFERS
 # Every switching port meets a buffer before any logic. The buffer command
 # skips ports under case analysis, so scan enable and test mode get theirs
@@ -282,6 +396,13 @@ repair_timing -setup
 source $::env(MFG_TCL_DIR)/padding.tcl
 detailed_placement
 check_placement
+
+# The spares keep their places from here on.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 
 # New cells take their supplies from the rules that the grid stage stored.
 global_connect

@@ -2,6 +2,7 @@
 import argparse
 import fnmatch
 import json
+import math
 import os
 import re
 import sys
@@ -27,6 +28,15 @@ PAD_MIN_SIGNAL_PINS = 5
 PAD_SITES = 1
 SCAN_CHAINS = 8
 SCAN_BALANCE = 0.10
+SPARE_REACH = 150.0
+SPARE_SHARE = 0.02
+SPARE_KINDS = {
+    "nand2": r"^sg13g2_nand2_\d$", "nor2": r"^sg13g2_nor2_\d$", "inv": r"^sg13g2_inv_\d+$",
+    "mux2": r"^sg13g2_mux2_\d$", "xor2": r"^sg13g2_x(n)?or2_\d$", "a21o": r"^sg13g2_(a21o|o21ai|a21oi)_\d$",
+    "buf4": r"^sg13g2_buf_(4|8|16)$", "flop": r"^sg13g2_sdfrbpq?_\d$",
+}
+SPARE_TIE = r"^sg13g2_tielo$"
+REGISTER_MASTERS = r"^sg13g2_(s?dfr|dll|dlh)"
 PIN_SIDES = {
     "W": ["ing_*", "core_clk"],
     "E_A": ["dreq_*"],
@@ -100,6 +110,7 @@ def read_def(path, with_nets):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("--spare-plan", help="the spare plan that the layout must hold")
     parser.add_argument("--floorplan-only", action="store_true",
                         help="check outline, macros, halos and pins only, for a DEF without cells")
     args = parser.parse_args()
@@ -287,7 +298,7 @@ def main():
             if inst != "PIN" and pin in ("Q", "X", "Y"):
                 drivers[(inst, pin)] = net
     master = {name: c["master"] for name, c in design["components"].items()}
-    scan_flops = {name for name, cell in master.items() if cell.startswith("sg13g2_sdf")}
+    scan_flops = {name for name, cell in master.items() if cell.startswith("sg13g2_sdf") and not name.startswith("spare_")}
     lockup_cell = env.get("SCAN_LOCKUP_CELL")
     pin_nets = {pin: net for net, connections in design["nets"].items()
                 for inst, pin in connections if inst == "PIN"}
@@ -344,7 +355,96 @@ def main():
                       f"{100 * spread:.1f}% apart (limit {100 * SCAN_BALANCE:.0f}%)")
     results.check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops in a chain")
     results.check(not ends_bad, f"no chain ends on a synchronizer's first stage {ends_bad[:2] if ends_bad else ''}")
+    check_spares(design, args.spare_plan, results)
     return finish(results)
+
+
+def check_spares(design, plan_path, results):
+    """The spares as the plan places them, tied and apart from the design."""
+    if not plan_path or not os.path.isfile(plan_path):
+        results.check(False, f"spare plan {plan_path} can be read")
+        return
+    plan = json.load(open(plan_path))
+    components = design["components"]
+    sizes = {name: (cell.width, cell.height) for name, cell in read_lefs(os.environ.get("CELL_LEF", "").split()).items()}
+    results.check(plan["reach_um"] == SPARE_REACH and {k["kind"] for k in plan["kinds"]} == set(SPARE_KINDS)
+                  and all(re.search(SPARE_KINDS[k["kind"]], k["master"]) for k in plan["kinds"]),
+                  f"plan reaches {SPARE_REACH:.0f} um with a cluster of {', '.join(SPARE_KINDS)}")
+
+    def centre(name):
+        cell = components[name]
+        width, height = sizes[cell["master"]]
+        if cell.get("orient") in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        return cell["x"] + width / 2, cell["y"] + height / 2
+
+    spares = {name: cell for name, cell in components.items() if name.startswith("spare_")}
+    tie_nets = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst in spares and re.search(SPARE_TIE, spares[inst]["master"]):
+                tie_nets[net] = inst
+    missing, far, loose, unfixed, driving, cluster_cells = [], [], [], [], [], {}
+    planned = set()
+    for cluster in plan["clusters"]:
+        prefix = f"spare_{cluster['name']}_"
+        cells = {name for name in spares if name.startswith(prefix)}
+        cluster_cells[cluster["name"]] = cells
+        for kind in plan["kinds"]:
+            name = prefix + kind["kind"]
+            planned.add(name)
+            if name not in spares or spares[name]["master"] != kind["master"]:
+                missing.append(name)
+        planned.update(name for name in cells if re.search(SPARE_TIE, spares[name]["master"]))
+        for name in cells:
+            if "x" not in spares[name]:
+                unfixed.append(name)
+                continue
+            if spares[name].get("status") != "FIXED":
+                unfixed.append(name)
+            if math.dist(centre(name), (cluster["x"], cluster["y"])) > plan["allowance_um"]:
+                far.append(name)
+    extra = sorted(set(spares) - planned)
+    for net, connections in design["nets"].items():
+        tie = tie_nets.get(net)
+        for inst, pin in connections:
+            if inst not in spares or inst == tie:
+                continue
+            cluster = inst.split("_")[1]
+            if pin == "CLK":
+                continue
+            if pin in ("X", "Y", "Q", "Q_N"):
+                driving.append(f"{inst}/{pin}")
+            elif tie is None or not tie.startswith(f"spare_{cluster}_"):
+                loose.append(f"{inst}/{pin}")
+    results.check(not missing and not extra, f"{len(plan['clusters'])} clusters with every kind of the plan, "
+                  f"{len(spares)} spares {missing[:2]} {extra[:2]}")
+    results.check(not unfixed, f"every spare is placed and fixed {unfixed[:3]}")
+    results.check(not far, f"every spare within {plan['allowance_um']:g} um of its cluster's centre {far[:3]}")
+    results.check(not loose, f"every spare input on a tie cell of its own cluster {loose[:3]}")
+    results.check(not driving, f"no spare output drives a net {driving[:3]}")
+    placed = [name for name, cell in components.items()
+              if "x" in cell and cell["master"].startswith("sg13g2_") and not cell["master"].startswith("sg13g2_fill")
+              and not cell["master"].startswith("sg13g2_decap")]
+    share = len(spares) / len(placed) if placed else 1.0
+    results.check(share <= SPARE_SHARE, f"{len(spares)} spares are {100 * share:.2f}% of {len(placed)} placed "
+                  f"cells (limit {100 * SPARE_SHARE:.0f}%)")
+
+    # REGISTER REACH
+    # A register is in reach of a cluster when every cell of the cluster is.
+    points = {cluster: [centre(name) for name in cells if "x" in spares[name]]
+              for cluster, cells in cluster_cells.items()}
+    worst, worst_name = 0.0, None
+    for name, cell in components.items():
+        if name.startswith("spare_") or "x" not in cell or not re.search(REGISTER_MASTERS, cell["master"]):
+            continue
+        where = centre(name)
+        nearest = min((max(math.dist(where, point) for point in cluster_points)
+                       for cluster_points in points.values() if cluster_points), default=float("inf"))
+        if nearest > worst:
+            worst, worst_name = nearest, name
+    results.check(worst <= SPARE_REACH, f"every register within {SPARE_REACH:.0f} um of a whole cluster, "
+                  f"worst {worst:.1f} um at {worst_name}")
 
 
 def finish(results):

@@ -1,0 +1,1 @@
+/^ *- spare_c12_inv /d

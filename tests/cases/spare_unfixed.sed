@@ -1,0 +1,1 @@
+s/^\( *- spare_c07_flop [^ ]* + \)FIXED/\1PLACED/
