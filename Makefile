@@ -6,24 +6,29 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/fill_timing.mk
+include flow/eco.mk
+include scripts/gds_compare.mk
 include mfg/mfg.mk
 include model/model.mk
 include scripts/checks.mk
 include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/pce.toml
+ECO_SIGNOFF_CONFIG = signoff/pce-eco.toml
 
-.PHONY: help ci signoff signoff-fast signoff-early signoff-density own-checks release
+.PHONY: help ci signoff signoff-base signoff-eco signoff-fast signoff-early signoff-density own-checks \
+  own-checks-eco release release-base release-eco
 
 help:
 	@echo "make ci          the landing checks (bench, flow through placement, equivalence, early sign-off)"
 	@echo "make bench       every testbench run in the simulator"
 	@echo "make place       the layout flow through scan stitching"
 	@echo "make gds         the layout flow through the merged GDS"
-	@echo "make handoff     GDS, abstract, timing models, netlists, parasitics, SDC and pin order"
+	@echo "make eco         the metal-only change of revision 1 on the final database, and its reference"
+	@echo "make handoff     GDS, abstract, timing models, netlists, parasitics, SDC and pin order, from the change"
 	@echo "make signoff     the whole sign-off from a clean build"
 	@echo "make release     make signoff, then the sign-off command's release bars"
-	@echo "make signoff-density  the kit's density rules on the merged GDS (after make signoff)"
+	@echo "make signoff-density  the kit's density rules on both merged GDS files (after make signoff)"
 	@echo "make fill-timing the final database timed with its fill (an estimate)"
 	@echo "make model       the protocol and pipeline models (needs rumur)"
 
@@ -34,42 +39,66 @@ signoff-fast:
 signoff-early: $(PLACE_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def
 
-ci: signoff-fast model-test mfg-test flow-ci signoff-early clock-limits-test power-groups-test
+ci: signoff-fast model-test mfg-test flow-ci signoff-early clock-limits-test power-groups-test eco-ci
 
 # SIGN-OFF
-# Rebuilds the block from an empty build folder to GDS and the hand-off
-# views, runs the sign-off command, then the project's own checks on the
-# routed database.
+# Rebuilds the block from an empty build folder to GDS, then the metal-only
+# change of revision 1 on it and the hand-off views from the change, runs
+# the sign-off command on the base and on the change side by side, and then
+# the project's own checks on both routed databases.
 SIGNOFF_CORES ?= 8
+ECO_SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
+BASE_OUT = build/signoff/pce
+ECO_OUT = build/signoff/pce-eco
 
 signoff:
-	rm -rf $(FLOW_BUILD) build/signoff/pce $(DENSITY_OUT) $(RELEASE_OUT)
-	$(MAKE) gds handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	rm -rf $(FLOW_BUILD) build/eco build/signoff build/checks build/checks-eco build/handoff
+	$(MAKE) gds
+	$(MAKE) eco eco-synth
+	$(MAKE) handoff
+	$(MAKE) -j 2 --output-sync=target signoff-base signoff-eco
 	$(MAKE) signoff-density
+	$(MAKE) gds-base-compare
 	$(MAKE) own-checks
+	$(MAKE) own-checks-eco
+
+signoff-base:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BASE_OUT)
+
+signoff-eco:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_OUT)
 
 # DENSITY
-# The kit's density rules on the same merged GDS, as the variant
-# pce-density. Its only listed item is the chip's TopMetal2 (signoff/pending);
-# any other rule that fails ends the run in SIGNOFF FAIL, and make with it.
+# The kit's density rules on each merged GDS, as the variants pce-density
+# and pce-eco-density. Their only listed item is the chip's TopMetal2
+# (signoff/pending); any other rule that fails ends the run in SIGNOFF
+# FAIL, and make with it.
 DENSITY_OUT = build/signoff/pce-density
+ECO_DENSITY_OUT = build/signoff/pce-eco-density
 
 signoff-density:
 	signoff run $(SIGNOFF_CONFIG) -D decks=-density --only drc -j $(SIGNOFF_CORES) --out $(DENSITY_OUT)
+	signoff run $(ECO_SIGNOFF_CONFIG) -D decks=-density --only drc -j $(SIGNOFF_CORES) --out $(ECO_DENSITY_OUT)
 
 # RELEASE
-# The release bars are judged on the build that make signoff has just
-# passed, so nothing is rebuilt in between. They write to a folder of their
-# own, so that the sign-off report stays. The fill timing estimate then
-# times the final database with its fill.
+# The release bars are judged on the builds that make signoff has just
+# passed, so nothing is rebuilt in between. They write to folders of their
+# own, so that the sign-off reports stay. The fill timing estimate then
+# times the base's final database with its fill.
 RELEASE_OUT = build/signoff/pce-release
+ECO_RELEASE_OUT = build/signoff/pce-eco-release
 
 release:
 	$(MAKE) signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(RELEASE_OUT)
+	$(MAKE) -j 2 --output-sync=target release-base release-eco
 	$(MAKE) fill-timing
+
+release-base:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(RELEASE_OUT)
+
+release-eco:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_CORES) --release --out $(ECO_RELEASE_OUT)
 
 own-checks:
 	$(MAKE) mfg-check
@@ -77,3 +106,13 @@ own-checks:
 	$(MAKE) scan-shift
 	$(MAKE) clock-report CLOCK_REQUIRED_STAGE=route
 
+# The same checks on the change's database, each in a folder of its own.
+ECO_FINAL = $(ECO_DIR)/final
+
+own-checks-eco:
+	$(MAKE) mfg-check MFG_DEF=$(ECO_FINAL)/$(DESIGN_TOP).def MFG_GDS=$(ECO_FINAL)/$(DESIGN_TOP).gds \
+	  MFG_REPORTS=build/checks-eco/mfg
+	$(MAKE) reset-xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v CHECKS_BUILD=build/checks-eco
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v CHECKS_BUILD=build/checks-eco
+	$(MAKE) clock-report CLOCK_REQUIRED_STAGE=route CLOCK_DB=$(ECO_FINAL)/$(DESIGN_TOP).odb \
+	  SIGNOFF_OUT=$(ECO_OUT) CHECKS_BUILD=build/checks-eco

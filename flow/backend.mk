@@ -225,26 +225,32 @@ cell-causes: $(FINAL_DEF)
 
 # PICTURE
 # PICTURE_OUTPUT=doc/layout.png renews the README's picture.
-PICTURE_DEF ?= $(FINAL_DEF)
-PICTURE_OUTPUT ?= $(FINAL_DIR)/layout.png
+# The spare clusters are drawn as red squares.
+PICTURE_DEF ?= $(FLOW_BUILD)/eco/final/$(DESIGN_TOP).def
+PICTURE_OUTPUT ?= $(FLOW_BUILD)/eco/final/layout.png
 
 picture: $(PICTURE_DEF)
 	$(KLAYOUT_PYTHON) flow/picture.py --skip-cells sg13g2_fill --def $(PICTURE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) \
-	  $(addprefix --lef ,$(MACRO_LEFS)) --output $(PICTURE_OUTPUT)
+	  $(addprefix --lef ,$(MACRO_LEFS)) --mark 'spare_(c[0-9]+)_' --output $(PICTURE_OUTPUT)
 
 # ECO
-# The ECO works on the routed database, so that the frozen flow rebuilds its
-# starting point unchanged, and its result is finished like the main one.
+# The metal-only change works on the base's final database. The nets that it
+# needs are found by function in the base netlist, the spares by kind and
+# place, and only the nets whose pins change are routed again. Its result is
+# finished and streamed like the base.
 ECO_DIR = $(FLOW_BUILD)/eco
-ECO_INPUT ?= $(ROUTE_DIR)/route.odb
+ECO_INPUT = $(FINAL_DIR)/$(DESIGN_TOP).odb
 ECO_FINAL_DEF = $(ECO_DIR)/final/$(DESIGN_TOP).def
 
-$(ECO_DIR)/inputs.sha: $(ECO_INPUT) $(FLOW_BUILD)/mfg.sha $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl $(BACKEND_SCRIPTS) FORCE
-	$(call hash_inputs,$(BACKEND_SETTINGS) $(ECO_EDITS) $(ECO_SPEF))
+$(ECO_DIR)/inputs.sha: $(FINAL_DEF) $(FLOW_BUILD)/mfg.sha $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl flow/eco_points.py \
+    $(BACKEND_SCRIPTS) FORCE
+	$(call hash_inputs,$(BACKEND_SETTINGS))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
-	STAGE_DIR=$(@D) STAGE_INPUT=$(ECO_INPUT) $(BACKEND_RUN) $(@D)/eco.log flow/eco.tcl > /dev/null
-	@cat $(@D)/eco_summary.txt
+	$(PYTHON) flow/eco_points.py $(FINAL_DIR)/$(DESIGN_TOP).v $(CELL_LIB_SLOW) $(@D)/eco_points.tcl
+	STAGE_DIR=$(@D) STAGE_INPUT=$(ECO_INPUT) ECO_POINTS_TCL=$(@D)/eco_points.tcl \
+	  $(BACKEND_RUN) $(@D)/eco.log flow/eco.tcl > /dev/null
+	@grep '^eco:' $(@D)/eco.log
 
 $(ECO_DIR)/final/inputs.sha: $(ECO_DIR)/eco.odb flow/finish.tcl $(BACKEND_SCRIPTS) FORCE
 	$(call hash_inputs,$(BACKEND_SETTINGS))

@@ -16,147 +16,191 @@ define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 set_scene func_slow
 set_wire_values
-source $::env(MFG_TCL_DIR)/padding.tcl
-set_dont_use $::env(BACKEND_DONT_USE)
 source $::env(BACKEND_TOOL_PROCS)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set out $::env(STAGE_DIR)
 
-# TRUNK
-# The routed database keeps the reserved-track obstructions and the trunk's
-# slot tracks. The trunk nets keep their layers through the reroute.
-set trunk_rule [$block findNonDefaultRule mfg_clock_trunk]
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] == $trunk_rule} {
-    lappend trunk_nets $net
-  }
-}
-set trunk_layers {}
-foreach layer_rule [$trunk_rule getLayerRules] {
-  set layer [$layer_rule getLayer]
-  if {[$layer_rule getWidth] > [$layer getWidth]} {
-    lappend trunk_layers [$layer getName]
-  }
-}
-keep_net_layers $trunk_nets [lindex $trunk_layers 0] [lindex $trunk_layers end]
+# RESERVED TRACKS
+# The final database has the reserved Metal5 obstructions taken out for its
+# views. They go back in while the change is routed, and come out again in
+# the finishing stage.
+source $::env(MFG_TCL_DIR)/metal5_tracks.tcl
 
-# PARASITICS
-# Sign-off's own extraction can be given as ECO_SPEF, else the routed wires
-# are extracted here.
-if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-  set spef $::env(ECO_SPEF)
-} else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $out/before.spef
-  write_spef $spef
-}
-read_spef $spef
-set before [open $out/eco_summary.txt w]
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts $before [format "before %-10s setup %7.3f hold %7.3f" $scene \
-    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
-}
-close $before
+# POINTS
+# The nets that the change needs as inputs, found by their function in the
+# base netlist (flow/eco_points.py).
+source $::env(ECO_POINTS_TCL)
 
-# NETS BEFORE THE EDIT
-# A net is routed again where its pins, or the cells behind them, change.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
 }
 
-# EDIT
-# A script of edits, such as the changed cells of a patched netlist, can be
-# given as ECO_EDITS; the timing repairs follow it.
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+proc find_register {register} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "$register\$" [plain_name [$inst getName]]] == 0} {
+      return $inst
+    }
+  }
+  error "eco: no flop for register $register"
 }
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] == "BLOCK"} {
-    foreach iterm [$inst getITerms] {
-      if {[string match *_CLK [[$iterm getMTerm] getName]]} {
-        lappend sram_clock_pins [$inst getName]/[[$iterm getMTerm] getName]
+
+proc find_net {name} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[plain_name [$net getName]] eq $name} {
+      return $net
+    }
+  }
+  error "eco: no net $name"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  return [expr {hypot($ax - $bx, $ay - $by)}]
+}
+
+# A spare is free while every input is on a tie net of the spare clusters
+# and no output drives a net.
+proc is_free_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        return 0
+      }
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      if {$net eq "NULL" || ![string match spare_c*_tied* [$net getName]]} {
+        return 0
       }
     }
   }
+  return 1
+}
+
+proc nearest_free_spare {kind target} {
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_c*_$kind [$inst getName]] || ![is_free_spare $inst]} {
+      continue
+    }
+    if {$best eq "" || [distance $inst $target] < [distance $best $target]} {
+      set best $inst
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free spare $kind"
+  }
+  return $best
+}
+
+proc nearest_driven {nets target} {
+  set best ""
+  set best_distance 0
+  foreach name $nets {
+    set net [find_net $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set d [distance [$iterm getInst] $target]
+        if {$best eq "" || $d < $best_distance} {
+          set best $net
+          set best_distance $d
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# Every net whose pins change is routed again.
+set ::touched {}
+proc touch {net} {
+  if {[lsearch -exact $::touched $net] < 0} {
+    lappend ::touched $net
+  }
+}
+
+# The spares and their tie nets are held against the repairs, and a spare
+# that the change uses is released first.
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $inst setDoNotTouch 0
+  if {$old ne "NULL"} {
+    touch $old
+    $old setDoNotTouch 0
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+set spare_log [open $out/eco_spares.txt w]
+proc use_spare {spare change} {
+  puts $::spare_log "$change [$spare getName] [[$spare getMaster] getName] [centre $spare]"
 }
 
 global_route -start_incremental
-if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
-  source $::env(ECO_EDITS)
-}
 
-# Scan enable and test mode are constant in both modes, so the timer gives
-# their buffer trees no slew. Their case analysis is lifted while the limits
-# are repaired, and the constraints are read again after.
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports $::env(CONSTANT_PORTS)]
-}
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-read_sdc -mode func $::env(FUNC_SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
-set_scene func_slow
-read_spef $spef
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-foreach mode {func shift} {
-  set_mode $mode
-  set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) [get_pins $sram_clock_pins]
-}
-set_scene func_slow
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-foreach mode {func shift} {
-  set_mode $mode
-  unset_clock_uncertainty -hold [get_pins $sram_clock_pins]
-}
-set_scene func_slow
+# CHANGE 1
+# A stamp that consumes a restart request is no sequence drop. The drop
+# event register's next state is cleared wherever the restart register's is
+# set: a mux with its A1 input left on the tie cell.
+set drop_flop [find_register u_matcher.s3_events\[2\]]
+set restart_flop [find_register u_matcher.s3_restart]
+set drop_net [[$drop_flop findITerm D] getNet]
+set restart_net [[$restart_flop findITerm D] getNet]
+set mux [nearest_free_spare mux2 $drop_flop]
+use_spare $mux "restart consumption, seq drop"
+set gated_drop [new_net eco_seq_drop_gated]
+connect_pin $mux A0 $drop_net
+connect_pin $mux S $restart_net
+connect_pin $mux X $gated_drop
+connect_pin $drop_flop D $gated_drop
 
-# Cells that kept their place and size are locked while the new and resized
-# ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $name
+# CHANGE 2
+# The ID register reads revision 1 in bits [15:8]. Bit 8 of the response
+# register also loads 1 when the ID is selected and read data is loaded.
+set response_flop [find_register u_regs.resp_rdata_q\[8\]]
+set response_net [[$response_flop findITerm D] getNet]
+set id_net [nearest_driven $::eco_point_nets(id_selected) $response_flop]
+set loaded_net [nearest_driven $::eco_point_nets(read_loaded) $response_flop]
+set and_or [nearest_free_spare a21o $response_flop]
+use_spare $and_or "ID revision, bit 8"
+set revision_bit [new_net eco_id_revision_bit8]
+connect_pin $and_or A1 $id_net
+connect_pin $and_or A2 $loaded_net
+connect_pin $and_or B1 $response_net
+connect_pin $and_or X $revision_bit
+connect_pin $response_flop D $revision_bit
+close $spare_log
+
+# ROUTING
+# Only the nets whose pins changed lose their wires. Tie nets count, since
+# their wires still run to the lifted pins.
+set nets_out [open $out/eco_nets.txt w]
+foreach net $::touched {
+  puts $nets_out "[$net getName] [llength [$net getITerms]]"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_placement
-foreach name $locked {
-  [$block findInst $name] setPlacementStatus PLACED
-}
-check_placement
-global_connect
-
-# NETS AFTER THE EDIT
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
-puts "eco: $changed nets to route again"
+close $nets_out
+puts "eco: [llength $::touched] nets to route again"
 global_route -end_incremental
 
-# DETAILED ROUTE
 proc route_details {} {
   detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) \
@@ -164,22 +208,7 @@ proc route_details {} {
     -verbose 1 {*}$::env(ROUTE_TOOL_ARGS)
 }
 route_details
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
-  repair_antennas $::env(ANTENNA_CELL) -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
-  route_details
-}
+set antennas [check_antennas]
+puts "eco: $antennas antenna violations"
 
 save_stage eco
-
-# REPORTS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/after.spef
-read_spef $out/after.spef
-set summary [open $out/eco_summary.txt a]
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts $summary [format "after  %-10s setup %7.3f hold %7.3f" $scene \
-    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
-}
-puts $summary "nets routed again $changed"
-puts $summary "antenna violations [check_antennas]"
-close $summary

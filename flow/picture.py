@@ -2,6 +2,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -12,6 +13,8 @@ import klayout.lay as lay
 DIE = ("DIE", "#ffffff", "#263238")
 CELLS = ("OUTLINE", "#81c784", "#81c784")
 MACROS = ("MACRO", "#b0bec5", "#263238")
+MARKS = ("MARK", "#d50000", "#d50000")
+MARK_SIZE = 40.0
 LAYERS = [
     ("Metal4", "#ffcc80", 0),
     ("Metal5", "#4527a0", 0),
@@ -43,6 +46,8 @@ def main():
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--skip-cells", action="append", default=[],
                         help="prefix of masters, such as fill cells, whose outlines are left out")
+    parser.add_argument("--mark", help="pattern of instance names with a group, such as spare_(c[0-9]+)_, "
+                        "each group drawn as one square")
     args = parser.parse_args()
     args.skip_cells = tuple(args.skip_cells)
 
@@ -87,6 +92,27 @@ def main():
         if min(bbox.width(), bbox.height()) > 0.05 * min(box.width(), box.height()):
             top.shapes(macro_layer).insert(bbox)
 
+    # MARKS
+    # Each group of marked instances, such as a spare cluster, is drawn as a
+    # square at its mean place, so that it shows at the picture's scale.
+    if args.mark:
+        text = open(args.def_file).read()
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        groups = {}
+        for match in re.finditer(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                 text, re.M):
+            found = re.match(args.mark, match.group(1))
+            if found:
+                groups.setdefault(found.group(1), []).append((int(match.group(2)) / units, int(match.group(3)) / units))
+        if not groups:
+            sys.exit(f"picture: no instance of {args.def_file} matches {args.mark}")
+        mark_layer = layout.layer(db.LayerInfo(MARKS[0]))
+        for places in groups.values():
+            x = sum(p[0] for p in places) / len(places)
+            y = sum(p[1] for p in places) / len(places)
+            top.shapes(mark_layer).insert(db.DBox(x - MARK_SIZE / 2, y - MARK_SIZE / 2, x + MARK_SIZE / 2, y + MARK_SIZE / 2))
+        print(f"picture: {len(groups)} groups marked")
+
     # VIEW
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -101,6 +127,7 @@ def main():
     add_layer(view, layout, *MACROS, 0)
     for name, layer_colour, dither in LAYERS:
         add_layer(view, layout, name, layer_colour, layer_colour, dither, True)
+    add_layer(view, layout, *MARKS, 0)
     view.max_hier()
     view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
 
