@@ -170,8 +170,9 @@ their records in runs/.
        restart is removed.
      - ``test=restart`` (stale Follow_Up, egress report and Delay_Resp
        after the first new Delay_Req and before the new Sync, counted as
-       sequence drops); exchange model (``make model``, seen to fail with
-       the ID reset); model vectors (``test=model``)
+       sequence drops, except in revision 1 the one that consumes the
+       restart); exchange model (``make model``, seen to fail with the ID
+       reset); model vectors (``test=model``)
    * - 20
      - Found by the pipeline model: two restarts with no write-back of the
        client in between return the generation to the stored value, and

@@ -172,23 +172,33 @@ client.
 
 A record that sets the last of f1 to f4 completes the exchange and
 produces a result. A Sync never completes one. Drops are decided in this
-order, and each record counts once:
+order, and each record counts once at most:
 
 1. A record of another message type is a type drop, whatever its client.
 2. A record for a disabled client is a disabled drop and changes no state.
-3. A stamp that arrives with no exchange open (f2 clear) is a sequence
+3. A stamp that consumes a restart request (section Ordering and
+   forwarding, Restarts) is dropped, because it starts from zero state
+   with no exchange open. In revision 0 it is a sequence drop. In
+   revision 1 it counts under no drop counter.
+4. A stamp that arrives with no exchange open (f2 clear) is a sequence
    drop.
-4. A stamp whose flag is already set (a duplicate, a Follow_Up to a
+5. A stamp whose flag is already set (a duplicate, a Follow_Up to a
    one-step Sync, or any stamp to a completed exchange) is a duplicate.
-5. A stamp whose sequence ID does not match is a sequence drop.
+6. A stamp whose sequence ID does not match is a sequence drop.
+
+The revision is the metal revision in bits [15:8] of the ID register
+(Anticline-PCE interface, section Registers). Apart from the ID itself,
+revision 1 differs from revision 0 in rule 3 alone, so that a restart by
+itself never counts as a sequence drop.
 
 A restart clears the flags and the Sync's sequence ID but not the
 Delay_Req sequence ID, which only the sweep sets to zero. A stamp from
-before a restart therefore finds no exchange open (a sequence drop), or an
-exchange whose Delay_Req carries a later ID (a duplicate if its flag is
-already set, otherwise a sequence drop). It can match only an exchange
-whose Delay_Req carries its own ID, and the ID returns only after 65,536
-Delay_Reqs of the client, as it does without a restart.
+before a restart that consumes it is dropped by rule 3. Any later one
+finds no exchange open (a sequence drop), or an exchange whose Delay_Req
+carries a later ID (a duplicate if its flag is already set, otherwise a
+sequence drop). It can match only an exchange whose Delay_Req carries its
+own ID, and the ID returns only after 65,536 Delay_Reqs of the client, as
+it does without a restart.
 
 The corrections are folded in when a stamp is stored:
 
@@ -420,8 +430,10 @@ The consuming record and every later record of the client start from zero
 state. The consuming record uses zero in place of the flags, the Sync's
 sequence ID, the filtered delay, the phase, the anchor and the integrator.
 It keeps the Delay_Req sequence ID (section Exchange). A consuming Sync
-opens an exchange with no advance and no missed interval, and a consuming
-stamp is a sequence drop, which still writes the zero state.
+opens an exchange with no advance and no missed interval. A consuming stamp
+is dropped and still writes the zero state. It is counted in RX_RECORDS,
+and in revision 0 also as a sequence drop (section Exchange, rule 3). The
+records after it count by the usual rules.
 
 Generation. Every record carries a two-bit generation, which keeps
 write-backs and forwarded values from before a restart out of the records
@@ -718,6 +730,61 @@ flops and logic are moved off the rails whose estimated drop is over a
 budget into free places a few rows away, and so is a trunk buffer that
 stands on a rail far over it, before the tree is balanced and the timing
 repaired. The supply grid itself is that of release 1.0.
+
+Spare cells. The block carries spare cells in its base layers, so that a
+later change can be made in metal only. They stand in clusters, and every
+cluster holds one cell of each kind below and the tie cells that hold
+their inputs.
+
+==========  ====================  ==========================================
+Kind        Cell                  Use
+==========  ====================  ==========================================
+nand2       ``sg13g2_nand2_1``    2-input NAND
+nor2        ``sg13g2_nor2_1``     2-input NOR
+inv         ``sg13g2_inv_1``      inverter
+mux2        ``sg13g2_mux2_1``     2:1 mux
+xor2        ``sg13g2_xor2_1``     XOR
+a21o        ``sg13g2_a21o_1``     AND-OR, (A1 and A2) or B1
+buf4        ``sg13g2_buf_4``      buffer at drive 4, for a long new net
+flop        ``sg13g2_sdfrbpq_1``  scan flop with reset
+tie         ``sg13g2_tielo``      three a cluster, up to eight inputs each
+==========  ====================  ==========================================
+
+Every register must lie within 150 um of a whole cluster. The clusters
+follow the free areas of the floorplan, not the registers, so the plan
+holds for any later placement. The core clear of the SRAMs and their halos
+is cut into rectangles: both bands with the slivers that SRAMs of unequal
+height leave along them, the west column beside the middle and north
+rows, the east strips, and the south-west block. Each rectangle gets rows
+of evenly spaced cluster centres, as few as put every point of it within
+130 um of a centre. That leaves 20 um for a cluster's own width and its
+legalization (the farthest cell of a cluster stands 16 um from its centre).
+Any point left over would take a centre of its own.
+
+=================================  ===========  ========
+Area                               Size, um     Clusters
+=================================  ===========  ========
+Band B and its slivers             2,612 x 355  28
+Band A and its slivers             2,612 x 185  15
+South-west block                   495 x 425    8
+West column, middle row            148 x 435    3
+West column, north row             148 x 426    2
+East strip, middle row             149 x 386    2
+East strip, north row              149 x 380    2
+=================================  ===========  ========
+
+The 60 clusters hold 660 cells (480 spares and 180 tie cells), 1.7% of the
+placed cells. The spares are placed after the first global placement, in
+three rows at their cluster's centre, legalized with the design and fixed
+before the clock tree. They are named ``spare_<cluster>_<kind>`` (for
+example ``spare_c17_mux2``), so that a query finds them by kind. Every
+input except the flop's clock is on a tie cell of its cluster, so that a
+metal change can lift it, and every output is left open. The flop's reset
+is tied, which holds its output at zero. Its clock comes from the gated
+``core_clk`` whose registers lie nearest the cluster, so that the tree
+gives it a nearby leaf and it toggles only while that gate is open. A flop
+with a tied clock would be an unclocked register to the timing checks.
+Spares join no scan chain, so the eight chains keep their lengths.
 
 RTL freeze
 ----------
