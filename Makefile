@@ -57,9 +57,11 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) eco eco-synth
 	$(MAKE) handoff
+	$(MAKE) eco-paths
 	$(MAKE) -j 2 --output-sync=target signoff-base signoff-eco
 	$(MAKE) signoff-density
 	$(MAKE) gds-base-compare
+	$(MAKE) gds-base-compare-test GDS=$(ECO_FINAL)/$(DESIGN_TOP).gds
 	$(MAKE) own-checks
 	$(MAKE) own-checks-eco
 
@@ -106,10 +108,14 @@ own-checks:
 	$(MAKE) scan-shift
 	$(MAKE) clock-report CLOCK_REQUIRED_STAGE=route
 
-# The same checks on the change's database, each in a folder of its own.
+# The same checks on the change's database, each in a folder of its own,
+# with the floorplan check holding the spares to their plan as routed.
 ECO_FINAL = $(ECO_DIR)/final
 
 own-checks-eco:
+	@mkdir -p build/checks-eco
+	$(PYTHON) scripts/check_floorplan.py --spares-only --spare-plan $(PLACE_DIR)/spare_plan.json \
+	  --used-spares $(ECO_DIR)/eco_spares.txt $(ECO_FINAL)/$(DESIGN_TOP).def | tee build/checks-eco/spares.txt
 	$(MAKE) mfg-check MFG_DEF=$(ECO_FINAL)/$(DESIGN_TOP).def MFG_GDS=$(ECO_FINAL)/$(DESIGN_TOP).gds \
 	  MFG_REPORTS=build/checks-eco/mfg
 	$(MAKE) reset-xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v CHECKS_BUILD=build/checks-eco

@@ -255,7 +255,8 @@ Hand-off views
 
 We hand the routed block to chip integration as the views below. ``make
 handoff`` builds them into build/handoff/ from the final database, DEF and
-GDS that ``make gds`` leaves (``make signoff`` runs both). It takes one
+GDS of the latest metal revision, which ``make eco`` leaves on top of ``make
+gds`` (``make signoff`` runs all three). It takes one
 copy of the three together, so that every view comes from the same
 database, and it fails where a check on the views fails.
 
@@ -282,6 +283,9 @@ Constraints         sdc/func.sdc, sdc/shift.sdc,              The block's constr
 Pin order           pin_order.csv                             Edge, position, layer and direction of every
                                                               signal port bit, as in the interface record
                                                               of release 1.0.
+Spare map           spares.csv                                Cluster, kind, instance, place and state
+                                                              (free or used) of every spare cell, for the
+                                                              next metal change.
 ==================  ========================================  =============================================
 
 The hand-off runs these checks and stops on any failure. ``make
@@ -495,3 +499,48 @@ built at commit 91f0d18). The pin shape record gives every pin's use,
 layer and rectangle in um from the block's origin, the TopMetal1 straps of
 VDD and VSS included. ``make handoff`` fails where a build's pin order, or
 any pin shape of its abstract, differs from the record.
+
+Metal-only changes
+------------------
+
+Release 1.2 is metal revision 1, the block's first change made in metal
+only. The ID register gives the revision in bits [15:8] (Anticline-PCE
+interface, section Registers), so software can tell the revisions apart.
+Every later change is made the same way, and each advances the revision.
+
+The base layers (every layer below Metal1, Cont included) of release 1.2
+stay fixed for the chip from here on. They hold 60 clusters of spare cells
+(specification, section Floorplan), one 2-input NAND, 2-input NOR,
+inverter, 2:1 mux, XOR, AND-OR, buffer at drive 4 and scan flop with reset
+in each, with three tie cells that hold their inputs. Every register lies
+within 150 um of a whole cluster. Their instances are named
+``spare_<cluster>_<kind>``, and spares.csv lists each with its place and
+whether a change uses it.
+
+A change is made as follows:
+
+* The RTL, the reference model and the bench are changed by a patch in
+  eco/, which make applies to a copy under build/. The RTL itself stays
+  frozen.
+* The copy is synthesized as the reference for equivalence, and the
+  patched bench runs on the copy and on the changed netlist.
+* The ECO script (flow/eco.tcl) reads the base's final database. It finds
+  the nets that the change needs by their function in the base netlist
+  (flow/eco_points.py) and the nearest free spare of each kind by query,
+  lifts the spare's inputs from their tie cell, rewires them, and routes
+  again only the nets whose pins changed. No cell is added, removed,
+  moved or resized. Fill and the GDS are then redone.
+* A sign-off configuration of its own (signoff/pce-eco.toml) holds the
+  change to the same limits, with the base layers, ports, pins, pin order
+  and outline frozen against the base, and an own check compares the base
+  and changed GDS layer by layer below Metal1.
+
+Revision 1 used two spares (a mux for the restart consumption and an
+AND-OR gate for ID bit 8) and routed 9 nets again. A metal change alters
+the views as follows:
+
+* Changed: the GDS (metal layers and their fill only), both netlists, the
+  parasitics, the timing models (arcs through the touched nets can move by
+  a few ps) and the spare map.
+* Unchanged: the abstract, the pin order and pin shapes, the constraints
+  and the port budgets, and the supply feed points.

@@ -9,7 +9,7 @@ ECO_DESIGN = build/eco/design.json
 ECO_FLOW_BUILD = build/eco/flow
 ECO_COPIED = rtl tb model design.json tests/cases
 
-.PHONY: eco-src eco-synth eco-bench eco-ci
+.PHONY: eco-src eco-synth eco-bench eco-ci eco-paths
 
 $(ECO_SRC)/inputs.sha: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2>/dev/null) scripts/eco_design.py FORCE
 	$(call hash_inputs)
@@ -39,3 +39,25 @@ eco-bench: $(ECO_DESIGN)
 # applies, or a bench that fails on it, shows at once.
 eco-ci: $(ECO_DESIGN)
 	signoff run signoff/pce-eco.toml --only lock,design,bench --out build/signoff/pce-eco-ci
+
+# PATHS THROUGH THE CHANGE
+# The worst setup and hold path through every net that the change touched,
+# in each mode at the slow and fast corners, on the hand-off's parasitics
+# (sign-off's RC) of the change's database.
+ECO_PATHS = build/checks-eco/eco_paths.txt
+ECO_PATH_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+
+eco-paths: handoff
+	@mkdir -p $(dir $(ECO_PATHS))
+	@rm -f $(ECO_PATHS)
+	@for mode in func shift; do for corner in $(ECO_PATH_CORNERS); do \
+	  libs="$(HANDOFF_LIBS_slow_1p08V_125C)"; [ $$corner = fast_1p32V_m40C ] && libs="$(HANDOFF_LIBS_fast_1p32V_m40C)"; \
+	  ECO_PATH_LIBS="$$libs" ECO_PATH_NETLIST=$(ECO_DIR)/final/$(DESIGN_TOP).v \
+	    ECO_PATH_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$$corner.spef ECO_PATH_SDC=constraints/$$mode.sdc \
+	    ECO_PATH_MODE=$$mode ECO_PATH_CORNER=$$corner ECO_PATH_NETS=$(ECO_DIR)/eco_nets.txt \
+	    $(HANDOFF_TIMER) scripts/eco_paths.tcl > $(dir $(ECO_PATHS))/eco_paths_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -20 $(dir $(ECO_PATHS))/eco_paths_$${mode}_$${corner}.log; exit 1; }; \
+	  grep '^path ' $(dir $(ECO_PATHS))/eco_paths_$${mode}_$${corner}.log >> $(ECO_PATHS) \
+	    || { echo "no paths in $$mode $$corner"; exit 1; }; \
+	done; done
+	@cat $(ECO_PATHS)

@@ -149,7 +149,7 @@ proc new_net {name} {
 
 set spare_log [open $out/eco_spares.txt w]
 proc use_spare {spare change} {
-  puts $::spare_log "$change [$spare getName] [[$spare getMaster] getName] [centre $spare]"
+  puts $::spare_log "[$spare getName] [[$spare getMaster] getName] [centre $spare] $change"
 }
 
 global_route -start_incremental

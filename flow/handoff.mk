@@ -284,9 +284,15 @@ $(HANDOFF_DIR)/model_check.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WR
 	    || status=1; \
 	done > $@; cat $@; exit $$status
 
+# SPARE MAP
+# Every spare cell with its cluster, kind, place and whether a metal change
+# uses it, for the next change.
+$(HANDOFF_DIR)/spares.csv: $(HANDOFF_STAMP) flow/spare_map.py
+	$(PYTHON) flow/spare_map.py $(HANDOFF_DEF) $@
+
 $(HANDOFF_DIR)/handoff.ok: $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) \
     $(HANDOFF_DIR)/corners.txt $(HANDOFF_PIN_ORDER) $(HANDOFF_DIR)/interface.txt $(HANDOFF_DIR)/gds.txt \
-    $(HANDOFF_DIR)/sdc_check.txt $(HANDOFF_DIR)/model_check.txt
+    $(HANDOFF_DIR)/sdc_check.txt $(HANDOFF_DIR)/model_check.txt $(HANDOFF_DIR)/spares.csv
 	@touch $@
 	@echo "hand-off views in $(HANDOFF_DIR)"
 

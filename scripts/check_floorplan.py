@@ -111,6 +111,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--spare-plan", help="the spare plan that the layout must hold")
+    parser.add_argument("--spares-only", action="store_true",
+                        help="check the spares alone, for a routed DEF with fill")
+    parser.add_argument("--used-spares", help="the spares that a metal change used, one name first on each line")
     parser.add_argument("--floorplan-only", action="store_true",
                         help="check outline, macros, halos and pins only, for a DEF without cells")
     args = parser.parse_args()
@@ -149,6 +152,9 @@ def main():
                   f"settings route signals and place pins on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]} only")
 
     design = read_def(args.def_file, not args.floorplan_only)
+    if args.spares_only:
+        check_spares(design, args.spare_plan, results, args.used_spares)
+        return finish(results)
     macros_lef = read_lefs(env.get("MACRO_LEFS", "").split())
     cells_lef = read_lefs(env.get("CELL_LEF", "").split())
 
@@ -355,12 +361,15 @@ def main():
                       f"{100 * spread:.1f}% apart (limit {100 * SCAN_BALANCE:.0f}%)")
     results.check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops in a chain")
     results.check(not ends_bad, f"no chain ends on a synchronizer's first stage {ends_bad[:2] if ends_bad else ''}")
-    check_spares(design, args.spare_plan, results)
+    check_spares(design, args.spare_plan, results, args.used_spares)
     return finish(results)
 
 
-def check_spares(design, plan_path, results):
+def check_spares(design, plan_path, results, used_path=None):
     """The spares as the plan places them, tied and apart from the design."""
+    used = set()
+    if used_path:
+        used = {line.split()[0] for line in open(used_path) if line.strip()}
     if not plan_path or not os.path.isfile(plan_path):
         results.check(False, f"spare plan {plan_path} can be read")
         return
@@ -408,7 +417,7 @@ def check_spares(design, plan_path, results):
     for net, connections in design["nets"].items():
         tie = tie_nets.get(net)
         for inst, pin in connections:
-            if inst not in spares or inst == tie:
+            if inst not in spares or inst == tie or inst in used:
                 continue
             cluster = inst.split("_")[1]
             if pin == "CLK":
@@ -422,7 +431,8 @@ def check_spares(design, plan_path, results):
     results.check(not unfixed, f"every spare is placed and fixed {unfixed[:3]}")
     results.check(not far, f"every spare within {plan['allowance_um']:g} um of its cluster's centre {far[:3]}")
     results.check(not loose, f"every spare input on a tie cell of its own cluster {loose[:3]}")
-    results.check(not driving, f"no spare output drives a net {driving[:3]}")
+    results.check(not driving, f"no spare output drives a net {driving[:3]}"
+                  + (f" but the {len(used)} that the change used" if used else ""))
     placed = [name for name, cell in components.items()
               if "x" in cell and cell["master"].startswith("sg13g2_") and not cell["master"].startswith("sg13g2_fill")
               and not cell["master"].startswith("sg13g2_decap")]
