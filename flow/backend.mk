@@ -62,7 +62,11 @@ export SUPPLY_WIDE_CURRENT = 10
 export SUPPLY_WIDE_ROWS = 3
 export SUPPLY_WIDE_REACH = 100
 export SUPPLY_WIDE_BUDGET = 1.5
-export SUPPLY_SLACK_ROOM = 1.0
+# The room is half a nanosecond: with the spares in, the routed design's
+# setup slack before the tree is balanced left 8,442 cells under 1.0 ns,
+# the west column's among them, and the spread then moved too few to hold
+# the drop.
+export SUPPLY_SLACK_ROOM = 0.5
 export SUPPLY_SPREAD_PYTHON = $(or $(PYTHON_EXE),python3)
 export SETUP_MARGIN = 0.0
 # Release 1.0 kept 0.512 ns of setup at sign-off. The routed repair, which

@@ -83,10 +83,6 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 
-# ANTENNAS
-# Diodes go in on the global routes, where they cost no detailed route.
-repair_antennas $::env(ANTENNA_CELL) -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
-
 # TIMING ON GLOBAL ROUTES
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -101,6 +97,14 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 set_scene func_slow
+
+# ANTENNAS
+# Diodes go in on the global routes, where they cost no detailed route,
+# after the limits are repaired: the repair counts a diode as a load, and
+# on a net of eight loads it would buffer for the diode alone.
+global_route -end_incremental
+repair_antennas $::env(ANTENNA_CELL) -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
+global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(PLACED_HOLD_MARGIN)
