@@ -16,8 +16,8 @@ include tools/sim.mk
 SIGNOFF_CONFIG = signoff/pce.toml
 ECO_SIGNOFF_CONFIG = signoff/pce-eco.toml
 
-.PHONY: help ci signoff signoff-base signoff-eco signoff-fast signoff-early signoff-density own-checks \
-  own-checks-eco release release-base release-eco
+.PHONY: help ci signoff signoff-base signoff-eco signoff-fast signoff-early signoff-density signoff-density-base \
+  signoff-density-eco own-checks own-checks-eco gds-checks release release-base release-eco
 
 help:
 	@echo "make ci          the landing checks (bench, flow through placement, equivalence, early sign-off)"
@@ -59,11 +59,14 @@ signoff:
 	$(MAKE) handoff
 	$(MAKE) eco-paths
 	$(MAKE) -j 2 --output-sync=target signoff-base signoff-eco
-	$(MAKE) signoff-density
+	$(MAKE) -j 2 --output-sync=target signoff-density-base signoff-density-eco
+	$(MAKE) -j 3 --output-sync=target own-checks own-checks-eco gds-checks
+
+# The base and changed GDS compared, then the comparison on a copy of the
+# changed GDS with one spare moved by a site.
+gds-checks:
 	$(MAKE) gds-base-compare
 	$(MAKE) gds-base-compare-test GDS=$(ECO_FINAL)/$(DESIGN_TOP).gds
-	$(MAKE) own-checks
-	$(MAKE) own-checks-eco
 
 signoff-base:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BASE_OUT)
@@ -79,9 +82,13 @@ signoff-eco:
 DENSITY_OUT = build/signoff/pce-density
 ECO_DENSITY_OUT = build/signoff/pce-eco-density
 
-signoff-density:
-	signoff run $(SIGNOFF_CONFIG) -D decks=-density --only drc -j $(SIGNOFF_CORES) --out $(DENSITY_OUT)
-	signoff run $(ECO_SIGNOFF_CONFIG) -D decks=-density --only drc -j $(SIGNOFF_CORES) --out $(ECO_DENSITY_OUT)
+signoff-density: signoff-density-base signoff-density-eco
+
+signoff-density-base:
+	signoff run $(SIGNOFF_CONFIG) -D decks=-density --only drc -j $(ECO_SIGNOFF_CORES) --out $(DENSITY_OUT)
+
+signoff-density-eco:
+	signoff run $(ECO_SIGNOFF_CONFIG) -D decks=-density --only drc -j $(ECO_SIGNOFF_CORES) --out $(ECO_DENSITY_OUT)
 
 # RELEASE
 # The release bars are judged on the builds that make signoff has just
@@ -117,7 +124,7 @@ own-checks-eco:
 	$(PYTHON) scripts/check_floorplan.py --spares-only --spare-plan $(PLACE_DIR)/spare_plan.json \
 	  --used-spares $(ECO_DIR)/eco_spares.txt $(ECO_FINAL)/$(DESIGN_TOP).def | tee build/checks-eco/spares.txt
 	$(MAKE) mfg-check MFG_DEF=$(ECO_FINAL)/$(DESIGN_TOP).def MFG_GDS=$(ECO_FINAL)/$(DESIGN_TOP).gds \
-	  MFG_REPORTS=build/checks-eco/mfg
+	  MFG_REPORTS=build/checks-eco/mfg MFG_OUT=build/checks-eco/kit
 	$(MAKE) reset-xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v CHECKS_BUILD=build/checks-eco
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v CHECKS_BUILD=build/checks-eco
 	$(MAKE) clock-report CLOCK_REQUIRED_STAGE=route CLOCK_DB=$(ECO_FINAL)/$(DESIGN_TOP).odb \

@@ -250,11 +250,23 @@ $(ECO_DIR)/inputs.sha: $(FINAL_DEF) $(FLOW_BUILD)/mfg.sha $(FUNC_SDC) $(SHIFT_SD
     $(BACKEND_SCRIPTS) FORCE
 	$(call hash_inputs,$(BACKEND_SETTINGS))
 
+# The router may move a neighbouring net to fit a new wire. A try that moved
+# one is dropped, and the change is made again with the spares of the first
+# try passed over, first one at a time and then together.
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
 	$(PYTHON) flow/eco_points.py $(FINAL_DIR)/$(DESIGN_TOP).v $(CELL_LIB_SLOW) $(@D)/eco_points.tcl
-	STAGE_DIR=$(@D) STAGE_INPUT=$(ECO_INPUT) ECO_POINTS_TCL=$(@D)/eco_points.tcl \
-	  $(BACKEND_RUN) $(@D)/eco.log flow/eco.tcl > /dev/null
-	@grep '^eco:' $(@D)/eco.log
+	@skips="none"; first=""; for try in 1 2 3 4; do \
+	  skip=$$(echo $$skips | cut -d, -f$$try | sed 's/^none$$//'); \
+	  echo "eco: try $$try, spares passed over: $${skip:-none}"; \
+	  STAGE_DIR=$(@D) STAGE_INPUT=$(ECO_INPUT) ECO_POINTS_TCL=$(@D)/eco_points.tcl ECO_SKIP_SPARES="$$skip" \
+	    $(BACKEND_RUN) $(@D)/eco.log flow/eco.tcl > /dev/null || exit 1; \
+	  grep '^eco:' $(@D)/eco.log; \
+	  if [ ! -s $(@D)/eco_moved_nets.txt ]; then exit 0; fi; \
+	  if [ $$try = 1 ]; then \
+	    first=$$(awk '{print $$1}' $(@D)/eco_spares.txt | tr '\n' ' '); \
+	    skips="none,$$(echo $$first | sed 's/ /,/g'),$$first"; \
+	  fi; \
+	done; echo "eco: the router moved other nets in every try"; exit 1
 
 $(ECO_DIR)/final/inputs.sha: $(ECO_DIR)/eco.odb flow/finish.tcl $(BACKEND_SCRIPTS) FORCE
 	$(call hash_inputs,$(BACKEND_SETTINGS))

@@ -84,10 +84,15 @@ proc is_free_spare {inst} {
   return 1
 }
 
+# Spares that an earlier try of the change left for others, because the
+# router moved a neighbouring net to fit their wires, are passed over.
+set ::skipped_spares [expr {[info exists ::env(ECO_SKIP_SPARES)] ? $::env(ECO_SKIP_SPARES) : {}}]
+
 proc nearest_free_spare {kind target} {
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match spare_c*_$kind [$inst getName]] || ![is_free_spare $inst]} {
+    if {![string match spare_c*_$kind [$inst getName]] || ![is_free_spare $inst]
+        || [lsearch -exact $::skipped_spares [$inst getName]] >= 0} {
       continue
     }
     if {$best eq "" || [distance $inst $target] < [distance $best $target]} {
@@ -190,6 +195,22 @@ close $spare_log
 # ROUTING
 # Only the nets whose pins changed lose their wires. Tie nets count, since
 # their wires still run to the lifted pins.
+# A net outside the change keeps its wire. Its length and the count of its
+# wire's codes are taken before routing and compared after.
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  return "[$wire length] [$wire count]"
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[lsearch -exact $::touched $net] < 0} {
+    dict set signatures [$net getName] [wire_signature $net]
+  }
+}
+
 set nets_out [open $out/eco_nets.txt w]
 foreach net $::touched {
   puts $nets_out "[$net getName] [llength [$net getITerms]]"
@@ -210,5 +231,18 @@ proc route_details {} {
 route_details
 set antennas [check_antennas]
 puts "eco: $antennas antenna violations"
+
+set moved {}
+dict for {name signature} $signatures {
+  if {[wire_signature [$block findNet $name]] ne $signature} {
+    lappend moved $name
+  }
+}
+set moved_out [open $out/eco_moved_nets.txt w]
+foreach name $moved {
+  puts $moved_out $name
+}
+close $moved_out
+puts "eco: [llength $moved] other nets rerouted by the router[expr {$moved eq {} ? "" : ": [join $moved]"}]"
 
 save_stage eco

@@ -311,8 +311,10 @@ the reference model's checks, the manufacturability rule tests, the flow
 through global placement with its constraint, macro and supply checks,
 the equivalence of the placed netlist with the RTL, the check of the
 sign-off feed points against the grid, the early sign-off on the placed
-DEF, the floorplan and scan check, and the bad-input tests of the clock
-report's limits and of the power grouping.
+DEF, the floorplan, spare and scan check with its bad inputs, the
+bad-input tests of the clock report's limits and of the power grouping,
+and the metal-only change's lock, design and bench checks on a copy with
+the patches of eco/ applied (signoff/pce-eco.toml).
 
 | Target | What it does |
 |---|---|
@@ -320,12 +322,17 @@ report's limits and of the power grouping.
 | `make model` | the Murphi models of the exchange and the pipeline |
 | `make place` | synthesis, floorplan, pins, scan, grid, placement and stitching |
 | `make gds` | clock tree, routing, fill and the merged GDS |
-| `make handoff` | GDS, abstract, timing models, netlists, parasitics, SDC, pin order |
-| `make signoff` | everything from an empty build folder, the sign-off command, its density variant and the own checks |
-| `make signoff-density` | the kit's density rules on the merged GDS, as the variant pce-density |
-| `make release` | `make signoff`, the sign-off command's release bars, then `make fill-timing` |
+| `make eco` | the metal-only change of revision 1 on the final database, finished and streamed |
+| `make eco-src`, `make eco-synth` | the patched copy of RTL, bench and model in build/eco/src, and its synthesis as the equivalence reference |
+| `make eco-bench` | every testbench run on the patched copy |
+| `make eco-paths` | the worst paths through every net that the change touched |
+| `make handoff` | GDS, abstract, timing models, netlists, parasitics, SDC, pin order and spare map, from the change |
+| `make signoff` | everything from an empty build folder, both sign-offs side by side, both density variants, the GDS comparison and the own checks on both databases |
+| `make signoff-density` | the kit's density rules on both merged GDS files, as the variants pce-density and pce-eco-density |
+| `make gds-base-compare` | the base and the changed GDS compared layer by layer below Metal1 |
+| `make release` | `make signoff`, both release bars side by side, then `make fill-timing` |
 | `make fill-timing` | our estimate of the fill's effect on timing, on the final database |
-| `make picture` | the layout picture from the final DEF |
+| `make picture` | the layout picture from the change's final DEF, with the spare clusters |
 | `make cell-causes` | the cells that each stage added, by cause |
 | `make clock-report` | clock latency, skew over all clock pins and slew in both modes at every corner, with the skew and insertion limits |
 | `make power-groups POWER_RUN=NAME` | the sign-off power check's instance table grouped by cause |
