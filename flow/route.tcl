@@ -545,7 +545,10 @@ proc place_is_free {inst x} {
   return 1
 }
 
+# A cell keeps the places it has tried, so that two rounds can't send it
+# back and forth between the same two.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set tried [dict create]
 for {set round 1} {$round <= $::env(TRUNK_ACCESS_ROUNDS)} {incr round} {
   write_def $::env(STAGE_DIR)/trunk_access.def
   exec $::env(TRUNK_ACCESS_PYTHON) flow/trunk_access.py $::env(STAGE_DIR)/trunk_access.def \
@@ -569,10 +572,14 @@ for {set round 1} {$round <= $::env(TRUNK_ACCESS_ROUNDS)} {incr round} {
   foreach name $cells {
     set inst [$block findInst $name]
     set x [[$inst getBBox] xMin]
-    set steps [lmap step $::env(TRUNK_ACCESS_STEPS) {
+    dict lappend tried $name $x
+    set untried [lmap step $::env(TRUNK_ACCESS_STEPS) {
+      expr {[lsearch -exact [dict get $tried $name] [expr {$x + $step * $site_width}]] < 0 ? $step : [continue]}
+    }]
+    set steps [lmap step $untried {
       expr {[place_is_free $inst [expr {$x + $step * $site_width}]] ? $step : [continue]}
     }]
-    set step [lindex [concat $steps $::env(TRUNK_ACCESS_STEPS)] 0]
+    set step [lindex [concat $steps $untried $::env(TRUNK_ACCESS_STEPS)] 0]
     set status [$inst getPlacementStatus]
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + $step * $site_width}] [[$inst getBBox] yMin]
