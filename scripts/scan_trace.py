@@ -76,6 +76,8 @@ def main():
     parser.add_argument("--balance", type=float, default=0.10)
     parser.add_argument("--flow-chains", help="the flow's chain list, compared when given")
     parser.add_argument("--plusargs", help="chain lengths for the shift simulation")
+    parser.add_argument("--spares", default="spare_",
+                        help="name prefix of the spare flops, which the spare plan keeps off the chains")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -114,11 +116,16 @@ def main():
             if name in owner:
                 problems.append(f"{name} lies on chains {owner[name]} and {chain['index']}")
             owner[name] = chain["index"]
-    scan_flops = [name for name, (master, _) in netlist.instances.items()
-                  if master in cells and cells[master].kind() == "scan_flop"]
+    # Spare flops stand outside the chains until a metal change uses one.
+    every_scan_flop = [name for name, (master, _) in netlist.instances.items()
+                       if master in cells and cells[master].kind() == "scan_flop"]
+    spares = [name for name in every_scan_flop if args.spares and name.startswith(args.spares)]
+    scan_flops = [name for name in every_scan_flop if name not in spares]
     left_out = [name for name in scan_flops if name not in owner]
     if left_out:
         problems.append(f"{len(left_out)} scan flops on no chain, such as {left_out[0]}")
+    if spares:
+        print(f"scan trace: {len(spares)} spare flops kept off the chains")
 
     # REPORT
     print(f"{'chain':>5}  {'from':<12} {'to':<12} {'flops':>6} {'lockups':>7} {'buffers':>7}  inverted")
