@@ -528,8 +528,9 @@ A change is made as follows:
   the nets that the change needs by their function in the base netlist
   (flow/eco_points.py) and the nearest free spare of each kind by query,
   lifts the spare's inputs from their tie cell, rewires them, and routes
-  again only the nets whose pins changed. No cell is added, removed,
-  moved or resized. Fill and the GDS are then redone.
+  again only the nets whose pins changed. A try in which the router moves
+  any other net is dropped and made again with other spares. No cell is
+  added, removed, moved or resized. Fill and the GDS are then redone.
 * A sign-off configuration of its own (signoff/pce-eco.toml) holds the
   change to the same limits, with the base layers, ports, pins, pin order
   and outline frozen against the base, and an own check compares the base

@@ -758,8 +758,8 @@ height leave along them, the west column beside the middle and north
 rows, the east strips, and the south-west block. Each rectangle gets rows
 of evenly spaced cluster centres, as few as put every point of it within
 130 um of a centre. That leaves 20 um for a cluster's own width and its
-legalization (in release 1.2 the farthest cell of a cluster stands 15.4 um
-from its centre). Any point left over would take a centre of its own.
+legalization (in run release-06 the farthest cell of a cluster stands
+15.4 um from its centre). Any point left over would take a centre of its own.
 
 =================================  ===========  ========
 Area                               Size, um     Clusters

@@ -11,3 +11,5 @@ release-1.0,342482d,make release: GDS hand-off views whole sign-off and release 
 release-02,91f0d18,make release: GDS hand-off views whole sign-off density variant release bars and fill timing,0.512,0.000,0.026,0 tracks (layout as release-1.0),0,667618
 release-03,330d3f4,make release: GDS hand-off views whole sign-off density variant release bars and fill timing,0.773,0.000,0.086,0 tracks,0,638469
 release-04,36fcb55,make release: GDS hand-off views whole sign-off density variant release bars and fill timing,0.601,0.000,0.085,0 tracks,0,641842
+release-05,5784ca2,make release: base and change to GDS hand-off views and both sign-offs; stopped at the change sign-off (nets_rerouted 10 of 9),0.536,0.000,0.095,0 tracks,0,657392
+release-06,0c5793a,make release: base and change to GDS hand-off views both sign-offs density variants and GDS comparison; stopped at the own manufacturability check (trunk_layers 1.345 um),0.536,0.000,0.095,0 tracks,0,657392

@@ -12,19 +12,23 @@ handed to the chip top as a hard macro.
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run release-04 (release 1.1), drawn by
-`make picture` from its final DEF (west edge on the left): the nine SRAMs
-in three rows (grey), the logic cells (green) in the west column and the
-two bands between the SRAM rows, and Metal4 (orange) and Metal5 (purple)
-drawn see-through over them. The front end and sequence matcher sit in
-the upper band, the arithmetic and servo in the lower band. The
-west-to-east buses cross the block on Metal5 along the bands, and Metal4
-runs north-south in the channels between the SRAMs. Fill, fill cells,
-Metal2, Metal3 and the supply grid are not drawn.
+The picture is the routed block of run release-06 (the metal-only change
+of revision 1 on the base with its spare cells, a release 1.2 run that
+stopped at an own check), drawn by `make picture` from the change's final
+DEF (west edge on the left): the nine SRAMs in three rows (grey), the logic
+cells (green) in the west column and the two bands between the SRAM rows,
+the 60 spare clusters (red squares, drawn larger than they are), and
+Metal4 (orange) and Metal5 (purple) drawn see-through over them. The front
+end and sequence matcher sit in the upper band, the arithmetic and servo
+in the lower band. The west-to-east buses cross the block on Metal5 along
+the bands, and Metal4 runs north-south in the channels between the SRAMs.
+Fill, fill cells, Metal2, Metal3 and the supply grid are not drawn.
 
 ## Targets and results
 
-Figures come from run release-04: `make release SIGNOFF_FLAGS=--record`
+Release 1.1 is the released block, and its figures stand here; release
+1.2 is not yet made (section Release 1.2). Figures come from run
+release-04: `make release SIGNOFF_FLAGS=--record`
 in a clean clone of commit 36fcb55 with an empty build folder and HOME,
 which rebuilt the block to GDS and the hand-off views, ran the whole
 sign-off (with `--record`), its density variant and the project's own
@@ -95,6 +99,10 @@ step of `make release`) on the same build ended in
     SIGNOFF PASS pce: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 (record 18 of 18 items passed against runs/signoff.csv).
+
+Release 1.2, the first metal-only change on a base with spare cells, is
+not yet made: its two runs so far stopped at own checks that are now fixed
+(section Release 1.2).
 
 One target of release 1.1 is not met and stands in signoff/pending under a
 key of its own: the power on the sign-off workload, 51.3 mW against
@@ -278,6 +286,77 @@ What stays open or assumed:
   sign-off figure.
 - The hand-off SDC differs from the block's by up to 10.7 ps of port
   slack at the typical corner.
+
+## Release 1.2
+
+Release 1.2 is metal revision 1: the base carries spare cells in its base
+layers, and a first change in behaviour is made with them in metal only.
+It is not yet made. Two runs of `make release SIGNOFF_FLAGS=--record` from
+a clean clone stopped short of it:
+
+- release-05 at commit 5784ca2 (runs/release-05.rst) at the change's
+  sign-off, where the router had moved a net outside the change (10
+  rerouted nets against 9). The ECO stage now drops such a try and makes
+  the change again with other spares.
+- release-06 at commit 0c5793a (runs/release-06.rst) at the own
+  manufacturability check: a gate for trunk access went back and forth
+  between two places and left 1.345 um of Metal3 on a trunk net, over the
+  1.0 um allowed. Its scan check, run by hand after, also failed, on the
+  spare flops, which it counted as unchained scan flops. Both are fixed
+  (commits 79826a2 and 6bee2ef) and pass on a trial and on release-06's
+  netlists, but no release run has shown them yet.
+
+In release-06 both sign-offs ended in SIGNOFF PASS (`pce: 29 passed`,
+`pce-eco: 30 passed`), both density variants list TM2.c alone, the GDS
+comparison found no difference below Metal1, and both release bars, run
+by hand on the same build, ended in SIGNOFF PASS (`pce: 30 passed`, `pce-eco: 31 passed`). What changed for release 1.2:
+
+- Spare cells. 60 clusters, planned from the free areas of the floorplan
+  so that every point where a cell can stand lies within 130 um of a
+  cluster centre (specification, section Floorplan). Each holds a 2-input
+  NAND and NOR, an inverter, a 2:1 mux, an XOR, an AND-OR gate, a buffer
+  at drive 4 and a scan flop with reset, with three tie cells holding every
+  input: 660 cells, 1.7% of the placed cells. They are placed after the
+  first global placement, fixed before the tree, outside the scan chains,
+  and counted apart in make cell-causes. The flops take their clock from
+  the nearest gated core_clk. The floorplan check holds them to the plan,
+  and the worst register stands 135.7 um from a whole cluster.
+- The change. A stamp that consumes a restart request no longer counts as
+  a sequence drop, and the ID register reads revision 1 in bits [15:8].
+  eco/ holds the patches to the RTL, the reference model and the bench;
+  make applies them to a copy, synthesizes it as the equivalence reference,
+  and runs the ECO script on the base's final database. The script finds
+  the nets by function and the spares by query, uses a mux and an AND-OR
+  gate, and routes 9 nets again. signoff/pce-eco.toml signs the change off
+  with the base layers, ports, pins, pin order and outline frozen.
+- Flow. Antenna diodes go in after the limit repair on the global routes,
+  which had buffered nets of eight loads for their diode (37,889 placed
+  cells against 38,047), and the supply spread keeps 0.5 ns of setup room.
+
+| Figure | Release 1.1 (release-04) | release-06, base | release-06, change |
+|---|---|---|---|
+| Setup, func, slow corner | +0.601 ns | +0.536 ns | +0.536 ns |
+| Hold, fast corner | +0.085 ns | +0.095 ns | +0.095 ns |
+| Hold, func, slow corner | +0.300 ns | +0.303 ns | +0.303 ns |
+| Setup, shift, slow corner | +19.004 ns | +19.017 ns | +19.017 ns |
+| core_clk skew, slow, max RC | 0.211 ns | 0.222 ns | 0.222 ns |
+| Insertion, slow, max RC | 1.817 to 2.028 ns | 1.872 to 2.094 ns | 1.872 to 2.094 ns |
+| Hold buffers | 1,260 | 1,105 | 1,105 |
+| SRAM tie cells | 210 | 210 | 210 |
+| Placed standard cells, spares aside | 37,808 | 37,889 | 37,889 |
+| Spare cells | none | 660 (1.7%) | 660, 2 in use |
+| Worst register to a whole spare cluster | | 135.7 um | 135.7 um |
+| Cells added, removed, moved, resized; nets rerouted | | | 0, 0, 0, 0; 9 |
+| Power | 51.3 mW | 52.0 mW (target 51.3, not met) | 52.0 mW |
+| Static drop, VDD and VSS | 1.44, 1.57 mV (0.12%, 0.13%) | 1.49, 1.77 mV (0.12%, 0.15%; VSS not met) | same |
+
+Power and the VSS drop miss the base targets of release 1.2 and stand in
+signoff/pending under the keys power and ir-drop, with the attempts of
+runs/release-06.rst. The change used `spare_c24_mux2` and
+`spare_c06_a21o` and touched 9 nets; the worst paths through them have
++2.055 ns of setup and +0.395 ns of hold. The hand-off views of release-06
+come from the change's database (spares.csv maps the spares); they are not
+handed to the chip, since release 1.2 is not made.
 
 ## Verification
 
