@@ -109,10 +109,24 @@ export RC_EXTRACT_RUN = openroad -threads $(FLOW_THREADS) -no_splash -exit
 export RC_CORNER_SCALES = slow 1.12 fast 0.88
 # After routing, gates whose earliest clock pin is more than the window
 # before the latest pin get clock buffers of about the step's delay each.
+# CLOCK_BALANCE_AIM says what a round balances against where a gate ends
+# less than half a step past the first round's latest pin: moving, that
+# gate's latest pin (so every other gate may get buffers again), or first,
+# the first round's latest pin alone. With moving, release-07's base took
+# 230 balance buffers in four rounds as the aim went from 2.042 to
+# 2.093 ns, where release 1.1 took 51; first is a power attempt
+# (runs/release-07.rst, section Attempts).
 export CLOCK_BALANCE_ROUNDS = 5
 export CLOCK_BALANCE_WINDOW = 0.17
 export CLOCK_BALANCE_STEP = 0.08
 export CLOCK_BALANCE_BUFFER = sg13g2_buf_4
+export CLOCK_BALANCE_AIM = moving
+# Cells that drive the tree's sink clusters, its leaves. Empty lets the
+# tree builder pick them from the library: for release 1.1 it took mostly
+# inverters, for release-07 mostly buffers, which draw more internal power
+# for the same load. A list of inverters is a power attempt
+# (runs/release-07.rst, section Attempts).
+export CTS_LEAF_CELLS =
 export ROUTED_REPAIR_ROUNDS = 2
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
@@ -140,7 +154,7 @@ BACKEND_SETTINGS = $(CORE_CLOCK_PORT) $(CONSTANT_PORTS) $(CLOCK_TRUNK_BUFFER) $(
   $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
   $(TRUNK_PIN_ACCESS) $(TRUNK_ACCESS_STEPS) $(TRUNK_ACCESS_ROUNDS) \
   $(RC_EXTRACT_RUN) $(RC_CORNER_SCALES) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_BALANCE_WINDOW) $(CLOCK_BALANCE_STEP) \
-  $(CLOCK_BALANCE_BUFFER) $(ROUTED_REPAIR_ROUNDS) $(PLACED_HOLD_MARGIN) $(SLOW_HOLD_FLOOR) \
+  $(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_AIM) $(CTS_LEAF_CELLS) $(ROUTED_REPAIR_ROUNDS) $(PLACED_HOLD_MARGIN) $(SLOW_HOLD_FLOOR) \
   $(SLOW_HOLD_SETUP_ROOM) $(SLOW_HOLD_BUFFER) $(SHIFT_SETUP_FLOOR) $(SHIFT_SPLIT_BUFFER) \
   $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) \
   $(SUPPLY_SPREAD) $(SUPPLY_RAIL_BUDGET) $(SUPPLY_POWER_VOLTS) $(SUPPLY_FLOP_POWER) $(SUPPLY_LOGIC_POWER) $(SUPPLY_CLOCK_SCALE) \

@@ -265,8 +265,13 @@ puts "cts: [llength $gate_pins] clock gates,\
 # TREES
 # The fanout limit of 8 in the kit's Liberty binds clock nets too, so no
 # cluster is larger. The trunk rule is given below, not by the builder.
+# CTS_LEAF_CELLS, where given, are the cells that drive the sink clusters.
+set leaf_cells {}
+if {$::env(CTS_LEAF_CELLS) ne ""} {
+  set leaf_cells [list -sink_clustering_buffer $::env(CTS_LEAF_CELLS)]
+}
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none \
-  {*}$::env(CTS_TOOL_ARGS)
+  {*}$leaf_cells {*}$::env(CTS_TOOL_ARGS)
 
 # A clock with few registers can be left without a tree, and its port then
 # drives the registers directly.

@@ -228,8 +228,9 @@ if {$::env(SUPPLY_SPREAD) eq "routed"} {
 # CLOCK_BALANCE_STEP for it, and later rounds take what the gate's own
 # buffers added, each. A gate that a round carried more than half a step
 # past the first round's latest pin loses buffers again, the one at its
-# output first; one left less than half a step past it stays, and the
-# others are balanced against its latest pin.
+# output first; one left less than half a step past it stays, and with
+# CLOCK_BALANCE_AIM moving the others are balanced against its latest pin,
+# with first against the first round's latest pin still.
 proc remove_balance_buffer {gate} {
   set gclk [[$gate findITerm GCLK] getNet]
   set buffer ""
@@ -261,6 +262,9 @@ proc remove_balance_buffer {gate} {
   odb::dbNet_destroy $out_net
 }
 
+if {$::env(CLOCK_BALANCE_AIM) ni {moving first}} {
+  error "CLOCK_BALANCE_AIM must be moving or first, not $::env(CLOCK_BALANCE_AIM)"
+}
 set balance [open $::env(STAGE_DIR)/balance.rpt w]
 set gates {}
 foreach inst [$block getInsts] {
@@ -314,12 +318,12 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
       lappend removals $gate $count
       puts $balance [format "  %-48s %.3f to %.3f ns, %d buffers off (%.3f ns each)" [$gate getName] \
         $early $late $count $step]
-    } else {
+    } elseif {$::env(CLOCK_BALANCE_AIM) eq "moving"} {
       set kept_latest [expr {max($kept_latest, $late)}]
     }
   }
-  # A gate left less than half a step past the aim stays, and the others
-  # are balanced against its latest pin.
+  # A gate left less than half a step past the aim stays, and with a
+  # moving aim the others are balanced against its latest pin.
   if {$kept_latest > $aim} {
     puts $balance [format "  aim %.3f ns, the latest pin that stays" $kept_latest]
   }
