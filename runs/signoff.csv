@@ -10,11 +10,11 @@ pce,exceptions,14
 pce,hold_slack_ns,0.094509
 pce,max_delays_ns,30
 pce,period_ns,10
-pce,power_mw,52.0443
+pce,power_mw,52.0441
 pce,setup_slack_ns,0.536391
 pce,synth_cells,29450
 pce,timed_endpoints,24036
-pce,wire_length_um,3.31061e+06
+pce,wire_length_um,3.3106e+06
 pce-eco,bench_dreq_latency_cycles,6
 pce-eco,bench_result_latency_cycles,15
 pce-eco,bench_throughput_mrps,100
@@ -26,8 +26,8 @@ pce-eco,exceptions,14
 pce-eco,hold_slack_ns,0.094509
 pce-eco,max_delays_ns,30
 pce-eco,period_ns,10
-pce-eco,power_mw,52.0443
+pce-eco,power_mw,52.0441
 pce-eco,setup_slack_ns,0.536391
 pce-eco,synth_cells,29395
 pce-eco,timed_endpoints,24036
-pce-eco,wire_length_um,3.31049e+06
+pce-eco,wire_length_um,3.31048e+06

@@ -12,108 +12,123 @@ handed to the chip top as a hard macro.
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run release-06 (the metal-only change
-of revision 1 on the base with its spare cells, a release 1.2 run that
-stopped at an own check), drawn by `make picture` from the change's final
-DEF (west edge on the left): the nine SRAMs in three rows (grey), the logic
-cells (green) in the west column and the two bands between the SRAM rows,
-the 60 spare clusters (red squares, drawn larger than they are), and
-Metal4 (orange) and Metal5 (purple) drawn see-through over them. The front
-end and sequence matcher sit in the upper band, the arithmetic and servo
-in the lower band. The west-to-east buses cross the block on Metal5 along
-the bands, and Metal4 runs north-south in the channels between the SRAMs.
-Fill, fill cells, Metal2, Metal3 and the supply grid are not drawn.
+The picture is the routed block of release 1.2, run release-07 (the
+metal-only change of revision 1 on the base with its spare cells), drawn
+by `make picture` from the change's final DEF (west edge on the left): the
+nine SRAMs in three rows (grey), the logic cells (green) in the west column
+and the two bands between the SRAM rows, the 60 spare clusters (red
+squares, drawn larger than they are), and Metal4 (orange) and Metal5
+(purple) drawn see-through over them. The front end and sequence matcher
+sit in the upper band, the arithmetic and servo in the lower band. The
+west-to-east buses cross the block on Metal5 along the bands, and Metal4
+runs north-south in the channels between the SRAMs. Fill, fill cells,
+Metal2, Metal3 and the supply grid are not drawn.
 
 ## Targets and results
 
-Release 1.1 is the released block, and its figures stand here; release
-1.2 is not yet made (section Release 1.2). Figures come from run
-release-04: `make release SIGNOFF_FLAGS=--record`
-in a clean clone of commit 36fcb55 with an empty build folder and HOME,
-which rebuilt the block to GDS and the hand-off views, ran the whole
-sign-off (with `--record`), its density variant and the project's own
-checks, then the sign-off command's release bars, and last the fill timing
-estimate. The record is runs/release-04.rst, with excerpts in
-runs/release-04-report.txt, the fill timing table in
-runs/release-04-fill-timing.txt, the power by group in
-runs/release-04-power.csv and the recorded figures in runs/signoff.csv.
-Release 1.0's figures (run release-02) stand beside them where release 1.1
-was held to them.
+Release 1.2 is the released block: metal revision 1, the base with spare
+cells and the first change made with them in metal only (section Release
+1.2). Its figures come from run release-07: `make release
+SIGNOFF_FLAGS=--record` in a clean clone of commit 5e176d4 with an empty
+build folder and HOME, which rebuilt the base to GDS, made the change on
+the base's final database, built the hand-off views from the change, ran
+both sign-offs (with `--record`), both density variants, the GDS
+comparison and the project's own checks on both databases, then both
+release bars, and last the fill timing estimate. The record is
+runs/release-07.rst, with excerpts in runs/release-07-report.txt, the
+fill timing table in runs/release-07-fill-timing.txt, the power by group
+in runs/release-07-power.csv and the recorded figures in runs/signoff.csv.
+The change's figures equal the base's except where the table says.
+Release 1.1's figures (run release-04) stand beside them; release 1.2's
+base targets hold the timing to release 1.0's figures and the rest to
+release 1.1's.
 
-| Target | Required | Release 1.1 | Release 1.0 | From |
+| Target | Required | Release 1.2 | Release 1.1 | From |
 |---|---|---|---|---|
 | Throughput | 100 M records/s, one a cycle | 100 M records/s | same | bench workload run |
 | Delay_Req latency | constant, at most 6 cycles | 6 on every descriptor | same | bench, all runs |
 | Result latency | constant, at most 15 cycles | 15 on every result | same | bench, all runs |
 | Servo updates of one client | in arrival order, none lost | held, back to back too | same | bench backtoback and restart runs, pipeline model |
-| Setup, func, slow corner (5% OCV, 300 ps) | 0 ns or more, and no worse than release 1.0 | +0.601 ns | +0.512 ns | release-04 |
-| Hold, func and shift, fast corner | 0 ns or more, and no worse than release 1.0 | +0.085 ns | +0.026 ns | release-04 |
-| Hold, func, slow corner | no worse than release 1.0 | +0.300 ns | +0.289 ns | release-04 |
-| Setup, shift, slow corner | no worse than release 1.0 | +19.00 ns | +18.96 ns | release-04 |
-| core_clk skew over all 5,189 clock pins, slow corner, max RC | 0.25 ns or less | 0.211 ns | 0.501 ns | make clock-report in release-04 |
-| core_clk insertion, slow corner, max RC | no longer than release 1.0 | 1.817 to 2.028 ns | 1.761 to 2.262 ns | make clock-report in release-04 |
-| Port register skew, core_clk | 500 ps or less | 84 ps | 153 ps | release-04 |
-| Clock pin slew, typical | 150 ps or less | 88 ps | 66 ps | make clock-report in release-04 |
-| Hold buffers | 1,500 or fewer | 1,260 | 3,455 | make cell-causes in release-04 |
-| SRAM tie cells | 250 or fewer | 210 | 2,089 | make cell-causes in release-04 |
-| Placed standard cells (fill aside) | 38,000 or fewer | 37,808 | 41,768 | release-04 |
-| Static IR drop per rail (block share) | 2%, and no worse than release 1.0's 0.13% | 0.12% VDD (1.44 mV), 0.13% VSS (1.57 mV; 0.131%) | 0.13%, 0.13% (1.56 and 1.55 mV) | release-04 |
-| Power (workload activity) | no higher than release 1.0 | 51.3 mW (not met, listed open) | 49.9 mW | release-04 |
-| Fill: limits and slack at sign-off's corner RC (our estimate) | no pin over a limit, slack positive | none over; setup +0.374 ns, fast hold +0.091 ns on sign-off's paths | nominal RC only | make fill-timing in release-04 |
-| Timing models against the netlist, hold | no model arc over 10 ps better | 1.8 ps at most | 18.3 ps (nominal RC) | make handoff in release-04 |
-| Pin order and pin shapes | those of release 1.0 | equal to interface/ | | make handoff in release-04 |
-| Manufacturability rules on the routed database and the GDS | 0 violations | 0 | 0 | make mfg-check in release-04 |
-| DRC and LVS (IHP decks of a plain block, no waiver) | clean | clean | clean | release-04 |
-| Metal density (the kit's density rules, variant pce-density) | in range | every layer the block draws in range; TopMetal2 is the chip's | same | release-04 |
-| Scan | 8 chains within 10% | 8 chains of 657 to 658 flops | same | release-04, make scan-shift |
-| Cells | about 30,000 | 29,450 synthesized | same | release-04 |
+| Revision 1 behaviour | a restart consumed by a stamp counts under no drop counter; ID [15:8] reads 1 | both, at the ports, on the RTL and the change's routed netlist | revision 0 | patched bench in the change's sign-off |
+| Setup, func, slow corner (5% OCV, 300 ps) | +0.512 ns or more | +0.536 ns | +0.601 ns | release-07 |
+| Hold, func and shift, fast corner | +0.026 ns or more | +0.095 ns | +0.085 ns | release-07 |
+| Hold, func, slow corner | +0.289 ns or more | +0.303 ns | +0.300 ns | release-07 |
+| Setup, shift, slow corner | +18.96 ns or more | +19.017 ns | +19.00 ns | release-07 |
+| core_clk skew over all clock pins, slow corner, max RC | 0.25 ns or less | 0.222 ns over 5,249 pins | 0.211 ns over 5,189 | make clock-report in release-07 |
+| core_clk insertion, slow corner, max RC | 2.262 ns or less | 1.872 to 2.094 ns | 1.817 to 2.028 ns | make clock-report in release-07 |
+| Port register skew, core_clk | 500 ps or less | 65 ps | 84 ps | release-07 |
+| Clock pin slew, typical | 150 ps or less | 66 ps | 88 ps | release-07 |
+| Hold buffers | 1,500 or fewer | 1,105 | 1,260 | make cell-causes in release-07 |
+| SRAM tie cells | 250 or fewer | 210 | 210 | make cell-causes in release-07 |
+| Placed standard cells (fill and spares aside) | 38,000 or fewer | 37,889 | 37,808 | make cell-causes in release-07 |
+| Spare cells | at most 2% of the placed cells; every register within 150 um of a whole cluster | 660 in 60 clusters, 1.71%; worst register 135.7 um | none | floorplan check in release-07 |
+| Metal-only change | no cell added, removed, moved or resized; no more nets rerouted than the change needs | 0, 0, 0, 0; 9 nets rerouted, goal 9 | | the change's sign-off (frozen, goals) in release-07 |
+| Base layers in the GDS | no difference below Metal1 between base and change | none on any layer, instance lists equal | | make gds-base-compare in release-07 |
+| Static IR drop per rail (block share) | 0.13% or less | 0.12% VDD (1.49 mV), 0.15% VSS (1.77 mV; not met, listed open) | 0.12%, 0.13% (1.44 and 1.57 mV) | release-07 |
+| Power (workload activity) | 51.3 mW or less | 52.0 mW (not met, listed open) | 51.3 mW | release-07 |
+| Fill: limits and slack at sign-off's corner RC (our estimate) | no pin over a limit, slack positive | none over; setup +0.414 ns, fast hold +0.094 ns on sign-off's paths (base) | none over; setup +0.374 ns, fast hold +0.091 ns | make fill-timing in release-07 |
+| Timing models against the netlist, hold | no model arc over 10 ps better | 2.5 ps at most (slow; typical 1.5, fast 1.3) | 1.8 ps at most | make handoff in release-07 |
+| Pin order and pin shapes | those of release 1.0 | equal to interface/ | equal | make handoff in release-07 |
+| Manufacturability rules on the routed database and the GDS | 0 violations | 0 on the base and the change | 0 | make mfg-check in release-07 |
+| DRC and LVS (IHP decks of a plain block, no waiver) | clean | clean, base and change | clean | release-07 |
+| Metal density (the kit's density rules, variants pce-density and pce-eco-density) | in range | every layer the block draws in range; TopMetal2 is the chip's | same | release-07 |
+| Scan | 8 chains within 10% | 8 chains of 657 to 658 flops; the 60 spare flops off the chains | 8 chains of 657 to 658 | release-07, make scan-shift |
+| Cells | about 30,000 | 29,450 synthesized | same | release-07 |
 | Starting utilization | 50% per band | 50% per band at floorplan | same | specification, section Floorplan |
-| Outline | 1.5:1, fixed at RTL freeze | 2,630.88 x 1,753.92 um | same | release-04 |
-| RTL coverage | 90% of lines and branches | 99.4% and 99.4% | same | release-04 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (29 and 18 by the main bench alone, which binds at the release bars) | 30 of 30, 20 of 20 | release-04 |
+| Outline | 1.5:1, fixed at RTL freeze | 2,630.88 x 1,753.92 um | same | release-07 |
+| RTL coverage | 90% of lines and branches | 99.4% and 99.4% | same | release-07 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (29 and 18 by the main bench alone, which binds at the release bars) | same | release-07 |
 
 ## Status
 
-The whole `signoff run signoff/pce.toml` of release-04 ended in
+In release-07 (commit 5e176d4), the two sign-offs, run side by side,
+ended in
 
     SIGNOFF PASS pce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pce-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-(record wrote the run's figures to runs/signoff.csv). Level pce is signed
-off with the decks of a plain block. The kit's density rules ran on the
-same merged GDS in the variant pce-density (`make signoff-density`, part of
-`make signoff`), which ended in
+(record wrote both runs' figures to runs/signoff.csv). Level pce is signed
+off with the decks of a plain block, the base as signoff/pce.toml and the
+metal-only change as signoff/pce-eco.toml, whose frozen items hold the
+base layers, ports, pins, pin order and outline to the base's final DEF.
+The kit's density rules ran on each merged GDS in the variants
+pce-density and pce-eco-density (`make signoff-density`, part of `make
+signoff`), which ended in
 
     SIGNOFF PARTIAL pce-density (not signed off): 0 passed; open: drc; not run: ...
+    SIGNOFF PARTIAL pce-eco-density (not signed off): 0 passed; open: drc; not run: ...
 
-with one listed item, rule/TM2.c, the kit's global TopMetal2 minimum of
-25%: TopMetal2 is the chip's layer, and the block draws none. Every other
-density rule passed. The project's own checks (`make own-checks`:
-manufacturability rules on the routed DEF and the merged GDS, four-state
-reset simulation, scan shift through every chain, and the clock report,
-which now fails over 0.25 ns of core_clk skew or 2.262 ns of insertion at
-the slow corner's max RC) passed on the routed database.
+each with one listed item, rule/TM2.c, the kit's global TopMetal2 minimum
+of 25%: TopMetal2 is the chip's layer, and the block draws none. Every
+other density rule passed. The project's own checks passed on both
+databases: manufacturability rules on the routed DEF and the merged GDS,
+four-state reset simulation, scan shift through every chain, the clock
+report (which fails over 0.25 ns of core_clk skew or 2.262 ns of
+insertion at the slow corner's max RC), the spare check against the plan,
+and the comparison of the two GDS files outside the metal stack.
 
-The release bars (`signoff run signoff/pce.toml --release`, the second
-step of `make release`) on the same build ended in
+The release bars (`signoff run --release`, the second step of `make
+release`) on the same build, side by side, ended in
 
     SIGNOFF PASS pce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pce-eco: 31 passed; not applicable: rebuilt, levels, faults
 
-(record 18 of 18 items passed against runs/signoff.csv).
+(record 18 of 18 items passed for each against runs/signoff.csv), and the
+fill timing estimate, the last step, passed.
 
-Release 1.2, the first metal-only change on a base with spare cells, is
-not yet made: its two runs so far stopped at own checks that are now fixed
-(section Release 1.2).
-
-One target of release 1.1 is not met and stands in signoff/pending under a
-key of its own: the power on the sign-off workload, 51.3 mW against
-release 1.0's 49.9 mW (section Release 1.1). It is not a limit of the
-specification: the sign-off's power check passed. The static drop on VSS
-is 0.13% as sign-off gives it, 1.57 mV against release 1.0's 1.55 mV.
+Two targets of release 1.2's base are not met and stand in
+signoff/pending under keys of their own, with three attempts each: the
+power on the sign-off workload, 52.0 mW against 51.3 mW (the best
+attempt read 51.37 mW), and the static drop on VSS, 0.15% against 0.13%
+(section Release 1.2). Neither is a limit of the specification: the
+sign-off's power and IR checks passed.
 
 The RTL was frozen for the outline at commit bea73f5. It has since changed
 only for review cases 19 to 21 (restart requests and Delay_Req IDs), with
-the outline, macro places and pin sides as frozen. The block has one
-level, so flat timing across a hierarchy does not arise.
+the outline, macro places and pin sides as frozen. Revision 1's change is
+a patch in eco/ that make applies to a copy under build/; rtl/ stays
+revision 0, the base. The block has one level, so flat timing across a
+hierarchy does not arise.
 
 Notes that a reader should know:
 
@@ -136,7 +151,7 @@ Notes that a reader should know:
 - The block's metal fill is in the GDS only, and sign-off extracts the
   database without it. `make fill-timing` is our own estimate of its
   effect at sign-off's corner RC, with the fill taken as grounded
-  (runs/release-04.rst). The Metal5 strips sit exactly at the kit's
+  (runs/release-07.rst). The Metal5 strips sit exactly at the kit's
   wide-metal spacing to a 0.20 um chip wire on each reserved track
   (doc/integration.rst, section Fill and density).
 - The hand-off SDC names one reference register for all three corners.
@@ -150,7 +165,7 @@ Notes that a reader should know:
   clock-gate enable against the specification in every cycle. It counts
   for coverage and mutants only; the sign-off command runs neither it at a
   release nor on the netlists. By the main bench alone 29 of 30 and 18 of
-  20 mutants are caught in release-04, with mutant 23 set aside by rule.
+  20 mutants are caught in release-07, with mutant 23 set aside by rule.
 
 ## Release 1.0
 
@@ -289,74 +304,119 @@ What stays open or assumed:
 
 ## Release 1.2
 
-Release 1.2 is metal revision 1: the base carries spare cells in its base
-layers, and a first change in behaviour is made with them in metal only.
-It is not yet made. Two runs of `make release SIGNOFF_FLAGS=--record` from
-a clean clone stopped short of it:
-
-- release-05 at commit 5784ca2 (runs/release-05.rst) at the change's
-  sign-off, where the router had moved a net outside the change (10
-  rerouted nets against 9). The ECO stage now drops such a try and makes
-  the change again with other spares.
-- release-06 at commit 0c5793a (runs/release-06.rst) at the own
-  manufacturability check: a gate for trunk access went back and forth
-  between two places and left 1.345 um of Metal3 on a trunk net, over the
-  1.0 um allowed. Its scan check, run by hand after, also failed, on the
-  spare flops, which it counted as unchained scan flops. Both are fixed
-  (commits 79826a2 and 6bee2ef) and pass on a trial and on release-06's
-  netlists, but no release run has shown them yet.
-
-In release-06 both sign-offs ended in SIGNOFF PASS (`pce: 29 passed`,
-`pce-eco: 30 passed`), both density variants list TM2.c alone, the GDS
-comparison found no difference below Metal1, and both release bars, run
-by hand on the same build, ended in SIGNOFF PASS (`pce: 30 passed`, `pce-eco: 31 passed`). What changed for release 1.2:
+Release 1.2 is metal revision 1, run release-07 at commit 5e176d4 (`make
+release SIGNOFF_FLAGS=--record` from a clean clone, an empty build folder
+and an empty HOME; runs/release-07.rst): the base carries spare cells in
+its base layers, and a first change in behaviour is made with them in
+metal only. Both sign-offs and both release bars ended in SIGNOFF PASS,
+both density variants list TM2.c alone, and the own checks passed on both
+databases (section Status). Two earlier runs stopped short: release-05 at
+commit 5784ca2 at the change's sign-off, where the router had moved a net
+outside the change (10 rerouted nets against 9), and release-06 at commit
+0c5793a at the own manufacturability check, where a gate for trunk access
+went back and forth and left 1.345 um of Metal3 on a trunk net
+(runs/release-05.rst, runs/release-06.rst). The RTL, the outline, the macro
+places and orientations, the pin order and pin shapes, the supply grid and
+its feed points, the constraints, the locked limits and the locked bench
+are those of release 1.1. What changed:
 
 - Spare cells. 60 clusters, planned from the free areas of the floorplan
   so that every point where a cell can stand lies within 130 um of a
   cluster centre (specification, section Floorplan). Each holds a 2-input
   NAND and NOR, an inverter, a 2:1 mux, an XOR, an AND-OR gate, a buffer
   at drive 4 and a scan flop with reset, with three tie cells holding every
-  input: 660 cells, 1.7% of the placed cells. They are placed after the
-  first global placement, fixed before the tree, outside the scan chains,
-  and counted apart in make cell-causes. The flops take their clock from
-  the nearest gated core_clk. The floorplan check holds them to the plan,
-  and the worst register stands 135.7 um from a whole cluster.
+  input: 660 cells, 1.71% of the 38,549 placed cells. They are placed after
+  the first global placement, fixed before the tree, outside the scan
+  chains, and counted apart in make cell-causes. The flops take their clock
+  from the nearest gated core_clk. The floorplan check holds them to the
+  plan, and the worst register stands 135.7 um from a whole cluster.
 - The change. A stamp that consumes a restart request no longer counts as
   a sequence drop, and the ID register reads revision 1 in bits [15:8].
   eco/ holds the patches to the RTL, the reference model and the bench;
   make applies them to a copy, synthesizes it as the equivalence reference,
   and runs the ECO script on the base's final database. The script finds
-  the nets by function and the spares by query, uses a mux and an AND-OR
-  gate, and routes 9 nets again. signoff/pce-eco.toml signs the change off
-  with the base layers, ports, pins, pin order and outline frozen.
+  the nets by function and the spares by query, and drops a try in which
+  the router moves a net outside the change. It used `spare_c24_mux2` and
+  `spare_c06_a21o`, and routed 9 nets again: no cell added, removed, moved
+  or resized. signoff/pce-eco.toml signs the change off with the base
+  layers, ports, pins, pin order and outline frozen, and the GDS comparison
+  found no difference outside the metal stack.
 - Flow. Antenna diodes go in after the limit repair on the global routes,
-  which had buffered nets of eight loads for their diode (37,889 placed
-  cells against 38,047), and the supply spread keeps 0.5 ns of setup room.
+  the supply spread keeps 0.5 ns of setup room, and a gate moved for trunk
+  access keeps the places it has tried.
 
-| Figure | Release 1.1 (release-04) | release-06, base | release-06, change |
+| Figure | Release 1.1 (release-04) | Release 1.2 base (release-07) | Release 1.2 change (release-07) |
 |---|---|---|---|
 | Setup, func, slow corner | +0.601 ns | +0.536 ns | +0.536 ns |
 | Hold, fast corner | +0.085 ns | +0.095 ns | +0.095 ns |
 | Hold, func, slow corner | +0.300 ns | +0.303 ns | +0.303 ns |
 | Setup, shift, slow corner | +19.004 ns | +19.017 ns | +19.017 ns |
+| Worst paths through the touched nets, setup and hold | | | +2.055 ns, +0.395 ns |
 | core_clk skew, slow, max RC | 0.211 ns | 0.222 ns | 0.222 ns |
 | Insertion, slow, max RC | 1.817 to 2.028 ns | 1.872 to 2.094 ns | 1.872 to 2.094 ns |
 | Hold buffers | 1,260 | 1,105 | 1,105 |
 | SRAM tie cells | 210 | 210 | 210 |
 | Placed standard cells, spares aside | 37,808 | 37,889 | 37,889 |
-| Spare cells | none | 660 (1.7%) | 660, 2 in use |
+| Spare cells | none | 660 (1.71%) | 660, 2 in use |
 | Worst register to a whole spare cluster | | 135.7 um | 135.7 um |
-| Cells added, removed, moved, resized; nets rerouted | | | 0, 0, 0, 0; 9 |
+| Cells added, removed, resized, moved; nets rerouted | | | 0, 0, 0, 0; 9 |
 | Power | 51.3 mW | 52.0 mW (target 51.3, not met) | 52.0 mW |
 | Static drop, VDD and VSS | 1.44, 1.57 mV (0.12%, 0.13%) | 1.49, 1.77 mV (0.12%, 0.15%; VSS not met) | same |
 
 Power and the VSS drop miss the base targets of release 1.2 and stand in
-signoff/pending under the keys power and ir-drop, with the attempts of
-runs/release-06.rst. The change used `spare_c24_mux2` and
-`spare_c06_a21o` and touched 9 nets; the worst paths through them have
-+2.055 ns of setup and +0.395 ns of hold. The hand-off views of release-06
-come from the change's database (spares.csv maps the spares); they are not
-handed to the chip, since release 1.2 is not made.
+signoff/pending under the keys power and ir-drop. The clock tree and
+gates draw 0.67 mW more than in release 1.1: with the spares in, the tree
+builder drives most sink clusters with buffers where it had used
+inverters, and the routed balance took 230 buffers against 51 as its aim
+moved later. Holding the balance to its first aim and giving the tree
+inverter leaves (the settings CLOCK_BALANCE_AIM and CTS_LEAF_CELLS) read
+51.37 mW on a trial, 0.07 mW over the target; runs/release-07.rst
+(section Power attempts) has the three attempts. The VSS drop is at the
+fixed trunk root buffer on the west end of its rail, with the three
+attempts of runs/release-06.rst.
+
+The hand-off views of release 1.2, built by `make handoff` from the
+change's final database of release-07 (spares.csv maps every spare, its
+cluster, place and whether the change uses it):
+
+| View | File | Size |
+|---|---|---|
+| Layout, with the block's fill | gds/pce_top.gds | 105,731,718 bytes |
+| Abstract | lef/pce_top.lef | 290,641 bytes |
+| Timing model, slow, max RC | lib/pce_top_slow_1p08V_125C.lib | 1,742,916 bytes |
+| Timing model, typical, nominal RC | lib/pce_top_typ_1p20V_25C.lib | 1,747,968 bytes |
+| Timing model, fast, min RC | lib/pce_top_fast_1p32V_m40C.lib | 1,749,725 bytes |
+| Netlist | netlist/pce_top.v | 4,745,983 bytes |
+| Netlist with supplies | netlist/pce_top.pg.v | 11,847,974 bytes |
+| Parasitics, slow, max RC | spef/pce_top_slow_1p08V_125C.spef | 46,521,080 bytes |
+| Parasitics, typical, nominal RC | spef/pce_top_typ_1p20V_25C.spef | 46,521,077 bytes |
+| Parasitics, fast, min RC | spef/pce_top_fast_1p32V_m40C.spef | 46,521,080 bytes |
+| Constraints | sdc/func.sdc, sdc/shift.sdc, sdc/budgets.txt | 5,496, 2,912 and 1,477 bytes |
+| Pin order | pin_order.csv | 32,138 bytes, equal to release 1.0's |
+| Spare map | spares.csv | 40,771 bytes |
+
+Each timing model is written in a timer session with only its own corner
+loaded. The models read no hold more than 2.5 ps better than the netlist
+(slow; 1.5 ps typical, 1.3 ps fast, against the 10 ps bar), and the
+hand-off SDC agrees with the block's within 2.8 ps of port slack (15 ps
+allowed). Against release 1.1, the layout, abstract, netlists and
+parasitics change, since the spares and the change are in them, and the
+pin order and pin shapes do not. The integration notes (doc/integration.rst,
+section Metal-only changes) say how a later metal change is made and which
+views it changes.
+
+What stays open or assumed:
+
+- Power, 52.0 mW against 51.3 mW, and the static drop on VSS, 0.15%
+  against 0.13% (signoff/pending).
+- The kit's global TopMetal2 density (TM2.c) is the chip's to meet.
+- The IR drop rests on the assumed TopMetal2 strap positions of
+  doc/integration.rst.
+- The SRAMs' fast view is the kit's -55 C characterization.
+- The fill's effect on timing is our grounded-fill estimate, not a
+  sign-off figure, and was run on the base's database.
+- The ECO script finds the nets that a change needs by function over at
+  most 15 registers; a change with wider inputs needs another query.
 
 ## Verification
 
