@@ -122,7 +122,13 @@ foreach iterm [[[$block findBTerm $::env(CORE_CLOCK_PORT)] getNet] getITerms] {
     set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
     foreach input [$gate getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        # A gate held on by a tie cell shares the tie's net, which the
+        # stitch stage marks dont_touch; the copy joins it all the same.
+        set input_net [$input getNet]
+        set held [$input_net isDoNotTouch]
+        $input_net setDoNotTouch 0
+        [$copy findITerm [[$input getMTerm] getName]] connect $input_net
+        $input_net setDoNotTouch $held
       }
     }
     set net [odb::dbNet_create $block "[$gclk getName]_copy_$index"]
