@@ -197,6 +197,21 @@ In release-04 no pin went over a limit with the fill in, and on sign-off's
 worst paths setup was estimated at +0.374 ns and fast hold at +0.091 ns
 (runs/release-04.rst).
 
+The routed repair allows for the fill, since sign-off does not see it.
+Once the repairs on sign-off's parasitics are done, setup at the slow
+corner is repaired once more, to a margin of 0.25 ns, on the same
+parasitics with the wire capacitance of every data net raised by 15%; the
+clock nets keep theirs, because the tree has been balanced as it stands
+(flow/route.tcl, FILL ALLOWANCE). The factor is taken from release-08,
+whose estimate failed with setup at -0.291 ns on the matcher's completion
+path (``u_matcher.s2_source_hit[0]`` to ``u_matcher.s3_complete``), a path
+that crosses the middle row four times over nets of 0.25 to 0.35 pF: on
+that run's parasitics the raised capacitance gave 7 ends under zero and a
+worst slack of -0.31 ns, where the estimate with grounded fill gave 6 ends
+and -0.29 ns. On release-08's layout the step resized 12 cells and the
+estimate with fill read +0.161 ns, sign-off's slacks and power unchanged
+(trial t15, runs/release-09.rst).
+
 The router's extraction is not sign-off's. On the same database most
 nets come out slightly higher here and some lower, so the run without fill
 does not read exactly sign-off's slack and loads, and the report gives

@@ -136,6 +136,15 @@ export CLOCK_BALANCE_AIM = moving
 # (runs/release-07.rst, section Attempts).
 export CTS_LEAF_CELLS =
 export ROUTED_REPAIR_ROUNDS = 2
+# Setup is repaired once more with the data nets' wire capacitance raised
+# by this factor for the metal fill, to this margin (flow/route.tcl, FILL
+# ALLOWANCE). 1.0 leaves the step out. On release-08's layout a margin of
+# 0.1 ns resized 4 cells and left +0.075 ns with the fill in the estimate
+# (trial t14), and 0.25 ns resized 12 and left +0.161 ns (trial t15), with
+# sign-off's slacks and power as before.
+export FILL_WIRE_SCALE = 1.15
+export FILL_SETUP_MARGIN = 0.25
+export FILL_ALLOWANCE_PYTHON = $(or $(PYTHON_EXE),python3)
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export ANTENNA_ROUNDS = 3
@@ -164,7 +173,7 @@ BACKEND_SETTINGS = $(CORE_CLOCK_PORT) $(CONSTANT_PORTS) $(CLOCK_TRUNK_BUFFER) $(
   $(RC_EXTRACT_RUN) $(RC_CORNER_SCALES) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_BALANCE_WINDOW) $(CLOCK_BALANCE_STEP) \
   $(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_AIM) $(CTS_LEAF_CELLS) $(ROUTED_REPAIR_ROUNDS) $(PLACED_HOLD_MARGIN) $(SLOW_HOLD_FLOOR) \
   $(SLOW_HOLD_SETUP_ROOM) $(SLOW_HOLD_BUFFER) $(SHIFT_SETUP_FLOOR) $(SHIFT_SPLIT_BUFFER) \
-  $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) \
+  $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) $(FILL_WIRE_SCALE) $(FILL_SETUP_MARGIN) \
   $(SUPPLY_SPREAD) $(SUPPLY_RAIL_BUDGET) $(SUPPLY_POWER_VOLTS) $(SUPPLY_FLOP_POWER) $(SUPPLY_LOGIC_POWER) $(SUPPLY_CLOCK_SCALE) \
   $(SUPPLY_SPREAD_ROWS) $(SUPPLY_SPREAD_REACH) $(SUPPLY_SPREAD_WINDOW) $(SUPPLY_SPREAD_MOVES) \
   $(SUPPLY_WIDE_CURRENT) $(SUPPLY_WIDE_ROWS) $(SUPPLY_WIDE_REACH) $(SUPPLY_WIDE_BUDGET) $(SUPPLY_SLACK_ROOM)
@@ -192,7 +201,7 @@ ROUTE_DIR = $(FLOW_BUILD)/route
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb $(FLOW_BUILD)/mfg.sha $(FUNC_SDC) $(SHIFT_SDC) \
     flow/route.tcl flow/supply_spread.tcl flow/supply_spread.py flow/extract.tcl flow/antenna_check.tcl \
-    flow/trunk_access.py mfg/check_rules.py $(BACKEND_SCRIPTS) FORCE
+    flow/trunk_access.py flow/fill_allowance.py mfg/check_rules.py $(BACKEND_SCRIPTS) FORCE
 	$(call hash_inputs,$(BACKEND_SETTINGS))
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha

@@ -462,6 +462,47 @@ for {set round 1} {$round <= $::env(ROUTED_REPAIR_ROUNDS)} {incr round} {
   route_details
 }
 
+# FILL ALLOWANCE
+# Sign-off extracts the block without its metal fill, and the fill adds
+# capacitance to the wires beside it. In run release-08 the nets gained
+# 10.1% in all with the fill taken as grounded, the longest 12 to 32%, and
+# one path that crosses the middle row four times over nets of 0.25 to
+# 0.35 pF lost 0.73 ns of setup and missed by 0.29 ns. On that run's
+# parasitics, the wire capacitance of every data net raised by 15%, the
+# clock nets as they are, gave 7 ends under zero and a worst slack of
+# -0.31 ns, where the fill gave 6 and -0.29 ns. So once the repairs are
+# done, setup at the slow corner is repaired again, to FILL_SETUP_MARGIN,
+# on sign-off's parasitics with the data nets' capacitance raised by
+# FILL_WIRE_SCALE. The clock nets keep theirs, since the tree is balanced
+# as it stands. Only the ends under the margin there are touched.
+if {$::env(FILL_WIRE_SCALE) > 1.0} {
+  signoff_parasitics fill
+  set clock_list $::env(STAGE_DIR)/fill_clock_nets.txt
+  set stream [open $clock_list w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      puts $stream [$net getName]
+    }
+  }
+  close $stream
+  set allowance $::env(STAGE_DIR)/fill_allowance_slow.spef
+  puts [exec $::env(FILL_ALLOWANCE_PYTHON) flow/fill_allowance.py --spef $::env(STAGE_DIR)/fill_slow.spef \
+    --output $allowance --scale $::env(FILL_WIRE_SCALE) --keep-nets $clock_list]
+  foreach scene {func_slow shift_slow} {
+    read_spef -corner $scene $allowance
+  }
+  global_route -start_incremental
+  set_scene func_slow
+  puts [format "route: fill allowance, setup WNS %.3f ns before" [sta::worst_slack -max -scene func_slow]]
+  repair_timing -setup -setup_margin $::env(FILL_SETUP_MARGIN)
+  puts [format "route: fill allowance, setup WNS %.3f ns after" [sta::worst_slack -max -scene func_slow]]
+  detailed_placement
+  check_placement
+  global_connect
+  global_route -end_incremental
+  route_details
+}
+
 # ANTENNAS ON DETAILED ROUTES
 # Diodes come first, because they leave every wire where it is.
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
