@@ -146,7 +146,14 @@ export FILL_WIRE_SCALE = 1.15
 export FILL_SETUP_MARGIN = 0.25
 export FILL_ALLOWANCE_PYTHON = $(or $(PYTHON_EXE),python3)
 export ANTENNA_CELL = sg13g2_antennanp
-export ANTENNA_MARGIN = 30
+# Diodes go in on the global routes where a net's ratio comes within
+# ANTENNA_MARGIN percent of the rule, and the rounds on the detailed routes
+# and the check that reads as sign-off does then add those that the routed
+# wires need. At 30 the global pass put in 744 diodes and the later rounds
+# 184 (release-08, 928 in all); at 5 they put in 503 and 146, 649 in all,
+# with no pin over the ratio at sign-off and its slacks, clock tree and
+# power as before (trial t17, runs/release-10.rst).
+export ANTENNA_MARGIN = 5
 export ANTENNA_ROUNDS = 3
 export ROUTE_ITERATIONS = 64
 # The manufacturability rules' pin access length, in um, and the moves in
