@@ -53,8 +53,8 @@ VSS     horizontal  200, 400, ... 1,600 um (8)      200 um
 
 The static IR drop limit of the specification is 3% per rail for the chip
 and the block together, since the two drops add. The block takes 2% and
-release-08 measured 0.113% on VDD (1.35 mV) and 0.110% on VSS (1.32 mV)
-with the feed points above.
+release-10 (release 2.0) measured 0.114% on VDD (1.36 mV) and 0.109% on
+VSS (1.30 mV) with the feed points above.
 The chip must keep its own drop, from its supply to those feed points,
 within the remaining 1%. The strap positions are an assumption until the
 chip fixes its straps, and the block's drop must be checked again with
@@ -210,7 +210,9 @@ that run's parasitics the raised capacitance gave 7 ends under zero and a
 worst slack of -0.31 ns, where the estimate with grounded fill gave 6 ends
 and -0.29 ns. On release-08's layout the step resized 12 cells and the
 estimate with fill read +0.161 ns, sign-off's slacks and power unchanged
-(trial t15, runs/release-09.rst).
+(trial t15). In release-10 (release 2.0) it resized 13 cells, and the
+estimate read +0.213 ns of setup with fill at the slow corner, with no pin
+over a limit (runs/release-10.rst).
 
 The router's extraction is not sign-off's. On the same database most
 nets come out slightly higher here and some lower, so the run without fill

@@ -15,3 +15,5 @@ release-05,5784ca2,make release: base and change to GDS hand-off views and both 
 release-06,0c5793a,make release: base and change to GDS hand-off views both sign-offs density variants and GDS comparison; stopped at the own manufacturability check (trunk_layers 1.345 um),0.536,0.000,0.095,0 tracks,0,657392
 release-07,5e176d4,make release: base and change to GDS hand-off views both sign-offs density variants GDS comparison own checks release bars and fill timing (release 1.2),0.536,0.000,0.095,0 tracks,0,657392
 release-08,61aed61,make release: base to GDS hand-off views sign-off density variant own checks and release bars; stopped at the fill timing estimate (setup -0.291 ns with grounded fill),0.551,0.000,0.088,0 tracks,0,660344
+release-09,5087fba,make release: base to GDS hand-off views sign-off density variant own checks release bars and fill timing (fill estimate +0.161 ns; placed cells 38099 over 38000),0.551,0.000,0.088,0 tracks,0,660407
+release-10,de999c7,make release: base to GDS hand-off views sign-off density variant own checks release bars and fill timing (release 2.0),0.547,0.000,0.085,0 tracks,0,659066

@@ -2,19 +2,19 @@ name,figure,value
 pce,bench_dreq_latency_cycles,6
 pce,bench_result_latency_cycles,15
 pce,bench_throughput_mrps,100
-pce,cell_area_um2,660344
+pce,cell_area_um2,659066
 pce,core_area_um2,4.52144e+06
 pce,die_area_um2,4.61435e+06
 pce,excepted_endpoints,174
 pce,exceptions,14
-pce,hold_slack_ns,0.088469
+pce,hold_slack_ns,0.085352
 pce,max_delays_ns,30
 pce,period_ns,10
-pce,power_mw,40.5423
-pce,setup_slack_ns,0.551407
+pce,power_mw,40.5149
+pce,setup_slack_ns,0.547144
 pce,synth_cells,29683
 pce,timed_endpoints,24292
-pce,wire_length_um,3.41081e+06
+pce,wire_length_um,3.43469e+06
 pce-eco,bench_dreq_latency_cycles,6
 pce-eco,bench_result_latency_cycles,15
 pce-eco,bench_throughput_mrps,100

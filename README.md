@@ -12,7 +12,7 @@ handed to the chip top as a hard macro.
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run release-08, release 2.0's run, drawn by
+The picture is the routed block of run release-10, release 2.0, drawn by
 `make picture` from its final DEF (west edge on the left): the nine SRAMs
 in three rows (grey), the logic cells (green) in the west column and the
 two bands between the SRAM rows, the 60 spare clusters (red squares, drawn
@@ -25,26 +25,23 @@ Metal3 and the supply grid are not drawn.
 
 ## Targets and results
 
-Release 1.2 stays the released block (section Release 1.2). Release 2.0,
-a new base with metal revision 1 in the RTL, the power recovered in the
-RTL and spare cells of its own, is not made yet: its run, release-08,
-passed its sign-off, its release bars, the density variant and the own
-checks, but its last step, the fill timing estimate, failed (sections
-Status and Release 2.0). The figures below come from release-08: `make
-release SIGNOFF_FLAGS=--record` in a clean clone of commit 61aed61 with an
-empty build folder and HOME, which rebuilt the block to GDS, built the
-hand-off views, ran the sign-off (with `--record`), the density variant,
-the GDS comparison's own test and the project's own checks, then the
-release bars, and last the fill timing estimate, which failed. eco/ holds no metal
-change, so nothing was built or signed off on top of the base. The
-record is runs/release-08.rst, with excerpts in
-runs/release-08-report.txt, the fill timing table in
-runs/release-08-fill-timing.txt, the power by group and by unit in
-runs/release-08-power.csv and runs/release-08-power-units.csv, and the
+Release 2.0 is the released block (section Release 2.0): a new base with
+metal revision 1 in the RTL, the power recovered in the RTL and spare
+cells of its own. Its run is release-10: `make release
+SIGNOFF_FLAGS=--record` in a clean clone of commit de999c7 with an empty
+build folder and HOME, which rebuilt the block to GDS, built the hand-off
+views, ran the sign-off (with `--record`), the density variant, the GDS
+comparison's own test and the project's own checks, then the release
+bars, and last the fill timing estimate, and passed every step. eco/ holds
+no metal change, so nothing was built or signed off on top of the base.
+The record is runs/release-10.rst, with excerpts in
+runs/release-10-report.txt, the fill timing report in
+runs/release-10-fill-timing.txt, the power by group and by unit in
+runs/release-10-power.csv and runs/release-10-power-units.csv, and the
 recorded figures in runs/signoff.csv. Release 1.2's figures (run
 release-07) stand beside them.
 
-| Target | Required | release-08 (release 2.0's run) | Release 1.2 | From |
+| Target | Required | Release 2.0 (release-10) | Release 1.2 | From |
 |---|---|---|---|---|
 | Throughput | 100 M records/s, one a cycle | 100 M records/s | same | bench workload run |
 | Delay_Req latency | constant, at most 6 cycles | 6 on every descriptor | same | bench, all runs |
@@ -52,37 +49,37 @@ release-07) stand beside them.
 | Servo updates of one client | in arrival order, none lost | held, back to back too | same | bench backtoback and restart runs, pipeline model |
 | Revision 1 behaviour | a restart consumed by a stamp counts under no drop counter; ID [15:8] reads 1 | both, in the RTL and on the routed netlist | both, as a metal change | locked bench, in sign-off |
 | Power-saving enables | every gate and memory enable to the specification's rule in every cycle | 0 enable faults on both seeds, 93 probes | the valid-bit rules | make power-bench |
-| Power (workload activity) | 45.0 mW or less | 40.54 mW | 52.0 mW | sign-off goal in release-08 |
-| Static IR drop per rail (block share) | 0.13% or less | 0.113% (1.35 mV) VDD, 0.110% (1.32 mV) VSS | 0.124% VDD, 0.148% VSS | sign-off goal in release-08 |
-| Setup, func, slow corner (5% OCV, 300 ps) | +0.512 ns or more | +0.551 ns | +0.536 ns | release-08 |
-| Hold, func and shift, fast corner | +0.026 ns or more | +0.088 ns | +0.095 ns | release-08 |
-| Hold, func, slow corner | +0.289 ns or more | +0.303 ns | +0.303 ns | release-08 |
-| Setup, shift, slow corner | +18.96 ns or more | +18.997 ns | +19.017 ns | release-08 |
-| core_clk skew over all clock pins, slow corner, max RC | 0.25 ns or less | 0.209 ns over 5,290 pins | 0.222 ns over 5,249 pins | make clock-report in release-08 |
-| core_clk insertion, slow corner, max RC | 2.262 ns or less | 1.857 to 2.066 ns | 1.872 to 2.094 ns | make clock-report in release-08 |
-| Port register skew, core_clk | 500 ps or less | 78 ps | 65 ps | release-08 |
-| Clock pin slew, typical | 150 ps or less | 69 ps | 66 ps | release-08 |
-| Hold buffers | 1,500 or fewer | 1,257 | 1,105 | make cell-causes in release-08 |
-| SRAM tie cells | 250 or fewer | 210 | 210 | make cell-causes in release-08 |
-| Placed standard cells (fill and spares aside) | 38,000 or fewer | 38,098 (not met, listed open) | 37,889 | make cell-causes in release-08 |
-| Spare cells | at most 2% of the placed cells; every register within 150 um of a whole cluster | 660 in 60 clusters, 1.70%; worst register 133.8 um | 660 in 60 clusters, 1.71%; 135.7 um | floorplan check in release-08 |
-| GDS comparison's bad-input case | a spare moved by one site fails | the copy with one spare moved fails on Activ, GatPoly, Cont, pSD and the instance list | failed as it must | make gds-checks in release-08 |
-| Fill: limits and slack at sign-off's corner RC (our estimate) | no pin over a limit, slack positive | failed: setup -0.291 ns with grounded fill on one path (+0.443 ns on sign-off's worst); no pin over a limit once the fanout reading was mended (not met, listed open) | none over; setup +0.414 ns, fast hold +0.094 ns | make fill-timing in release-08 |
-| Timing models against the netlist, hold | no model arc over 10 ps better | 2.0 ps at most (slow; typical 1.9, fast 0.7) | 2.5 ps at most | make handoff in release-08 |
-| Pin order and pin shapes | those of release 1.0 | equal to interface/ | equal | make handoff in release-08 |
-| Manufacturability rules on the routed database and the GDS | 0 violations | 0 (longest trunk wire off Metal4 and Metal5 0.67 um) | 0 | make mfg-check in release-08 |
-| DRC and LVS (IHP decks of a plain block, no waiver) | clean | clean | clean | release-08 |
-| Metal density (the kit's density rules, variant pce-density) | in range | every layer the block draws in range; TopMetal2 is the chip's | same | release-08 |
-| Scan | 8 chains within 10% | 8 chains of 663 flops; the 60 spare flops off the chains | 8 chains of 657 to 658 | release-08, make scan-shift |
-| Cells | about 30,000 | 29,683 synthesized | 29,450 | release-08 |
-| Starting utilization | 50% per band | 0.484 and 0.499 of the frozen bands | 50% per band | make floorplan in release-08 |
-| Outline | 1.5:1, fixed at RTL freeze | 2,630.88 x 1,753.92 um | same | release-08 |
-| RTL coverage | 90% of lines and branches | 99.4% and 99.5% | 99.4% and 99.4% | release-08 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (27 and 18 by the main bench alone, which binds at the release bars) | 30 of 30, 20 of 20 | release-08 |
+| Power (workload activity) | 45.0 mW or less | 40.51 mW | 52.0 mW | sign-off goal in release-10 |
+| Static IR drop per rail (block share) | 0.13% or less | 0.114% (1.36 mV) VDD, 0.109% (1.30 mV) VSS | 0.124% VDD, 0.148% VSS | sign-off goal in release-10 |
+| Setup, func, slow corner (5% OCV, 300 ps) | +0.512 ns or more | +0.547 ns | +0.536 ns | release-10 |
+| Hold, func and shift, fast corner | +0.026 ns or more | +0.085 ns | +0.095 ns | release-10 |
+| Hold, func, slow corner | +0.289 ns or more | +0.301 ns | +0.303 ns | release-10 |
+| Setup, shift, slow corner | +18.96 ns or more | +18.997 ns | +19.017 ns | release-10 |
+| core_clk skew over all clock pins, slow corner, max RC | 0.25 ns or less | 0.208 ns over 5,290 pins | 0.222 ns over 5,249 pins | make clock-report in release-10 |
+| core_clk insertion, slow corner, max RC | 2.262 ns or less | 1.819 to 2.027 ns | 1.872 to 2.094 ns | make clock-report in release-10 |
+| Port register skew, core_clk | 500 ps or less | 92 ps | 65 ps | release-10 |
+| Clock pin slew, typical | 150 ps or less | 76 ps | 66 ps | release-10 |
+| Hold buffers | 1,500 or fewer | 1,373 | 1,105 | make cell-causes in release-10 |
+| SRAM tie cells | 250 or fewer | 210 | 210 | make cell-causes in release-10 |
+| Placed standard cells (fill and spares aside) | 38,000 or fewer | 37,891 | 37,889 | make cell-causes in release-10 |
+| Spare cells | at most 2% of the placed cells; every register within 150 um of a whole cluster | 660 in 60 clusters, 1.71%; worst register 133.8 um | 660 in 60 clusters, 1.71%; 135.7 um | make spare-check in release-10 |
+| GDS comparison's bad-input case | a spare moved by one site fails | the copy with one spare moved fails on Activ, GatPoly, Cont, pSD and the instance list | failed as it must | make gds-checks in release-10 |
+| Fill: limits and slack at sign-off's corner RC (our estimate) | no pin over a limit, slack positive | none over; worst setup with grounded fill +0.213 ns, +0.554 ns on sign-off's worst path, fast hold +0.089 ns | none over; setup +0.414 ns, fast hold +0.094 ns | make fill-timing in release-10 |
+| Timing models against the netlist, hold | no model arc over 10 ps better | 2.2 ps at most (slow; typical 1.7, fast 0.7) | 2.5 ps at most | make handoff in release-10 |
+| Pin order and pin shapes | those of release 1.0 | equal to interface/ | equal | make handoff in release-10 |
+| Manufacturability rules on the routed database and the GDS | 0 violations | 0 (longest trunk wire off Metal4 and Metal5 0.86 um) | 0 | make mfg-check in release-10 |
+| DRC and LVS (IHP decks of a plain block, no waiver) | clean | clean | clean | release-10 |
+| Metal density (the kit's density rules, variant pce-density) | in range | every layer the block draws in range; TopMetal2 is the chip's | same | release-10 |
+| Scan | 8 chains within 10% | 8 chains of 663 flops; the 60 spare flops off the chains | 8 chains of 657 to 658 | release-10, make scan-shift |
+| Cells | about 30,000 | 29,683 synthesized | 29,450 | release-10 |
+| Starting utilization | 50% per band | 0.484 and 0.499 of the frozen bands | 50% per band | make floorplan in release-10 |
+| Outline | 1.5:1, fixed at RTL freeze | 2,630.88 x 1,753.92 um | same | release-10 |
+| RTL coverage | 90% of lines and branches | 99.4% and 99.5% | 99.4% and 99.4% | release-10 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (27 and 18 by the main bench alone, which binds at the release bars) | 30 of 30, 20 of 20 | release-10 |
 
 ## Status
 
-In release-08 (commit 61aed61) the sign-off ended in
+In release-10 (commit de999c7), release 2.0, the sign-off ended in
 
     SIGNOFF PASS pce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -96,36 +93,30 @@ signoff-density`, part of `make signoff`), which ended in
 
 with one listed item, rule/TM2.c, the kit's global TopMetal2 minimum of
 25%: TopMetal2 is the chip's layer, and the block draws none. Every other
-density rule passed. The project's own checks passed: manufacturability
-rules on the routed DEF and the merged GDS, four-state reset simulation,
-scan shift through every chain, the clock report (which fails over 0.25 ns
-of core_clk skew or 2.262 ns of insertion at the slow corner's max RC),
-and the GDS comparison's own test, whose copy with a spare moved by one
-site fails as it must. The spare check against the plan was left out of
-the run, since make signoff made it only among the change's own checks;
-it was run on the run's final DEF afterwards and passed, and make
-own-checks runs it from commit 04d9f39.
+density rule passed. The project's own checks passed: the spare check
+against the plan, manufacturability rules on the routed DEF and the
+merged GDS, four-state reset simulation, scan trace and shift through
+every chain, the clock report (which fails over 0.25 ns of core_clk skew
+or 2.262 ns of insertion at the slow corner's max RC), and the GDS
+comparison's own test, whose copy with a spare moved by one site fails as
+it must.
 
 The release bars (`signoff run --release`, the second step of `make
 release`) on the same build ended in
 
     SIGNOFF PASS pce: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-(record 18 of 18 items passed against runs/signoff.csv). The fill timing
-estimate, the last step, failed, so release-08 is not release 2.0: with
-the fill taken as grounded, a path through the matcher's flag forwarding
-that crosses between the bands four times reads -0.291 ns of setup at the
-slow corner, and the estimate's own fanout reading, which counted two
-antenna diodes that sign-off does not, stopped it on every session
-(runs/release-08.rst, section Fill at the corner RC). The reading is
-mended (commit 39bf0e1), and rerun on the run's database the estimate
-fails on the setup alone. It stands in signoff/pending under the key
-fill-timing, with the fix that the next run needs.
+(record 18 of 18 items passed against runs/signoff.csv), and the fill
+timing estimate, the last step, passed: no pin over a limit with the fill
+in, and the worst setup with grounded fill +0.213 ns at the slow corner
+(runs/release-10.rst, section Fill at the corner RC). Every target of
+release 2.0 is met, and signoff/pending holds the density item alone.
 
-One target of release 2.0 is not met and stands in signoff/pending under
-a key of its own, with three attempts: the placed standard cells, 38,098
-against 38,000 (section Release 2.0). Neither it nor the fill estimate is
-a limit of the specification.
+Release-08 (commit 61aed61), the first run of the new RTL, had failed the
+fill estimate with -0.291 ns on the matcher's completion path and kept
+38,098 placed cells; release-09 (commit 5087fba) passed every step with
+the fill allowance but kept 38,099 placed cells. Both are recorded in
+runs/release-08.rst and runs/release-10.rst.
 
 The RTL was frozen for the outline at commit bea73f5. It has since changed
 for review cases 19 to 21 (restart requests and Delay_Req IDs) and for
@@ -157,7 +148,9 @@ Notes that a reader should know:
 - The block's metal fill is in the GDS only, and sign-off extracts the
   database without it. `make fill-timing` is our own estimate of its
   effect at sign-off's corner RC, with the fill taken as grounded
-  (runs/release-08.rst). The Metal5 strips sit exactly at the kit's
+  (runs/release-10.rst). The routed repair allows for the fill with a
+  second setup repair on raised data-net capacitance (doc/integration.rst,
+  section Fill and timing). The Metal5 strips sit exactly at the kit's
   wide-metal spacing to a 0.20 um chip wire on each reserved track
   (doc/integration.rst, section Fill and density).
 - The hand-off SDC names one reference register for all three corners.
@@ -178,9 +171,9 @@ Notes that a reader should know:
   fails on that gate alone. It counts for coverage and mutants only; the
   sign-off command runs neither it at a release nor on the netlists. By
   the main bench alone 27 of 30 and 18 of 20 mutants are caught in
-  release-08, with mutant 26 set aside by rule. Of 48 mutants of the new
+  release-10, with mutant 26 set aside by rule. Of 48 mutants of the new
   enable logic tried by hand, two survive that change no port, register
-  or enable (runs/release-08.rst, section Review of the enables).
+  or enable (runs/release-10.rst, section Review of the enables).
 - The outline, macro places and bands are derived from release 1.2's band
   areas (FROZEN_BAND_AREAS in flow/config/floorplan.mk), which give the
   floorplan fixed at RTL freeze. A netlist that outgrew its bands would
@@ -440,15 +433,15 @@ What stays open or assumed:
 ## Release 2.0
 
 Release 2.0 is a new base with metal revision 1 in the RTL, the power
-recovered in the RTL, and spare cells of its own. It is not made yet. Its
-run, release-08 at commit 61aed61 (`make release SIGNOFF_FLAGS=--record`
-from a clean clone, an empty build folder and an empty HOME;
-runs/release-08.rst), ended its sign-off and its release bars in SIGNOFF
-PASS, its density variant lists TM2.c alone, and its own checks passed,
-but the fill timing estimate failed (section Status). The
-outline, the macro places and orientations, the pin order and pin shapes,
-the supply straps and their feed points, the constraints, the locked
-limits and the spare plan are those of release 1.2. What changed:
+recovered in the RTL, and spare cells of its own. Its run is release-10 at
+commit de999c7 (`make release SIGNOFF_FLAGS=--record` from a clean clone,
+an empty build folder and an empty HOME; runs/release-10.rst): its
+sign-off and its release bars ended in SIGNOFF PASS, its density variant
+lists TM2.c alone, its own checks passed and the fill timing estimate
+passed (section Status). The outline, the macro places and orientations,
+the pin order and pin shapes, the supply straps and their feed points,
+the constraints, the locked limits and the spare plan are those of
+release 1.2. What changed:
 
 - Revision 1 in the RTL. The metal change of release 1.2 (a stamp that
   consumes a restart request counts under no drop counter; the ID reads
@@ -471,17 +464,28 @@ limits and the spare plan are those of release 1.2. What changed:
   band areas that fixed them, so that the larger netlist keeps release
   1.2's floorplan and interface (band utilization 0.484 and 0.499).
 - Clock tree. A spread gate is copied down to single pins, and each leaf
-  cluster takes 16 sinks: the routed balance took 74 buffers against
-  release 1.2's 230, and the clock tree and gates draw 7.64 mW against
+  cluster takes 16 sinks: the routed balance took 30 buffers against
+  release 1.2's 230, and the clock tree and gates draw 7.55 mW against
   8.38.
 - Supply. Every ground rail that starts on the west edge has a second
   stack at its first strap, where the trunk root and the ingress port
-  buffers stand. The straps and supply pins are unchanged.
+  buffers stand: VSS 0.148% -> 0.109%. The straps and supply pins are
+  unchanged.
+- Fill allowance. Once the routed repairs are done, setup at the slow
+  corner is repaired once more with every data net's wire capacitance
+  raised by 15% for the metal fill, which sign-off does not extract
+  (doc/integration.rst, section Fill and timing). It resized 13 cells and
+  took the fill estimate from -0.291 ns (release-08) to +0.213 ns.
+- Antenna diodes. The diode pass on the global routes takes only nets
+  within 5% of the rule, not 30%, and the rounds on the detailed routes add
+  what the routed wires need: 649 diodes against 928, which brought the
+  placed cells under 38,000.
 - Flow. A trunk cell moved for pin access is held while the legalizer
-  makes room.
+  makes room, and a clock gate copy joins a tie's net that the stitch
+  marked dont_touch.
 
 The power changes and their gains, read from the unit rows of a trial
-with the new RTL and release 1.2's flow (runs/release-08.rst, section
+with the new RTL and release 1.2's flow (runs/release-10.rst, section
 Changes and their gains):
 
 | Change | Gain |
@@ -492,69 +496,61 @@ Changes and their gains):
 | Rate product loads only for a converting record, with the rate held apart | 1.43 mW |
 | Delay, servo and result arithmetic loads only for a completion, with the profile zeroed before the gain products | 2.28 mW |
 
-| Figure | Release 1.2 (release-07) | release-08 (release 2.0's run) |
+| Figure | Release 1.2 (release-07) | Release 2.0 (release-10) |
 |---|---|---|
-| Power, sign-off workload | 52.04 mW | 40.54 mW (target 45.0) |
-| SRAMs, flops, clock tree and gates, logic | 17.78, 17.60, 8.38, 5.57 mW | 10.67, 15.32, 7.64, 4.45 mW |
-| Static drop, VDD and VSS | 1.49, 1.77 mV (0.124%, 0.148%) | 1.35, 1.32 mV (0.113%, 0.110%) |
-| Setup, func, slow corner | +0.536 ns | +0.551 ns |
-| Hold, fast corner | +0.095 ns | +0.088 ns |
-| Hold, func, slow corner | +0.303 ns | +0.303 ns |
+| Power, sign-off workload | 52.04 mW | 40.51 mW (target 45.0) |
+| SRAMs, flops, clock tree and gates, logic | 17.78, 17.60, 8.38, 5.57 mW | 10.67, 15.33, 7.55, 4.46 mW |
+| Static drop, VDD and VSS | 1.49, 1.77 mV (0.124%, 0.148%) | 1.36, 1.30 mV (0.114%, 0.109%) |
+| Setup, func, slow corner | +0.536 ns | +0.547 ns |
+| Hold, fast corner | +0.095 ns | +0.085 ns |
+| Hold, func, slow corner | +0.303 ns | +0.301 ns |
 | Setup, shift, slow corner | +19.017 ns | +18.997 ns |
-| core_clk skew, slow, max RC | 0.222 ns | 0.209 ns |
-| Insertion, slow, max RC | 1.872 to 2.094 ns | 1.857 to 2.066 ns |
-| Hold buffers | 1,105 | 1,257 |
+| core_clk skew, slow, max RC | 0.222 ns | 0.208 ns |
+| Insertion, slow, max RC | 1.872 to 2.094 ns | 1.819 to 2.027 ns |
+| Hold buffers | 1,105 | 1,373 |
 | SRAM tie cells | 210 | 210 |
-| Placed standard cells, spares aside | 37,889 | 38,098 (target 38,000, not met) |
-| Spare cells | 660 in 60 clusters (1.71%) | 660 in 60 clusters (1.70%), none in use |
+| Placed standard cells, spares aside | 37,889 | 37,891 |
+| Spare cells | 660 in 60 clusters (1.71%) | 660 in 60 clusters (1.71%), none in use |
 | Synthesized cells | 29,450 | 29,683 |
-
-The placed standard cells miss release 2.0's 38,000 by 98 and stand in
-signoff/pending under the key cells: the enables' own gates, copies and
-held rate, and the hold buffers that the ingress inputs and the APB
-transfer need, came to more than the tree's savings gave back. Three
-attempts are in runs/release-08.rst (section Clock tree and cells).
+| Fill estimate, worst setup with grounded fill | +0.414 ns | +0.213 ns |
 
 The hand-off views that `make handoff` built from the final database of
-release-08, which stay with the project until release 2.0 is made:
+release-10:
 
 | View | File | Size |
 |---|---|---|
-| Layout, with the block's fill | gds/pce_top.gds | 105,986,354 bytes |
-| Abstract | lef/pce_top.lef | 273,627 bytes |
-| Timing model, slow, max RC | lib/pce_top_slow_1p08V_125C.lib | 1,709,832 bytes |
-| Timing model, typical, nominal RC | lib/pce_top_typ_1p20V_25C.lib | 1,712,202 bytes |
-| Timing model, fast, min RC | lib/pce_top_fast_1p32V_m40C.lib | 1,721,404 bytes |
-| Netlist | netlist/pce_top.v | 4,757,185 bytes |
-| Netlist with supplies | netlist/pce_top.pg.v | 11,871,218 bytes |
-| Parasitics, slow, max RC | spef/pce_top_slow_1p08V_125C.spef | 47,790,014 bytes |
-| Parasitics, typical, nominal RC | spef/pce_top_typ_1p20V_25C.spef | 47,790,011 bytes |
-| Parasitics, fast, min RC | spef/pce_top_fast_1p32V_m40C.spef | 47,790,014 bytes |
-| Constraints | sdc/func.sdc, sdc/shift.sdc, sdc/budgets.txt | 5,272, 2,824 and 1,477 bytes |
+| Layout, with the block's fill | gds/pce_top.gds | 106,022,500 bytes |
+| Abstract | lef/pce_top.lef | 274,893 bytes |
+| Timing model, slow, max RC | lib/pce_top_slow_1p08V_125C.lib | 1,720,396 bytes |
+| Timing model, typical, nominal RC | lib/pce_top_typ_1p20V_25C.lib | 1,725,169 bytes |
+| Timing model, fast, min RC | lib/pce_top_fast_1p32V_m40C.lib | 1,733,294 bytes |
+| Netlist | netlist/pce_top.v | 4,746,599 bytes |
+| Netlist with supplies | netlist/pce_top.pg.v | 11,851,090 bytes |
+| Parasitics, slow, max RC | spef/pce_top_slow_1p08V_125C.spef | 47,778,892 bytes |
+| Parasitics, typical, nominal RC | spef/pce_top_typ_1p20V_25C.spef | 47,778,889 bytes |
+| Parasitics, fast, min RC | spef/pce_top_fast_1p32V_m40C.spef | 47,778,892 bytes |
+| Constraints | sdc/func.sdc, sdc/shift.sdc, sdc/budgets.txt | 5,471, 2,916 and 1,477 bytes |
 | Pin order | pin_order.csv | 32,138 bytes, equal to release 1.0's |
 | Spare map | spares.csv | 40,751 bytes, no spare in use |
 
 Each timing model is written in a timer session with only its own corner
-loaded. The models read no hold more than 2.0 ps better than the netlist
-(slow; 1.9 ps typical, 0.7 ps fast, against the 10 ps bar). Against
+loaded. The models read no hold more than 2.2 ps better than the netlist
+(slow; 1.7 ps typical, 0.7 ps fast, against the 10 ps bar). Against
 release 1.2 the layout, abstract, netlists, parasitics, timing models and
 spare map change, since the RTL and the base layers are new, and the pin
-order and pin shapes do not. Once made, release 2.0 is a new base for the
-chip: its base layers are the ones that a later metal change keeps.
+order and pin shapes do not. Release 2.0 is a new base for the chip: its
+base layers are the ones that a later metal change keeps.
 
 What stays open or assumed:
 
-- The fill timing estimate failed (signoff/pending, key fill-timing): the
-  matcher's completion logic must be held to band A and long data nets
-  given their slew before the next release run.
-- The placed standard cells, 38,098 against 38,000 (signoff/pending).
 - The kit's global TopMetal2 density (TM2.c) is the chip's to meet.
 - The IR drop rests on the assumed TopMetal2 strap positions of
   doc/integration.rst.
 - The SRAMs' fast view is the kit's -55 C characterization.
 - The fill's effect on timing is our grounded-fill estimate, not a
-  sign-off figure.
-- The gate-on counts of release 1.2's rules in runs/release-08.rst apply
+  sign-off figure, and the fill allowance's factor of 15% was fitted on
+  release-08's layout alone.
+- The gate-on counts of release 1.2's rules in runs/release-10.rst apply
   those rules to release 2.0's workload records; they were not run on
   release 1.2's RTL.
 
@@ -569,6 +565,7 @@ SIGNOFF_FLAGS=--record` wrote the recorded figures).
 | 1.0 | release-02 | 91f0d18 |
 | 1.1 | release-04 | 36fcb55 |
 | 1.2 (metal revision 1 as a change on the base) | release-07 | 5e176d4 |
+| 2.0 (new base, metal revision 1 and the power in the RTL) | release-10 | de999c7 |
 
 ## Verification
 
