@@ -4,24 +4,23 @@ release-10: release 2.0
 This run is ``make release SIGNOFF_FLAGS=--record`` in a clean clone of
 commit de999c7, with an empty build folder and an empty HOME. It rebuilt
 the block from the RTL to GDS, built the hand-off views from the final
-database, ran the sign-off with ``--record``, the density variant, the
-own checks and the GDS comparison's own test, then the release bars, and
-last the fill timing estimate. Every step passed and make release ended
-with exit status 0 after 91 minutes (beside release-09 on the same
-machine), so this run is release 2.0. eco/
-holds no metal change, so the ECO stage, its sign-off and its GDS
-comparison stood down. The RTL is release-08's: release 1.2's with metal
-revision 1 in it and the power-saving enables. The outline, the macro
-places and orientations, the pin order and pin shapes, the supply straps
-and their feed points, the constraints, the locked limits and the spare
-plan are release 1.2's (run release-07).
+database, ran the sign-off with ``--record``, the density variant, the own
+checks and the GDS comparison's own test, then the release bars, and last
+the fill timing estimate. Every step passed and make release ended with
+exit status 0 after 91 minutes (beside release-09 on the same machine), so
+this run is release 2.0. eco/ holds no metal change, so the ECO stage, its
+sign-off and its GDS comparison stood down. The RTL is release-08's:
+release 1.2's with metal revision 1 in it and the power-saving enables.
+The outline, the macro places and orientations, the pin order and pin
+shapes, the supply straps and their feed points, the constraints, the
+locked limits and the spare plan are release 1.2's (run release-07).
 
 Against release-08 (commit 61aed61), whose fill timing estimate failed,
 the flow has three commits: the fill allowance in the routed repair
 (5087fba), fewer antenna diodes on the global routes (de999c7), and a
 mended tree-stage branch that this layout does not take (4d4a362). The
-placement, the tree and its balance are release-08's (section Fill at the
-corner RC). The RTL, the bench and the constraints are unchanged.
+placement and the tree are release-08's; the routed balance and the
+repairs after it differ with the routes (section Clock tree and cells). The RTL, the bench and the constraints are unchanged.
 
 A first run, release-09, was made in the same way from commit 5087fba,
 before the antenna change, beside this one. It passed every step, the
@@ -296,14 +295,13 @@ on the grown outline.
 Clock tree and cells
 --------------------
 
-The tree of this run is release-08's: the same placement, 231 gate
-copies, 116 trunk buffers and the tree builder's leaves; the routed
-balance took 30 buffers, against release-08's 74, on routes that changed
-with the diodes. The trials of the tree,
-which led to copies down to single pins and leaf clusters of 16, are in
-runs/release-08.rst (section Clock tree and cells). The trials of this
-run's changes, each the flow from the stage that the change touched on
-release-08's placement:
+The tree of this run is release-08's: the same placement, 231 gate copies,
+116 trunk buffers and the tree builder's leaves; the routed balance took
+30 buffers, against release-08's 74, on routes that changed with the
+diodes. The trials of the tree, which led to copies down to single pins
+and leaf clusters of 16, are in runs/release-08.rst (section Clock tree
+and cells). The trials of this run's changes, each the flow from the stage
+that the change touched on release-08's placement:
 
 =====================================  ========  =======  =====  ======  ======  ======  ======  ======
 Trial                                  Balance   Hold     Power  Setup   Hold    Hold    Fill    Placed
@@ -311,7 +309,7 @@ Trial                                  Balance   Hold     Power  Setup   Hold   
 =====================================  ========  =======  =====  ======  ======  ======  ======  ======
 release-08                             74        1,257    40.54  +0.551  +0.088  +0.303  -0.291  38,098
 t11 decision fenced, placed again      509       1,380    41.35  +0.540  +0.084  +0.285  +0.224  39,106
-t12 fenced, placement carried on                 1,089    41.09  +0.215  +0.067  +0.301          38,266
+t12 fenced, placement carried on       68        1,089    41.09  +0.215  +0.067  +0.301          38,266
 t13 cone moved into band A             380                                                       39,133
 t14 fill allowance, margin 0.1 ns      74        1,257    40.54  +0.551  +0.088  +0.303  +0.075  38,099
 t15 fill allowance, margin 0.25 ns     74        1,257    40.54  +0.551  +0.088  +0.303  +0.161  38,099
@@ -322,8 +320,8 @@ This run, t17 at commit de999c7        30        1,373    40.51  +0.547  +0.085 
 
 Setup, hold and power are sign-off's (``--only slack,parasitics,power``),
 fill setup the estimate's worst with fill (make fill-timing on that
-report); a blank was not run, since the trial had already failed on the
-figures it has. This run's final DEF is byte for byte t17's. Release-09
+report); a blank was not measured: t12 and t13 had already failed on
+the figures they have, and t16 gave way to t17. This run's final DEF is byte for byte t17's. Release-09
 was t15 as a release run.
 
 Static drop
