@@ -14,9 +14,10 @@ include scripts/checks.mk
 include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/pce.toml
+SIGNOFF_125_CONFIG = signoff/pce-125.toml
 ECO_SIGNOFF_CONFIG = signoff/pce-eco.toml
 
-.PHONY: help ci eco-none spare-check signoff signoff-base signoff-eco signoff-fast signoff-early signoff-density signoff-density-base \
+.PHONY: help ci signoff-fast-125 eco-none spare-check signoff signoff-base signoff-eco signoff-fast signoff-early signoff-density signoff-density-base \
   signoff-density-eco own-checks own-checks-eco gds-checks release release-base release-eco
 
 help:
@@ -36,10 +37,15 @@ help:
 signoff-fast:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
+# The 125 MHz grade: its limits against the lock, its design description,
+# and the bench at 8 ns.
+signoff-fast-125:
+	signoff run $(SIGNOFF_125_CONFIG) --only lock,design,bench --out build/signoff/pce-125-ci
+
 signoff-early: $(PLACE_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def
 
-ci: signoff-fast model-test mfg-test flow-ci signoff-early clock-limits-test power-groups-test power-units-test \
+ci: signoff-fast signoff-fast-125 model-test mfg-test flow-ci signoff-early clock-limits-test power-groups-test power-units-test \
   $(if $(ECO_ACTIVE),eco-ci,eco-none)
 
 eco-none:

@@ -595,7 +595,8 @@ also needs the Debian package rumur.
 
 The test command is `.ci/run`, which installs its packages and runs
 `make ci`: the sign-off command's lock, design, bench and mutant checks,
-the reference model's checks, the manufacturability rule tests, the flow
+its lock, design and bench checks of the 125 MHz grade
+(signoff/pce-125.toml, the bench at 8 ns), the reference model's checks, the manufacturability rule tests, the flow
 through global placement with its constraint, macro and supply checks,
 the equivalence of the placed netlist with the RTL, the check of the
 sign-off feed points against the grid, the early sign-off on the placed
