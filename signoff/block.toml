@@ -26,14 +26,8 @@ name = "fast_1p32V_m40C"
 lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Each grade's configuration names the modes, since the functional SDC
+# takes core_clk's period from CORE_PERIOD.
 
 # PORT BUDGETS
 # The scan ports carry nothing in functional mode and keep a quarter of the

@@ -10,6 +10,17 @@ design = "design-125.json"
 [vars]
 decks = ""
 
+# MODES
+# The functional SDC at this grade's period (125 MHz).
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/flow/synth/pce_top.v"
 def = "build/flow/final/pce_top.def"

@@ -10,6 +10,17 @@ design = "build/eco/design.json"
 [vars]
 decks = ""
 
+# MODES
+# The functional SDC at this grade's period (100 MHz).
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "10" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/eco/flow/synth/pce_top.v"
 def = "build/flow/eco/final/pce_top.def"

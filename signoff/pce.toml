@@ -8,6 +8,17 @@ name = "pce$decks"
 decks = ""
 design = "design.json"
 
+# MODES
+# The functional SDC at this grade's period (100 MHz).
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "10" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/flow/synth/pce_top.v"
 def = "build/flow/final/pce_top.def"

@@ -3,6 +3,11 @@ export RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 export SYNTH_PARAMETERS ?= RATE_WIDTH=40
 export CLOCK_PORTS = core_clk pclk
 
+# SPEED GRADE
+# The layout is closed at the 125 MHz grade's core_clk period, in ns, and
+# signed off at 8 and 10 ns (constraints/func.sdc reads CORE_PERIOD).
+export CORE_PERIOD ?= 8
+
 # KIT
 KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
