@@ -32,6 +32,7 @@ help:
 	@echo "make signoff-density  the kit's density rules on both merged GDS files (after make signoff)"
 	@echo "make fill-timing the final database timed with its fill (an estimate)"
 	@echo "make model       the protocol and pipeline models (needs rumur)"
+	@echo "make macro-offsets  the SRAM clock offset table from the kit's views"
 
 # LANDING CHECKS
 signoff-fast:
@@ -45,7 +46,8 @@ signoff-fast-125:
 signoff-early: $(PLACE_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def
 
-ci: signoff-fast signoff-fast-125 model-test mfg-test flow-ci signoff-early clock-limits-test power-groups-test power-units-test \
+ci: signoff-fast signoff-fast-125 model-test mfg-test macro-offsets-check macro-offsets-check-test flow-ci signoff-early \
+  clock-limits-test power-groups-test power-units-test \
   $(if $(ECO_ACTIVE),eco-ci,eco-none)
 
 eco-none:

@@ -7,12 +7,13 @@ export PYTHONDONTWRITEBYTECODE = 1
 
 include flow/config/design.mk flow/config/synth.mk flow/config/floorplan.mk \
   flow/config/pins.mk flow/config/grid.mk flow/config/place.mk flow/config/scan.mk \
-  flow/config/timing.mk flow/config/repair.mk
+  flow/config/timing.mk flow/config/repair.mk flow/config/macro_clock.mk
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pins scan grid place timing equiv flow-check flow-check-test flow-check-spare-test flow-ci flow-ci-test \
-  placement-check-case ir feed-points feed-points-check feed-points-check-test FORCE
+  placement-check-case ir feed-points feed-points-check feed-points-check-test \
+  macro-offsets macro-offsets-check macro-offsets-check-test FORCE
 
 # INPUT HASHES
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -255,5 +256,38 @@ feed-points-check-test: $(GRID_DIR)/grid.odb
 	@if $(FEED_POINTS_RUN) --check $(FLOW_BUILD)/feed_points_moved.toml > $(FLOW_BUILD)/feed_points_test.txt; then \
 	  echo "the check passed a moved feed point"; exit 1; \
 	else cat $(FLOW_BUILD)/feed_points_test.txt; echo "moved feed point caught"; fi
+
+# MACRO CLOCK OFFSETS
+# The design offset of every SRAM clock pin, from the kit's slow-corner
+# views and flow/config/macro_clock.mk. macro-offsets writes the table, and
+# macro-offsets-check fails where the committed table differs from what the
+# script gives.
+MACRO_OFFSETS = flow/config/macro_offsets.tsv
+MACRO_OFFSETS_RUN = $(PYTHON) flow/macro_offsets.py --rtl $(RTL_SOURCES) --top $(DESIGN_TOP) \
+  $(addprefix --macro-lib ,$(MACRO_LIBS_SLOW)) --cell-lib $(CELL_LIB_SLOW) --capture-input $(MACRO_CAPTURE_INPUT) \
+  --period $(MACRO_CLOCK_PERIOD) --uncertainty $(MACRO_CLOCK_UNCERTAINTY) --derate $(MACRO_CLOCK_DERATE) \
+  --insertion $(MACRO_REGISTER_INSERTION) --margin $(MACRO_CLOCK_MARGIN) --step $(MACRO_OFFSET_STEP) \
+  --clock-slew $(MACRO_CLOCK_SLEW) --read-load $(MACRO_READ_LOAD) --wire $(MACRO_READ_WIRE) \
+  --capture-data-slew $(MACRO_CAPTURE_DATA_SLEW) --capture-clock-slew $(MACRO_CAPTURE_CLOCK_SLEW)
+MACRO_OFFSETS_TEST = $(FLOW_BUILD)/macro_offsets_test
+
+macro-offsets:
+	$(MACRO_OFFSETS_RUN) --output $(MACRO_OFFSETS)
+
+macro-offsets-check:
+	$(MACRO_OFFSETS_RUN) --check $(MACRO_OFFSETS)
+
+# The check must fail on a copy of the table with one offset changed.
+macro-offsets-check-test:
+	@mkdir -p $(MACRO_OFFSETS_TEST)
+	@sed -f tests/cases/macro_offsets_changed.sed $(MACRO_OFFSETS) > $(MACRO_OFFSETS_TEST)/changed.tsv
+	@! cmp -s $(MACRO_OFFSETS) $(MACRO_OFFSETS_TEST)/changed.tsv \
+	  || { echo "tests/cases/macro_offsets_changed.sed changed nothing"; exit 1; }
+	@if $(MACRO_OFFSETS_RUN) --check $(MACRO_OFFSETS_TEST)/changed.tsv > $(MACRO_OFFSETS_TEST)/changed.log; then \
+	  echo "the check passed a changed offset"; exit 1; \
+	elif ! grep -qx 'MACRO OFFSETS FAIL' $(MACRO_OFFSETS_TEST)/changed.log \
+	    || ! grep -q 'differs from what the script gives' $(MACRO_OFFSETS_TEST)/changed.log; then \
+	  tail -5 $(MACRO_OFFSETS_TEST)/changed.log; echo "the check failed for another reason"; exit 1; \
+	else grep '^[-+][^-+]' $(MACRO_OFFSETS_TEST)/changed.log; echo "changed offset caught"; fi
 
 FORCE:
