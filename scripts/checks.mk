@@ -119,15 +119,23 @@ CLOCK_RC_SCALE_typ = 1
 CLOCK_RC_SCALE_fast = 0.88
 
 # TREE LIMITS
-# Judged on core_clk at the slow corner in every mode, over every register
-# and SRAM clock pin of the tree, from late rising arrivals with the
-# constraints' derates.
+# Judged on core_clk at the slow corner in every mode, from late rising
+# arrivals with the constraints' derates. Skew and insertion are taken over
+# the register clock pins alone, because every SRAM clock pin arrives early
+# on purpose.
 CLOCK_LIMITED = core_clk
 CLOCK_LIMITED_CORNER = slow
 # Setup on the SRAM read paths and hold at the fast corner both pay for skew.
 CLOCK_SKEW_LIMIT = 0.25
 # Release 1.0's latest sink (run release-02), which the chip's tree allows for.
 CLOCK_INSERTION_LIMIT = 2.262
+
+# SRAM CLOCK OFFSETS
+# Each SRAM clock pin's offset before its capture registers must lie
+# between its design value and this much above it. Beyond that the early
+# clock takes from the paths into the SRAM for no gain.
+CLOCK_OFFSETS ?= flow/config/macro_offsets.tsv
+CLOCK_OFFSET_OVER_LIMIT = 0.10
 
 clock_stage_dir = $(notdir $(patsubst %/,%,$(dir $(CLOCK_DB))))
 CLOCK_STAGE = $(if $(filter final route,$(clock_stage_dir)),route,$(clock_stage_dir))
@@ -163,13 +171,18 @@ define clock_extract
 
 endef
 
+# $(call clock_session_run,CORNER,SDC,OUTPUT)
+define clock_session_run
+CLOCK_DB=$(CLOCK_DB) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_TREE=$(CLOCK_TREE) CLOCK_SDC=$(2) \
+  CLOCK_LIBS="$(call clock_libs,$(1))" CLOCK_SPEF="$(call clock_spef,$(1))" \
+  CLOCK_RC_SCALE=$(CLOCK_RC_SCALE_$(1)) CLOCK_OUT=$(3).tsv \
+  $(ROUTER_RUN) $(3).log scripts/clock_report.tcl > /dev/null
+endef
+
 # $(call clock_session,MODE,CORNER,SDC,OUTPUT)
 define clock_session
 @echo "clock-report: $(1) mode, $(2) corner"
-@CLOCK_DB=$(CLOCK_DB) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_TREE=$(CLOCK_TREE) CLOCK_SDC=$(3) \
-  CLOCK_LIBS="$(call clock_libs,$(2))" CLOCK_SPEF="$(call clock_spef,$(2))" \
-  CLOCK_RC_SCALE=$(CLOCK_RC_SCALE_$(2)) CLOCK_OUT=$(4).tsv \
-  $(ROUTER_RUN) $(4).log scripts/clock_report.tcl > /dev/null \
+@$(call clock_session_run,$(2),$(3),$(4)) \
   || { tail -5 $(4).log; echo "CLOCK REPORT FAIL: session $(1) $(2)"; exit 1; }
 
 endef
@@ -187,7 +200,8 @@ clock-report:
 	$(PYTHON) scripts/clock_summary.py $(foreach session,$(CLOCK_SESSIONS),$(CHECKS_BUILD)/clock/$(session).tsv) \
 	  --violations $(CHECKS_BUILD)/clock/violations.tsv --gates $(CHECKS_BUILD)/clock/gates.tsv \
 	  --limited-clock $(CLOCK_LIMITED) --limited-corner $(CLOCK_LIMITED_CORNER) \
-	  --skew-limit $(CLOCK_SKEW_LIMIT) --insertion-limit $(CLOCK_INSERTION_LIMIT)
+	  --skew-limit $(CLOCK_SKEW_LIMIT) --insertion-limit $(CLOCK_INSERTION_LIMIT) \
+	  --offsets $(CLOCK_OFFSETS) --offset-over-limit $(CLOCK_OFFSET_OVER_LIMIT)
 
 # POWER BY GROUP
 # Sign-off's power of each instance over the workload, summed by the step
@@ -280,9 +294,9 @@ power-units-test:
 # CHECKS ON BAD INPUTS
 # Each check must fail here: the reset skipped, the post-reset sweep taken
 # out of the RTL, one chain cut, one chain with its scan enable tied low,
-# a clock path limit that no clock net can meet, and two written clock
-# trees, one with a sink later than the insertion limit and one with a sink
-# so early that the skew is over its limit.
+# a clock path limit that no clock net can meet, a late derate on cells
+# alone, which leaves the SRAM clock offsets without one factor, and the
+# written clock trees of clock-limits-test.
 SELFTEST = $(CHECKS_BUILD)/selftest
 CLOCK_LIMITS_TEST = $(CHECKS_BUILD)/clock_limits
 
@@ -299,10 +313,62 @@ define expect_tree_failure
 
 endef
 
+# SRAM clock offsets. A written tree whose SRAM clock pins arrive early by
+# their design offsets must pass, although its SRAM pins are far from its
+# registers. Each case below changes the tree or its table of design
+# offsets, and the summary must fail with the message named, with the given
+# number of offsets out of their window. Release-10's own SRAM pins and
+# capture registers, whose offsets are near zero, must fail against the
+# committed table with every pin under.
+CLOCK_OFFSET_TREE = tests/cases/clock_offsets_good_func_slow.tsv
+CLOCK_OFFSET_DESIGN = tests/cases/clock_offsets_design.tsv
+CLOCK_OFFSET_JUDGE = $(PYTHON) scripts/clock_summary.py --limited-clock $(CLOCK_LIMITED) \
+  --limited-corner $(CLOCK_LIMITED_CORNER) --skew-limit $(CLOCK_SKEW_LIMIT) --insertion-limit $(CLOCK_INSERTION_LIMIT) \
+  --offset-over-limit $(CLOCK_OFFSET_OVER_LIMIT)
+
+# $(call expect_offset_failure,CASE,TREE,DESIGN,MESSAGE,OUTSIDE)
+define expect_offset_failure
+@log=$(CLOCK_LIMITS_TEST)/$(1).log; status=0; \
+  $(CLOCK_OFFSET_JUDGE) $(2) --offsets $(3) > $$log || status=$$?; \
+  grep -q '^clock report: .*$(4)' $$log && test "$$(grep -c ': \(under\|over\)$$' $$log)" -eq $(5) \
+  || { cat $$log; echo "$(1): not failed on '$(4)' with $(5) offsets out of their window"; exit 1; }; \
+  $(call expect_failure,$$log,CLOCK REPORT)
+
+endef
+
+# $(call changed_case,CASE,FILE,OUTPUT) writes FILE as tests/cases/CASE.sed changes it.
+define changed_case
+@sed -f tests/cases/$(1).sed $(2) > $(3)
+@! cmp -s $(2) $(3) || { echo "tests/cases/$(1).sed changed nothing"; exit 1; }
+
+endef
+
+CLOCK_TREE_CASES = offset_late:u_ts0.u_mem/A_CLK.offset.*under:1 offset_early:u_ts0.u_mem/A_CLK.offset.*over:1 \
+  no_capture:u_ts0.u_mem/A_CLK.has.no.capture.register:0 capture_not_sink:s5_t1.9.*is.no.sink:0 \
+  capture_stray:capture.rows.of.u_ts9.u_mem/A_CLK:0 no_derate:no.late.derate:0 no_registers:no.register.clock.pins:0
+CLOCK_DESIGN_CASES = missing_row:u_sv0.u_mem/B_CLK.has.no.row:0 extra_row:row.u_ts9.u_mem/A_CLK.*matches.no:0 \
+  repeated_row:unreadable.or.repeated.row:0 no_columns:no.pin.and.offset_ns.columns:0 no_rows:no.rows:0
+case_name = $(word 1,$(subst :, ,$(1)))
+case_message = $(word 2,$(subst :, ,$(1)))
+case_outside = $(word 3,$(subst :, ,$(1)))
+
 clock-limits-test:
 	@rm -rf $(CLOCK_LIMITS_TEST) && mkdir -p $(CLOCK_LIMITS_TEST)
 	$(call expect_tree_failure,clock_late_sink,insertion)
 	$(call expect_tree_failure,clock_early_sink,skew)
+	@log=$(CLOCK_LIMITS_TEST)/clock_offsets_good.log; status=0; \
+	  $(CLOCK_OFFSET_JUDGE) $(CLOCK_OFFSET_TREE) --offsets $(CLOCK_OFFSET_DESIGN) > $$log || status=$$?; \
+	  $(call judge,$$log,CLOCK REPORT)
+	$(foreach case,$(CLOCK_TREE_CASES),\
+	  $(call changed_case,clock_$(call case_name,$(case)),$(CLOCK_OFFSET_TREE),$(CLOCK_LIMITS_TEST)/$(call case_name,$(case))_func_slow.tsv)\
+	  $(call expect_offset_failure,clock_$(call case_name,$(case)),$(CLOCK_LIMITS_TEST)/$(call case_name,$(case))_func_slow.tsv,\
+	    $(CLOCK_OFFSET_DESIGN),$(call case_message,$(case)),$(call case_outside,$(case))))
+	$(foreach case,$(CLOCK_DESIGN_CASES),\
+	  $(call changed_case,clock_offsets_$(call case_name,$(case)),$(CLOCK_OFFSET_DESIGN),$(CLOCK_LIMITS_TEST)/$(call case_name,$(case)).tsv)\
+	  $(call expect_offset_failure,clock_offsets_$(call case_name,$(case)),$(CLOCK_OFFSET_TREE),\
+	    $(CLOCK_LIMITS_TEST)/$(call case_name,$(case)).tsv,$(call case_message,$(case)),$(call case_outside,$(case))))
+	$(call expect_offset_failure,clock_release10,tests/cases/clock_release10_func_slow.tsv,$(CLOCK_OFFSETS),under its design,14)
+	@echo "CLOCK LIMITS TEST PASS"
 
 checks-selftest: clock-limits-test
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)/rtl
@@ -332,4 +398,8 @@ checks-selftest: clock-limits-test
 	  $(PYTHON) scripts/clock_summary.py $(SELFTEST)/clock_func_slow.tsv --judge-before-routing > $$log || status=$$?; \
 	  grep -q 'over their transition limit' $$log || { tail -5 $$log; echo "clock slew limit not caught"; exit 1; }; \
 	  $(call expect_failure,$$log,CLOCK REPORT)
+	@$(call clock_session_run,slow,tests/cases/clock_cell_derate.sdc,$(SELFTEST)/clock_cell_derate_func_slow) \
+	  && { echo "a late derate on cells alone passed the clock report's session"; exit 1; } \
+	  || grep 'only a derate on every path is understood' $(SELFTEST)/clock_cell_derate_func_slow.log \
+	  || { tail -5 $(SELFTEST)/clock_cell_derate_func_slow.log; echo "the session failed for another reason"; exit 1; }
 	@echo "CHECKS SELFTEST PASS"

@@ -31,6 +31,26 @@ proc set_max_transition {args} {
   uplevel 1 [list sdc_set_max_transition {*}$args]
 }
 
+# LATE DERATE
+# The SRAM clock offsets are judged at nominal delay, so the late derate
+# that the constraints set on every path is noted. A derate on some paths
+# or objects alone would leave the offsets without one factor, so it stops
+# the session.
+set late_derate 1.0
+rename set_timing_derate sdc_set_timing_derate
+proc set_timing_derate {args} {
+  global late_derate
+  set words [lsearch -all -inline -not -glob $args -*]
+  set flags [lsearch -all -inline -glob $args -*]
+  if {[llength $words] != 1 || [llength [lsearch -all -inline -not -regexp $flags {^-(early|late)$}]] > 0} {
+    error "set_timing_derate $args: only a derate on every path is understood"
+  }
+  if {"-late" in $flags || "-early" ni $flags} {
+    set late_derate [lindex $words 0]
+  }
+  uplevel 1 [list sdc_set_timing_derate {*}$args]
+}
+
 if {$::env(CLOCK_TREE) == 1} {
   set ::clock_tree_built 1
 }
@@ -122,12 +142,56 @@ proc tree_pins {port} {
   return $rows
 }
 
+# CAPTURE REGISTERS
+# The clock pins of the registers whose data input an SRAM port's read
+# data reaches directly or through buffers. Inverters count as buffers,
+# because the repair buffers long nets with pairs of them.
+proc capture_clock_pins {clock_pin} {
+  regexp {^(.*)/([A-Z]+)_CLK$} $clock_pin -> instance port
+  set nets {}
+  foreach output [get_pins -quiet $instance/${port}_DOUT*] {
+    lappend nets {*}[get_nets -quiet -of_objects $output]
+  }
+  set seen [dict create]
+  set found [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [get_full_name $net]]} {
+      continue
+    }
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_property $cell liberty_cell]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend nets {*}[get_nets -quiet -of_objects $output]
+        }
+        continue
+      }
+      if {![get_property $lib_cell is_sequential] || [get_property $lib_cell is_memory]
+          || [get_property $lib_cell is_clock_gate] || [get_property $pin is_clock]} {
+        continue
+      }
+      foreach register_pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $register_pin is_register_clock]} {
+          dict set found [get_full_name $register_pin] 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 # MEASUREMENT
 # One row per pin: slew at this corner, and the late rising arrival (with
 # the derates) at sinks and at the clock pins of clock gates.
 set out [open $::env(CLOCK_OUT) w]
+set macro_pins {}
 puts $out "note\tstage\t$::env(CLOCK_STAGE)"
 puts $out "note\tparasitics\t$parasitics"
+puts $out "note\tlate_derate\t$late_derate"
 dict for {clock value} $clock_limits {
   puts $out "limit\t$clock\t$value"
 }
@@ -146,7 +210,23 @@ foreach clock [get_clocks *] {
         set arrival [get_property $pin arrival_max_rise]
       }
       puts $out "pin\t$name\t$kind\t$pin_name\t$master\t$slew\t$arrival\t$gate\t$depth"
+      if {$kind eq "sink" && [get_property [get_property [get_cells -of_objects $pin] liberty_cell] is_memory]} {
+        lappend macro_pins [list $name $pin_name]
+      }
     }
+  }
+}
+
+# One row for each capture register of each SRAM clock pin, or a row with
+# none where its port drives no register.
+foreach entry $macro_pins {
+  lassign $entry name pin_name
+  set captures [capture_clock_pins $pin_name]
+  if {[llength $captures] == 0} {
+    set captures -
+  }
+  foreach capture $captures {
+    puts $out "capture\t$name\t$pin_name\t$capture"
   }
 }
 close $out

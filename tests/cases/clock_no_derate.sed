@@ -1,0 +1,1 @@
+/^note\tlate_derate\t/d

@@ -1,0 +1,1 @@
+/^pin\tcore_clk\tsink\t[^\t]*\tsg13g2_/d

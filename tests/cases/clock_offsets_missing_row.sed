@@ -1,0 +1,1 @@
+/^u_sv0\.u_mem\/B_CLK\t/d

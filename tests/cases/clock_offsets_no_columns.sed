@@ -1,0 +1,1 @@
+s/^pin\tmaster\t/instance\tmaster\t/

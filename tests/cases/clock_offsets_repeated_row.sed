@@ -1,0 +1,1 @@
+/^u_ts0\.u_mem\/A_CLK\t/p
