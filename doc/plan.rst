@@ -772,6 +772,61 @@ within 0.25 ns of the latest. Each gate's buffers are counted by the
 delay that its own buffers added in the round before, and a gate carried
 more than half a buffer past the latest pin loses buffers again.
 
+SRAM clock offsets. At the 125 MHz grade (8 ns) a read from an SRAM into
+a register beside it does not fit a cycle with balanced clocks, because
+the kit's slow-corner clock-to-output alone is over 7.3 ns. Every SRAM
+clock pin therefore arrives a designed offset ``D`` before the clock pins
+of its capture registers, and the 0.25 ns balance applies to the register
+clock pins alone. The capture registers of a port are those whose D input
+its read data reaches directly or through buffers. With the capture
+registers at insertion ``a``, 5% OCV on the whole of both clock paths and
+no credit for the part that they share, setup at the slow corner needs
+
+``P + 0.95 a - u - s >= 1.05 (a - D) + 1.05 (t + w) + m``
+
+so that
+
+``D = (u + s + 1.05 (t + w) + 0.10 a + m - P) / 1.05``
+
+rounded up to 10 ps. The slews and loads were read on the routed layout of
+run release-10 at the slow corner on sign-off's max-RC extraction, over
+the ports whose read bits all go straight to a register.
+
+======  ========  =====================================================
+Term    Value     Source
+======  ========  =====================================================
+``P``   8 ns      ``core_clk`` period of the 125 MHz grade
+``u``   0.30 ns   ``core_clk`` setup uncertainty
+``a``   1.90 ns   mean capture register insertion at nominal delay,
+                  1.79 to 1.84 ns per port in release-10
+``m``   0.05 ns   margin for the metal fill and the extraction
+``t``   lookup    SRAM clock-to-output, the slower of rise and fall, at
+                  0.12 ns clock slew (release-10: 0.058 to 0.112 ns)
+                  and 0.027 pF read data load (up to 0.0266 pF)
+``w``   0.01 ns   wire from the read data pin to D (up to 2.4 ps)
+``s``   0.359 ns  setup of ``sg13g2_sdfrbpq_1`` at 0.10 ns data slew
+                  (up to 0.095 ns) and 0.05 ns clock slew (0.048 ns
+                  and more), the larger of rise and fall
+======  ========  =====================================================
+
+=================================  ====================  ========  =======
+Clock pins                         Master                ``t``     ``D``
+=================================  ====================  ========  =======
+``u_cfg`` A and B, ``u_sv0`` to    2P 1024x32            7.520 ns  0.77 ns
+``u_sv3`` A
+``u_sv0`` to ``u_sv3`` B           2P 1024x32            write     0.77 ns
+                                                         only
+``u_ts0`` to ``u_ts3``             1P 1024x64            7.386 ns  0.64 ns
+=================================  ====================  ========  =======
+
+A write-only port has no capture register. It takes its macro's
+read-port offset, so that both clock pins of a macro are early by the same
+amount. At the 100 MHz grade the same offsets leave 2 ns more. An offset
+takes as much time from the paths into the SRAM, so the clock report
+bounds each one from above as well as from below (Anticline-PCE README,
+section Verification). The offsets are generated from the kit's views and
+the flow's settings, with the values above, and the tree is built to them.
+
 Supply rails. Each Metal1 rail reaches the TopMetal1 straps of its supply
 through a stack of single cuts at every strap that it crosses, one strap
 in 40 um, and the stacks, not the straps, hold most of the static drop.

@@ -585,6 +585,35 @@ Murphi models of the exchange and of the pipeline (`make model`, about 80 s)
 check ownership, order and deadlock. Sign-off repeats the runs on the
 synthesized and routed netlists.
 
+The clock report (`make clock-report`, one of the own checks) times the
+routed layout in both modes at every corner on sign-off's extraction. At
+the slow corner (max RC) it judges core_clk:
+
+| Figure | Taken over | Limit |
+|---|---|---|
+| Skew | register clock pins | 0.25 ns |
+| Insertion (latest arrival) | register clock pins | 2.262 ns |
+| Offset of each SRAM clock pin | its capture registers | from its design value to 0.10 ns over it |
+
+The SRAM clock pins are left out of skew and insertion, because each
+arrives early by design (Anticline-PCE specification, section Floorplan,
+SRAM clock offsets). The capture registers of a pin are those whose data
+input the read data of its port reaches directly or through buffers and
+inverters, and a port that drives no register (a write-only port) takes
+those of its macro's other port. The offset is the mean late arrival of
+the capture registers less the pin's late arrival, divided by the late
+derate of 1.05, so that it is at nominal delay as the design values are.
+The report also fails where an SRAM clock pin has no capture register,
+where a pin has no row in flow/config/macro_offsets.tsv or a row matches
+no pin, and where the constraints set a derate that it cannot divide out.
+
+Release 2.0's layout has balanced clocks. On its database (run
+release-10) the report reads 0.208 ns of skew over 5,276 register clock
+pins, and offsets of -0.075 to +0.046 ns against design values of 0.64
+and 0.77 ns, so it fails there, as it must. `make clock-limits-test`
+holds the report to written trees: each limit and each of these faults
+must fail it, and a tree with early SRAM clocks must pass.
+
 ## Using the repository
 
 The project needs the machine's sign-off command `signoff`, which is the
@@ -599,7 +628,9 @@ its lock, design and bench checks of the 125 MHz grade
 (signoff/pce-125.toml, the bench at 8 ns), the reference model's checks, the manufacturability rule tests, the flow
 through global placement with its constraint, macro and supply checks,
 the equivalence of the placed netlist with the RTL, the check of the
-sign-off feed points against the grid, the early sign-off on the placed
+sign-off feed points against the grid, the check of the SRAM clock offset
+table against the kit's views (with a changed offset that must fail it),
+the early sign-off on the placed
 DEF, the floorplan, spare and scan check with its bad inputs, the
 bad-input tests of the clock report's limits and of both power groupings.
 Where eco/ holds a metal change, it also runs that change's lock, design
@@ -626,7 +657,8 @@ make ci says so.
 | `make picture` | the layout picture from the final DEF, with the spare clusters |
 | `make cell-causes` | the cells that each stage added, by cause |
 | `make spare-check` | the spares of the final DEF held to their plan (part of make own-checks) |
-| `make clock-report` | clock latency, skew over all clock pins and slew in both modes at every corner, with the skew and insertion limits |
+| `make clock-report` | clock latency, skew over the register clock pins, the SRAM clock offsets and slew in both modes at every corner, with their limits |
+| `make macro-offsets` | the SRAM clock offset table (flow/config/macro_offsets.tsv) from the kit's views; `make macro-offsets-check` compares the committed table with it |
 | `make power-groups POWER_RUN=NAME` | the sign-off power check's instance table grouped by cause |
 | `make power-units POWER_RUN=NAME` | the same table by RTL unit and pipeline stage, through the routed netlist |
 | `make handoff-record HANDOFF_RECORD_COMMIT=SHA` | writes interface/ from the views that `make handoff` built |
