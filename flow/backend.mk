@@ -24,6 +24,21 @@ export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 # buffers (runs/release-08.rst).
 export CTS_CLUSTER_SIZE = 16
 export CTS_MAX_SKEW = 0.15
+# Every macro clock pin arrives early by its design offset, derived in
+# flow/config/macro_offsets.tsv. The tree and the routed balance aim this
+# far inside the window of 0 to 0.10 ns over the offset, at nominal delay
+# (the late arrivals over 1 + MACRO_CLOCK_DERATE).
+export MACRO_OFFSETS
+export MACRO_CLOCK_DERATE
+export MACRO_OFFSET_AIM = 0.05
+# A routed balance buffer before a macro adds some 0.12 ns, more than the
+# window. Within half of that a macro's first balance buffer is sized
+# along this list, slowest first, until the pin is this close to its aim.
+export MACRO_OFFSET_TOLERANCE = 0.04
+export MACRO_BALANCE_STEP = 0.13
+# Behind the gate's weak output a larger buffer is the slower one, since
+# its input load delays the gate more than its own drive saves.
+export MACRO_BALANCE_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 # A gate is copied where its clock pins span more than this, in um, into
 # parts of no fewer pins than the minimum. The minimum is one pin: with 4,
 # a part of 6 descriptor registers stayed whole across 950 um, its tree
@@ -77,10 +92,14 @@ export SUPPLY_WIDE_BUDGET = 1.5
 export SUPPLY_SLACK_ROOM = 0.5
 export SUPPLY_SPREAD_PYTHON = $(or $(PYTHON_EXE),python3)
 export SETUP_MARGIN = 0.0
-# Release 1.0 kept 0.512 ns of setup at sign-off. The routed repair, which
-# times sign-off's parasitics, aims at 0.53 ns, so that the rerouting after
-# it can't take a path under that.
-export ROUTED_SETUP_MARGIN = 0.53
+# The layout is closed at 8 ns, where the 125 MHz grade's bar is 0 and the
+# 100 MHz grade's +0.512 ns then holds by the 2 ns of period between them.
+# The routed repair, which times sign-off's parasitics, aims at 0.15 ns so
+# that the rerouting after it can't take a path under 0, and the fill
+# allowance below aims further.
+export ROUTED_SETUP_MARGIN = 0.15
+# Setup repair's price of area against period (runs/release-11.rst).
+export REPAIR_AREA_PER_PERIOD = 20
 # Before routing, hold is repaired only where it misses by more than 50 ps,
 # because the clocks move again when the routed tree is balanced. The
 # routed repair times sign-off's parasitics and keeps 30 ps at every end,
@@ -124,7 +143,7 @@ export RC_CORNER_SCALES = slow 1.12 fast 0.88
 # 230 balance buffers in four rounds as the aim went from 2.042 to
 # 2.093 ns, where release 1.1 took 51; first is a power attempt
 # (runs/release-07.rst, section Attempts).
-export CLOCK_BALANCE_ROUNDS = 5
+export CLOCK_BALANCE_ROUNDS = 8
 export CLOCK_BALANCE_WINDOW = 0.17
 export CLOCK_BALANCE_STEP = 0.08
 export CLOCK_BALANCE_BUFFER = sg13g2_buf_4
@@ -172,7 +191,8 @@ export CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export MACRO_GDS = $(foreach master,$(MACRO_MASTERS),$(KIT_DIR)/sg13g2_sram/gds/$(master).gds)
 export LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-BACKEND_SETTINGS = $(CORE_CLOCK_PORT) $(CONSTANT_PORTS) $(CLOCK_TRUNK_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) \
+BACKEND_SETTINGS = $(CORE_CLOCK_PORT) $(CONSTANT_PORTS) $(CLOCK_TRUNK_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(MACRO_OFFSET_AIM) $(MACRO_CLOCK_DERATE) $(MACRO_OFFSET_TOLERANCE) $(MACRO_BALANCE_STEP) $(MACRO_BALANCE_SIZES) \
+  $(REPAIR_AREA_PER_PERIOD) \
   $(CLOCK_GATE_SPAN) $(CLOCK_GATE_MIN_PINS) $(TRUNK_GATE_COLUMN) $(TRUNK_GATE_ROWS) $(TRUNK_GATE_SHIFT) $(TRUNK_BUFFER_PADDING) $(TRUNK_BUFFER_SMALL) $(TRUNK_BUFFER_MIN) \
   $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_UNCERTAINTY) $(BACKEND_DONT_USE) $(ROUTING_ADJUSTMENTS) \
   $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
@@ -186,7 +206,7 @@ BACKEND_SETTINGS = $(CORE_CLOCK_PORT) $(CONSTANT_PORTS) $(CLOCK_TRUNK_BUFFER) $(
   $(SUPPLY_WIDE_CURRENT) $(SUPPLY_WIDE_ROWS) $(SUPPLY_WIDE_REACH) $(SUPPLY_WIDE_BUDGET) $(SUPPLY_SLACK_ROOM)
 
 BACKEND_RUN = FUNC_SDC=$(FUNC_SDC) $(ROUTER_RUN)
-BACKEND_SCRIPTS = flow/common.tcl flow/backend.mk tools/backend.mk $(BACKEND_TOOL_PROCS)
+BACKEND_SCRIPTS = flow/common.tcl flow/backend.mk tools/backend.mk $(BACKEND_TOOL_PROCS) $(MACRO_OFFSETS)
 
 # CLOCK TREE
 CTS_DIR = $(FLOW_BUILD)/cts

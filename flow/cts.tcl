@@ -19,6 +19,8 @@ set_scene func_slow
 set_wire_values
 source $::env(MFG_TCL_DIR)/padding.tcl
 set_dont_use $::env(BACKEND_DONT_USE)
+source $::env(BACKEND_TOOL_PROCS)
+set_repair_price $::env(REPAIR_AREA_PER_PERIOD)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -273,6 +275,54 @@ puts "cts: [llength $gate_pins] clock gates,\
 # cluster is larger. The trunk rule is given below, not by the builder.
 # CTS_LEAF_CELLS, where given, are the cells that drive the sink clusters.
 set leaf_cells {}
+
+# MACRO CLOCK OFFSETS
+# A read from a macro takes nearly the whole 8 ns cycle, so every macro
+# clock pin is built to arrive early by its design offset, and
+# MACRO_OFFSET_AIM more to stand inside the offset's window. The tree
+# builder takes each offset as a latency on the pin and builds it as skew.
+set offsets [open $::env(MACRO_OFFSETS)]
+set columns {}
+set macro_offsets [dict create]
+while {[gets $offsets line] >= 0} {
+  if {[string match #* $line] || $line eq ""} {
+    continue
+  }
+  set fields [split $line \t]
+  if {$columns eq {}} {
+    set columns $fields
+    continue
+  }
+  dict set macro_offsets [lindex $fields [lsearch -exact $columns pin]] \
+    [lindex $fields [lsearch -exact $columns offset_ns]]
+}
+close $offsets
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set gated 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+        set gated 1
+      }
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$gated && ![dict exists $macro_offsets $name]} {
+      error "no design offset for the macro clock pin $name"
+    }
+  }
+}
+dict for {pin offset} $macro_offsets {
+  set_clock_latency [expr {-($offset + $::env(MACRO_OFFSET_AIM))}] [get_pins $pin]
+}
+puts "cts: [dict size $macro_offsets] macro clock pins built early"
+
 if {$::env(CTS_LEAF_CELLS) ne ""} {
   set leaf_cells [list -sink_clustering_buffer $::env(CTS_LEAF_CELLS)]
 }

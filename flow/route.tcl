@@ -19,6 +19,7 @@ set_wire_values
 source $::env(MFG_TCL_DIR)/padding.tcl
 set_dont_use $::env(BACKEND_DONT_USE)
 source $::env(BACKEND_TOOL_PROCS)
+set_repair_price $::env(REPAIR_AREA_PER_PERIOD)
 
 set db [ord::get_db]
 set tech [$db getTech]
@@ -273,8 +274,69 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+
+# A gate that clocks a macro is built early on purpose. It stays out of the
+# registers' balance and is balanced instead to its design offset before
+# the mean arrival of the macro's capture registers, MACRO_OFFSET_AIM
+# inside the offset's window. The capture registers of a port are those
+# that its read data drives; a port that drives none, a write port, takes
+# those of the macro's other port.
+set macro_offsets [dict create]
+set offsets [open $::env(MACRO_OFFSETS)]
+set columns {}
+while {[gets $offsets line] >= 0} {
+  if {[string match #* $line] || $line eq ""} {
+    continue
+  }
+  set fields [split $line \t]
+  if {$columns eq {}} {
+    set columns $fields
+    continue
+  }
+  dict set macro_offsets [lindex $fields [lsearch -exact $columns pin]] \
+    [lindex $fields [lsearch -exact $columns offset_ns]]
+}
+close $offsets
+set macro_gates [dict create]
+foreach gate $gates {
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  set pin [lindex $sinks 0]
+  if {[llength $sinks] != 1 || ![dict exists $macro_offsets $pin]} {
+    continue
+  }
+  set macro [$block findInst [lindex [split $pin /] 0]]
+  set port [string index [lindex [split $pin /] 1] 0]
+  set capture {}
+  foreach side [list $port [expr {$port eq "A" ? "B" : "A"}]] {
+    foreach iterm [$macro getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+          && [string match ${side}_DOUT* [[$iterm getMTerm] getName]]} {
+        foreach sink [clock_sinks [$iterm getNet]] {
+          set register [$block findInst [lindex [split $sink /] 0]]
+          if {[$register findITerm CLK] ne "NULL"} {
+            lappend capture "[$register getName]/CLK"
+          }
+        }
+      }
+    }
+    if {$capture ne {}} {
+      break
+    }
+  }
+  if {$capture eq {}} {
+    error "no capture register for the macro clock pin $pin"
+  }
+  dict set macro_gates $gate [list $pin [dict get $macro_offsets $pin] [lsort -unique $capture]]
+}
+if {[dict size $macro_gates] != [dict size $macro_offsets]} {
+  error "[dict size $macro_offsets] macro clock pins have an offset, but [dict size $macro_gates] gates drive one alone"
+}
+set gates [lmap gate $gates {expr {[dict exists $macro_gates $gate] ? [continue] : $gate}}]
+
 set added 0
 set removed 0
+set tried [dict create]
+set settled [dict create]
 set held [dict create]
 set steps [dict create]
 set last [dict create]
@@ -300,12 +362,18 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   # What each buffer of the last round added to its gate's earliest pin.
   dict for {gate change} $last {
     lassign $change early_before count
-    set step [expr {([lindex [dict get $spans $gate] 0] - $early_before) / $count}]
+    if {[dict exists $macro_gates $gate]} {
+      set now [get_property [get_pins [lindex [dict get $macro_gates $gate] 0]] arrival_max_rise]
+    } else {
+      set now [lindex [dict get $spans $gate] 0]
+    }
+    set step [expr {($now - $early_before) / $count}]
     dict set steps $gate [expr {max($step, $::env(CLOCK_BALANCE_STEP) / 2.0)}]
   }
   set last [dict create]
   set moves {}
   set removals {}
+  set resizes {}
   set step_of [dict create]
   set kept_latest $aim
   dict for {gate span} $spans {
@@ -343,10 +411,68 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
         $early $late $buffers $step]
     }
   }
-  if {$moves eq {} && $removals eq {}} {
+  dict for {gate entry} $macro_gates {
+    lassign $entry pin offset capture
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set registers [lmap register $capture {get_property [get_pins $register] arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set late [expr {1.0 + $::env(MACRO_CLOCK_DERATE)}]
+    set wanted [expr {($mean - $arrival) / $late - $offset - $::env(MACRO_OFFSET_AIM)}]
+    set step [expr {[dict exists $steps $gate] ? [dict get $steps $gate] : $::env(MACRO_BALANCE_STEP)}]
+    set own [expr {[dict exists $held $gate] ? [dict get $held $gate] : 0}]
+    puts $balance [format "  %-48s macro pin %.3f ns, offset %.3f ns at nominal delay (design %.3f)" \
+      [$gate getName] $arrival [expr {($mean - $arrival) / $late}] $offset]
+    # A buffer adds more than the window is wide, so within half a step
+    # the gate's first balance buffer is sized instead, a size smaller for
+    # more delay and a size larger for less.
+    set first [lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      expr {[$iterm isInputSignal] && [string match clkbuf_balance* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+    }] 0]
+    if {$wanted >= $step / 2.0} {
+      set buffers [expr {int($wanted / $step + 0.5)}]
+      dict unset tried $gate
+      lappend moves $gate $buffers
+      dict set last $gate [list $arrival $buffers]
+      puts $balance [format "  %-48s %d buffers (%.3f ns each)" [$gate getName] $buffers $step]
+    } elseif {$wanted <= -$step / 2.0 && $own > 0} {
+      set count [expr {min(int(-$wanted / $step + 0.5), $own)}]
+      dict unset tried $gate
+      lappend removals $gate $count
+      puts $balance [format "  %-48s %d buffers off (%.3f ns each)" [$gate getName] $count $step]
+    } elseif {abs($wanted) > $::env(MACRO_OFFSET_TOLERANCE) && $first ne "" && ![dict exists $settled $gate]} {
+      # Each size tried is kept with its distance from the aim. A gate whose
+      # next size was tried already takes the best of those tried and stays.
+      set size [[$first getMaster] getName]
+      dict set tried $gate $size [expr {abs($wanted)}]
+      set sizes $::env(MACRO_BALANCE_SIZES)
+      set index [expr {[lsearch -exact $sizes $size] + ($wanted > 0 ? -1 : 1)}]
+      set next [lindex $sizes $index]
+      if {$index < 0 || $next eq "" || [dict exists $tried $gate $next]} {
+        set next [lindex [lsort -real -stride 2 -index 1 [dict get $tried $gate]] 0]
+        dict set settled $gate 1
+      }
+      if {$next ne $size} {
+        lappend resizes $first $next
+        puts $balance [format "  %-48s %s sized to %s" [$gate getName] [$first getName] $next]
+      }
+    } elseif {abs($wanted) > $::env(MACRO_OFFSET_TOLERANCE) && $wanted > 0 && $first eq ""} {
+      lappend moves $gate 1
+      dict set last $gate [list $arrival 1]
+      puts $balance [format "  %-48s 1 buffers (%.3f ns each)" [$gate getName] $step]
+    }
+  }
+  if {$moves eq {} && $removals eq {} && $resizes eq {}} {
     break
   }
   global_route -start_incremental
+  foreach {buffer size} $resizes {
+    $buffer swapMaster [$db findMaster $size]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+      }
+    }
+  }
   foreach {gate count} $removals {
     for {set index 0} {$index < $count} {incr index} {
       remove_balance_buffer $gate
