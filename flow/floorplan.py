@@ -181,6 +181,22 @@ def main():
         height = new_height
     band_height = {side: snap_up(area[side] / (utilization * width), row_height) for side in "AB"}
 
+    # BAND SPLIT
+    # With BAND_SPLIT at netlist the bands keep the frozen sum of their
+    # heights, so the outline stays, and share it in rows as this netlist's
+    # band areas ask, so that the middle row moves and neither band is
+    # fuller than it must be.
+    split = env_words("BAND_SPLIT")[0]
+    frozen_height = dict(band_height)
+    if split == "netlist":
+        rows_total = round((band_height["A"] + band_height["B"]) / row_height)
+        fullest = lambda rows_b: max(netlist_area["A"] / ((rows_total - rows_b) * row_height),
+                                     netlist_area["B"] / (rows_b * row_height))
+        rows_b = min(range(1, rows_total), key=fullest)
+        band_height = {"A": (rows_total - rows_b) * row_height, "B": rows_b * row_height}
+    elif split != "frozen":
+        raise SystemExit(f"BAND_SPLIT must be frozen or netlist, not {split}")
+
     # POSITIONS, in core coordinates from the core's lower left corner
     y_band_b = snap_up(row_height_of["S"] + halo_pin, row_height)
     y_row_m_bottom = snap_up(y_band_b + band_height["B"] + halo_other, row_height)
@@ -254,7 +270,9 @@ def main():
     say(f"  solution before rounding: core {width:.2f} x {height:.2f} um")
     for side in "AB":
         say(f"  band {side}: {area[side]:.0f} / ({utilization:.2f} x {core_width:.2f}) "
-            f"-> {band_height[side]:.2f} um clear of halos")
+            f"-> {frozen_height[side]:.2f} um clear of halos")
+    if split == "netlist":
+        say(f"  bands shared as this netlist's areas ask: A {band_height['A']:.2f} um, B {band_height['B']:.2f} um")
     say(f"  band B / band A height: {band_height['B'] / band_height['A']:.2f}")
     for side in "AB":
         say(f"  band {side} utilization of this netlist: "

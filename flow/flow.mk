@@ -74,7 +74,7 @@ floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 # PINS
 PINS_DIR = $(FLOW_BUILD)/pins
 
-$(PINS_DIR)/inputs.sha: $(FLOORPLAN_DIR)/floorplan.odb flow/pins.py flow/design_data.py flow/pins.tcl \
+$(PINS_DIR)/inputs.sha: $(FLOORPLAN_DIR)/floorplan.odb flow/pins.py flow/design_data.py flow/pins.tcl $(PIN_PLACES) \
     flow/common.tcl flow/config/pins.mk flow/config/grid.mk FORCE
 	$(call hash_inputs)
 

@@ -1,4 +1,5 @@
 import argparse
+import csv
 import fnmatch
 import json
 import re
@@ -117,6 +118,38 @@ def main():
         places.append((bit, side_layer, die_x2, y))
     for bit, x in spread(ordered(south, "pclk"), *south_channel, x_pitch, 0.0):
         places.append((bit, south_layer, x, die_y1))
+
+    # FROZEN PLACES
+    # With PIN_PLACES the pins keep the places of the published pin order,
+    # so that a floorplan whose middle row moves keeps the interface. Every
+    # pin must stay on its side and inside its span.
+    frozen_file = env_words("PIN_PLACES")
+    if frozen_file:
+        frozen = {}
+        with open(frozen_file[0]) as handle:
+            rows = csv.DictReader(line for line in handle if not line.startswith("#"))
+            for row in rows:
+                bit = row["port"] + (f"[{row['bit']}]" if row["bit"] else "")
+                frozen[bit] = (row["edge"], row["layer"], float(row["position_um"]))
+        spans = {"west": {bit: band_a for bit in west}, "east": {**{bit: band_a for bit in east_a},
+                 **{bit: band_b for bit in east_b}}, "south": {bit: south_channel for bit in south}}
+        side_of = {bit: side for side, bits_of in spans.items() for bit in bits_of}
+        if set(frozen) != set(side_of):
+            raise SystemExit(f"{frozen_file[0]} and the netlist differ in pins: "
+                             f"{sorted(set(frozen) ^ set(side_of))[:8]}")
+        moved = []
+        for index, (bit, layer, x, y) in enumerate(places):
+            edge, frozen_layer, position = frozen[bit]
+            low, high = spans[side_of[bit]][bit]
+            if edge != side_of[bit] or not low <= position <= high:
+                moved.append(bit)
+                continue
+            if edge == "south":
+                places[index] = (bit, frozen_layer, position, die_y1)
+            else:
+                places[index] = (bit, frozen_layer, die_x1 if edge == "west" else die_x2, position)
+        if moved:
+            raise SystemExit(f"pins off their side or span in this floorplan: {moved[:8]}")
 
     with open(args.out, "w") as handle:
         for bit, layer, x, y in places:

@@ -17,6 +17,11 @@ export CORE_MARGIN_Y = 11.34
 # that a later netlist keeps that floorplan and its interface.
 export FROZEN_BAND_AREAS = 166910 395539
 
+# The 8 ns netlist fills band B to 0.503 of the frozen split, so the bands
+# share the frozen height as their own areas ask and the middle row moves
+# north by a row (runs/release-11.rst).
+export BAND_SPLIT = netlist
+
 # One Metal5 track in three is kept free for the chip's buses. The reserved
 # tracks lie at this offset from the block origin, so that the cell rails
 # fall midway between two of them, and the integration notes publish it.
