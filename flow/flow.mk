@@ -11,7 +11,7 @@ include flow/config/design.mk flow/config/synth.mk flow/config/floorplan.mk \
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pins scan grid place timing equiv flow-check flow-check-test flow-check-spare-test flow-ci flow-ci-test \
+.PHONY: synth floorplan pins scan grid place timing path-groups equiv flow-check flow-check-test flow-check-spare-test flow-ci flow-ci-test \
   placement-check-case ir feed-points feed-points-check feed-points-check-test \
   macro-offsets macro-offsets-check macro-offsets-check-test FORCE
 
@@ -140,6 +140,24 @@ $(PLACE_DIR)/timing_summary.txt: $(PLACE_DIR)/timing.sha
 	@cat $@
 
 timing: $(PLACE_DIR)/timing_summary.txt
+
+# PATH GROUPS
+# The worst path to every endpoint under GROUPS_SLACK on a stage's
+# database, at the slow corner with the constraints' derates and
+# uncertainty, sorted into the groups of scripts/path_groups.py.
+GROUPS_STAGE ?= place
+GROUPS_DB ?= $(FLOW_BUILD)/$(GROUPS_STAGE)/$(GROUPS_STAGE).odb
+GROUPS_SLACK ?= 0.0
+GROUPS_GLOBAL ?= 0
+GROUPS_SPEF ?=
+GROUPS_DIR = $(FLOW_BUILD)/groups
+
+path-groups:
+	@mkdir -p $(GROUPS_DIR)
+	GROUPS_DB=$(GROUPS_DB) GROUPS_TREE=$(if $(filter place,$(GROUPS_STAGE)),0,1) GROUPS_GLOBAL=$(GROUPS_GLOBAL) GROUPS_SPEF=$(GROUPS_SPEF) \
+	  GROUPS_SLACK=$(GROUPS_SLACK) GROUPS_OUT=$(GROUPS_DIR)/$(GROUPS_STAGE)$(GROUPS_SUFFIX).tsv FUNC_SDC=$(FUNC_SDC) \
+	  $(ROUTER_RUN) $(GROUPS_DIR)/$(GROUPS_STAGE)$(GROUPS_SUFFIX).log scripts/path_groups.tcl > /dev/null
+	$(PYTHON) scripts/path_groups.py $(GROUPS_DIR)/$(GROUPS_STAGE)$(GROUPS_SUFFIX).tsv | tee $(GROUPS_DIR)/$(GROUPS_STAGE)$(GROUPS_SUFFIX).txt
 
 # FLOORPLAN AND SCAN CHECK
 flow-check: $(PLACE_DIR)/place.odb
