@@ -6,11 +6,22 @@ by working concrete cases through it. A second pass over the plan and the
 requirements added cases 15 to 18. The Murphi models found cases 19 to 21,
 a reading of the signed-off layout, its run records and its sign-off
 configuration ahead of the hand-off found cases 22 to 28, and the review
-of the power-saving enables of release 2.0 found cases 29 to 37. Each row gives
-the failing case, its
-severity, the fix now in the specification, and the run that covers it.
-Bench runs are named by their plusargs (``test=...``) and layout runs by
-their records in runs/.
+of the power-saving enables of release 2.0 found cases 29 to 37. Cases 38
+to 53 come from the review of the 125 MHz grade, which runs the same layout
+with ``core_clk`` at 8 ns. Each row gives the failing case, its severity,
+the fix now in the specification, and the run that covers it. A fix marked
+open is not built yet and is only proposed. Bench runs are named by their
+plusargs (``test=...``) and layout runs by their records in runs/.
+
+The layout figures of cases 38 to 53 were read on a copy of a routed 8 ns
+trial build of commit 7af3396, whose stage inputs match that commit's
+files, with the make targets named in each row. Timing there is at the
+slow corner on the flow's own extraction at sign-off's max-RC scale, and
+``make path-groups`` timed the final database on the clock report's
+extraction (``GROUPS_STAGE=final GROUPS_DB=build/flow/final/pce_top.odb
+GROUPS_SPEF=build/checks/clock/flow_rules_slow.spef GROUPS_SLACK=4.0``).
+That build has no record in runs/ and has had no sign-off run, so its
+figures are not sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -355,4 +366,269 @@ their records in runs/.
        returns garbage on a read of the word being written (10,000 to
        57,000 such reads a run);
        ``test=backtoback``; ``test=restart``
-
+   * - 38
+     - At 8 ns a read from a two-port 1024x32 into a scan flop gives
+       8.0 - 0.3 - 0.325 - 7.41 x 1.05 = -0.41 ns with ideal clocks, and
+       -0.60 ns with the clock derates at 1.9 ns of insertion (-0.45 ns on
+       the 1024x64). The APB table capture, +0.547 ns at 10 ns, is
+       -1.45 ns at 8 ns.
+     - serious
+     - Every read is captured beside its macro, ``u_regs.table_capture_q``
+       beside ``u_cfg`` included, and every SRAM clock pin arrives early
+       by a design offset derived from the kit's slow Liberty views,
+       0.77 ns on the two-port macros and 0.64 ns on the 1024x64
+       (section Floorplan, SRAM clock offsets). The tree and the routed
+       balance build the offsets, and the clock report fails on an offset
+       under its design value.
+     - sign-off slack of pce-125, which no make target runs yet (case 52);
+       ``make clock-report`` on the trial (offsets 0.791 to 0.832 ns and
+       0.658 to 0.689 ns, all within their windows); ``make path-groups``
+       on the trial (worst macro read +0.144 ns, ``u_cfg`` B_DOUT to
+       ``u_ingress.s2_cfg_through_q``, table capture +0.167 ns);
+       ``make macro-offsets-check`` in CI
+   * - 39
+     - Release 2.0 bounded ``core_clk`` skew to 0.25 ns over all 5,290
+       clock pins, SRAM pins included. An offset of 0.5 ns makes that
+       figure at least 0.37 ns, so the bound fails by design.
+     - moderate
+     - The clock report takes skew and insertion over the register clock
+       pins alone, against 0.25 and 2.262 ns, and holds each SRAM clock
+       pin's offset between its design value and 0.10 ns above it, at both
+       grades. The second part of the finding, that 40,000 placed cells
+       relax release 2.0's 38,000, was not taken. The count is the grade's
+       stated cost, and the band utilization of case 40 binds first.
+     - ``make clock-report`` on the trial (0.209 ns over 5,275 register
+       clock pins, insertion 1.984 to 2.192 ns, CLOCK REPORT PASS in both
+       modes); ``make clock-limits-test`` in CI (a written tree with early
+       SRAM clocks passes, 12 changed copies fail, release-10's offsets
+       fail with 14 pins under)
+   * - 40
+     - The fixed outline leaves about 6,300 um2 of cell area. The bands
+       read 0.484 and 0.499 at release 2.0, so 60 more scan flops in band B
+       take it to 0.504.
+     - moderate
+     - Band utilization of at most 0.50 per band on the 8 ns scan netlist
+       is the target. With ``BAND_SPLIT`` at netlist the floorplan keeps
+       the frozen sum of the band heights and shares it in whole rows as
+       the netlist's band areas ask, which moves the middle row north by
+       one row (3.78 um). The pins keep the places of the published pin
+       order (``PIN_PLACES``).
+     - the floorplan derivation's band report
+       (build/flow/floorplan/derivation.txt) on the trial: 167,731 um2 in
+       128.52 um of band A and 401,852 um2 in 309.96 um of band B, 0.500
+       and 0.496, where the frozen split gives 0.485 and 0.503; ``make
+       build/handoff/interface.txt`` on the trial (538 pins and 669 pin
+       shapes equal to interface/)
+   * - 41
+     - Checked, no fault: a record that reads a restaged register a cycle
+       early or late. The RTL, testbench and reference model are those of
+       release 2.0 (``git diff de999c7 HEAD`` over rtl/, tb/ and model/ is
+       empty), so no register moved stage and the latencies stay 6 and 15.
+       The 8 ns placed netlist equals the RTL at the ports and at the pins
+       of all nine macros, with ``scan_en`` held low. A record could still
+       read a word a cycle late where a macro read misses setup, or a cycle
+       early where an early macro clock breaks hold into the macro.
+       Simulation has no delays and cannot show either, so both rest on
+       timing (cases 38, 43 and 45).
+     - none
+     - None needed.
+     - the bench at 8 ns (the bench of ``make signoff-fast-125``: 11 runs
+       pass, 125 M records/s, latencies 6 and 15); ``make equiv`` on the
+       trial (EQUIVALENT, the macros compared at their pins); sign-off
+       slack of pce-125
+   * - 42
+     - Checked, no fault: updates of one client back to back at 8 ns
+       through the forwarding of the flags at S3, the filter at S11, and
+       the integrator and phase at S13. The forwarding is release 2.0's
+       RTL, so its cycles are unchanged, and each update is a one-cycle
+       register path timed at 8 ns.
+     - none
+     - None needed.
+     - ``test=backtoback`` and ``test=restart`` at 8 ns; ``make
+       path-groups`` on the trial (filter at S11 +0.463 ns, integrator at
+       S13 +0.557 ns, matcher completion into S3 +0.768 ns); sign-off
+       slack of pce-125
+   * - 43
+     - Checked, no fault: a restart or an APB table access that meets a
+       stage while ``u_cfg`` B_CLK arrives 0.80 ns early. Port B takes its
+       enables, address, data and mask from registers through the priority
+       of sweep, clear and table access, so the early edge samples them in
+       the same cycle as before (setup +1.729 ns on B_MEN), and hold into
+       the macro gains the offset. The read data of a table read, and the
+       write-through data of a write on a record's S1 edge, reach
+       ``u_regs.table_capture_q`` and ``u_ingress.s2_cfg_through_q`` at
+       the next edge (+0.167 and +0.144 ns). At the fast corner the kit's
+       clock-to-output of at least 2.64 ns leaves about 1.9 ns of hold out
+       of the macro, worked by hand from the clock report's arrivals (SRAM
+       pins 0.51 to 0.64 ns, register pins 0.855 to 0.983 ns). The sweep
+       drives the same inputs (``sweep_active_q`` to ``u_sv2`` B_MEN
+       +1.962 ns). The restart rules count edges, and both clock pins of a
+       macro lie within 0.10 ns above one offset (0.800 and 0.798 ns on
+       ``u_cfg``, 31 ps apart on ``u_sv3``), so a read and a write on one
+       edge stay in one cycle.
+     - none
+     - None needed.
+     - ``test=restart``, both ``test=apb`` runs and ``test=resets`` at
+       8 ns; ``make clock-report`` and ``make path-groups`` on the trial;
+       sign-off slack of pce-125
+   * - 44
+     - Checked, no fault: scan shift and a core reset in mid-traffic with
+       the macro clocks early. In shift mode (40 ns) every macro clock
+       gate passes the clock through its test enable, and the macro pins
+       keep the offsets of functional mode. Setup into the macros has the
+       40 ns cycle, hold into them gains the offset, and the capture
+       registers take their scan inputs, so no read data is captured. What
+       shift leaves in the macros is undefined and the sweep after the next
+       core reset rewrites it. A core reset in mid-traffic clears the valid
+       bits that drive the macro enables at any point of a macro cycle, so
+       a word being written can be corrupted as in case 7, in a window
+       earlier by the offset. The sweep rewrites every word that port B
+       reaches, and the flags guard the timestamp words.
+     - none
+     - None needed.
+     - ``make scan-shift`` on the trial's final netlist (8 chains of 663
+       flops, SCAN SHIFT PASS); ``make reset-xcheck`` on the RTL and that
+       netlist (XCHECK PASS from three seeds each, at the check's own
+       10 ns); ``test=resets`` at 8 ns; the final stage summary of the
+       trial from ``make gds`` (shift setup +18.992 ns at the slow corner,
+       hold +0.094 ns at the fast corner in both modes); ``make
+       clock-report`` on the trial (the same sinks and arrivals in shift
+       mode)
+   * - 45
+     - Checked, no fault: paths into the macros (address, data and
+       enables) with a clock up to 0.87 ns early. The worst is
+       ``u_ingress.s0_valid`` across the die through 10 buffers to
+       ``u_sv2`` A_MEN at +1.486 ns, then ``u_sv3`` B_MEN at +1.541 ns and
+       ``u_cfg`` B_MEN at +1.729 ns. Addresses start at +2.106 ns, and the
+       enables of the macro clock gates at +1.548 ns (``u_sv3.u_b_gate``).
+       Hold into the macros gains the offset.
+     - none
+     - None needed.
+     - ``make path-groups`` on the trial (group into a macro); sign-off
+       slack of pce-125
+   * - 46
+     - Checked, no fault: the asynchronous crossings bounded at one
+       ``core_clk`` period on one layout, 8 ns at the 125 MHz grade and
+       10 ns at the 100 MHz grade. The core side loads a held transfer no
+       earlier than two ``core_clk`` edges after it first samples the
+       request, and the ``pclk`` side loads a response two ``pclk`` stages
+       after the acknowledge, so either bound leaves a full ``core_clk``
+       period in hand. The layout is closed at 8 ns, which meets the 10 ns
+       bound too. Each configuration sets ``CORE_PERIOD`` in its modes, and
+       that value wins over the flow's 8 ns in the environment.
+     - none
+     - None needed.
+     - ``make signoff-early`` on the trial's placement (pce read under make
+       with ``create_clock -period 10``; exceptions, constrained and sdc
+       pass); sign-off of pce-125 (constrained and slack)
+   * - 47
+     - Checked, no fault: the port budgets at each grade against the
+       chip's. Both locked limits and the functional SDC leave the chip 35%
+       of the cycle at the ingress, 40% at the descriptors and 50% at the
+       results (3.5, 4.0 and 5.0 ns at 10 ns, 2.8, 3.2 and 4.0 ns at 8 ns).
+       Inside the block that is 4.9, 4.5 and 3.7 ns at 8 ns against 6.2,
+       5.7 and 4.7 ns at 10 ns, so one layout closed at 8 ns meets both.
+       The minimum delays are 0 at both grades, so port hold is the same.
+       The scan ports keep 2.5 ns outside at both grades (5.2 ns inside at
+       8 ns).
+     - none
+     - None needed.
+     - ``make path-groups`` on the trial (worst port path +1.025 ns,
+       ``u_result.res_data[10]`` to its port); lock check of ``make
+       signoff-fast-125`` in CI; sign-off slack of pce-125
+   * - 48
+     - A wrong period can reach the layout flow unseen. The flow sets
+       ``CORE_PERIOD ?= 8``, so a value left in the caller's environment
+       wins without a message, and no stage hashes the value, so a stage
+       built at one period is kept at the other. After ``make timing
+       CORE_PERIOD=10``, a plain ``make timing`` reruns nothing and the
+       placed timing summary keeps the 10 ns figures (setup +1.513 ns) as
+       the 8 ns result. A build begun at 10 ns goes on at 8 ns from its old
+       synthesis and placement in the same way. The SDC takes any number,
+       so 125 (meant as MHz) gives a 125 ns clock. Sign-off is not
+       affected, since each configuration sets the value in its modes
+       (case 46).
+     - minor
+     - Open. Proposed: the flow sets the value with ``override``, every
+       stage that reads the functional SDC hashes it with its settings,
+       and the SDC stops on a value other than 8 or 10.
+     - ``make timing CORE_PERIOD=10``, then ``make timing``, on a copy of
+       the trial (the 10 ns summary kept); proposed: a case in ``make
+       flow-ci-test`` that changes the value and must rerun synthesis
+   * - 49
+     - The offsets take the capture registers' insertion as 1.90 ns, from
+       release-10. On the 8 ns trial the capture registers sit at 1.93 to
+       2.04 ns at nominal delay, for which the same derivation asks
+       0.79 ns on the two-port macros and 0.65 ns on the 1024x64. The
+       built offsets (0.79 to 0.83 ns and 0.66 to 0.69 ns) cover this, but
+       the clock report would pass an offset up to 20 ps short of it. At
+       10 ns the derivation asks no offset (-1.13 and -1.27 ns), so the
+       same offsets leave 1.9 ns more at the 100 MHz grade, and its window
+       holds unchanged.
+     - minor
+     - Open. Proposed: ``MACRO_REGISTER_INSERTION`` taken from the 8 ns
+       layout (2.05 ns) and the table made again, or the report's lower
+       bound computed from the capture insertion that it measures.
+     - ``make macro-offsets`` with ``MACRO_REGISTER_INSERTION=2.04``, and
+       with ``MACRO_CLOCK_PERIOD=10``, each written into build/; ``make
+       clock-report`` on the trial; sign-off slack of pce-125
+   * - 50
+     - The band target of case 40 is printed, not checked. Band A holds
+       167,731 um2 where 0.50 allows 167,827 um2. With 96 um2 more (about
+       one and a half scan flops) one band is over 0.50 whichever way the
+       whole rows are shared, while band B has 2,906 um2 left. Nothing
+       fails then, because the derivation only prints the figure and the
+       floorplan check holds the placed bands to 60%.
+     - minor
+     - Open. Proposed: the floorplan derivation fails where a band of the
+       netlist is over ``BAND_UTILIZATION``, with a written netlist in
+       tests/cases that must fail it.
+     - the derivation's band report on the trial; read in flow/floorplan.py
+       and scripts/check_floorplan.py
+   * - 51
+     - The hand-off cannot read the new functional SDC. ``make handoff``
+       stops at ``constraints/func.sdc line 7: left as Tcl: if
+       {![info exists ::env(CORE_PERIOD)]} {``, and its budget note cannot
+       read ``-period $core_period`` or a delay written as ``[expr ...]``.
+       ``make signoff`` builds the hand-off before it signs off, so ``make
+       signoff`` and ``make release`` stop there, while CI, which builds no
+       hand-off, passes. With that mended, the hand-off would still give
+       one functional SDC and budget note, read with the flow's 8 ns, and
+       none for the 100 MHz grade.
+     - serious
+     - Open. Proposed: the hand-off writes a functional SDC and budget note
+       for each grade with the period written out, its reference sessions
+       set ``CORE_PERIOD`` for each, and the integration notes give both
+       grades.
+     - ``make handoff`` on a copy of the trial (stops as quoted)
+   * - 52
+     - The 125 MHz grade is never signed off by make. ``make signoff`` and
+       ``make release`` run signoff/pce.toml at 10 ns alone, CI runs only
+       the lock, design and bench checks of signoff/pce-125.toml, and the
+       ECO configuration is at 10 ns alone. The grade's slack, clocks,
+       electrical, power (56 mW) and drop (0.16%) checks, which cases 38
+       to 47 rest on, run nowhere in the project.
+     - moderate
+     - Open. Proposed: ``make signoff`` and ``make release`` also run
+       signoff/pce-125.toml on the same build into a folder of its own,
+       and an ECO configuration at 8 ns stands beside
+       signoff/pce-eco.toml.
+     - read in the Makefile; until then the final stage summary of the
+       trial from ``make gds`` (setup +0.145 ns at the slow corner and hold
+       +0.094 ns at the fast corner, on the flow's extraction) is the only
+       routed timing at 8 ns
+   * - 53
+     - The specification names the 125 MHz grade only in its SRAM clock
+       offsets. Its clock table gives ``core_clk`` at 10 ns alone, the
+       functional scan budget is a quarter of the period with
+       10 - 2.5 - 0.3 = 7.2 ns inside, and no data port budget is given
+       for either grade. The integration notes give ``core_clk`` at
+       100 MHz alone, and signoff/block.toml still calls the scan ports'
+       2.5 ns a quarter of the period.
+     - minor
+     - Open. Proposed: the clock table lists both grades with their
+       period, port budgets and crossing bounds, and the scan budget reads
+       2.5 ns at both grades (7.2 and 5.2 ns inside).
+     - read in the specification (sections Clocks, modes and resets, and
+       Scan and shift port budgets) and the integration notes (section
+       Clocks and resets)
