@@ -14,10 +14,10 @@ export MACRO_CLOCK_UNCERTAINTY = 0.30
 # OCV of the constraints (-early 0.95, -late 1.05), applied to the whole of
 # both clock paths with no credit for the part that they share.
 export MACRO_CLOCK_DERATE = 0.05
-# Mean insertion of the capture registers at nominal delay. In release-10
-# their mean late arrival per port was 1.88 to 1.94 ns, 1.79 to 1.84 ns
-# without the derate.
-export MACRO_REGISTER_INSERTION = 1.90
+# Insertion of the capture registers at nominal delay, the largest of the
+# ports' means on the 8 ns layout (trial t5 of runs/grade-125-trial.rst:
+# 1.93 to 2.04 ns; release-10's 10 ns layout had 1.79 to 1.84 ns).
+export MACRO_REGISTER_INSERTION = 2.04
 # Setup kept in hand for the metal fill, which sign-off does not extract,
 # and for the difference between extractions.
 export MACRO_CLOCK_MARGIN = 0.05
