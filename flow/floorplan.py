@@ -276,7 +276,7 @@ def main():
     say(f"  band B / band A height: {band_height['B'] / band_height['A']:.2f}")
     for side in "AB":
         say(f"  band {side} utilization of this netlist: "
-            f"{netlist_area[side] / (core_width * band_height[side]):.3f}")
+            f"{netlist_area[side] / (core_width * band_height[side]):.4f}")
     say(f"  core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um, "
         f"ratio {die_width / die_height:.3f}")
     say(f"  middle row channels: {channel - halo_other:.2f} um west and east, south-west channel "

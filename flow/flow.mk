@@ -13,7 +13,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pins scan grid place timing path-groups equiv flow-check flow-check-test flow-check-spare-test flow-ci flow-ci-test \
   placement-check-case ir feed-points feed-points-check feed-points-check-test \
-  macro-offsets macro-offsets-check macro-offsets-check-test FORCE
+  macro-offsets macro-offsets-check macro-offsets-check-test band-check band-check-test FORCE
 
 # INPUT HASHES
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -70,6 +70,19 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
 	STAGE_DIR=$(@D) STAGE_INPUT=$(SYNTH_NETLIST) $(ROUTER_RUN) $(@D)/floorplan.log flow/floorplan.tcl > /dev/null
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+
+# BAND CHECK
+# Each band of the scan netlist stays within BAND_UTILIZATION of its area,
+# and the check must fail on a derivation with band B at 0.503.
+band-check: $(FLOORPLAN_DIR)/floorplan.odb
+	$(PYTHON) scripts/band_check.py $(FLOORPLAN_DIR)/derivation.txt --limit $(BAND_UTILIZATION)
+
+band-check-test: $(FLOORPLAN_DIR)/floorplan.odb
+	@sed -f tests/cases/band_over.sed $(FLOORPLAN_DIR)/derivation.txt > $(FLOW_BUILD)/band_over.txt
+	@if $(PYTHON) scripts/band_check.py $(FLOW_BUILD)/band_over.txt --limit $(BAND_UTILIZATION) \
+	    > $(FLOW_BUILD)/band_over.log; then \
+	  echo "the band check passed tests/cases/band_over.sed"; exit 1; \
+	else grep OVER $(FLOW_BUILD)/band_over.log; echo "full band caught"; fi
 
 # PINS
 PINS_DIR = $(FLOW_BUILD)/pins
@@ -222,6 +235,7 @@ flow-check-spare-test: $(PLACE_DIR)/place.odb
 	done; echo "spare cases caught"
 
 flow-ci: $(PLACE_DIR)/timing_summary.txt $(PLACE_DIR)/checks.ok flow-check flow-check-test flow-check-spare-test equiv flow-ci-test \
+  band-check band-check-test \
   feed-points-check feed-points-check-test
 
 # Each CI check must fail once on a bad input: constraints without port
