@@ -19,11 +19,23 @@ Clocks, modes and resets
 =============  =========  ===============================================
 Name           Period     Notes
 =============  =========  ===============================================
-``core_clk``   10 ns      100 MHz, four times the recovered 25 MHz SyncE
-                          reference. Setup uncertainty 300 ps, hold 50 ps.
+``core_clk``   10 ns      100 MHz grade, four times the recovered 25 MHz
+                          SyncE reference. Setup uncertainty 300 ps, hold
+                          50 ps.
+``core_clk``   8 ns       125 MHz grade, five times the reference, with
+                          the same uncertainties.
 ``pclk``       20 ns      APB clock, asynchronous to ``core_clk``. Setup
                           uncertainty 600 ps, hold 50 ps.
 =============  =========  ===============================================
+
+One layout and one GDS serve both grades. The block is closed at 8 ns and
+signed off at 8 and 10 ns, with one functional SDC that takes the period
+from ``CORE_PERIOD`` (sign-off configurations ``pce`` and ``pce-125``). The
+chip's port budgets keep their share of the cycle at both grades: 35% of
+the period outside for the ingress inputs, 40% for the descriptor outputs
+and 50% for the result outputs. The function, the latencies in cycles and
+the pipeline below are the same at both grades, so the 125 MHz grade takes
+125 M records/s.
 
 We use two modes. In ``func`` both clocks run at their own periods with
 ``scan_en`` and ``test_mode`` low. In ``shift`` both clock pins carry the
@@ -757,6 +769,16 @@ frozen below gives 29,283 cells, ``A`` = 166,728 um2 and ``B`` =
 The middle row leaves 138.62 um channels at each end and the south-west
 channel is 494.88 um wide.
 
+Band split. The outline stays as frozen, but a later netlist may fill one
+band more than the other. The two bands then keep the frozen sum of their
+heights, 438.48 um, and share it in whole rows in the ratio of the
+netlist's own band areas, so that the fuller band is as empty as it can
+be. The middle row moves with the split, and the pins keep their
+published places (Anticline-PCE interface, section Pins). The 8 ns scan
+netlist of release 3.0 reads 167,731 um2 in band A and 401,852 um2 in
+band B: band A is 128.52 um and band B 309.96 um high, one row moves from
+A to B, and the bands read 0.500 and 0.496.
+
 Clock structure. Every ``core_clk`` sink (flops and SRAM clock pins) sits
 behind a clock gate, so the trunk from the pin ends at clock-gate inputs
 only. The trunk runs on Metal4 and Metal5 at double width: a Metal4 spine
@@ -767,8 +789,9 @@ gates use the default rule. A gate whose registers spread over more than
 trunk and not a gate's own tree carries the clock across a band. After
 routing, the tree is balanced on sign-off's parasitics at the slow
 corner's max RC: a gate whose earliest clock pin comes too early gets
-clock buffers behind its output, until every ``core_clk`` pin arrives
-within 0.25 ns of the latest. Each gate's buffers are counted by the
+clock buffers behind its output, until every register clock pin of
+``core_clk`` arrives within 0.25 ns of the latest. The SRAM clock pins are
+built early instead, as the next paragraph gives. Each gate's buffers are counted by the
 delay that its own buffers added in the round before, and a gate carried
 more than half a buffer past the latest pin loses buffers again.
 
@@ -797,8 +820,9 @@ Term    Value     Source
 ======  ========  =====================================================
 ``P``   8 ns      ``core_clk`` period of the 125 MHz grade
 ``u``   0.30 ns   ``core_clk`` setup uncertainty
-``a``   1.90 ns   mean capture register insertion at nominal delay,
-                  1.79 to 1.84 ns per port in release-10
+``a``   2.04 ns   capture register insertion at nominal delay, the
+                  largest of the ports' means on the 8 ns layout
+                  (1.93 to 2.04 ns; 1.79 to 1.84 ns in release-10)
 ``m``   0.05 ns   margin for the metal fill and the extraction
 ``t``   lookup    SRAM clock-to-output, the slower of rise and fall, at
                   0.12 ns clock slew (release-10: 0.058 to 0.112 ns)
@@ -812,11 +836,11 @@ Term    Value     Source
 =================================  ====================  ========  =======
 Clock pins                         Master                ``t``     ``D``
 =================================  ====================  ========  =======
-``u_cfg`` A and B, ``u_sv0`` to    2P 1024x32            7.520 ns  0.77 ns
+``u_cfg`` A and B, ``u_sv0`` to    2P 1024x32            7.520 ns  0.79 ns
 ``u_sv3`` A
-``u_sv0`` to ``u_sv3`` B           2P 1024x32            write     0.77 ns
+``u_sv0`` to ``u_sv3`` B           2P 1024x32            write     0.79 ns
                                                          only
-``u_ts0`` to ``u_ts3``             1P 1024x64            7.386 ns  0.64 ns
+``u_ts0`` to ``u_ts3``             1P 1024x64            7.386 ns  0.65 ns
 =================================  ====================  ========  =======
 
 A write-only port has no capture register. It takes its macro's
@@ -825,7 +849,14 @@ amount. At the 100 MHz grade the same offsets leave 2 ns more. An offset
 takes as much time from the paths into the SRAM, so the clock report
 bounds each one from above as well as from below (Anticline-PCE README,
 section Verification). The offsets are generated from the kit's views and
-the flow's settings, with the values above, and the tree is built to them.
+the flow's settings, with the values above, and the tree is built to them:
+each SRAM clock pin carries ``D`` plus 0.05 ns as a latency when the tree
+is built, and the tree builder turns the latency into skew. After routing,
+the balance leaves the SRAM gates out of the registers' balance and brings
+each SRAM clock pin to ``D`` plus 0.05 ns at nominal delay, within
+0.04 ns, by the number of buffers behind its gate and then by the size of
+the first one. The capture registers stand beside the SRAM pins, and no
+logic lies between a read data pin and its register.
 
 Supply rails. Each Metal1 rail reaches the TopMetal1 straps of its supply
 through a stack of single cuts at every strap that it crosses, one strap

@@ -30,8 +30,8 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 # takes core_clk's period from CORE_PERIOD.
 
 # PORT BUDGETS
-# The scan ports carry nothing in functional mode and keep a quarter of the
-# core_clk period outside. In shift mode the tester drives and strobes every
+# The scan ports carry nothing in functional mode and keep 2.5 ns outside
+# at both grades, a quarter of the 100 MHz grade's period. In shift mode the tester drives and strobes every
 # port a quarter of the 40 ns shift period away from the shift edge.
 
 [[timing.port]]
