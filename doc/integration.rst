@@ -277,6 +277,14 @@ eco`` leaves on top of ``make gds`` (``make signoff`` runs them all). It takes o
 copy of the three together, so that every view comes from the same
 database, and it fails where a check on the views fails.
 
+The block has two speed grades on the one layout: 100 MHz (``core_clk`` at
+10 ns, signed off by signoff/pce.toml) and 125 MHz (8 ns,
+signoff/pce-125.toml). Every view but the functional constraints serves
+both grades. The 100 MHz grade keeps the file names of the earlier
+releases, and the 125 MHz grade's files carry the suffix ``_125``. Scan
+shift runs at the tester's 25 MHz in either grade, so sdc/shift.sdc serves
+both.
+
 ==================  ========================================  =============================================
 View                File                                      Use
 ==================  ========================================  =============================================
@@ -296,7 +304,9 @@ Parasitics          spef/pce_top_slow_1p08V_125C.spef,        Flat timing of the
                     spef/pce_top_typ_1p20V_25C.spef,          netlist/pce_top.v, at max, nominal and min
                     spef/pce_top_fast_1p32V_m40C.spef         RC.
 Constraints         sdc/func.sdc, sdc/shift.sdc,              The block's constraints in each mode, and
-                    sdc/budgets.txt                           the port budgets that they set.
+                    sdc/budgets.txt                           the port budgets that they set, at 100 MHz.
+Constraints, 8 ns   sdc/func_125.sdc, sdc/budgets_125.txt     The functional constraints and port budgets
+                                                              at 125 MHz. Shift mode as above.
 Pin order           pin_order.csv                             Edge, position, layer and direction of every
                                                               signal port bit, as in the interface record
                                                               of release 1.0.
@@ -319,12 +329,17 @@ GDS          Every pin label and pin shape, and the outline, as in   The same mo
 Interface    The pin order, and the layer and rectangle of every     A pin order with two pins swapped.
              pin shape of the abstract, as in the record of          An abstract with ``res_valid``
              release 1.0                                             moved
+Grades       Each grade's period is the one that its sign-off        The 100 MHz configuration at 8 ns
+             configuration sets
 Constraints  Each SDC reads on its own in OpenSTA at every corner,   The block's own SDC, a port name
              with no error, warning or unconstrained endpoint, and   that matches nothing, and the
-             times every port as the block's SDC does                result outputs left without a delay
+             times every port as the block's SDC does at the         result outputs left without a
+             grade's period                                          delay. The 125 MHz SDC with the
+                                                                     period taken from CORE_PERIOD. The
+                                                                     writer given no CORE_PERIOD
 Models       Each model times a wrapper as the netlist does at the   The slow model at the fast corner.
-             same RC, and reads no hold more than 10 ps better       A netlist log with one hold slack
-                                                                     15 ps lower
+             same RC, under each grade's SDC, and reads no hold      A netlist log with one hold slack
+             more than 10 ps better                                  15 ps lower, in each grade's check
 Corners      Each output is faster at the fast corner                The slow and fast models swapped
 Parasitics   Each corner's file is scaled from an unscaled           A SPEF that is already scaled
              extraction
@@ -358,6 +373,26 @@ delay names its clock and one reference register for every corner, and
 the files read in any timer that has the kit's libraries, the netlist and
 its parasitics.
 
+The block's functional SDC takes ``core_clk``'s period from the
+environment variable CORE_PERIOD, and its ingress, descriptor and result
+budgets are 35%, 40% and 50% of that period outside the block. The crossing
+and reset bounds are one period. Each grade's hand-off SDC is written at
+its period with every such value resolved, so it needs no CORE_PERIOD, and
+its check session runs without one. The budget notes give, for each grade,
+the delay outside the block and what is left inside it (in parentheses
+below), in ns, after 0.3 ns of setup uncertainty.
+
+=======  ============  =========  ===========  =========
+Grade    File          Ingress    Descriptors  Results
+=======  ============  =========  ===========  =========
+100 MHz  func.sdc      3.5 (6.2)  4.0 (5.7)    5.0 (4.7)
+125 MHz  func_125.sdc  2.8 (4.9)  3.2 (4.5)    4.0 (3.7)
+=======  ============  =========  ===========  =========
+
+Clock arrivals do not depend on the period, so the reference registers are
+picked once, from sessions that read the block's SDC at 10 ns, and both
+grades name the same ones.
+
 ========  ============================================
 Clock     Reference register (clock pin)
 ========  ============================================
@@ -384,6 +419,10 @@ Timing models
 
 * The models describe functional mode. The chip times scan shift with
   sdc/shift.sdc on the netlist and parasitics.
+* The models hold arcs and no period, so the same three serve both
+  grades. They are written from the 100 MHz constraints. Written by hand
+  from sdc/func_125.sdc on release-10's database, all three were equal
+  byte for byte to those from sdc/func.sdc.
 * Each model is written in a session of its own with only its corner's
   libraries and its corner's parasitics loaded, which the make rule
   confirms from the session's log.
@@ -412,7 +451,8 @@ flop on every port that has a clock, on the port's clock, and leaves the
 clock, ``scan_en`` and ``test_mode`` pins straight through. It is timed in
 OpenSTA once with the model as a cell and once with the netlist and the
 parasitics of the same corner, under the block's clocks, derates and mode
-and the false paths that the model holds. No model may read the hold
+and the false paths that the model holds, once for each grade with that
+grade's hand-off SDC (build/handoff/model_check and model_check_125). No model may read the hold
 slack of a port more than 10 ps better than the netlist does. Otherwise
 the worst setup and hold slack of every port path must agree within
 25 ps, half the hold uncertainty, so a model may be that much pessimistic

@@ -2,13 +2,15 @@
 # final database, DEF and GDS in HANDOFF_SOURCE: the base's, or the
 # metal-only change's where eco/ holds one (make eco builds it first).
 
+include flow/config/grades.mk
+
 .PHONY: handoff handoff-test handoff-record
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SOURCE ?= $(if $(ECO_ACTIVE),$(ECO_DIR)/final,$(FINAL_DIR))
 HANDOFF_RULES = $(MFG_TCL_DIR)/rules.json
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff.py flow/handoff.mk
-HANDOFF_TIMER_SCRIPTS = flow/handoff_sta.tcl flow/handoff.py flow/handoff.mk
+HANDOFF_TIMER_SCRIPTS = flow/handoff_sta.tcl flow/handoff.py flow/handoff.mk flow/config/grades.mk
 
 # The hand-off's own checks run in OpenSTA, apart from the router, as the
 # chip will read the views.
@@ -40,7 +42,6 @@ HANDOFF_NETLISTS = $(HANDOFF_NETLIST) $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).pg.v
 HANDOFF_EXTRACTED_SPEF = $(HANDOFF_DIR)/run/$(DESIGN_TOP).spef
 handoff_spef = $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(1).spef
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner)))
-HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
 HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/run/func_model.sdc
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib)
 HANDOFF_PIN_ORDER = $(HANDOFF_DIR)/pin_order.csv
@@ -158,17 +159,45 @@ $(HANDOFF_DIR)/gds.txt: $(HANDOFF_PIN_ORDER) $(HANDOFF_STAMP) flow/handoff.py
 	$(call handoff_gds_check,$(HANDOFF_DEF)) > $@ || { cat $@; exit 1; }
 	@cat $@
 
+# SPEED GRADES
+# The views of the layout serve both grades. Each grade gets its own
+# functional SDC and budget note, written at its period, and its own
+# constraint and model checks. Scan shift runs at the tester's 25 MHz in
+# either grade, so shift.sdc is handed off once, with the first grade.
+# Arguments of handoff_modes and handoff_names: grade.
+HANDOFF_FIRST_GRADE = $(firstword $(GRADES))
+handoff_modes = $(if $(filter $(HANDOFF_FIRST_GRADE),$(1)),$(HANDOFF_MODES),func)
+handoff_names = $(addsuffix $(GRADE_SUFFIX_$(1)),$(call handoff_modes,$(1)))
+HANDOFF_SDC_NAMES = $(foreach grade,$(GRADES),$(call handoff_names,$(grade)))
+HANDOFF_SDC = $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_DIR)/sdc/$(name).sdc)
+HANDOFF_BUDGETS = $(foreach grade,$(GRADES),$(HANDOFF_DIR)/sdc/budgets$(GRADE_SUFFIX_$(grade)).txt)
+$(foreach grade,$(GRADES),$(foreach mode,$(call handoff_modes,$(grade)),\
+  $(eval HANDOFF_MODE_OF_$(mode)$(GRADE_SUFFIX_$(grade)) = $(mode))\
+  $(eval HANDOFF_PERIOD_OF_$(mode)$(GRADE_SUFFIX_$(grade)) = $(GRADE_PERIOD_$(grade)))))
+
+# Each grade's period must be the one that its sign-off configuration sets
+# in its modes.
+$(HANDOFF_DIR)/grades.txt: $(foreach grade,$(GRADES),signoff/$(grade).toml) flow/config/grades.mk flow/handoff.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/handoff.py grades $(foreach grade,$(GRADES),--grade signoff/$(grade).toml=$(GRADE_PERIOD_$(grade))) \
+	  --variable CORE_PERIOD > $@ || { cat $@; exit 1; }
+	@cat $@
+
 # CONSTRAINTS
 # A reference session at each corner alone reads the block's own SDC, whose
 # sign-off procedure names the register nearest the mean clock arrival at
 # that corner, and lists every register's arrival. flow/handoff.py then
 # takes the register whose largest distance from the corners' picks is
-# least, and the hand-off SDC names that register outright.
+# least, and the hand-off SDC names that register outright. Clock arrivals
+# do not depend on the period, so the sessions read the SDC at the first
+# grade's, and both grades name the same registers.
+HANDOFF_REFERENCE_PERIOD = $(GRADE_PERIOD_$(HANDOFF_FIRST_GRADE))
+
 define handoff_reference_session
 $(HANDOFF_DIR)/run/reference_$(1)_$(2).log: constraints/$(1).sdc $(call handoff_spef,$(2)) $(HANDOFF_NETLIST) \
     $(HANDOFF_TIMER_SCRIPTS)
 	@mkdir -p $$(@D)
-	HANDOFF_TASK=reference HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" \
+	HANDOFF_TASK=reference HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" CORE_PERIOD=$(HANDOFF_REFERENCE_PERIOD) \
 	  HANDOFF_SPEF=$(call handoff_spef,$(2)) HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SDC=$$< HANDOFF_OUTPUT=$$@ \
 	  $(HANDOFF_TIMER) flow/handoff_sta.tcl > $$@ 2>&1 || { cat $$@; exit 1; }
 endef
@@ -182,47 +211,59 @@ $(HANDOFF_DIR)/run/reference_%.log: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOF
 	  --output $@ > $@.txt || { cat $@.txt; exit 1; }
 	@cat $@.txt
 
-$(HANDOFF_SDC) $(HANDOFF_DIR)/sdc/budgets.txt $(HANDOFF_MODEL_SDC) &: \
-    $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc $(HANDOFF_DIR)/run/reference_$(mode).log) flow/handoff.py
+# The first grade's call also writes the copy of its functional SDC that
+# the timing models are written from. Arguments: grade.
+define handoff_constraints
+$(foreach name,$(call handoff_names,$(1)),$(HANDOFF_DIR)/sdc/$(name).sdc) $(HANDOFF_DIR)/sdc/budgets$(GRADE_SUFFIX_$(1)).txt \
+    $(if $(filter $(HANDOFF_FIRST_GRADE),$(1)),$(HANDOFF_MODEL_SDC)) &: \
+    $(foreach mode,$(call handoff_modes,$(1)),constraints/$(mode).sdc $(HANDOFF_DIR)/run/reference_$(mode).log) \
+    $(HANDOFF_DIR)/grades.txt flow/handoff.py
 	@mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/run
-	$(PYTHON) flow/handoff.py constraints --sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) \
-	  --references $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/run/reference_$(mode).log) \
-	  --output $(HANDOFF_DIR)/sdc --model-sdc $(HANDOFF_MODEL_SDC)
+	$(PYTHON) flow/handoff.py constraints --sdc $(foreach mode,$(call handoff_modes,$(1)),constraints/$(mode).sdc) \
+	  --references $(foreach mode,$(call handoff_modes,$(1)),$(HANDOFF_DIR)/run/reference_$(mode).log) \
+	  --var CORE_PERIOD=$(GRADE_PERIOD_$(1)) --suffix=$(GRADE_SUFFIX_$(1)) --output $(HANDOFF_DIR)/sdc \
+	  $(if $(filter $(HANDOFF_FIRST_GRADE),$(1)),--model-sdc $(HANDOFF_MODEL_SDC))
+endef
+$(foreach grade,$(GRADES),$(eval $(call handoff_constraints,$(grade))))
 
 # CONSTRAINT CHECKS
 # Each hand-off SDC is read in a fresh timer session with the kit's
 # libraries, the netlist and the corner's parasitics, at every corner, and
-# the block's own SDC on the same netlist gives the port slacks to match.
+# the block's own SDC on the same netlist, at the grade's period, gives the
+# port slacks to match.
 HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/sdc_check
 HANDOFF_TEST_DIR = $(HANDOFF_DIR)/test
 
 # Arguments: log, SDC, corner, kind (handoff for a file that must read on
-# its own, block for the block's SDC with the sign-off procedure).
+# its own, block for the block's SDC with the sign-off procedure), period
+# (block only).
 define handoff_timer_check
 $(1): $(2) $(call handoff_spef,$(3)) $(HANDOFF_NETLIST) $(HANDOFF_TIMER_SCRIPTS)
 	@mkdir -p $$(@D)
-	HANDOFF_TASK=check HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	HANDOFF_TASK=check HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) $(if $(5),CORE_PERIOD=$(5)) \
 	  HANDOFF_SPEF=$(call handoff_spef,$(3)) HANDOFF_SDC=$(2) HANDOFF_SDC_KIND=$(4) HANDOFF_OUTPUT=$$@ \
 	  $(HANDOFF_TIMER) flow/handoff_sta.tcl > $$@ 2>&1 || true
 endef
 
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_timer_check,$(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_handoff.log,$(HANDOFF_DIR)/sdc/$(mode).sdc,$(corner),handoff))\
-  $(eval $(call handoff_timer_check,$(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_block.log,constraints/$(mode).sdc,$(corner),block))))
+$(foreach name,$(HANDOFF_SDC_NAMES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_timer_check,$(HANDOFF_CHECK_DIR)/$(name)_$(corner)_handoff.log,$(HANDOFF_DIR)/sdc/$(name).sdc,$(corner),handoff))\
+  $(eval $(call handoff_timer_check,$(HANDOFF_CHECK_DIR)/$(name)_$(corner)_block.log,constraints/$(HANDOFF_MODE_OF_$(name)).sdc,$(corner),block,$(HANDOFF_PERIOD_OF_$(name))))))
 
-HANDOFF_CHECK_LOGS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_handoff.log $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_block.log))
+HANDOFF_CHECK_LOGS = $(foreach name,$(HANDOFF_SDC_NAMES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_CHECK_DIR)/$(name)_$(corner)_handoff.log $(HANDOFF_CHECK_DIR)/$(name)_$(corner)_block.log))
 
 $(HANDOFF_DIR)/sdc_check.txt: $(HANDOFF_CHECK_LOGS) flow/handoff.py
-	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  $(PYTHON) flow/handoff.py check-sdc --label "$$mode $$corner" --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	    --log $(HANDOFF_CHECK_DIR)/$${mode}_$${corner}_handoff.log \
-	    --against $(HANDOFF_CHECK_DIR)/$${mode}_$${corner}_block.log || status=1; \
+	@status=0; for name in $(HANDOFF_SDC_NAMES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) flow/handoff.py check-sdc --label "$$name $$corner" --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	    --log $(HANDOFF_CHECK_DIR)/$${name}_$${corner}_handoff.log \
+	    --against $(HANDOFF_CHECK_DIR)/$${name}_$${corner}_block.log || status=1; \
 	done; done > $@; cat $@; exit $$status
 
 # TIMING MODELS
 # One session for each corner, with only that corner's libraries and
-# parasitics loaded, which the log must show.
+# parasitics loaded, which the log must show. A model holds arcs and no
+# period, so the three models serve both grades, and each grade's model
+# check times them under its own SDC.
 $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef $(HANDOFF_MODEL_SDC) $(HANDOFF_STAMP) \
     $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
@@ -251,38 +292,46 @@ $(HANDOFF_DIR)/corners.txt: $(HANDOFF_LIBERTY) flow/handoff.py
 # A wrapper puts a flop on every registered port of the block, clocked by
 # the port's clock. It is timed with the model as a cell and with the
 # netlist and the corner's parasitics, at each corner, and the slack of
-# every port path must agree.
-HANDOFF_WRAPPER_DIR = $(HANDOFF_DIR)/model_check
-HANDOFF_WRAPPER_FILES = $(addprefix $(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.,v sdc map) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper_$(corner).spef)
+# every port path must agree. Each grade has a wrapper of its own, whose
+# constraints come from the grade's functional SDC.
+handoff_wrapper_dir = $(HANDOFF_DIR)/model_check$(GRADE_SUFFIX_$(1))
+handoff_wrapper_files = $(addprefix $(1)/$(DESIGN_TOP)_wrapper.,v sdc map) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN_TOP)_wrapper_$(corner).spef)
+HANDOFF_WRAPPER_DIR = $(call handoff_wrapper_dir,$(HANDOFF_FIRST_GRADE))
+HANDOFF_MODEL_CHECKS = $(foreach grade,$(GRADES),$(HANDOFF_DIR)/model_check$(GRADE_SUFFIX_$(grade)).txt)
 
-$(HANDOFF_WRAPPER_FILES) &: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/sdc/func.sdc $(HANDOFF_SPEFS) flow/handoff.py
-	$(PYTHON) flow/handoff.py wrapper --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_DIR)/sdc/func.sdc \
-	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(call handoff_spef,$(corner))) \
-	  --top $(DESIGN_TOP)_wrapper --instance u_block --flop sg13g2_dfrbpq_1 --output $(HANDOFF_WRAPPER_DIR)
-
-# Arguments: log, corner, view (model or netlist), model.
+# Arguments: log, corner, view (model or netlist), model, wrapper folder.
 define handoff_wrapper_timing
-$(1): $(4) $(HANDOFF_WRAPPER_FILES) $(HANDOFF_TIMER_SCRIPTS)
+$(1): $(4) $(call handoff_wrapper_files,$(5)) $(HANDOFF_TIMER_SCRIPTS)
 	HANDOFF_TASK=wrapper HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_BLOCK_VIEW=$(3) HANDOFF_MODEL=$(4) \
-	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_WRAPPER=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.v \
-	  HANDOFF_WRAPPER_TOP=$(DESIGN_TOP)_wrapper HANDOFF_WRAPPER_MAP=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.map \
-	  HANDOFF_SPEF=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper_$(2).spef \
-	  HANDOFF_SDC=$(HANDOFF_WRAPPER_DIR)/$(DESIGN_TOP)_wrapper.sdc \
+	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_WRAPPER=$(5)/$(DESIGN_TOP)_wrapper.v \
+	  HANDOFF_WRAPPER_TOP=$(DESIGN_TOP)_wrapper HANDOFF_WRAPPER_MAP=$(5)/$(DESIGN_TOP)_wrapper.map \
+	  HANDOFF_SPEF=$(5)/$(DESIGN_TOP)_wrapper_$(2).spef \
+	  HANDOFF_SDC=$(5)/$(DESIGN_TOP)_wrapper.sdc \
 	  HANDOFF_SDC_KIND=handoff HANDOFF_OUTPUT=$$@ $(HANDOFF_TIMER) flow/handoff_sta.tcl > $$@ 2>&1 || true
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_wrapper_timing,$(HANDOFF_WRAPPER_DIR)/$(corner)_model.log,$(corner),model,$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib))\
-  $(eval $(call handoff_wrapper_timing,$(HANDOFF_WRAPPER_DIR)/$(corner)_netlist.log,$(corner),netlist,$(HANDOFF_NETLIST))))
+# Arguments: grade.
+define handoff_model_check
+$(call handoff_wrapper_files,$(call handoff_wrapper_dir,$(1))) &: $(HANDOFF_NETLIST) \
+    $(HANDOFF_DIR)/sdc/func$(GRADE_SUFFIX_$(1)).sdc $(HANDOFF_SPEFS) flow/handoff.py
+	$(PYTHON) flow/handoff.py wrapper --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_DIR)/sdc/func$(GRADE_SUFFIX_$(1)).sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(call handoff_spef,$(corner))) \
+	  --top $(DESIGN_TOP)_wrapper --instance u_block --flop sg13g2_dfrbpq_1 --output $(call handoff_wrapper_dir,$(1))
 
-$(HANDOFF_DIR)/model_check.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WRAPPER_DIR)/$(corner)_model.log \
-    $(HANDOFF_WRAPPER_DIR)/$(corner)_netlist.log) flow/handoff.py
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $$(eval $$(call handoff_wrapper_timing,$(call handoff_wrapper_dir,$(1))/$(corner)_model.log,$(corner),model,$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib,$(call handoff_wrapper_dir,$(1))))\
+  $$(eval $$(call handoff_wrapper_timing,$(call handoff_wrapper_dir,$(1))/$(corner)_netlist.log,$(corner),netlist,$(HANDOFF_NETLIST),$(call handoff_wrapper_dir,$(1)))))
+
+$(HANDOFF_DIR)/model_check$(GRADE_SUFFIX_$(1)).txt: $(foreach corner,$(HANDOFF_CORNERS),\
+    $(call handoff_wrapper_dir,$(1))/$(corner)_model.log $(call handoff_wrapper_dir,$(1))/$(corner)_netlist.log) flow/handoff.py
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
-	  $(PYTHON) flow/handoff.py check-model --label $$corner --tolerance $(HANDOFF_MODEL_TOLERANCE) \
-	    --hold-bar $(HANDOFF_MODEL_HOLD_BAR) --model $(HANDOFF_WRAPPER_DIR)/$${corner}_model.log --netlist $(HANDOFF_WRAPPER_DIR)/$${corner}_netlist.log \
-	    || status=1; \
-	done > $@; cat $@; exit $$status
+	  $(PYTHON) flow/handoff.py check-model --label "$(1) $$$$corner" --tolerance $(HANDOFF_MODEL_TOLERANCE) \
+	    --hold-bar $(HANDOFF_MODEL_HOLD_BAR) --model $(call handoff_wrapper_dir,$(1))/$$$${corner}_model.log \
+	    --netlist $(call handoff_wrapper_dir,$(1))/$$$${corner}_netlist.log || status=1; \
+	done > $$@; cat $$@; exit $$$$status
+endef
+$(foreach grade,$(GRADES),$(eval $(call handoff_model_check,$(grade))))
 
 # SPARE MAP
 # Every spare cell with its cluster, kind, place and whether a metal change
@@ -292,9 +341,9 @@ $(HANDOFF_DIR)/spares.csv: $(HANDOFF_STAMP) flow/spare_map.py
 
 $(HANDOFF_DIR)/handoff.ok: $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) \
     $(HANDOFF_DIR)/corners.txt $(HANDOFF_PIN_ORDER) $(HANDOFF_DIR)/interface.txt $(HANDOFF_DIR)/gds.txt \
-    $(HANDOFF_DIR)/sdc_check.txt $(HANDOFF_DIR)/model_check.txt $(HANDOFF_DIR)/spares.csv
+    $(HANDOFF_SDC) $(HANDOFF_BUDGETS) $(HANDOFF_DIR)/sdc_check.txt $(HANDOFF_MODEL_CHECKS) $(HANDOFF_DIR)/spares.csv
 	@touch $@
-	@echo "hand-off views in $(HANDOFF_DIR)"
+	@echo "hand-off views in $(HANDOFF_DIR), constraints of grades $(GRADES)"
 
 # CHECKS ON BAD INPUTS
 # Each check must fail on its bad input, and for the expected reason:
@@ -306,21 +355,34 @@ $(HANDOFF_DIR)/handoff.ok: $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_LEF) $
 # - the SDC check on the block's own SDC, which sources the sign-off SDC procedure,
 #   on one with a port name that matches nothing, and on one that leaves the
 #   result outputs without a delay,
+# - the SDC check on the second grade's SDC with core_clk's period taken
+#   from CORE_PERIOD again, which its session does not have,
+# - the constraint writer without a value of CORE_PERIOD, and the grade
+#   check with the first grade's configuration at the second grade's period,
 # - the model check with the slow model timed at the fast corner, and with
 #   one port's hold slack in the netlist's log lowered by 15 ps, within the
-#   tolerance but over the hold bar,
+#   tolerance but over the hold bar, in the second grade's check too,
 # - the interface check on a pin order with two pins swapped and on an
 #   abstract with one pin shape moved,
 # - the corner SPEF step on a SPEF that is already scaled.
+HANDOFF_SECOND_GRADE = $(word 2,$(GRADES))
+HANDOFF_SECOND_SDC = $(HANDOFF_DIR)/sdc/func$(GRADE_SUFFIX_$(HANDOFF_SECOND_GRADE)).sdc
+HANDOFF_SECOND_WRAPPER_DIR = $(call handoff_wrapper_dir,$(HANDOFF_SECOND_GRADE))
+
 $(HANDOFF_TEST_DIR)/%.sdc: $(HANDOFF_DIR)/sdc/func.sdc tests/cases/handoff_%.sed
 	@mkdir -p $(@D)
 	sed -f tests/cases/handoff_$*.sed $< > $@
 	@! cmp -s $< $@ || { echo "tests/cases/handoff_$*.sed changed nothing"; exit 1; }
 
+$(HANDOFF_TEST_DIR)/period_from_environment.sdc: $(HANDOFF_SECOND_SDC) tests/cases/handoff_period_from_environment.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/handoff_period_from_environment.sed $< > $@
+	@! cmp -s $< $@ || { echo "tests/cases/handoff_period_from_environment.sed changed nothing"; exit 1; }
+
 $(eval $(call handoff_timer_check,$(HANDOFF_TEST_DIR)/present.log,constraints/func.sdc,slow_1p08V_125C,handoff))
-$(foreach case,unmatched unconstrained,\
+$(foreach case,unmatched unconstrained period_from_environment,\
   $(eval $(call handoff_timer_check,$(HANDOFF_TEST_DIR)/$(case).log,$(HANDOFF_TEST_DIR)/$(case).sdc,slow_1p08V_125C,handoff)))
-$(eval $(call handoff_wrapper_timing,$(HANDOFF_TEST_DIR)/wrong_corner.log,fast_1p32V_m40C,model,$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_slow_1p08V_125C.lib))
+$(eval $(call handoff_wrapper_timing,$(HANDOFF_TEST_DIR)/wrong_corner.log,fast_1p32V_m40C,model,$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_slow_1p08V_125C.lib,$(HANDOFF_WRAPPER_DIR)))
 
 # Arguments: name, command, pattern that its output must hold.
 define handoff_expect_failure
@@ -333,7 +395,8 @@ HANDOFF_ABSTRACT_CHECK = $(PYTHON) flow/handoff.py check-abstract --rules $(HAND
 HANDOFF_SDC_CHECK = $(PYTHON) flow/handoff.py check-sdc
 HANDOFF_MODEL_CHECK = $(PYTHON) flow/handoff.py check-model --tolerance $(HANDOFF_MODEL_TOLERANCE) \
   --hold-bar $(HANDOFF_MODEL_HOLD_BAR)
-HANDOFF_BAD_LOGS = $(addprefix $(HANDOFF_TEST_DIR)/,present.log unmatched.log unconstrained.log wrong_corner.log)
+HANDOFF_BAD_LOGS = $(addprefix $(HANDOFF_TEST_DIR)/,present.log unmatched.log unconstrained.log period_from_environment.log \
+  wrong_corner.log)
 HANDOFF_BAD_CASES = $(addprefix tests/cases/handoff_,moved_pin.sed swapped_pins.sed moved_shape.sed optimistic_hold.awk)
 
 handoff-test: $(HANDOFF_DIR)/handoff.ok $(HANDOFF_BAD_LOGS) $(HANDOFF_BAD_CASES)
@@ -348,9 +411,16 @@ handoff-test: $(HANDOFF_DIR)/handoff.ok $(HANDOFF_BAD_LOGS) $(HANDOFF_BAD_CASES)
 	$(call handoff_expect_failure,present,$(HANDOFF_SDC_CHECK) --label present --log $(HANDOFF_TEST_DIR)/present.log,not allowed in a handed-off SDC|at_mean_arrival)
 	$(call handoff_expect_failure,unmatched,$(HANDOFF_SDC_CHECK) --label unmatched --log $(HANDOFF_TEST_DIR)/unmatched.log,core_reset_n.*not found)
 	$(call handoff_expect_failure,unconstrained,$(HANDOFF_SDC_CHECK) --label unconstrained --log $(HANDOFF_TEST_DIR)/unconstrained.log,check_setup: .*(missing set_output_delay|unconstrained))
+	$(call handoff_expect_failure,period_from_environment,$(HANDOFF_SDC_CHECK) --label period_from_environment --log $(HANDOFF_TEST_DIR)/period_from_environment.log,read_sdc: .*CORE_PERIOD)
+	$(call handoff_expect_failure,no_period,$(PYTHON) flow/handoff.py constraints --sdc constraints/func.sdc \
+	  --references $(HANDOFF_DIR)/run/reference_func.log --suffix=_test --output $(HANDOFF_TEST_DIR),func.sdc line [0-9]+: CORE_PERIOD is not given)
+	$(call handoff_expect_failure,grade_period,$(PYTHON) flow/handoff.py grades \
+	  --grade signoff/$(HANDOFF_FIRST_GRADE).toml=$(GRADE_PERIOD_$(HANDOFF_SECOND_GRADE)) --variable CORE_PERIOD,FAIL signoff/$(HANDOFF_FIRST_GRADE).toml: mode func sets CORE_PERIOD)
 	$(call handoff_expect_failure,wrong_corner,$(HANDOFF_MODEL_CHECK) --label wrong_corner --model $(HANDOFF_TEST_DIR)/wrong_corner.log --netlist $(HANDOFF_WRAPPER_DIR)/fast_1p32V_m40C_netlist.log,FAIL .* (setup|hold): model)
 	@awk -f tests/cases/handoff_optimistic_hold.awk $(HANDOFF_WRAPPER_DIR)/slow_1p08V_125C_netlist.log > $(HANDOFF_TEST_DIR)/optimistic_hold.log
 	$(call handoff_expect_failure,optimistic_hold,$(HANDOFF_MODEL_CHECK) --label optimistic_hold --model $(HANDOFF_WRAPPER_DIR)/slow_1p08V_125C_model.log --netlist $(HANDOFF_TEST_DIR)/optimistic_hold.log,FAIL ing_record.169. hold: the model reads 1[0-9].[0-9] ps better than the netlist .* over the 10 ps bar)
+	@awk -f tests/cases/handoff_optimistic_hold.awk $(HANDOFF_SECOND_WRAPPER_DIR)/slow_1p08V_125C_netlist.log > $(HANDOFF_TEST_DIR)/optimistic_hold_second.log
+	$(call handoff_expect_failure,optimistic_hold_second,$(HANDOFF_MODEL_CHECK) --label optimistic_hold_second --model $(HANDOFF_SECOND_WRAPPER_DIR)/slow_1p08V_125C_model.log --netlist $(HANDOFF_TEST_DIR)/optimistic_hold_second.log,FAIL ing_record.169. hold: the model reads 1[0-9].[0-9] ps better than the netlist .* over the 10 ps bar)
 	@sed -f tests/cases/handoff_swapped_pins.sed $(HANDOFF_PIN_ORDER) > $(HANDOFF_TEST_DIR)/swapped_pins.csv
 	$(call handoff_expect_failure,swapped_pins,$(call handoff_interface_check,$(HANDOFF_TEST_DIR)/swapped_pins.csv,$(HANDOFF_LEF)),FAIL pin order row [0-9]+: record .*ing_record.5.* build .*ing_record.6)
 	@sed -f tests/cases/handoff_moved_shape.sed $(HANDOFF_LEF) > $(HANDOFF_TEST_DIR)/moved_shape.lef

@@ -1,10 +1,13 @@
 import argparse
+import ast
 import csv
 import json
 import math
 import re
 import shutil
 import sys
+import textwrap
+import tomllib
 from pathlib import Path
 
 
@@ -533,13 +536,139 @@ def choose_references(args):
     return 0
 
 
-def standalone_sdc(text, references, name):
+def tcl_number(word):
+    """A number as Tcl reads it: an integer, or else a double."""
+    if re.fullmatch(r"[+-]?\d+", word):
+        return int(word)
+    if re.fullmatch(r"[+-]?(\d+\.?\d*|\.\d+)([eE][+-]?\d+)?", word):
+        return float(word)
+    raise ValueError(f"'{word}' is not a number")
+
+
+def number_text(value):
+    """A resolved value as it goes into a command, without float noise."""
+    return str(value) if isinstance(value, int) else repr(round(value, 9))
+
+
+def tcl_expression(expression, scalars, given, used=None):
+    """The value of an arithmetic Tcl expression over numbers and known variables.
+
+    Only what an SDC needs for a scaled budget is taken: + - * /, double(),
+    int(), parentheses, $::env(NAME) from the given variables and $NAME from
+    the scalars set earlier in the file. Anything else raises ValueError.
+    """
+    def environment(found):
+        if found.group(1) not in given:
+            raise ValueError(f"{found.group(1)} is not given")
+        if used is not None and found.group(1) not in used:
+            used.append(found.group(1))
+        return f"({given[found.group(1)]!r})"
+
+    def scalar(found):
+        if found.group(1) not in scalars:
+            raise ValueError(f"${found.group(1)} is not known")
+        return f"({scalars[found.group(1)]!r})"
+
+    text = re.sub(r"\$::env\((\w+)\)", environment, expression)
+    text = re.sub(r"\$\{?(\w+)\}?", scalar, text)
+    operators = {ast.Add: lambda a, b: a + b, ast.Sub: lambda a, b: a - b, ast.Mult: lambda a, b: a * b,
+                 ast.Div: lambda a, b: a // b if isinstance(a, int) and isinstance(b, int) else a / b}
+    functions = {"double": float, "int": int}
+
+    def value(node):
+        if isinstance(node, ast.Constant) and type(node.value) in (int, float):
+            return node.value
+        if isinstance(node, ast.BinOp) and type(node.op) in operators:
+            return operators[type(node.op)](value(node.left), value(node.right))
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, (ast.USub, ast.UAdd)):
+            return -value(node.operand) if isinstance(node.op, ast.USub) else value(node.operand)
+        if isinstance(node, ast.Call) and isinstance(node.func, ast.Name) and node.func.id in functions \
+                and len(node.args) == 1 and not node.keywords:
+            return functions[node.func.id](value(node.args[0]))
+        raise ValueError(f"cannot evaluate '{expression}'")
+
+    try:
+        return value(ast.parse(text.strip(), mode="eval").body)
+    except SyntaxError:
+        raise ValueError(f"cannot evaluate '{expression}'") from None
+
+
+def resolve_variables(text, given, name):
+    """The SDC text with every value taken from a given variable written out.
+
+    given maps environment variables, such as CORE_PERIOD, to their text. A
+    guard that stops the file where such a variable is missing is dropped
+    together with the comment above it, which would no longer hold, and a
+    note of the value takes its place. Scalars set from an expression are
+    dropped, and every [expr {...}] and $NAME of a scalar in a command is
+    replaced by its value. Returns the text and the variables it used.
+    """
+    values = {}
+    for key, word in given.items():
+        try:
+            values[key] = tcl_number(word)
+        except ValueError as error:
+            raise SystemExit(f"{name}: {key}: {error}")
+    scalars = {}
+    used = []
+    lines = []
+    source = text.splitlines()
+    number = 0
+    while number < len(source):
+        line = source[number]
+        number += 1
+        stripped = line.strip()
+        where = f"{name} line {number}"
+        if stripped.startswith("#") or not stripped:
+            lines.append(line)
+            continue
+
+        guard = re.fullmatch(r"if \{!\[info exists ::env\((\w+)\)\]\} \{", stripped)
+        if guard:
+            body = [entry.strip() for entry in source[number:number + 2]]
+            if len(body) != 2 or not body[0].startswith("error ") or body[1] != "}":
+                raise SystemExit(f"{where}: unexpected guard of {guard.group(1)}")
+            if guard.group(1) not in values:
+                raise SystemExit(f"{where}: {guard.group(1)} is not given")
+            if guard.group(1) not in used:
+                used.append(guard.group(1))
+            comments = []
+            while lines and lines[-1].lstrip().startswith("#"):
+                comments.insert(0, lines.pop())
+            if comments and re.fullmatch(r"# [A-Z0-9_ ,:]+", comments[0].strip()):
+                lines.append(comments[0])
+            note = (f"{guard.group(1)} = {number_text(values[guard.group(1)])} in this file. Every value that the "
+                    "block's SDC takes from it is written out.")
+            lines += textwrap.wrap(note, 74, initial_indent="# ", subsequent_indent="# ")
+            number += 2
+            continue
+
+        try:
+            setting = re.fullmatch(r"set (\w+) \[expr \{([^{}]*)\}\]", stripped)
+            if setting:
+                scalars[setting.group(1)] = tcl_expression(setting.group(2), scalars, values, used)
+                continue
+            line = re.sub(r"\[expr \{([^{}]*)\}\]",
+                          lambda found: number_text(tcl_expression(found.group(1), scalars, values, used)), line)
+            line = re.sub(r"\$::env\((\w+)\)",
+                          lambda found: number_text(tcl_expression(found.group(0), {}, values, used)), line)
+        except ValueError as error:
+            raise SystemExit(f"{where}: {error}")
+        line = re.sub(r"\$(\w+)", lambda found: number_text(scalars[found.group(1)])
+                      if found.group(1) in scalars else found.group(0), line)
+        lines.append(line)
+    return "\n".join(lines) + "\n", used
+
+
+def standalone_sdc(text, references, name, given):
     """The block's SDC with the sign-off SDC procedure's words written out.
 
     The procedure gives '-clock CLOCK -reference_pin PIN' for each clock. Those
     words and the port groups held in Tcl variables are substituted into
     every command, so that the file reads in any timer without the procedure.
+    Values taken from environment variables are written out first.
     """
+    text, used = resolve_variables(text, given, name)
     reference_of = {}
     objects = {}
     lines = []
@@ -557,7 +686,7 @@ def standalone_sdc(text, references, name):
         if stripped.startswith("if {[info exists ::clock_tree_built]"):
             following = text.splitlines()[number:number + 2]
             if [entry.strip() for entry in following] != ["set_propagated_clock [all_clocks]", "}"]:
-                raise SystemExit(f"{name} line {number}: unexpected clock tree condition")
+                raise SystemExit(f"{name}: unexpected clock tree condition")
             lines.append("set_propagated_clock [all_clocks]")
             skip = 2
             continue
@@ -570,7 +699,7 @@ def standalone_sdc(text, references, name):
         if match:
             clock = match.group(2)
             if clock not in references:
-                raise SystemExit(f"{name} line {number}: no reference register for {clock}")
+                raise SystemExit(f"{name}: no reference register for {clock}")
             reference_of[match.group(1)] = f"-clock {clock} -reference_pin [get_pins {{{references[clock]}}}]"
             continue
         match = re.fullmatch(r"set (\w+) (\[get_ports \{[^{}]*\}\])", stripped)
@@ -580,7 +709,7 @@ def standalone_sdc(text, references, name):
 
         def expand(found, table):
             if found.group(1) not in table:
-                raise SystemExit(f"{name} line {number}: ${found.group(1)} is not known")
+                raise SystemExit(f"{name}: ${found.group(1)} is not known in: {stripped}")
             return table[found.group(1)]
 
         # Pin names hold '$', so the reference words go in after the check.
@@ -588,13 +717,14 @@ def standalone_sdc(text, references, name):
         line = re.sub(r"\{\*\}\$(\w+)", lambda found: words.append(expand(found, reference_of)) or "\0", line)
         line = re.sub(r"\$(\w+)", lambda found: expand(found, objects), line)
         if re.search(r"\$|\bsource\b|at_mean_arrival|mean_clock_arrival|\binfo\b|^\s*(if|set|proc)\b", line):
-            raise SystemExit(f"{name} line {number}: left as Tcl: {line.strip()}")
+            raise SystemExit(f"{name}: left as Tcl: {line.strip()}")
         for word in words:
             line = line.replace("\0", word, 1)
         lines.append(line)
 
     # One blank line at most where lines were taken out
-    kept = [f"# Written by flow/handoff.py from {name} and the routed database", ""]
+    settings = "".join(f" at {key} = {given[key]}" for key in used)
+    kept = [f"# Written by flow/handoff.py from {name}{settings} and the routed database", ""]
     for line in lines:
         if line.strip() or kept[-1].strip():
             kept.append(line)
@@ -604,55 +734,96 @@ def standalone_sdc(text, references, name):
 def write_constraints(args):
     output = Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
+    given = dict(entry.split("=", 1) for entry in args.var)
     written = {}
+    notes = []
     for sdc, reference_log in zip(args.sdc, args.references, strict=True):
         references, means = read_references(reference_log)
-        text = standalone_sdc(Path(sdc).read_text(), references, sdc)
+        text = standalone_sdc(Path(sdc).read_text(), references, sdc, given)
+        target = f"{Path(sdc).stem}{args.suffix}.sdc"
         written[Path(sdc).name] = text
-        (output / Path(sdc).name).write_text(text)
+        (output / target).write_text(text)
+        notes.append(budget_note(resolve_variables(Path(sdc).read_text(), given, sdc)[0], target))
         for clock, pin in sorted(references.items()):
             figures = " ".join(f"{corner} {value:.3f}" for corner, value in sorted(means[clock].items()))
-            print(f"constraints: {Path(sdc).name} {clock} against {pin}, mean arrival {figures} ns")
+            print(f"constraints: {target} {clock} against {pin}, mean arrival {figures} ns")
 
     # The timing models count a driving cell into every arc from its port,
     # the clock port too, so their copy of the constraints has none.
-    model = Path(args.sdc[0]).name
-    kept = [line for line in written[model].splitlines() if not line.lstrip().startswith("set_driving_cell")]
-    dropped = len(written[model].splitlines()) - len(kept)
-    if dropped == 0:
-        raise SystemExit(f"no set_driving_cell line in {model}")
-    if any("set_driving_cell" in line for line in kept):
-        raise SystemExit(f"a set_driving_cell is left in {args.model_sdc}")
-    Path(args.model_sdc).write_text("\n".join(kept) + "\n")
-    print(f"constraints: {dropped} set_driving_cell lines left out of {args.model_sdc}")
+    if args.model_sdc:
+        model = Path(args.sdc[0]).name
+        kept = [line for line in written[model].splitlines() if not line.lstrip().startswith("set_driving_cell")]
+        dropped = len(written[model].splitlines()) - len(kept)
+        if dropped == 0:
+            raise SystemExit(f"no set_driving_cell line in {model}")
+        if any("set_driving_cell" in line for line in kept):
+            raise SystemExit(f"a set_driving_cell is left in {args.model_sdc}")
+        Path(args.model_sdc).write_text("\n".join(kept) + "\n")
+        print(f"constraints: {dropped} set_driving_cell lines left out of {args.model_sdc}")
 
-    with open(output / "budgets.txt", "w") as note:
-        for sdc in args.sdc:
-            note.write(budget_note(Path(sdc)))
-    print((output / "budgets.txt").read_text(), end="")
+    budgets = output / f"budgets{args.suffix}.txt"
+    budgets.write_text("".join(notes))
+    print(budgets.read_text(), end="")
     return 0
 
 
-def budget_note(path):
+def budget_note(text, name):
     """Port budgets of one SDC: the delay outside the block and what is left inside."""
-    text = path.read_text()
     periods = {clock: float(period) for clock, period in
                re.findall(r"create_clock -name (\S+) -period (\S+)", text)}
     uncertainty = {clock: float(value) for value, clock in
                    re.findall(r"set_clock_uncertainty -setup (\S+) \[get_clocks (\S+)\]", text)}
     references = dict(re.findall(r"set (\S+) \[at_mean_arrival (\S+)\]", text))
     groups = dict(re.findall(r"set (\S+) \[get_ports \{(.*?)\}\]", text))
-    lines = [f"{path.name}: delays outside the block and budgets inside it, in ns, "
+    lines = [f"{name}: delays outside the block and budgets inside it, in ns, "
              "from the mean clock arrival at the registers"]
-    for command, reference, delay, target in re.findall(
-            r"(set_input_delay|set_output_delay) \{\*\}\$(\S+) -max (\S+) \$(\S+)", text):
+    delays = [line.strip() for line in text.splitlines()
+              if re.match(r"\s*set_(input|output)_delay .*-max ", line)]
+    for line in delays:
+        found = re.fullmatch(r"(set_input_delay|set_output_delay) \{\*\}\$(\S+) -max (\S+) \$(\S+)", line)
+        if found is None or found.group(2) not in references or references[found.group(2)] not in periods:
+            raise SystemExit(f"{name}: no budget read from: {line}")
+        command, reference, delay, target = found.groups()
         clock = references[reference]
         period = periods[clock]
         inside = period - float(delay) - uncertainty.get(clock, 0.0)
         kind = "input" if command == "set_input_delay" else "output"
         lines.append(f"  {kind:6s} {groups.get(target, target):55s} {clock:8s} period {period:5.1f} "
                      f"outside {float(delay):5.2f} inside {inside:5.2f}")
+    if not delays:
+        raise SystemExit(f"{name}: no port delay with -max")
     return "\n".join(lines) + "\n"
+
+
+# SPEED GRADES
+def check_grades(args):
+    """The period of each grade against the one that its sign-off configuration sets."""
+    failures = []
+    for entry in args.grade:
+        config, _, period = entry.rpartition("=")
+        try:
+            settings = tomllib.loads(Path(config).read_text())
+            expected = tcl_number(period)
+        except (OSError, tomllib.TOMLDecodeError, ValueError) as error:
+            failures.append(f"{config}: {error}")
+            continue
+        setting = [(mode.get("name"), mode["vars"][args.variable]) for mode in settings.get("mode", [])
+                   if args.variable in mode.get("vars", {})]
+        if not setting:
+            failures.append(f"{config}: no mode sets {args.variable}")
+        for mode, value in setting:
+            print(f"grade {config}: mode {mode} sets {args.variable} = {value}, the hand-off takes {period}")
+            try:
+                same = tcl_number(str(value)) == expected
+            except ValueError:
+                same = False
+            if not same:
+                failures.append(f"{config}: mode {mode} sets {args.variable} = {value}, where the hand-off takes "
+                                f"{period}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("grade check " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
 
 
 # CORNER PARASITICS
@@ -718,8 +889,8 @@ def read_session(path):
 
 
 def session_failures(session, slacks=True):
-    failures = [f"unparsed: {line}" for line in session["unparsed"]]
-    failures += [f"read_sdc: {line}" for line in session["errors"]]
+    failures = [f"read_sdc: {line}" for line in session["errors"]]
+    failures += [f"unparsed: {line}" for line in session["unparsed"]]
     failures += [f"check_setup: {line}" for line in session["setup"]]
     if not any(entry.startswith("sdc ") for entry in session["read"]):
         failures.append("no SDC was read")
@@ -769,7 +940,9 @@ def check_sdc(args):
         differences, worst, compared = compare_slacks(session["slack"], block["slack"], args.tolerance,
                                                       ("hand-off", "block"))
         failures += differences
-        print(f"sdc check {args.label}: {compared} port slacks against the block constraints, "
+        periods = [entry.split()[1] for entry in block["read"] if entry.startswith("period ")]
+        setting = f" at CORE_PERIOD = {periods[0]}" if periods else ""
+        print(f"sdc check {args.label}: {compared} port slacks against the block constraints{setting}, "
               f"tolerance {args.tolerance * 1000:.0f} ps, worst setup {worst['setup'][0] * 1000:+.1f} ps "
               f"({worst['setup'][1] or '-'}), worst hold {worst['hold'][0] * 1000:+.1f} ps ({worst['hold'][1] or '-'})")
     for clock, figures in sorted(session["latency"].items()):
@@ -1206,9 +1379,16 @@ def main():
     constraints = commands.add_parser("constraints")
     constraints.add_argument("--sdc", nargs="+", required=True)
     constraints.add_argument("--references", nargs="+", required=True, help="reference session log of each SDC")
+    constraints.add_argument("--var", action="append", default=[], help="NAME=VALUE of an environment variable")
+    constraints.add_argument("--suffix", default="", help="added to the name of every file written")
     constraints.add_argument("--output", required=True)
-    constraints.add_argument("--model-sdc", required=True)
+    constraints.add_argument("--model-sdc", help="copy of the first SDC for the timing models")
     constraints.set_defaults(run=write_constraints)
+
+    grades = commands.add_parser("grades")
+    grades.add_argument("--grade", action="append", required=True, help="CONFIGURATION=VALUE of each grade")
+    grades.add_argument("--variable", required=True, help="the variable that each configuration sets in its modes")
+    grades.set_defaults(run=check_grades)
 
     sdc_check = commands.add_parser("check-sdc")
     sdc_check.add_argument("--log", required=True, help="session log of the handed-off SDC")

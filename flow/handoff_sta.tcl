@@ -39,13 +39,16 @@ if {$task eq "wrapper"} {
 
 # CONSTRAINTS
 # A handed-off SDC must read on its own. Its session therefore has no
-# source command, so a file that reads another one fails here as it would
-# on the chip's machine, and reading goes on past an error so that every
-# failing line is listed. The block's own constraints source the sign-off
-# SDC procedure and time against the built tree.
+# source command and no CORE_PERIOD, so a file that reads another one or
+# takes the period from the environment fails here as it would on the
+# chip's machine, and reading goes on past an error so that every failing
+# line is listed. The block's own constraints source the sign-off SDC
+# procedure, take the grade's period and time against the built tree.
 if {$task eq "reference" || $::env(HANDOFF_SDC_KIND) eq "block"} {
   set ::clock_tree_built 1
+  report_line read period $::env(CORE_PERIOD)
 } else {
+  unset -nocomplain ::env(CORE_PERIOD)
   rename source ::handoff_source
   proc source {args} {
     error "source [join $args] is not allowed in a handed-off SDC"
