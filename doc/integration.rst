@@ -187,11 +187,18 @@ sign-off's paths is negative, and the failure names the worst pins or the
 path. Fanout is listed only if it differs with and without fill, which is
 also a failure, because the fill adds no load. A run at another
 capacitance unit than sign-off's, an extraction at other via resistances,
-and a missing or unreadable line of any log fail as well. ``make
-fill-timing-test`` shows each of these checks failing on a bad input from
-tests/cases. A failed report is kept as fill_timing.failed.txt in the
-build folder, with its failures at the end. ``make release`` ends with
-``make fill-timing``, so a limit that the fill breaks stops the release.
+a functional run or a sign-off report at another ``core_clk`` period than
+the estimate's, and a missing or unreadable line of any log fail as well.
+``make fill-timing-test`` shows each of these checks failing on a bad
+input from tests/cases. A failed report is kept as fill_timing.failed.txt
+in the build folder, with its failures at the end.
+
+The estimate times the functional mode at CORE_PERIOD, against the
+sign-off report of the grade with that period (FILL_TIMING_SIGNOFF). ``make
+release`` ends with it at both grades, at 10 ns against build/signoff/pce
+into build/flow/fill_timing and at 8 ns against build/signoff/pce-125 into
+build/flow/fill_timing_125, so a limit that the fill breaks at either grade
+stops the release.
 
 In release-04 no pin went over a limit with the fill in, and on sign-off's
 worst paths setup was estimated at +0.374 ns and fast hold at +0.091 ns

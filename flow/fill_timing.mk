@@ -4,8 +4,14 @@
 
 .PHONY: fill-timing fill-timing-test
 
-FILL_TIMING_DIR = $(FLOW_BUILD)/fill_timing
-FILL_TIMING_SIGNOFF ?= build/signoff/pce/report.json
+# SPEED GRADE
+# The estimate times the block at CORE_PERIOD, against the sign-off report
+# of that period (FILL_TIMING_SIGNOFF), each grade in a folder of its own.
+# By default both follow the grade whose period CORE_PERIOD is.
+FILL_TIMING_GRADE = $(firstword $(foreach grade,$(GRADES),$(if $(filter $(CORE_PERIOD),$(GRADE_PERIOD_$(grade))),$(grade))))
+FILL_TIMING_DIR ?= $(FLOW_BUILD)/fill_timing$(GRADE_SUFFIX_$(FILL_TIMING_GRADE))
+FILL_TIMING_SIGNOFF ?= build/signoff/$(FILL_TIMING_GRADE)/report.json
+FILL_TIMING_PERIOD = func:$(CORE_CLOCK_PORT)=$(CORE_PERIOD)
 FILL_TIMING_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 FILL_TIMING_MODES = func shift
 FILL_TIMING_KINDS = nofill fill
@@ -86,6 +92,15 @@ $(FILL_TIMING_CUTS): FORCE
 	@mkdir -p $(@D)
 	@echo '$(FILL_TIMING_CUT_RESISTANCE)' | cmp -s - $@ || echo '$(FILL_TIMING_CUT_RESISTANCE)' > $@
 
+# The period and the sign-off report, rewritten only when either changes,
+# so that the sign-off paths and the timer sessions follow them.
+FILL_TIMING_GRADE_FILE = $(FILL_TIMING_DIR)/grade.txt
+
+$(FILL_TIMING_GRADE_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo 'CORE_PERIOD $(CORE_PERIOD) sign-off $(FILL_TIMING_SIGNOFF)' | cmp -s - $@ \
+	  || echo 'CORE_PERIOD $(CORE_PERIOD) sign-off $(FILL_TIMING_SIGNOFF)' > $@
+
 define fill_timing_extraction
 $(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).spef $(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).v &: $(FILL_TIMING_DB_$(1)) flow/fill_timing.tcl \
     $(FILL_TIMING_CUTS)
@@ -129,18 +144,18 @@ $(FILL_TIMING_CAPACITANCE): $(foreach kind,$(FILL_TIMING_KINDS),$(FILL_TIMING_DI
 FILL_TIMING_REFERENCES = $(foreach mode,$(FILL_TIMING_MODES),$(foreach corner,$(FILL_TIMING_CORNERS),\
   $(FILL_TIMING_DIR)/references/$(mode)_$(corner).paths))
 
-$(FILL_TIMING_REFERENCES) &: $(FILL_TIMING_SIGNOFF) flow/fill_timing.py
+$(FILL_TIMING_REFERENCES) &: $(FILL_TIMING_SIGNOFF) $(FILL_TIMING_GRADE_FILE) flow/fill_timing.py
 	$(PYTHON) flow/fill_timing.py references --signoff $(FILL_TIMING_SIGNOFF) $(addprefix --mode ,$(FILL_TIMING_MODES)) \
 	  $(addprefix --corner ,$(FILL_TIMING_CORNERS)) --output $(FILL_TIMING_DIR)/references
 
 # TIMER SESSIONS
 # One session per run, with one corner's libraries and parasitics and one
-# mode's SDC. Arguments: kind, mode, corner.
+# mode's SDC at CORE_PERIOD. Arguments: kind, mode, corner.
 define fill_timing_session
 $(FILL_TIMING_DIR)/sta/$(1)_$(2)_$(3).log: $(FILL_TIMING_DIR)/$(1)/$(3).spef $(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).v \
-    $(FILL_TIMING_DIR)/references/$(2)_$(3).paths constraints/$(2).sdc flow/fill_timing_sta.tcl
+    $(FILL_TIMING_DIR)/references/$(2)_$(3).paths constraints/$(2).sdc $(FILL_TIMING_GRADE_FILE) flow/fill_timing_sta.tcl
 	@mkdir -p $$(@D)
-	$$(call fill_timing_step,sta_$(1)_$(2)_$(3),FILL_TIMING_LIBS="$(HANDOFF_LIBS_$(3))" \
+	$$(call fill_timing_step,sta_$(1)_$(2)_$(3),CORE_PERIOD=$(CORE_PERIOD) FILL_TIMING_LIBS="$(HANDOFF_LIBS_$(3))" \
 	  FILL_TIMING_NETLIST=$(FILL_TIMING_DIR)/$(1)/$(DESIGN_TOP).v FILL_TIMING_SPEF=$(FILL_TIMING_DIR)/$(1)/$(3).spef \
 	  FILL_TIMING_SDC=constraints/$(2).sdc FILL_TIMING_REFERENCES=$(FILL_TIMING_DIR)/references/$(2)_$(3).paths \
 	  FILL_TIMING_LIMIT_PINS=$(FILL_TIMING_LIMIT_PINS) \
@@ -155,9 +170,10 @@ FILL_TIMING_LOGS = $(foreach kind,$(FILL_TIMING_KINDS),$(foreach mode,$(FILL_TIM
 
 # TABLE
 # The table fails on a session that did not finish, a missing or unparsed
-# line, a run not at sign-off's RC or via resistance, negative slack with
-# fill, a pin over its slew or capacitance limit with fill, a fanout that
-# changed, or a fill copy without fill.
+# line, a run not at sign-off's RC or via resistance, a run or a sign-off
+# report at another period, negative slack with fill, a pin over its slew
+# or capacitance limit with fill, a fanout that changed, or a fill copy
+# without fill.
 FILL_TIMING_SIGNOFF_SPEFS = $(foreach corner,$(FILL_TIMING_CORNERS),$(FILL_TIMING_SIGNOFF_SPEF_DIR)/$(corner).spef)
 FILL_TIMING_INPUTS = $(FILL_TIMING_LOGS) $(FILL_TIMING_SHAPE_SUMMARY) $(FILL_TIMING_CAPACITANCE) \
   $(foreach kind,$(FILL_TIMING_KINDS),$(foreach corner,$(FILL_TIMING_CORNERS),$(FILL_TIMING_DIR)/$(kind)/$(corner).spef)) \
@@ -171,9 +187,9 @@ FILL_TIMING_TABLE = $(PYTHON) flow/fill_timing.py table \
   $(foreach corner,$(FILL_TIMING_CORNERS),--signoff-spef $(corner)=$(FILL_TIMING_SIGNOFF_SPEF_DIR)/$(corner).spef) \
   --cut-resistance "$(FILL_TIMING_CUT_RESISTANCE)" \
   --shapes $(FILL_TIMING_SHAPE_SUMMARY) --capacitance $(FILL_TIMING_CAPACITANCE) --signoff $(FILL_TIMING_SIGNOFF) \
-  --times $(FILL_TIMING_DIR)/times
+  --period $(FILL_TIMING_PERIOD) --times $(FILL_TIMING_DIR)/times
 
-$(FILL_TIMING_DIR)/fill_timing.txt: $(FILL_TIMING_INPUTS) flow/fill_timing.py
+$(FILL_TIMING_DIR)/fill_timing.txt: $(FILL_TIMING_INPUTS) $(FILL_TIMING_GRADE_FILE) flow/fill_timing.py
 	$(FILL_TIMING_TABLE) --output $@
 
 # CHECKS ON BAD INPUTS
@@ -200,6 +216,12 @@ fill_timing_table_with = $(subst =$(1) ,=$(2) ,$(FILL_TIMING_TABLE) ) --output $
 # Arguments: name, file to take out, pattern.
 fill_timing_bad_table = $(call fill_timing_expect_failure,$(1),$(call fill_timing_table_with,$(2),tests/cases/fill_timing_$(1).log),$(3))
 
+# A run at another period is the real run with its period doubled by
+# tests/cases/fill_timing_period.awk, and a sign-off of another period is
+# the real report with its period changed by tests/cases/fill_timing_signoff_period.sed,
+# so that both fail at either grade.
+FILL_TIMING_OTHER_SIGNOFF = $(FILL_TIMING_TEST)/signoff_period.json
+
 fill-timing-test: $(FILL_TIMING_INPUTS) $(wildcard tests/cases/fill_timing_*)
 	@mkdir -p $(FILL_TIMING_TEST)
 	$(call fill_timing_bad_table,negative,$(FILL_TIMING_SLOW_RUN),setup slack with fill is negative at func slow_1p08V_125C)
@@ -215,6 +237,12 @@ fill-timing-test: $(FILL_TIMING_INPUTS) $(wildcard tests/cases/fill_timing_*)
 	$(call fill_timing_bad_table,cut,$(FILL_TIMING_SLOW_RUN),cannot parse)
 	$(call fill_timing_bad_table,no_fill,$(FILL_TIMING_FILL_EXTRACTION),fill copy holds no fill)
 	$(call fill_timing_bad_table,cuts,$(FILL_TIMING_FILL_EXTRACTION),fill extraction: cut resistance of Via1)
+	@awk -f tests/cases/fill_timing_period.awk $(FILL_TIMING_SLOW_RUN) > $(FILL_TIMING_TEST)/period.log
+	$(call fill_timing_expect_failure,period,$(call fill_timing_table_with,$(FILL_TIMING_SLOW_RUN),$(FILL_TIMING_TEST)/period.log),fill func slow_1p08V_125C: $(CORE_CLOCK_PORT) timed at a period of [0-9.]+ ns. where the estimate is at $(CORE_PERIOD) ns)
+	@sed -f tests/cases/fill_timing_signoff_period.sed $(FILL_TIMING_SIGNOFF) > $(FILL_TIMING_OTHER_SIGNOFF)
+	@! cmp -s $(FILL_TIMING_SIGNOFF) $(FILL_TIMING_OTHER_SIGNOFF) || { echo "tests/cases/fill_timing_signoff_period.sed changed nothing"; exit 1; }
+	$(call fill_timing_expect_failure,signoff_period,$(subst --signoff $(FILL_TIMING_SIGNOFF) ,--signoff $(FILL_TIMING_OTHER_SIGNOFF) ,$(FILL_TIMING_TABLE) ) \
+	  --output $(FILL_TIMING_TEST)/fill_timing.txt,sign-off report $(FILL_TIMING_OTHER_SIGNOFF) is at a $(CORE_CLOCK_PORT) period of [0-9.]+ ns)
 	$(call fill_timing_expect_failure,same_spef,$(PYTHON) flow/fill_timing.py capacitance \
 	  --nofill $(FILL_TIMING_DIR)/nofill/$(DESIGN_TOP).spef --fill $(FILL_TIMING_DIR)/nofill/$(DESIGN_TOP).spef \
 	  --signoff-spef $(FILL_TIMING_NOMINAL_SPEF) --output $(FILL_TIMING_TEST)/capacitance.json,did not rise with fill)

@@ -13,7 +13,9 @@ UNITS = ["1ns", "1pF"]
 # Sign-off slack items that count as the worst late and early checks.
 LATE_ITEMS = ("setup", "output_setup", "recovery")
 EARLY_ITEMS = ("hold", "output_hold", "removal")
-ITEM_TEXT = re.compile(r"(-?[\d.]+(?:e-?\d+)?) ns \(at least -?[\d.]+\), (\S+) to (\S+)")
+# A failing item adds the count of failing endpoints and their total.
+ITEM_TEXT = re.compile(r"(-?[\d.]+(?:e-?\d+)?) ns \(at least -?[\d.]+\), (\S+) to (\S+)"
+                       r"(?:; \d+ of \d+ endpoints miss, by [\d.]+ ns in all)?")
 
 
 # PARASITICS
@@ -186,7 +188,7 @@ def read_extraction(path, failures, label):
 
 def read_run(path, failures, label):
     """Sections of one timer session's log."""
-    run = {"libs": [], "annotation": {}, "limits": {kind: [] for kind in LIMITS}, "over": {}}
+    run = {"libs": [], "annotation": {}, "limits": {kind: [] for kind in LIMITS}, "over": {}, "periods": {}}
     if not Path(path).is_file():
         failures.append(f"{label}: no log {path}")
         return run
@@ -217,6 +219,8 @@ def read_run(path, failures, label):
                 run[f"reference_{words[1]}"] = {"slack": float(words[2]), "start": words[3], "end": words[4]}
         elif len(words) == 3 and words[0] == "units":
             run["units"] = words[1:]
+        elif len(words) == 3 and words[0] == "period" and re.fullmatch(number, words[2]):
+            run["periods"][words[1]] = float(words[2])
         elif len(words) == 6 and words[0] == "limit" and words[1] in LIMITS \
                 and all(re.fullmatch(number, word) for word in words[3:6]):
             run["limits"][words[1]].append({"pin": words[2], "value": float(words[3]), "limit": float(words[4]),
@@ -335,6 +339,37 @@ def write_table(args):
     modes = list(dict.fromkeys(key[1] for key in runs))
     corners = list(dict.fromkeys(key[2] for key in runs))
     spefs = {tuple(key.split(":")): path for key, path in (entry.partition("=")[::2] for entry in args.spef)}
+
+    # PERIOD
+    # Every run of a mode must time the clock at the period of the estimate,
+    # and the sign-off report must be of the same period, so that the
+    # estimate is never put on another grade's slack.
+    periods = []
+    for entry in args.period:
+        key, _, value = entry.partition("=")
+        mode, _, clock = key.partition(":")
+        periods.append((mode, clock, float(value)))
+    figures = {}
+    try:
+        figures = json.loads(Path(args.signoff).read_text())["figures"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        failures.append(f"no figures in {args.signoff} ({error})")
+    for mode, clock, period in periods:
+        for (kind, run_mode, corner), run in runs.items():
+            if run_mode != mode:
+                continue
+            seen = run["periods"].get(clock)
+            if seen is None:
+                failures.append(f"{KIND_TITLES[kind]} {mode} {corner}: no period of {clock} in {run['log']}")
+            elif abs(seen - period) > 1e-6:
+                failures.append(f"{KIND_TITLES[kind]} {mode} {corner}: {clock} timed at a period of {seen:g} ns, "
+                                f"where the estimate is at {period:g} ns ({run['log']})")
+        reported = figures.get(f"period_{clock}_ns")
+        if not isinstance(reported, (int, float)):
+            failures.append(f"{args.signoff} gives no period of {clock}")
+        elif abs(reported - period) > 1e-6:
+            failures.append(f"sign-off report {args.signoff} is at a {clock} period of {reported:g} ns, "
+                            f"where the estimate is at {period:g} ns")
 
     # CORNER RC
     # Every run must have read a SPEF with the capacitance unit of sign-off's
@@ -458,6 +493,8 @@ def write_table(args):
     out("libraries of that corner and the block's SDC of the mode. Each corner reads the extraction")
     out("with the capacitance unit of sign-off's SPEF of that corner, so the wire capacitance is scaled")
     out("as sign-off scales it and the resistance is not.")
+    for mode, clock, period in periods:
+        out(f"In {mode} mode {clock} is timed at {period:g} ns, the period of the sign-off report {args.signoff}.")
     out("Grounded fill takes all of its coupling to ground, so the capacitance it adds to each net bounds")
     out("that of floating fill from above. Slack is not bounded in the same way, because the added")
     out("capacitance slows the clock paths as well as the data paths.")
@@ -669,6 +706,8 @@ def main():
     table.add_argument("--shapes", required=True, help="summary of the fill shapes taken from the GDS")
     table.add_argument("--capacitance", required=True)
     table.add_argument("--signoff", required=True, help="report.json of the sign-off")
+    table.add_argument("--period", action="append", required=True,
+                       help="MODE:CLOCK=NS, the period that the runs of a mode and the sign-off must have")
     table.add_argument("--times", help="folder of step times")
     table.add_argument("--output", required=True)
 

@@ -16,6 +16,9 @@ report_line read parasitics $::env(FILL_TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FILL_TIMING_SDC)
 report_line read sdc $::env(FILL_TIMING_SDC)
+foreach clock [all_clocks] {
+  report_line period [get_name $clock] [format %.4f [get_property $clock period]]
+}
 
 # ANNOTATION
 # Both extractions must leave the same drivers without parasitics, which
