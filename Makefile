@@ -17,8 +17,9 @@ SIGNOFF_CONFIG = signoff/pce.toml
 SIGNOFF_125_CONFIG = signoff/pce-125.toml
 ECO_SIGNOFF_CONFIG = signoff/pce-eco.toml
 
-.PHONY: help ci signoff-fast-125 eco-none spare-check signoff signoff-base signoff-eco signoff-fast signoff-early signoff-density signoff-density-base \
-  signoff-density-eco own-checks own-checks-eco gds-checks release release-base release-eco
+.PHONY: help ci signoff-fast-125 eco-none spare-check signoff signoff-base signoff-125 signoff-eco signoff-fast signoff-early \
+  signoff-density signoff-density-base signoff-density-eco own-checks own-checks-eco gds-checks release release-base \
+  release-125 release-eco fill-timing-grades
 
 help:
 	@echo "make ci          the landing checks (bench, flow through placement, equivalence, early sign-off)"
@@ -26,11 +27,11 @@ help:
 	@echo "make place       the layout flow through scan stitching"
 	@echo "make gds         the layout flow through the merged GDS"
 	@echo "make eco         the metal-only change in eco/ on the final database, and its reference"
-	@echo "make handoff     GDS, abstract, timing models, netlists, parasitics, SDC and pin order"
-	@echo "make signoff     the whole sign-off from a clean build"
-	@echo "make release     make signoff, then the sign-off command's release bars"
+	@echo "make handoff     GDS, abstract, timing models, netlists, parasitics, pin order, and SDC of both grades"
+	@echo "make signoff     the whole sign-off from a clean build, at 100 and 125 MHz"
+	@echo "make release     make signoff, the release bars of both grades, and the fill estimate at both periods"
 	@echo "make signoff-density  the kit's density rules on both merged GDS files (after make signoff)"
-	@echo "make fill-timing the final database timed with its fill (an estimate)"
+	@echo "make fill-timing the final database timed with its fill at CORE_PERIOD (an estimate)"
 	@echo "make model       the protocol and pipeline models (needs rumur)"
 	@echo "make macro-offsets  the SRAM clock offset table from the kit's views"
 
@@ -54,14 +55,20 @@ eco-none:
 	@echo "eco/ holds no metal change: the ECO configuration and its CI step stand down"
 
 # SIGN-OFF
-# Rebuilds the block from an empty build folder to GDS and the hand-off
-# views, runs the sign-off command and then the project's own checks. Where
-# eco/ holds a metal change, the change is built on the base, the views come
-# from it, and the change gets the same sign-off and checks beside the base.
-SIGNOFF_CORES ?= 8
+# Rebuilds the block from an empty build folder to GDS, runs the sign-off
+# command at both speed grades (signoff/pce.toml at 100 MHz,
+# signoff/pce-125.toml at 125 MHz, on the same build) beside the density
+# variant, and then builds the hand-off views beside the project's own
+# checks. Where eco/ holds a metal change, the change is built on the base,
+# the views come from it, and the change gets the same sign-off and checks
+# beside the base.
+# The two grades' runs take 12 of the machine's 15 cores and the density
+# variant 4. The hand-off and the own checks run 4 threads each.
+SIGNOFF_CORES ?= 6
 ECO_SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 BASE_OUT = build/signoff/pce
+BASE_125_OUT = build/signoff/pce-125
 ECO_OUT = build/signoff/pce-eco
 
 signoff:
@@ -72,13 +79,11 @@ ifeq ($(ECO_ACTIVE),yes)
 	$(MAKE) handoff
 	$(MAKE) eco-paths
 	$(MAKE) -j 2 --output-sync=target signoff-base signoff-eco
-	$(MAKE) -j 2 --output-sync=target signoff-density-base signoff-density-eco
+	$(MAKE) -j 3 --output-sync=target signoff-125 signoff-density-base signoff-density-eco
 	$(MAKE) -j 3 --output-sync=target own-checks own-checks-eco gds-checks
 else
-	$(MAKE) handoff
-	$(MAKE) signoff-base
-	$(MAKE) signoff-density-base
-	$(MAKE) -j 2 --output-sync=target own-checks gds-checks
+	$(MAKE) -j 3 --output-sync=target signoff-base signoff-125 signoff-density-base
+	$(MAKE) -j 3 --output-sync=target handoff own-checks gds-checks
 endif
 
 # The base and changed GDS compared, then the comparison on a copy of the
@@ -94,6 +99,9 @@ endif
 
 signoff-base:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BASE_OUT)
+
+signoff-125:
+	signoff run $(SIGNOFF_125_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BASE_125_OUT)
 
 signoff-eco:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_OUT)
@@ -116,19 +124,33 @@ signoff-density-eco:
 
 # RELEASE
 # The release bars are judged on the builds that make signoff has just
-# passed, so nothing is rebuilt in between. They write to folders of their
-# own, so that the sign-off reports stay. The fill timing estimate then
-# times the base's final database with its fill.
+# passed, so nothing is rebuilt in between. Both grades' bars run side by
+# side, each in a folder of its own, so that the sign-off reports stay. The
+# fill timing estimate then times the base's final database with its fill
+# at each grade's period, against that grade's sign-off report, in a folder
+# of its own (build/flow/fill_timing and build/flow/fill_timing_125).
 RELEASE_OUT = build/signoff/pce-release
+RELEASE_125_OUT = build/signoff/pce-125-release
 ECO_RELEASE_OUT = build/signoff/pce-eco-release
 
 release:
 	$(MAKE) signoff
-	$(MAKE) -j 2 --output-sync=target release-base $(if $(ECO_ACTIVE),release-eco)
-	$(MAKE) fill-timing
+	$(MAKE) -j 3 --output-sync=target release-base release-125 $(if $(ECO_ACTIVE),release-eco)
+	$(MAKE) -j 2 --output-sync=target fill-timing-grades
 
 release-base:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(RELEASE_OUT)
+
+release-125:
+	signoff run $(SIGNOFF_125_CONFIG) -j $(SIGNOFF_CORES) --release --out $(RELEASE_125_OUT)
+
+FILL_TIMING_GRADE_TARGETS = $(addprefix fill-timing-,$(GRADES))
+
+fill-timing-grades: $(FILL_TIMING_GRADE_TARGETS)
+
+.PHONY: $(FILL_TIMING_GRADE_TARGETS)
+$(FILL_TIMING_GRADE_TARGETS): fill-timing-%:
+	$(MAKE) fill-timing CORE_PERIOD=$(GRADE_PERIOD_$*) FILL_TIMING_SIGNOFF=build/signoff/$*/report.json
 
 release-eco:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_CORES) --release --out $(ECO_RELEASE_OUT)

@@ -648,12 +648,12 @@ make ci says so.
 | `make eco-src`, `make eco-synth` | the patched copy of RTL, bench and model in build/eco/src, and its synthesis as the equivalence reference |
 | `make eco-bench` | every testbench run on the patched copy |
 | `make eco-paths` | the worst paths through every net that the change touched |
-| `make handoff` | GDS, abstract, timing models, netlists, parasitics, SDC, pin order and spare map, from the base (from the change where eco/ holds one) |
-| `make signoff` | everything from an empty build folder, the sign-off, the density variant, the GDS comparison's own test and the own checks; with a change in eco/, all of them on the change too |
+| `make handoff` | GDS, abstract, timing models, netlists, parasitics, pin order and spare map, from the base (from the change where eco/ holds one), and the constraints and port budgets of both grades (sdc/func.sdc at 100 MHz, sdc/func_125.sdc at 125 MHz, one sdc/shift.sdc), with each grade's constraint and model checks |
+| `make signoff` | everything from an empty build folder: the sign-off of both grades and the density variant side by side, then the hand-off views, the GDS comparison's own test and the own checks; with a change in eco/, all of them on the change too |
 | `make signoff-density` | the kit's density rules on the merged GDS, as the variant pce-density (and pce-eco-density with a change) |
 | `make gds-base-compare` | the base and the changed GDS compared layer by layer below Metal1 |
-| `make release` | `make signoff`, the release bars (of the change too, where there is one), then `make fill-timing` |
-| `make fill-timing` | our estimate of the fill's effect on timing, on the final database |
+| `make release` | `make signoff`, the release bars of both grades (of the change too, where there is one), then `make fill-timing` at both periods |
+| `make fill-timing` | our estimate of the fill's effect on timing, on the final database, at CORE_PERIOD (8 unless given) against the sign-off report of the grade with that period |
 | `make picture` | the layout picture from the final DEF, with the spare clusters |
 | `make cell-causes` | the cells that each stage added, by cause |
 | `make spare-check` | the spares of the final DEF held to their plan (part of make own-checks) |
@@ -666,6 +666,28 @@ make ci says so.
 `build/` may be a link to a scratch folder. Every stage saves its
 database under `build/flow/<stage>/` and reruns only when the content of
 its inputs changes.
+
+The block has two speed grades on one layout and one GDS, each with a
+sign-off configuration of its own: signoff/pce.toml at 100 MHz (core_clk
+at 10 ns) and signoff/pce-125.toml at 125 MHz (8 ns). The layout is
+implemented at 8 ns, and flow/config/grades.mk names the grades and their
+periods. A release is `make release SIGNOFF_FLAGS=--record` in a clean
+clone with an empty build folder. After the layout flow, it runs:
+
+- the sign-off of both grades, six cores each, into build/signoff/pce and
+  build/signoff/pce-125, beside the density variant (pce-density);
+- the hand-off views of both grades beside the own checks, which time the
+  layout at 8 ns;
+- the release bars of both grades side by side, into
+  build/signoff/pce-release and build/signoff/pce-125-release;
+- the fill timing estimate at 10 ns against build/signoff/pce, into
+  build/flow/fill_timing, and at 8 ns against build/signoff/pce-125, into
+  build/flow/fill_timing_125.
+
+A step that fails stops make with a non-zero exit. With `--record` each
+grade writes its figures to runs/signoff.csv under its own name. The file
+holds no figures of pce-125 yet, so its release bars fail the record check
+until a run with `--record` has written them.
 
 ## Documents
 
