@@ -7,6 +7,9 @@
 if {![info exists ::env(CORE_PERIOD)]} {
   error "func.sdc: CORE_PERIOD (core_clk period in ns) is not set"
 }
+if {$::env(CORE_PERIOD) ni {8 10}} {
+  error "func.sdc: CORE_PERIOD is $::env(CORE_PERIOD), not a speed grade's 8 or 10"
+}
 set core_period [expr {double($::env(CORE_PERIOD))}]
 
 # CLOCKS

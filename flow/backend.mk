@@ -39,6 +39,10 @@ export MACRO_BALANCE_STEP = 0.13
 # Behind the gate's weak output a larger buffer is the slower one, since
 # its input load delays the gate more than its own drive saves.
 export MACRO_BALANCE_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+# A pin too early by less than half a buffer takes a load cell on its
+# gate's output, a buffer with its output open, whose input (2.5 to 16 fF
+# along this list) slows the gate by some 0.01 to 0.08 ns.
+export MACRO_LOAD_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # A gate is copied where its clock pins span more than this, in um, into
 # parts of no fewer pins than the minimum. The minimum is one pin: with 4,
 # a part of 6 descriptor registers stayed whole across 950 um, its tree
@@ -191,7 +195,7 @@ export CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export MACRO_GDS = $(foreach master,$(MACRO_MASTERS),$(KIT_DIR)/sg13g2_sram/gds/$(master).gds)
 export LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-BACKEND_SETTINGS = $(CORE_CLOCK_PORT) $(CONSTANT_PORTS) $(CLOCK_TRUNK_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(MACRO_OFFSET_AIM) $(MACRO_CLOCK_DERATE) $(MACRO_OFFSET_TOLERANCE) $(MACRO_BALANCE_STEP) $(MACRO_BALANCE_SIZES) \
+BACKEND_SETTINGS = CORE_PERIOD=$(CORE_PERIOD) $(CORE_CLOCK_PORT) $(CONSTANT_PORTS) $(CLOCK_TRUNK_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(MACRO_OFFSET_AIM) $(MACRO_CLOCK_DERATE) $(MACRO_OFFSET_TOLERANCE) $(MACRO_BALANCE_STEP) $(MACRO_BALANCE_SIZES) $(MACRO_LOAD_SIZES) \
   $(REPAIR_AREA_PER_PERIOD) \
   $(CLOCK_GATE_SPAN) $(CLOCK_GATE_MIN_PINS) $(TRUNK_GATE_COLUMN) $(TRUNK_GATE_ROWS) $(TRUNK_GATE_SHIFT) $(TRUNK_BUFFER_PADDING) $(TRUNK_BUFFER_SMALL) $(TRUNK_BUFFER_MIN) \
   $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_UNCERTAINTY) $(BACKEND_DONT_USE) $(ROUTING_ADJUSTMENTS) \

@@ -47,7 +47,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 $(SYNTH_DIR)/inputs.sha: $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl flow/netlist_report.py \
     flow/config/design.mk flow/config/synth.mk FORCE
-	$(call hash_inputs,$(SYNTH_PARAMETERS))
+	$(call hash_inputs,$(SYNTH_PARAMETERS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(DESIGN_TOP) SYNTH_SOURCES="$(RTL_SOURCES)" \
@@ -129,7 +129,7 @@ PLACE_DIR = $(FLOW_BUILD)/place
 $(PLACE_DIR)/inputs.sha: $(GRID_DIR)/grid.odb $(FLOW_BUILD)/mfg.sha $(FUNC_SDC) flow/place.tcl flow/stitch.tcl flow/scan_chains.py \
     flow/spare_plan.py flow/design_data.py flow/common.tcl flow/config/floorplan.mk flow/config/place.mk flow/config/scan.mk \
     flow/config/repair.mk FORCE
-	$(call hash_inputs)
+	$(call hash_inputs,CORE_PERIOD=$(CORE_PERIOD))
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha
 	STAGE_DIR=$(@D) STAGE_INPUT=$(GRID_DIR)/grid.odb FUNC_SDC=$(FUNC_SDC) \
@@ -145,7 +145,7 @@ place: $(PLACE_DIR)/place.odb
 # PLACED TIMING
 $(PLACE_DIR)/timing.sha: $(PLACE_DIR)/place.odb $(FUNC_SDC) flow/timing.tcl flow/common.tcl \
     flow/config/timing.mk FORCE
-	$(call hash_inputs)
+	$(call hash_inputs,CORE_PERIOD=$(CORE_PERIOD))
 
 $(PLACE_DIR)/timing_summary.txt: $(PLACE_DIR)/timing.sha
 	STAGE_DIR=$(@D) STAGE_INPUT=$(PLACE_DIR)/place.odb FUNC_SDC=$(FUNC_SDC) \

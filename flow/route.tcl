@@ -175,7 +175,9 @@ proc clock_sinks {net} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
       set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
-      lappend sinks {*}[clock_sinks [$output getNet]]
+      if {[$output getNet] ne "NULL"} {
+        lappend sinks {*}[clock_sinks [$output getNet]]
+      }
     } elseif {$master ne $::env(ANTENNA_CELL)} {
       lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
     }
@@ -337,6 +339,7 @@ set added 0
 set removed 0
 set tried [dict create]
 set settled [dict create]
+set loads_made 0
 set held [dict create]
 set steps [dict create]
 set last [dict create]
@@ -374,6 +377,7 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set moves {}
   set removals {}
   set resizes {}
+  set reloads {}
   set step_of [dict create]
   set kept_latest $aim
   dict for {gate span} $spans {
@@ -422,26 +426,54 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     set own [expr {[dict exists $held $gate] ? [dict get $held $gate] : 0}]
     puts $balance [format "  %-48s macro pin %.3f ns, offset %.3f ns at nominal delay (design %.3f)" \
       [$gate getName] $arrival [expr {($mean - $arrival) / $late}] $offset]
-    # A buffer adds more than the window is wide, so within half a step
-    # the gate's first balance buffer is sized instead, a size smaller for
-    # more delay and a size larger for less.
-    set first [lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      expr {[$iterm isInputSignal] && [string match clkbuf_balance* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
-    }] 0]
+    # A buffer adds more than the window is wide. Within half a step the
+    # gate's output takes a load cell instead, whose input delays the gate
+    # by its size, or loses it; a pin that is late with no load has its
+    # first balance buffer sized, a size larger being the slower one. Each
+    # step tried is kept with its distance from the aim, and a gate whose
+    # next step was tried already takes the best of those and stays.
+    set gclk [[$gate findITerm GCLK] getNet]
+    set first ""
+    set load ""
+    foreach iterm [$gclk getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      if {[string match clkbuf_balance* $name]} {
+        set first [$iterm getInst]
+      } elseif {[string match clkload_balance* $name]} {
+        set load [$iterm getInst]
+      }
+    }
+    set loads [concat none $::env(MACRO_LOAD_SIZES)]
+    set load_size [expr {$load eq "" ? "none" : [[$load getMaster] getName]}]
     if {$wanted >= $step / 2.0} {
       set buffers [expr {int($wanted / $step + 0.5)}]
       dict unset tried $gate
       lappend moves $gate $buffers
       dict set last $gate [list $arrival $buffers]
       puts $balance [format "  %-48s %d buffers (%.3f ns each)" [$gate getName] $buffers $step]
-    } elseif {$wanted <= -$step / 2.0 && $own > 0} {
+    } elseif {$wanted <= -$step / 2.0 && $own > 0 && $load eq ""} {
       set count [expr {min(int(-$wanted / $step + 0.5), $own)}]
       dict unset tried $gate
       lappend removals $gate $count
       puts $balance [format "  %-48s %d buffers off (%.3f ns each)" [$gate getName] $count $step]
+    } elseif {abs($wanted) > $::env(MACRO_OFFSET_TOLERANCE) && ![dict exists $settled $gate]
+              && ($wanted > 0 || $load ne "" || $first eq "")} {
+      dict set tried $gate load:$load_size [expr {abs($wanted)}]
+      set index [expr {[lsearch -exact $loads $load_size] + ($wanted > 0 ? 1 : -1)}]
+      set next [lindex $loads $index]
+      if {$index < 0 || $next eq "" || [dict exists $tried $gate load:$next]} {
+        set best [lindex [lsort -real -stride 2 -index 1 [dict get $tried $gate]] 0]
+        set next [string range $best 5 end]
+        dict set settled $gate 1
+      }
+      if {$next ne $load_size} {
+        lappend reloads $gate $load $next
+        puts $balance [format "  %-48s load %s to %s" [$gate getName] $load_size $next]
+      }
     } elseif {abs($wanted) > $::env(MACRO_OFFSET_TOLERANCE) && $first ne "" && ![dict exists $settled $gate]} {
-      # Each size tried is kept with its distance from the aim. A gate whose
-      # next size was tried already takes the best of those tried and stays.
       set size [[$first getMaster] getName]
       dict set tried $gate $size [expr {abs($wanted)}]
       set sizes $::env(MACRO_BALANCE_SIZES)
@@ -455,16 +487,28 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
         lappend resizes $first $next
         puts $balance [format "  %-48s %s sized to %s" [$gate getName] [$first getName] $next]
       }
-    } elseif {abs($wanted) > $::env(MACRO_OFFSET_TOLERANCE) && $wanted > 0 && $first eq ""} {
-      lappend moves $gate 1
-      dict set last $gate [list $arrival 1]
-      puts $balance [format "  %-48s 1 buffers (%.3f ns each)" [$gate getName] $step]
     }
   }
-  if {$moves eq {} && $removals eq {} && $resizes eq {}} {
+  if {$moves eq {} && $removals eq {} && $resizes eq {} && $reloads eq {}} {
     break
   }
   global_route -start_incremental
+  foreach {gate load size} $reloads {
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {[$gclk getWire] ne "NULL"} {
+      odb::dbWire_destroy [$gclk getWire]
+    }
+    if {$load ne ""} {
+      odb::dbInst_destroy $load
+    }
+    if {$size ne "none"} {
+      set box [$gate getBBox]
+      set load [odb::dbInst_create $block [$db findMaster $size] clkload_balance_[incr loads_made]]
+      $load setLocation [$box xMax] [$box yMin]
+      $load setPlacementStatus PLACED
+      [$load findITerm A] connect $gclk
+    }
+  }
   foreach {buffer size} $resizes {
     $buffer swapMaster [$db findMaster $size]
     foreach iterm [$buffer getITerms] {

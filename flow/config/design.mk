@@ -5,7 +5,9 @@ export CLOCK_PORTS = core_clk pclk
 
 # SPEED GRADE
 # The layout is closed at the 125 MHz grade's core_clk period, in ns, and
-# signed off at 8 and 10 ns (constraints/func.sdc reads CORE_PERIOD).
+# signed off at 8 and 10 ns (constraints/func.sdc reads CORE_PERIOD). The
+# stages that read the constraints hash the period with their inputs, so
+# a build at another period is built again, never mixed.
 export CORE_PERIOD ?= 8
 
 # KIT
