@@ -196,60 +196,65 @@ foreach net_name [list $::env(POWER_NET) $::env(GROUND_NET)] {
 puts "grid: $landings stripe landings, $strap_extensions straps lengthened over a landing"
 
 # WEST END STACKS
-# The west end of a ground rail on the core's edge reaches TopMetal1 only through the stack at
-# its first ground strap, which stands 30 um in from the core's edge, and
-# the ingress port buffers and the trunk root stand on that end. A second
-# stack of single cuts beside the first, inside the same strap, halves that
-# resistance. Its Metal5 pad stays a separate 0.62 um square, 0.58 um from
-# the first, so that neither runs 1 um beside a reserved track.
+# The west end of a rail on the core's edge reaches TopMetal1 only through
+# the stack at its first strap of its supply, and the ingress port buffers
+# and the trunk root stand on that end. The first ground strap stands 30 um
+# in from the core's edge. The first power strap stands 10 um in, under
+# the trunk root, whose current at 125 MHz took the power rail beside it
+# to 2.56 mV (runs/release-11.rst). A second stack of single cuts beside
+# the first, inside the same strap, halves that resistance. Its Metal5 pad
+# stays a separate 0.62 um square, 0.58 um from the first, so that neither
+# runs 1 um beside a reserved track.
 set stack_vias [list [$tech findVia Via1_s] [$tech findVia Via2_s] [$tech findVia Via3_s] \
   [$tech findVia Via4_s] $via]
 set stack_shift [um 1.2]
-set ground [$block findNet $::env(GROUND_NET)]
-set ground_straps {}
-set ground_rails {}
-foreach swire [$ground getSWires] {
-  foreach box [$swire getWires] {
-    if {[$box isVia]} {
+foreach supply [list $::env(GROUND_NET) $::env(POWER_NET)] {
+  set net [$block findNet $supply]
+  set straps {}
+  set rails {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box getTechLayer] == $top_metal1 && [$box getDY] > [$box getDX]} {
+        lappend straps $rect
+      } elseif {[$box getTechLayer] == $metal1 && [$box getDX] > [$box getDY] && [$box xMin] == [$core xMin]} {
+        lappend rails $rect
+      }
+    }
+  }
+  set swire [lindex [$net getSWires] 0]
+  set west_stacks 0
+  foreach rail $rails {
+    lassign $rail rx1 ry1 rx2 ry2
+    set y [expr {($ry1 + $ry2) / 2}]
+    set first {}
+    foreach strap $straps {
+      lassign $strap tx1 ty1 tx2 ty2
+      if {$tx1 < $rx1 || $tx2 > $rx2 || $y - $pad_half < $ty1 || $y + $pad_half > $ty2} {
+        continue
+      }
+      if {$first eq {} || $tx1 < [lindex $first 0]} {
+        set first $strap
+      }
+    }
+    if {$first eq {}} {
       continue
     }
-    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[$box getTechLayer] == $top_metal1 && [$box getDY] > [$box getDX]} {
-      lappend ground_straps $rect
-    } elseif {[$box getTechLayer] == $metal1 && [$box getDX] > [$box getDY] && [$box xMin] == [$core xMin]} {
-      lappend ground_rails $rect
+    lassign $first tx1 ty1 tx2 ty2
+    set x [expr {($tx1 + $tx2) / 2 - $stack_shift}]
+    if {$x - $pad_half < $tx1} {
+      error "grid: the second stack at ([expr {$x / double([um 1])}], [expr {$y / double([um 1])}]) um overhangs its strap"
     }
+    foreach stack_via $stack_vias {
+      odb::dbSBox_create $swire $stack_via $x $y STRIPE
+    }
+    incr west_stacks
   }
+  puts "grid: $west_stacks second stacks at the west ends of the $supply rails"
 }
-set swire [lindex [$ground getSWires] 0]
-set west_stacks 0
-foreach rail $ground_rails {
-  lassign $rail rx1 ry1 rx2 ry2
-  set y [expr {($ry1 + $ry2) / 2}]
-  set first {}
-  foreach strap $ground_straps {
-    lassign $strap tx1 ty1 tx2 ty2
-    if {$tx1 < $rx1 || $tx2 > $rx2 || $y - $pad_half < $ty1 || $y + $pad_half > $ty2} {
-      continue
-    }
-    if {$first eq {} || $tx1 < [lindex $first 0]} {
-      set first $strap
-    }
-  }
-  if {$first eq {}} {
-    continue
-  }
-  lassign $first tx1 ty1 tx2 ty2
-  set x [expr {($tx1 + $tx2) / 2 - $stack_shift}]
-  if {$x - $pad_half < $tx1} {
-    error "grid: the second stack at ([expr {$x / double([um 1])}], [expr {$y / double([um 1])}]) um overhangs its strap"
-  }
-  foreach stack_via $stack_vias {
-    odb::dbSBox_create $swire $stack_via $x $y STRIPE
-  }
-  incr west_stacks
-}
-puts "grid: $west_stacks second stacks at the west ends of the ground rails"
 
 # CHECK
 foreach net_name [list $::env(POWER_NET) $::env(GROUND_NET)] {
