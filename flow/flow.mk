@@ -13,7 +13,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pins scan grid place timing path-groups equiv flow-check flow-check-test flow-check-spare-test flow-ci flow-ci-test \
   placement-check-case ir feed-points feed-points-check feed-points-check-test \
-  macro-offsets macro-offsets-check macro-offsets-check-test band-check band-check-test FORCE
+  macro-offsets macro-offsets-check macro-offsets-check-test band-check band-check-test sdc-period-test FORCE
 
 # INPUT HASHES
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -40,6 +40,22 @@ $(FLOW_BUILD)/mfg.sha: FORCE
 
 # CONSTRAINTS
 FUNC_SDC = constraints/func.sdc
+
+# The functional constraints must stop without a period and on one that
+# is not a grade's 8 or 10 ns, and pass the guard at 8 ns. The guard comes
+# before any timer command, so tclsh reads it alone.
+sdc-period-test:
+	@mkdir -p $(FLOW_BUILD)
+	@env -u CORE_PERIOD tclsh $(FUNC_SDC) > $(FLOW_BUILD)/sdc_period_unset.log 2>&1 \
+	  && { echo "the constraints read without a period"; exit 1; } \
+	  || grep -q "CORE_PERIOD (core_clk period in ns) is not set" $(FLOW_BUILD)/sdc_period_unset.log
+	@CORE_PERIOD=125 tclsh $(FUNC_SDC) > $(FLOW_BUILD)/sdc_period_125.log 2>&1 \
+	  && { echo "the constraints read at 125"; exit 1; } \
+	  || grep -q "not a speed grade's 8 or 10" $(FLOW_BUILD)/sdc_period_125.log
+	@CORE_PERIOD=8 tclsh $(FUNC_SDC) > $(FLOW_BUILD)/sdc_period_8.log 2>&1; \
+	  ! grep -q "CORE_PERIOD" $(FLOW_BUILD)/sdc_period_8.log \
+	  || { echo "the guard stopped the constraints at 8 ns"; exit 1; }
+	@echo "missing period and a period of 125 caught; 8 ns passes the guard"
 
 # SYNTHESIS
 SYNTH_DIR = $(FLOW_BUILD)/synth
@@ -235,7 +251,7 @@ flow-check-spare-test: $(PLACE_DIR)/place.odb
 	done; echo "spare cases caught"
 
 flow-ci: $(PLACE_DIR)/timing_summary.txt $(PLACE_DIR)/checks.ok flow-check flow-check-test flow-check-spare-test equiv flow-ci-test \
-  band-check band-check-test \
+  band-check band-check-test sdc-period-test \
   feed-points-check feed-points-check-test
 
 # Each CI check must fail once on a bad input: constraints without port
