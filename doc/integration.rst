@@ -230,9 +230,23 @@ with fill.
 Clocks and resets
 -----------------
 
-``core_clk`` (100 MHz) and ``pclk`` (50 MHz) are asynchronous, and the
-block synchronizes every crossing itself. In the shift mode both clock
-pins carry the tester's 25 MHz shift clock in one phase.
+``core_clk`` (100 MHz, or 125 MHz in the 125 MHz grade) and ``pclk``
+(50 MHz) are asynchronous, and the block synchronizes every crossing
+itself. In the shift mode both clock pins carry the tester's 25 MHz shift
+clock in one phase. Both grades share one layout, and the chip's port
+budgets keep their share of the ``core_clk`` cycle at each grade:
+
+==================  =============  =============  ==============
+Ports               Outside share  At 10 ns       At 8 ns
+==================  =============  =============  ==============
+``ing_`` inputs     35%            3.5 ns         2.8 ns
+``dreq_`` outputs   40%            4.0 ns         3.2 ns
+``res_`` outputs    50%            5.0 ns         4.0 ns
+``apb_``            on ``pclk``    9.0 ns         9.0 ns
+==================  =============  =============  ==============
+
+The crossings between the clocks are bounded to one ``core_clk`` period
+at each grade.
 
 The chip's clock tree must allow for the block's insertion delay below,
 from the clock pin to the register clock pins. The figures were read by

@@ -716,9 +716,10 @@ leaves a wide margin. Both resets are held released, and ``scan_en`` and
 
 In functional mode the scan ports carry nothing, but ``scan_in`` still has
 a setup check at the first flop of each chain and ``scan_out`` is driven
-by the last one. Both keep a quarter of the ``core_clk`` period outside,
-which leaves 10 - 2.5 - 0.3 = 7.2 ns inside without taking budget from a
-functional path.
+by the last one. Both keep 2.5 ns outside at both grades, a quarter of
+the 100 MHz grade's period, which leaves 10 - 2.5 - 0.3 = 7.2 ns inside
+at 10 ns and 5.2 ns at 8 ns without taking budget from a functional
+path.
 
 =====  ==============================  =============  =========  =========
 Mode   Ports                           Clock          Input      Output
@@ -728,7 +729,7 @@ shift  ``scan_in``, ``scan_out``,      core_clk       0, 10 ns   0, 10 ns
        ``ing_``, ``dreq_``, ``res_``   (40 ns)
 shift  ``apb_``                        pclk (40 ns)   0, 10 ns   0, 10 ns
 func   ``scan_in``, ``scan_out``       core_clk       0, 2.5 ns  0, 2.5 ns
-                                       (10 ns)
+                                       (10, 8 ns)
 =====  ==============================  =============  =========  =========
 
 Floorplan
