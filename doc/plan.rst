@@ -662,6 +662,26 @@ are always enabled, so that every ``core_clk`` sink sits behind a gate.
        ``u_ts0`` to ``u_ts3`` (``u_gate``)
      - the enable of the port (table above)
 
+The gain products of S12 have no register in front of them. They take
+their gains through the profile select, one bit for each of the eight
+profiles, which the S11 gate loads with every record. The select is held
+to the rule below, so that the products see a profile's gains only for a
+completion and see zero for every other record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Select
+     - Signal
+     - Value
+   * - gain profile of the S12 products
+     - ``u_servo.s11_profile``
+     - loaded at the S11 edge of every record (the edge that ends its S10
+       cycle): bit p alone for a record that completes an exchange under
+       profile p (configuration bits [8:6] as the record uses them), zero
+       for any other record. It keeps its value at every other edge.
+
 A register behind a qualified gate holds the value of the last record
 that loaded it, which may be many records older. No other record uses it:
 
@@ -672,8 +692,8 @@ that loaded it, which may be many records older. No other record uses it:
   servo offset and the result, and the result register loads only for a
   completion;
 * the phase and rate corrections of S12 are masked at S13 with the
-  record's own complete bit, and the profile reaches S12 as zero for a
-  record that does not complete, so the gain products see no change;
+  record's own complete bit, and the profile select reaches S12 as zero
+  for a record that does not complete (table above);
 * the qualifying bits (advance, complete) run beside the data in
   registers on the valid-enabled gates.
 

@@ -58,6 +58,31 @@ module pce_enable_probe
 
 endmodule
 
+// The gain profile select of the servo's products, bound into the servo
+// unit. It is loaded with every record at its S11 edge and holds between
+// them, so it is checked against the value loaded at the edge before.
+module pce_select_probe
+  import pce_power_pkg::*;
+(
+  input logic [7:0] select
+);
+
+  int    rule;
+  string name;
+
+  initial begin
+    name = pce_power_tb.instance_name($sformatf("%m"));
+    rule = pce_power_tb.enlist(name);
+  end
+
+  select_rule: assert property (
+    @(posedge pce_power_tb.core_clk) disable iff (!pce_power_tb.judging)
+    $past(select, LAG) === pce_power_tb.select_wanted(pce_power_tb.edge_now() - LAG, $past(select, LAG + 1)))
+    else pce_power_tb.select_fault(name, pce_power_tb.edge_now() - LAG, $past(select, LAG),
+                                   pce_power_tb.select_wanted(pce_power_tb.edge_now() - LAG, $past(select, LAG + 1)));
+
+endmodule
+
 // With +force_high=GATE or +force_low=GATE (a pce_clock_gate instance such
 // as u_vclock.u_s7_math_gate), the enable of that gate's cell is forced for
 // 100 cycles of the workload, so that the bench is seen to fail on it.
@@ -102,6 +127,10 @@ module pce_power_tb;
   bind RM_IHPSG13_1P_1024x64_c2_bm_bist pce_enable_probe u_a_probe (.enable(A_MEN));
   bind sg13g2_slgcp_1 pce_enable_force u_force ();
 
+  // The servo unit keeps no name in a flattened netlist, so this rule acts
+  // only where the design is simulated with its hierarchy.
+  bind pce_servo pce_select_probe u_profile_probe (.select(s11_profile));
+
   // RULES
 
   localparam int RULE_ALWAYS   = 0;
@@ -124,7 +153,8 @@ module pce_power_tb;
   localparam int RULE_TS       = 51;     // plus the word, t1 to t4
   localparam int RULE_CONVERT  = 50;     // plus k, for the gates of S5 to S8 that a conversion needs
   localparam int RULE_COMPLETE = 50;     // plus k, for the gates of S9 to S13 that a completion needs
-  localparam int RULES         = 64;
+  localparam int RULE_PROFILE  = 64;     // a completion's profile select at S11
+  localparam int RULES         = 65;
 
   // GATE GROUPS
 
@@ -246,6 +276,8 @@ module pce_power_tb;
   longint  quiet_from;
   longint  quiet_to;
 
+  logic [7:0]   profile_loads[longint];  // the profile select loaded at an edge
+
   logic [223:0] stim_q[$];
   bit           expect_dreq[longint];
   logic [47:0]  expect_desc[longint];
@@ -355,6 +387,7 @@ module pce_power_tb;
       add_rule($sformatf("u_ts%0d.u_gate.u_cell.u_probe", i), RULE_TS + i, GROUP_TS + i);
       add_rule($sformatf("u_ts%0d.u_mem.u_a_probe", i), RULE_TS + i);
     end
+    add_rule("u_servo.u_profile_probe", RULE_PROFILE);
   endfunction
 
   function automatic int enlist(string name);
@@ -430,6 +463,22 @@ module pce_power_tb;
         return word == REG_PROFILE0 + 8 * (rule - RULE_LIMIT) + 4;
     end
     return 0;
+  endfunction
+
+  // The profile select in the cycle that ends at an edge is what a record
+  // loaded at the edge before, or else its value one cycle earlier.
+  function automatic logic [7:0] select_wanted(longint edge_index, logic [7:0] held);
+    if (profile_loads.exists(edge_index - 1))
+      return profile_loads[edge_index - 1];
+    return held;
+  endfunction
+
+  function automatic void select_fault(string name, longint edge_index, logic [7:0] value, logic [7:0] expected);
+    faults++;
+    faults_of[name]++;
+    if (faults_of[name] <= 3)
+      $display("ERROR %0t: %s is %b in the cycle that ends at core edge %0d, the rule requires %b", $realtime,
+               name, value, edge_index, expected);
   endfunction
 
   function automatic void enable_fault(string name, longint edge_index, logic value);
@@ -612,6 +661,16 @@ module pce_power_tb;
         for (int k = 9; k <= 13; k++)
           mark(RULE_COMPLETE + k, now + k, kind);
 
+      // profile select at S11
+      profile_loads[now + 11] = 8'd0;
+      if (needs.completes) begin
+        if (clients[client] == null)
+          fail($sformatf("completion of client %0d, which the bench never configured", client));
+        else
+          profile_loads[now + 11] = 8'd1 << clients[client].profile;
+        mark(RULE_PROFILE, now + 12, kind);
+      end
+
       // S13 write-back
       if (needs.taking)
         mark(RULE_SV2_B, now + 14, kind);
@@ -786,6 +845,8 @@ module pce_power_tb;
     longint key;
     while (marks.last(key) && key >= edge_index * KEY)
       marks.delete(key);
+    while (profile_loads.last(key) && key >= edge_index)
+      profile_loads.delete(key);
   endfunction
 
   // TRAFFIC
