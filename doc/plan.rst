@@ -662,6 +662,21 @@ are always enabled, so that every ``core_clk`` sink sits behind a gate.
        ``u_ts0`` to ``u_ts3`` (``u_gate``)
      - the enable of the port (table above)
 
+The S5 capture gate (``u_tstore.u_s5_gate``) takes no term for the
+timestamp access (``u_matcher.ts_access``, the S3 cycle of a Sync of an
+enabled client or of an accepted stamp), because every record that
+converts makes that access. A Sync converts only when its client is
+enabled and its closed exchange holds t3, an egress report only when it is
+accepted, and a completion is always an accepted stamp. The kind, advance
+and complete bits of S3 and S4 come from one decision and are loaded
+together, so once a record has loaded them they keep these relations: the
+egress bit implies the advance bit, the advance bit implies the Sync or
+the egress bit, and the complete bit implies an accepted stamp. Until a
+record first loads them, the S4 valid bit, which a core reset clears,
+holds the gate off. The timestamp read enables (``u_matcher.ts_read``) are
+therefore nonzero for exactly the records that convert, and a capture
+enable taken from them needs no access term either.
+
 The gain products of S12 have no register in front of them. They take
 their gains through the profile select, one bit for each of the eight
 profiles, which the S11 gate loads with every record. The select is held

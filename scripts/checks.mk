@@ -403,3 +403,44 @@ checks-selftest: clock-limits-test
 	  || grep 'only a derate on every path is understood' $(SELFTEST)/clock_cell_derate_func_slow.log \
 	  || { tail -5 $(SELFTEST)/clock_cell_derate_func_slow.log; echo "the session failed for another reason"; exit 1; }
 	@echo "CHECKS SELFTEST PASS"
+
+# S5 CAPTURE ENABLE
+# The review's surviving mutant of the capture enable must prove equal to
+# the design, and a copy that drops the completion term must not. Both
+# patches change the matcher alone, so its design and patched copies are
+# read at RTL into one miter and compared at every output, under any
+# inputs from a cleared start (every register zero). A proof that ends
+# undecided or runs out of time fails the target.
+CAPTURE_DIR     = $(CHECKS_BUILD)/capture
+CAPTURE_UNIT    = pce_matcher
+CAPTURE_EQUAL   = tests/cases/capture_no_access.patch
+CAPTURE_UNEQUAL = tests/cases/capture_no_complete.patch
+CAPTURE_TIMEOUT = 600
+
+# $(call capture_proof,CASE,PATCH) leaves the prover's log in CASE/proof.log
+# and its exit status in $$status.
+define capture_proof
+test "$$(sed -n 's|^+++ b/||p' $(2) | sort -u)" = "rtl/$(CAPTURE_UNIT).sv" \
+  || { echo "$(2) must change rtl/$(CAPTURE_UNIT).sv and nothing else"; exit 1; }; \
+rm -rf $(CAPTURE_DIR)/$(1) && mkdir -p $(CAPTURE_DIR)/$(1)/gold $(CAPTURE_DIR)/$(1)/copy/rtl; \
+cp $(RTL_SOURCES) $(CAPTURE_DIR)/$(1)/gold/ && cp $(RTL_SOURCES) $(CAPTURE_DIR)/$(1)/copy/rtl/; \
+patch -p1 -s --no-backup-if-mismatch -d $(CAPTURE_DIR)/$(1)/copy < $(2) || exit 1; \
+mv $(CAPTURE_DIR)/$(1)/copy/rtl $(CAPTURE_DIR)/$(1)/gate && rm -rf $(CAPTURE_DIR)/$(1)/copy; \
+cp scripts/formal_cells.v $(CAPTURE_DIR)/$(1)/; \
+sed 's/@UNIT@/$(CAPTURE_UNIT)/g' scripts/unit_equiv.sby > $(CAPTURE_DIR)/$(1)/unit.sby; \
+status=0; (cd $(CAPTURE_DIR)/$(1) && timeout $(CAPTURE_TIMEOUT) sby -f unit.sby > proof.log 2>&1) || status=$$?
+endef
+
+equiv-capture:
+	@$(call capture_proof,equal,$(CAPTURE_EQUAL)); \
+	  log=$(CAPTURE_DIR)/equal/proof.log; \
+	  if [ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $$log; then \
+	    echo "CAPTURE EQUIV PASS: $(CAPTURE_EQUAL) is equal to the design ($$(sed -n 's/.*summary: engine_0 (\(.*\)) returned PASS/\1/p' $$log))"; \
+	  else tail -5 $$log; echo "CAPTURE EQUIV FAIL: $(CAPTURE_EQUAL) not proved equal (status $$status, $$log)"; exit 1; fi
+	@$(call capture_proof,unequal,$(CAPTURE_UNEQUAL)); \
+	  log=$(CAPTURE_DIR)/unequal/proof.log; \
+	  if [ $$status -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' $$log && grep -q 'counterexample trace' $$log; then \
+	    echo "CAPTURE EQUIV FAIL as it must: $(CAPTURE_UNEQUAL) differs, $$(grep -o 'at  *step [0-9]*' $$log | head -1 | tr -s ' ')"; \
+	  else tail -5 $$log; echo "CAPTURE EQUIV: $(CAPTURE_UNEQUAL) was not shown to differ (status $$status, $$log)"; exit 1; fi
+
+.PHONY: equiv-capture
