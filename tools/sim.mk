@@ -104,3 +104,34 @@ power-bench-test: $(POWER_BIN)
 	exit $$failed
 
 .PHONY: power-bench power-bench-test
+
+# The gain profile left unzeroed for records that do not complete, a hand
+# mutant of the enables that no port, register or gate shows, is built in
+# a patched copy of the RTL. Each seed must fail on the profile select rule
+# and on no other.
+POWER_MUTANT       := tests/cases/power_profile_unzeroed.patch
+POWER_MUTANT_DIR   := build/tb/power-mutant
+POWER_MUTANT_BIN   := $(POWER_MUTANT_DIR)/Vpce_power_tb
+POWER_MUTANT_PROBE := u_servo.u_profile_probe
+
+$(POWER_MUTANT_BIN): $(SIM_RTL) $(POWER_BENCH) $(POWER_MUTANT)
+	rm -rf $(POWER_MUTANT_DIR)
+	mkdir -p $(POWER_MUTANT_DIR)/rtl
+	cp $(SIM_RTL) $(POWER_MUTANT_DIR)/rtl/
+	patch -p1 -s --no-backup-if-mismatch -d $(POWER_MUTANT_DIR) < $(POWER_MUTANT)
+	$(SIM_VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+	  --top-module pce_power_tb --Mdir $(POWER_MUTANT_DIR) $(SIM_MODELS) $(addprefix $(POWER_MUTANT_DIR)/,$(SIM_RTL)) \
+	  $(POWER_BENCH) > $(POWER_MUTANT_DIR)/build.log 2>&1 || { tail -40 $(POWER_MUTANT_DIR)/build.log; exit 1; }
+
+power-bench-mutant: $(POWER_MUTANT_BIN)
+	@mkdir -p $(POWER_MUTANT_DIR)/logs; failed=0; \
+	for seed in $(POWER_SEEDS); do \
+	  log=$(POWER_MUTANT_DIR)/logs/seed=$$seed.log; \
+	  timeout 120 ./$(POWER_MUTANT_BIN) +seed=$$seed +verilator+quiet +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  faulted=$$(sed -n 's/^enable faults: [0-9]* in //p' $$log | sort -u | tr '\n' ' '); \
+	  if grep -q '^BENCH FAIL' $$log && [ "$$faulted" = "$(POWER_MUTANT_PROBE) " ]; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  printf '%-4s +seed=%s, %s: %s\n' $$verdict $$seed $(POWER_MUTANT) "$$(grep -h '^enable faults' $$log | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+.PHONY: power-bench-mutant
