@@ -161,19 +161,20 @@ Notes that a reader should know:
   at twice the 30,000-cell estimate, because synthesis settings alone can
   move a count by about half. The design is sized against the estimate.
 - The power-saving bench (tb/pce_power_tb.sv) checks every memory and
-  clock-gate enable against the specification's enable tables in every
-  cycle, with the enables that depend on what a record does at S3 (its
-  type, acceptance, completion, conversion, restart and stored words)
-  taken from the reference model. Its 4,000-record workload prints the
-  gate-on cycles of each gate group by record kind. `make power-bench`
-  repeats its two sign-off runs, and `make power-bench-test` forces one
-  qualified enable high and another low and passes only when each run
-  fails on that gate alone. It counts for coverage and mutants only; the
-  sign-off command runs neither it at a release nor on the netlists. By
-  the main bench alone 27 of 30 and 18 of 20 mutants are caught in
-  release-10, with mutant 26 set aside by rule. Of 48 mutants of the new
-  enable logic tried by hand, two survive that change no port, register
-  or enable (runs/release-10.rst, section Review of the enables).
+  clock-gate enable, and the gain profile select of the servo's products,
+  against the specification's enable tables in every cycle, with the
+  enables that depend on what a record does at S3 (its type, acceptance,
+  completion, conversion, restart and stored words) taken from the
+  reference model. Its 4,000-record workload prints the gate-on cycles of
+  each gate group by record kind. `make power-bench` repeats its two
+  sign-off runs, and `make power-bench-test` forces one qualified enable
+  high and another low and passes only when each run fails on that gate
+  alone. It counts for coverage and mutants only; the sign-off command
+  runs neither it at a release nor on the netlists. By the main bench
+  alone 27 of 30 and 18 of 20 mutants are caught in release-10, with
+  mutant 26 set aside by rule. Of 48 mutants of the new enable logic tried
+  by hand, two survived release 2.0 with no test, and each is now
+  answered (section Verification).
 - The outline, macro places and bands are derived from release 1.2's band
   areas (FROZEN_BAND_AREAS in flow/config/floorplan.mk), which give the
   floorplan fixed at RTL freeze. A netlist that outgrew its bands would
@@ -578,8 +579,9 @@ restart requests with records in flight, repeated and swept across the
 consuming record, stale stamps after a restart, APB accesses under full
 load with the exact wait of the first transfer after each reset, and each
 reset alone and together at minimum length in every phase of a transfer.
-A second bench holds every memory and clock-gate enable to the
-specification's rule in every cycle.
+A second bench holds every memory and clock-gate enable, and the gain
+products' profile select, to the specification's rule in every cycle.
+
 One run replays vectors of the Python reference model (model/). The
 Murphi models of the exchange and of the pipeline (`make model`, about 80 s)
 check ownership, order and deadlock. Sign-off repeats the runs on the
@@ -614,13 +616,45 @@ and 0.77 ns, so it fails there, as it must. `make clock-limits-test`
 holds the report to written trees: each limit and each of these faults
 must fail it, and a tree with early SRAM clocks must pass.
 
+Release 2.0's review tried 48 mutants of the power-saving enables by hand.
+Two survived with no test, because neither changes a port, a register or
+an enable (runs/release-10.rst, section Review of the enables). Both are
+answered now:
+
+| Mutant | What answers it | Target |
+|---|---|---|
+| The gain profile left unzeroed for records that do not complete (tests/cases/power_profile_unzeroed.patch) | The power-saving bench holds the profile select of the gain products (`u_servo.s11_profile`) to the specification's rule. Built in a patched copy of the RTL, the mutant fails both seeds on that rule alone (3,281 and 3,235 faults) | `make power-bench-mutant` |
+| The S5 capture enable without its access term (tests/cases/capture_no_access.patch) | A proof that it is the same function: the matcher of the design and of the patched copy, read at RTL into one miter, are equal at every output under any inputs from a cleared start. A copy that drops the completion term instead (tests/cases/capture_no_complete.patch) must be shown to differ, and differs at step 3 | `make equiv-capture` |
+
+Each target fails when its mutant is not caught or not proved, including
+a proof that ends undecided or out of time. Both run in `make ci`, in
+about 15 s together from an empty build folder.
+
+- The profile rule's checker is bound into the servo unit, so it acts
+  where the design keeps its hierarchy (`make power-bench`, the mutant
+  copy and sign-off's coverage runs) but not in sign-off's mutant runs,
+  which flatten the RTL.
+- The review made the capture mutant on the RTL before the clean-up of
+  review case 31, where the gate took a register loaded with the access
+  and read terms (`ts_access & (|ts_read)`) and the mutant loaded it with
+  the read term alone. The clean-up took the term from the matcher's S4
+  bits, so the patch forms it from the S4 copies of the read enables,
+  without the access term. The specification says why the term is implied
+  (section Memory enables and clock gates).
+- The proof starts with every register of both copies at zero. From any
+  other start the two differ only on `s4_convert` while the S4 valid bit,
+  which a core reset clears, holds the gate off. That part rests on the
+  specification's argument, not on the proof.
+- Our equivalence tool gave no answer on this pair, so SymbiYosys with
+  ABC's PDR runs the proof (tools/README.rst).
+
 ## Using the repository
 
 The project needs the machine's sign-off command `signoff`, which is the
 project's sign-off, and the synthesis, place-and-route, simulation and
 equivalence tools named in tools/README.rst, with OpenROAD, KLayout,
-Verilator, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`. `make model`
-also needs the Debian package rumur.
+Verilator, SymbiYosys with Yosys and ABC, Python 3 and the IHP SG13G2 PDK
+in `$PDK_ROOT`. `make model` also needs the Debian package rumur.
 
 The test command is `.ci/run`, which installs its packages and runs
 `make ci`: the sign-off command's lock, design, bench and mutant checks,
@@ -632,9 +666,11 @@ sign-off feed points against the grid, the check of the SRAM clock offset
 table against the kit's views (with a changed offset that must fail it),
 the early sign-off on the placed
 DEF, the floorplan, spare and scan check with its bad inputs, the
-bad-input tests of the clock report's limits and of both power groupings.
-Where eco/ holds a metal change, it also runs that change's lock, design
-and bench checks on a copy with the patches applied
+bad-input tests of the clock report's limits and of both power groupings,
+and the answers to the two surviving mutants of the enables (`make
+power-bench-mutant`, `make equiv-capture`). Where eco/ holds a metal
+change, it also runs that change's lock, design and bench checks on a
+copy with the patches applied
 (signoff/pce-eco.toml). eco/ holds none now, so that step stands down and
 make ci says so.
 
@@ -642,6 +678,9 @@ make ci says so.
 |---|---|
 | `make bench` | every testbench run in the simulator |
 | `make model` | the Murphi models of the exchange and the pipeline |
+| `make power-bench`, `make power-bench-test` | the power-saving bench's two runs, and its forced-enable cases |
+| `make power-bench-mutant` | the power-saving bench on a copy with the unzeroed-profile mutant, which must fail on the profile rule alone |
+| `make equiv-capture` | the proof that the S5 capture enable without its access term equals the design, and its bad case |
 | `make place` | synthesis, floorplan, pins, scan, grid, placement and stitching |
 | `make gds` | clock tree, routing, fill and the merged GDS |
 | `make eco` | the metal-only change in eco/ on the final database, finished and streamed (eco/README.rst) |
