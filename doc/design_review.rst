@@ -376,12 +376,13 @@ figures are not sign-off's.
      - Every read is captured beside its macro, ``u_regs.table_capture_q``
        beside ``u_cfg`` included, and every SRAM clock pin arrives early
        by a design offset derived from the kit's slow Liberty views,
-       0.77 ns on the two-port macros and 0.64 ns on the 1024x64
-       (section Floorplan, SRAM clock offsets). The tree and the routed
-       balance build the offsets, and the clock report fails on an offset
-       under its design value.
-     - sign-off slack of pce-125, which no make target runs yet (case 52);
-       ``make clock-report`` on the trial (offsets 0.791 to 0.832 ns and
+       0.79 ns on the two-port macros and 0.65 ns on the 1024x64
+       (section Floorplan, SRAM clock offsets; 0.77 and 0.64 ns on the
+       trial read here, case 49). The tree and the routed balance build
+       the offsets, and the clock report fails on an offset under its
+       design value.
+     - sign-off slack of pce-125 in run release-11; ``make clock-report``
+       on the trial (offsets 0.791 to 0.832 ns and
        0.658 to 0.689 ns, all within their windows); ``make path-groups``
        on the trial (worst macro read +0.144 ns, ``u_cfg`` B_DOUT to
        ``u_ingress.s2_cfg_through_q``, table capture +0.167 ns);
@@ -549,12 +550,15 @@ figures are not sign-off's.
        affected, since each configuration sets the value in its modes
        (case 46).
      - minor
-     - Open. Proposed: the flow sets the value with ``override``, every
-       stage that reads the functional SDC hashes it with its settings,
-       and the SDC stops on a value other than 8 or 10.
-     - ``make timing CORE_PERIOD=10``, then ``make timing``, on a copy of
-       the trial (the 10 ns summary kept); proposed: a case in ``make
-       flow-ci-test`` that changes the value and must rerun synthesis
+     - Synthesis, placement, the placed timing and the back-end stages
+       hash ``CORE_PERIOD`` with their inputs, so a build at another
+       period is built again, and the SDC stops on a value other than 8
+       or 10. The value is not set with ``override``, because the fill
+       estimate and the hand-off time the final database at each grade's
+       period.
+     - ``make sdc-period-test`` in CI (no period and 125 must stop the
+       constraints, 8 must pass the guard); ``make timing CORE_PERIOD=10``
+       on a copy of the trial, before the fix (the 10 ns summary kept)
    * - 49
      - The offsets take the capture registers' insertion as 1.90 ns, from
        release-10. On the 8 ns trial the capture registers sit at 1.93 to
@@ -566,9 +570,9 @@ figures are not sign-off's.
        same offsets leave 1.9 ns more at the 100 MHz grade, and its window
        holds unchanged.
      - minor
-     - Open. Proposed: ``MACRO_REGISTER_INSERTION`` taken from the 8 ns
-       layout (2.05 ns) and the table made again, or the report's lower
-       bound computed from the capture insertion that it measures.
+     - ``MACRO_REGISTER_INSERTION`` is taken from the 8 ns layout
+       (2.04 ns), and the table is made again: 0.79 ns on the two-port
+       macros and 0.65 ns on the 1024x64.
      - ``make macro-offsets`` with ``MACRO_REGISTER_INSERTION=2.04``, and
        with ``MACRO_CLOCK_PERIOD=10``, each written into build/; ``make
        clock-report`` on the trial; sign-off slack of pce-125
@@ -580,11 +584,11 @@ figures are not sign-off's.
        fails then, because the derivation only prints the figure and the
        floorplan check holds the placed bands to 60%.
      - minor
-     - Open. Proposed: the floorplan derivation fails where a band of the
-       netlist is over ``BAND_UTILIZATION``, with a written netlist in
-       tests/cases that must fail it.
-     - the derivation's band report on the trial; read in flow/floorplan.py
-       and scripts/check_floorplan.py
+     - ``make band-check`` fails where a band of the derivation is over
+       ``BAND_UTILIZATION``, and runs in CI with a derivation whose band B
+       reads 0.503, which must fail (``make band-check-test``).
+     - ``make band-check`` and ``make band-check-test`` in CI; the
+       derivation's band report on the trial
    * - 51
      - The hand-off cannot read the new functional SDC. ``make handoff``
        stops at ``constraints/func.sdc line 7: left as Tcl: if
@@ -596,11 +600,15 @@ figures are not sign-off's.
        one functional SDC and budget note, read with the flow's 8 ns, and
        none for the 100 MHz grade.
      - serious
-     - Open. Proposed: the hand-off writes a functional SDC and budget note
-       for each grade with the period written out, its reference sessions
-       set ``CORE_PERIOD`` for each, and the integration notes give both
-       grades.
-     - ``make handoff`` on a copy of the trial (stops as quoted)
+     - The hand-off writes a functional SDC and budget note for each
+       grade with the period written out (sdc/func.sdc and
+       sdc/budgets.txt at 10 ns, sdc/func_125.sdc and
+       sdc/budgets_125.txt at 8 ns), each read on its own in a session
+       without ``CORE_PERIOD``, and a model check for each grade; the
+       integration notes list both.
+     - ``make handoff`` and ``make handoff-test``, in ``make release``;
+       ``make handoff`` on a copy of the trial before the fix (stops as
+       quoted)
    * - 52
      - The 125 MHz grade is never signed off by make. ``make signoff`` and
        ``make release`` run signoff/pce.toml at 10 ns alone, CI runs only
@@ -609,14 +617,14 @@ figures are not sign-off's.
        electrical, power (56 mW) and drop (0.16%) checks, which cases 38
        to 47 rest on, run nowhere in the project.
      - moderate
-     - Open. Proposed: ``make signoff`` and ``make release`` also run
-       signoff/pce-125.toml on the same build into a folder of its own,
-       and an ECO configuration at 8 ns stands beside
-       signoff/pce-eco.toml.
-     - read in the Makefile; until then the final stage summary of the
-       trial from ``make gds`` (setup +0.145 ns at the slow corner and hold
-       +0.094 ns at the fast corner, on the flow's extraction) is the only
-       routed timing at 8 ns
+     - ``make signoff`` signs the build off in both configurations
+       (build/signoff/pce and build/signoff/pce-125), and ``make release``
+       adds the release bars and the fill estimate of each grade. An ECO
+       configuration at 8 ns is not built: while eco/ holds no change the
+       ECO configuration stands down, and a metal change would be signed
+       off at 10 ns alone (open).
+     - ``make release`` in run release-11 (both sign-offs and both
+       release bars); read in the Makefile
    * - 53
      - The specification names the 125 MHz grade only in its SRAM clock
        offsets. Its clock table gives ``core_clk`` at 10 ns alone, the
@@ -626,9 +634,11 @@ figures are not sign-off's.
        100 MHz alone, and signoff/block.toml still calls the scan ports'
        2.5 ns a quarter of the period.
      - minor
-     - Open. Proposed: the clock table lists both grades with their
-       period, port budgets and crossing bounds, and the scan budget reads
-       2.5 ns at both grades (7.2 and 5.2 ns inside).
+     - The specification's clock table lists both grades with the port
+       budgets' shares, the scan budget reads 2.5 ns at both grades (7.2
+       and 5.2 ns inside), the integration notes give both grades with
+       their port budgets and crossing bound, and signoff/block.toml's
+       comment is mended.
      - read in the specification (sections Clocks, modes and resets, and
        Scan and shift port budgets) and the integration notes (section
        Clocks and resets)
