@@ -132,8 +132,9 @@ proc tree_pins {port} {
       }
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         lappend rows [list [get_full_name $output] tree $master {*}$below]
+        # A load cell's output is open, and the timer names its net NULL.
         set output_net [get_nets -quiet -of_objects $output]
-        if {[llength $output_net] > 0} {
+        if {[llength $output_net] > 0 && $output_net ne "NULL"} {
           lappend nets [list $output_net {*}$below]
         }
       }
@@ -150,7 +151,7 @@ proc capture_clock_pins {clock_pin} {
   regexp {^(.*)/([A-Z]+)_CLK$} $clock_pin -> instance port
   set nets {}
   foreach output [get_pins -quiet $instance/${port}_DOUT*] {
-    lappend nets {*}[get_nets -quiet -of_objects $output]
+    lappend nets {*}[lsearch -all -inline -not -exact [get_nets -quiet -of_objects $output] NULL]
   }
   set seen [dict create]
   set found [dict create]
@@ -166,7 +167,7 @@ proc capture_clock_pins {clock_pin} {
       set lib_cell [get_property $cell liberty_cell]
       if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-          lappend nets {*}[get_nets -quiet -of_objects $output]
+          lappend nets {*}[lsearch -all -inline -not -exact [get_nets -quiet -of_objects $output] NULL]
         }
         continue
       }
