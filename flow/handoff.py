@@ -643,6 +643,21 @@ def resolve_variables(text, given, name):
             number += 2
             continue
 
+        # A guard that stops the file on a value outside a list goes too,
+        # once the given value is seen to be in the list.
+        allowed = re.fullmatch(r"if \{\$::env\((\w+)\) ni \{([^{}]*)\}\} \{", stripped)
+        if allowed:
+            body = [entry.strip() for entry in source[number:number + 2]]
+            if len(body) != 2 or not body[0].startswith("error ") or body[1] != "}":
+                raise SystemExit(f"{where}: unexpected guard of {allowed.group(1)}")
+            if allowed.group(1) not in given:
+                raise SystemExit(f"{where}: {allowed.group(1)} is not given")
+            if given[allowed.group(1)] not in allowed.group(2).split():
+                raise SystemExit(f"{where}: {allowed.group(1)} = {given[allowed.group(1)]} is not one of "
+                                 f"{allowed.group(2)}")
+            number += 2
+            continue
+
         try:
             setting = re.fullmatch(r"set (\w+) \[expr \{([^{}]*)\}\]", stripped)
             if setting:
