@@ -381,7 +381,7 @@ figures are not sign-off's.
        trial read here, case 49). The tree and the routed balance build
        the offsets, and the clock report fails on an offset under its
        design value.
-     - sign-off slack of pce-125 in run release-11; ``make clock-report``
+     - sign-off slack of pce-125 in run release-13; ``make clock-report``
        on the trial (offsets 0.791 to 0.832 ns and
        0.658 to 0.689 ns, all within their windows); ``make path-groups``
        on the trial (worst macro read +0.144 ns, ``u_cfg`` B_DOUT to
@@ -623,7 +623,7 @@ figures are not sign-off's.
        configuration at 8 ns is not built: while eco/ holds no change the
        ECO configuration stands down, and a metal change would be signed
        off at 10 ns alone (open).
-     - ``make release`` in run release-11 (both sign-offs and both
+     - ``make release`` in run release-13 (both sign-offs and both
        release bars); read in the Makefile
    * - 53
      - The specification names the 125 MHz grade only in its SRAM clock

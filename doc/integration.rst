@@ -53,8 +53,9 @@ VSS     horizontal  200, 400, ... 1,600 um (8)      200 um
 
 The static IR drop limit of the specification is 3% per rail for the chip
 and the block together, since the two drops add. The block takes 2% and
-release-10 (release 2.0) measured 0.114% on VDD (1.36 mV) and 0.109% on
-VSS (1.30 mV) with the feed points above.
+release-13 (release 3.0) measured 0.113% on VDD (1.36 mV) and 0.118% on
+VSS (1.42 mV) at 100 MHz, and 0.134% (1.61 mV) and 0.142% (1.70 mV) at
+125 MHz, with the feed points above.
 The chip must keep its own drop, from its supply to those feed points,
 within the remaining 1%. The strap positions are an assumption until the
 chip fixes its straps, and the block's drop must be checked again with

@@ -17,3 +17,6 @@ release-07,5e176d4,make release: base and change to GDS hand-off views both sign
 release-08,61aed61,make release: base to GDS hand-off views sign-off density variant own checks and release bars; stopped at the fill timing estimate (setup -0.291 ns with grounded fill),0.551,0.000,0.088,0 tracks,0,660344
 release-09,5087fba,make release: base to GDS hand-off views sign-off density variant own checks release bars and fill timing (fill estimate +0.161 ns; placed cells 38099 over 38000),0.551,0.000,0.088,0 tracks,0,660407
 release-10,de999c7,make release: base to GDS hand-off views sign-off density variant own checks release bars and fill timing (release 2.0),0.547,0.000,0.085,0 tracks,0,659066
+release-11,b0af527,make release: one build at 8 ns to GDS; both sign-offs pass; own checks stopped in the clock report (a load cell's open output),0.122,0.000,0.093,0 tracks,0,699778
+release-12,a1924e1,make release: the same layout; both sign-offs and the own checks pass; the hand-off stopped on the constraints' period guard,0.122,0.000,0.093,0 tracks,0,699778
+release-13,8e2b42a,make release: one build at 8 ns to GDS hand-off views of both grades sign-off of both grades density variant own checks release bars and fill timing at both periods (release 3.0; placed cells 41949 over 40000),0.122,0.000,0.093,0 tracks,0,699778

@@ -3,19 +3,21 @@
 Anticline-PCE is the PTP client emulation engine of our timing test
 instrument. It runs the IEEE 1588 end-to-end delay exchange of up to 1,024
 emulated PTP clients across the chip's sixteen GbE ports: it takes one
-ingress record per 100 MHz cycle, answers each Sync with a Delay_Req
-descriptor 6 cycles later, and delivers a result (offset, mean path delay,
-servo frequency) 15 cycles after the record that completes an exchange.
-Each client has its own virtual clock and PI servo. The block is built in
-IHP SG13G2 with about 29,700 standard cells and nine SRAM macros, and is
-handed to the chip top as a hard macro.
+ingress record per cycle, answers each Sync with a Delay_Req descriptor 6
+cycles later, and delivers a result (offset, mean path delay, servo
+frequency) 15 cycles after the record that completes an exchange. Each
+client has its own virtual clock and PI servo. The block is built in IHP
+SG13G2 with about 29,900 standard cells and nine SRAM macros, and is
+handed to the chip top as a hard macro. One layout serves two speed
+grades: `core_clk` at 100 MHz (signoff/pce.toml) and at 125 MHz
+(signoff/pce-125.toml).
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run release-10, release 2.0, drawn by
+The picture is the routed block of run release-13, release 3.0, drawn by
 `make picture` from its final DEF (west edge on the left): the nine SRAMs
 in three rows (grey), the logic cells (green) in the west column and the
-two bands between the SRAM rows, the 60 spare clusters (red squares, drawn
+two bands between the SRAM rows, the 59 spare clusters (red squares, drawn
 larger than they are), and Metal4 (orange) and Metal5 (purple) drawn
 see-through over them. The front end and sequence matcher sit in the
 upper band, the arithmetic and servo in the lower band. The west-to-east
@@ -25,107 +27,103 @@ Metal3 and the supply grid are not drawn.
 
 ## Targets and results
 
-Release 2.0 is the released block (section Release 2.0): a new base with
-metal revision 1 in the RTL, the power recovered in the RTL and spare
-cells of its own. Its run is release-10: `make release
-SIGNOFF_FLAGS=--record` in a clean clone of commit de999c7 with an empty
-build folder and HOME, which rebuilt the block to GDS, built the hand-off
-views, ran the sign-off (with `--record`), the density variant, the GDS
-comparison's own test and the project's own checks, then the release
-bars, and last the fill timing estimate, and passed every step. eco/ holds
-no metal change, so nothing was built or signed off on top of the base.
-The record is runs/release-10.rst, with excerpts in
-runs/release-10-report.txt, the fill timing report in
-runs/release-10-fill-timing.txt, the power by group and by unit in
-runs/release-10-power.csv and runs/release-10-power-units.csv, and the
-recorded figures in runs/signoff.csv. Release 1.2's figures (run
-release-07) stand beside them.
+Release 3.0 adds a 125 MHz speed grade on one layout with the 100 MHz
+grade (section Release 3.0). Its run is release-13: `make release
+SIGNOFF_FLAGS=--record` in a clean clone of commit 8e2b42a with an empty
+build folder and HOME, which built the block once at 8 ns, signed it off
+in both configurations, ran the density variant, built the hand-off views
+of both grades beside the project's own checks and the GDS comparison's
+own test, then ran both grades' release bars and the fill timing estimate
+at each grade's period. The record is runs/release-13.rst, with excerpts in
+runs/release-13-report.txt, the fill timing reports in
+runs/release-13-fill-timing.txt (10 ns) and
+runs/release-13-fill-timing-125.txt (8 ns), the power by group and by unit
+of each grade in runs/release-13-power*.csv, and the recorded figures in
+runs/signoff.csv. Release 2.0's figures (run release-10) stand beside them.
+Timing is at the slow corner's max RC where it is named.
 
-| Target | Required | Release 2.0 (release-10) | Release 1.2 | From |
-|---|---|---|---|---|
-| Throughput | 100 M records/s, one a cycle | 100 M records/s | same | bench workload run |
-| Delay_Req latency | constant, at most 6 cycles | 6 on every descriptor | same | bench, all runs |
-| Result latency | constant, at most 15 cycles | 15 on every result | same | bench, all runs |
-| Servo updates of one client | in arrival order, none lost | held, back to back too | same | bench backtoback and restart runs, pipeline model |
-| Revision 1 behaviour | a restart consumed by a stamp counts under no drop counter; ID [15:8] reads 1 | both, in the RTL and on the routed netlist | both, as a metal change | locked bench, in sign-off |
-| Power-saving enables | every gate and memory enable to the specification's rule in every cycle | 0 enable faults on both seeds, 93 probes | the valid-bit rules | make power-bench |
-| Power (workload activity) | 45.0 mW or less | 40.51 mW | 52.0 mW | sign-off goal in release-10 |
-| Static IR drop per rail (block share) | 0.13% or less | 0.114% (1.36 mV) VDD, 0.109% (1.30 mV) VSS | 0.124% VDD, 0.148% VSS | sign-off goal in release-10 |
-| Setup, func, slow corner (5% OCV, 300 ps) | +0.512 ns or more | +0.547 ns | +0.536 ns | release-10 |
-| Hold, func and shift, fast corner | +0.026 ns or more | +0.085 ns | +0.095 ns | release-10 |
-| Hold, func, slow corner | +0.289 ns or more | +0.301 ns | +0.303 ns | release-10 |
-| Setup, shift, slow corner | +18.96 ns or more | +18.997 ns | +19.017 ns | release-10 |
-| core_clk skew over all clock pins, slow corner, max RC | 0.25 ns or less | 0.208 ns over 5,290 pins | 0.222 ns over 5,249 pins | make clock-report in release-10 |
-| core_clk insertion, slow corner, max RC | 2.262 ns or less | 1.819 to 2.027 ns | 1.872 to 2.094 ns | make clock-report in release-10 |
-| Port register skew, core_clk | 500 ps or less | 92 ps | 65 ps | release-10 |
-| Clock pin slew, typical | 150 ps or less | 76 ps | 66 ps | release-10 |
-| Hold buffers | 1,500 or fewer | 1,373 | 1,105 | make cell-causes in release-10 |
-| SRAM tie cells | 250 or fewer | 210 | 210 | make cell-causes in release-10 |
-| Placed standard cells (fill and spares aside) | 38,000 or fewer | 37,891 | 37,889 | make cell-causes in release-10 |
-| Spare cells | at most 2% of the placed cells; every register within 150 um of a whole cluster | 660 in 60 clusters, 1.71%; worst register 133.8 um | 660 in 60 clusters, 1.71%; 135.7 um | make spare-check in release-10 |
-| GDS comparison's bad-input case | a spare moved by one site fails | the copy with one spare moved fails on Activ, GatPoly, Cont, pSD and the instance list | failed as it must | make gds-checks in release-10 |
-| Fill: limits and slack at sign-off's corner RC (our estimate) | no pin over a limit, slack positive | none over; worst setup with grounded fill +0.213 ns, +0.554 ns on sign-off's worst path, fast hold +0.089 ns | none over; setup +0.414 ns, fast hold +0.094 ns | make fill-timing in release-10 |
-| Timing models against the netlist, hold | no model arc over 10 ps better | 2.2 ps at most (slow; typical 1.7, fast 0.7) | 2.5 ps at most | make handoff in release-10 |
-| Pin order and pin shapes | those of release 1.0 | equal to interface/ | equal | make handoff in release-10 |
-| Manufacturability rules on the routed database and the GDS | 0 violations | 0 (longest trunk wire off Metal4 and Metal5 0.86 um) | 0 | make mfg-check in release-10 |
-| DRC and LVS (IHP decks of a plain block, no waiver) | clean | clean | clean | release-10 |
-| Metal density (the kit's density rules, variant pce-density) | in range | every layer the block draws in range; TopMetal2 is the chip's | same | release-10 |
-| Scan | 8 chains within 10% | 8 chains of 663 flops; the 60 spare flops off the chains | 8 chains of 657 to 658 | release-10, make scan-shift |
-| Cells | about 30,000 | 29,683 synthesized | 29,450 | release-10 |
-| Starting utilization | 50% per band | 0.484 and 0.499 of the frozen bands | 50% per band | make floorplan in release-10 |
-| Outline | 1.5:1, fixed at RTL freeze | 2,630.88 x 1,753.92 um | same | release-10 |
-| RTL coverage | 90% of lines and branches | 99.4% and 99.5% | 99.4% and 99.4% | release-10 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (27 and 18 by the main bench alone, which binds at the release bars) | 30 of 30, 20 of 20 | release-10 |
+| Target | 125 MHz grade: required | 125 MHz: release-13 | 100 MHz grade: required | 100 MHz: release-13 | Release 2.0 (release-10) | From |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS pce-125 | SIGNOFF PASS pce-125 (29 passed) | SIGNOFF PASS pce | SIGNOFF PASS pce (29 passed) | SIGNOFF PASS pce | make signoff |
+| Release bars | SIGNOFF PASS | SIGNOFF PASS pce-125 (30 passed) | SIGNOFF PASS | SIGNOFF PASS pce (30 passed) | SIGNOFF PASS | make release |
+| Throughput | 125 M records/s | 125 M records/s | 100 M records/s | 100 M records/s | 100 M records/s | bench workload run |
+| Delay_Req and result latency | constant, at most 6 and 15 cycles | 6 and 15 on every one | same | 6 and 15 | 6 and 15 | bench, all runs |
+| Setup, func, slow corner (5% OCV, 300 ps) | 0 or more, and 0 or more with the fill estimate | +0.122 ns; +0.121 ns with grounded fill (estimate) | +0.512 ns or more | +2.122 ns | +0.547 ns | sign-off; make fill-timing |
+| Hold, func and shift, fast corner | +0.026 ns or more | +0.093 ns | (same layout) | +0.093 ns | +0.085 ns | sign-off |
+| Hold, func, slow corner | +0.289 ns or more | +0.306 ns | (same layout) | +0.306 ns | +0.301 ns | sign-off |
+| Setup, shift, slow corner | +18.96 ns or more | +18.985 ns | (same layout) | +18.985 ns | +18.997 ns | sign-off |
+| Power, sign-off workload | 56.0 mW or less | 45.54 mW | 45.0 mW or less | 41.16 mW | 40.51 mW | sign-off goal |
+| Static IR drop, each rail | 0.16% or less | VDD 0.134% (1.61 mV), VSS 0.142% (1.70 mV) | 0.13% or less | VDD 0.113% (1.36 mV), VSS 0.118% (1.42 mV) | 0.114%, 0.109% | sign-off goal |
+| core_clk skew / insertion over register clock pins | 0.25 ns / 2.262 ns or less | 0.204 ns / 2.140 ns | (same layout) | same | 0.208 / 2.027 ns (all clock pins) | make clock-report |
+| SRAM clock offsets | each within 0 to +0.10 ns of its design value (0.79, 0.65 ns) | 0.804 to 0.879 ns and 0.660 to 0.679 ns, all 14 within | (same layout) | same | none designed | make clock-report |
+| Band utilization of the scan netlist | 0.50 or less in each band | 0.4997 and 0.4964 | (same layout) | same | 0.484 and 0.499 | make band-check |
+| Hold buffers | 1,500 or fewer | 870 | (same layout) | 870 | 1,373 | make cell-causes |
+| SRAM tie cells | 250 or fewer | 210 | (same layout) | 210 | 210 | make cell-causes |
+| Placed standard cells, spares aside | 40,000 or fewer | 41,949, not met (signoff/pending) | (same layout) | 41,949 | 37,891 (bar 38,000) | make cell-causes |
+| Synthesized cells | about 30,000, no logic beyond the restaging | 29,939 (no restaging) | (same netlist) | 29,939 | 29,683 | sign-off |
+| Port register skew, core_clk | 500 ps or less | 97 ps | (same layout) | 97 ps | 92 ps | sign-off |
+| Clock pin slew, typical | 150 ps or less | 86 ps | (same layout) | 86 ps | 76 ps | sign-off |
+| Spare cells | at most 2%; every register within 150 um of a whole cluster | 649 in 59 clusters, 1.52%; worst 137.5 um | (same layout) | same | 660, 1.71%; 133.8 um | make spare-check |
+| Manufacturability rules, DEF and GDS | 0 violations | 0 (longest trunk wire off Metal4 and Metal5 0.93 um) | (same layout) | same | 0 | make mfg-check |
+| DRC and LVS (plain block decks) | clean | clean | (same layout) | clean | clean | sign-off |
+| Metal density (variant pce-density) | in range but TopMetal2 | TM2.c alone | (same GDS) | same | same | make signoff-density |
+| Scan | 8 chains within 10% | 8 chains of 663 flops | (same layout) | same | same | make scan-shift |
+| Timing models against the netlist, hold | no model arc over 10 ps better | 1.5 ps at most (slow; typical 1.1, fast 0.9) | (same models) | the same | 2.2 ps | make handoff |
+| Pin order and pin shapes | those of release 1.0 | equal to interface/ (538 pins, 669 shapes) | (same layout) | same | equal | make handoff |
+| Outline | 2,630.88 x 1,753.92 um | same | same | same | same | sign-off goal |
+| RTL coverage | 90% of lines and branches | 99.44% and 99.45% | same bench | same | 99.4% and 99.5% | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | same | same | same | sign-off |
 
 ## Status
 
-In release-10 (commit de999c7), release 2.0, the sign-off ended in
+In release-13 (commit 8e2b42a), release 3.0, both sign-offs ended in
+SIGNOFF PASS on one build:
 
     SIGNOFF PASS pce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pce-125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-(record wrote the run's figures to runs/signoff.csv), with the power and
-the static drop of release 2.0's targets among its goals. Level pce is
-signed off with the decks of a plain block (signoff/pce.toml). The kit's
-density rules ran on the merged GDS in the variant pce-density (`make
-signoff-density`, part of `make signoff`), which ended in
-
-    SIGNOFF PARTIAL pce-density (not signed off): 0 passed; open: drc; not run: ...
-
-with one listed item, rule/TM2.c, the kit's global TopMetal2 minimum of
-25%: TopMetal2 is the chip's layer, and the block draws none. Every other
-density rule passed. The project's own checks passed: the spare check
-against the plan, manufacturability rules on the routed DEF and the
-merged GDS, four-state reset simulation, scan trace and shift through
-every chain, the clock report (which fails over 0.25 ns of core_clk skew
-or 2.262 ns of insertion at the slow corner's max RC), and the GDS
-comparison's own test, whose copy with a spare moved by one site fails as
-it must.
-
-The release bars (`signoff run --release`, the second step of `make
-release`) on the same build ended in
+(record wrote each configuration's figures to runs/signoff.csv), with each
+grade's power and static drop among its goals. The kit's density rules
+ran on the merged GDS in the variant pce-density, which lists rule/TM2.c
+alone, the kit's global TopMetal2 minimum of 25%: TopMetal2 is the chip's
+layer, and the block draws none. The project's own checks passed: the
+spare check, the manufacturability rules on the routed DEF and the merged
+GDS, four-state reset simulation, scan trace and shift, the clock report
+(register skew and insertion, and the 14 SRAM clock offsets against their
+windows) and the GDS comparison's own test. The release bars
+(`signoff run --release`) on the same build ended in
 
     SIGNOFF PASS pce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pce-125: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-(record 18 of 18 items passed against runs/signoff.csv), and the fill
-timing estimate, the last step, passed: no pin over a limit with the fill
-in, and the worst setup with grounded fill +0.213 ns at the slow corner
-(runs/release-10.rst, section Fill at the corner RC). Every target of
-release 2.0 is met, and signoff/pending holds the density item alone.
+(record 18 of 18 each against runs/signoff.csv), and the fill timing
+estimate, the last step, passed at both periods: no pin over a limit
+with the fill in, and the worst setup with grounded fill +0.121 ns at 8 ns
+and +2.121 ns at 10 ns at the slow corner (runs/release-13.rst, section
+Verdicts).
 
-Release-08 (commit 61aed61), the first run of the new RTL, had failed the
-fill estimate with -0.291 ns on the matcher's completion path and kept
-38,098 placed cells; release-09 (commit 5087fba) passed every step with
-the fill allowance but kept 38,099 placed cells. Both are recorded in
-runs/release-08.rst and runs/release-10.rst.
+One target of release 3.0 is not met: the placed standard cells, 41,949
+with the spares aside, against 40,000. The routed repairs rebuild and
+buffer the arithmetic for 8 ns and for the fill allowance; three attempts
+missed the count, and the one that met it (39,138 cells, no fill
+allowance) failed the fill estimate by 0.110 ns (runs/release-13.rst,
+section Cells by cause). signoff/pending holds that row, key cells, beside
+the density item. Everything else in the table is met.
 
-The RTL was frozen for the outline at commit bea73f5. It has since changed
-for review cases 19 to 21 (restart requests and Delay_Req IDs) and for
-release 2.0 (metal revision 1 and the power-saving enables), with the
-outline, macro places and pin sides as frozen: the floorplan is derived
-from the band areas that fixed it. eco/ now holds no change, so the ECO
-configuration (signoff/pce-eco.toml) and its CI step stand down, and make
-signoff and make release build and sign off the base alone. The block has
-one level, so flat timing across a hierarchy does not arise.
+Two runs before it, release-11 (commit b0af527) and release-12 (commit
+a1924e1), built the same layout byte for byte and passed both sign-offs;
+the first stopped in the clock report on the open output of a load cell
+on an SRAM clock gate, the second in the hand-off on the constraints'
+period guard. Commits a1924e1 and 8e2b42a mend them (runs/release-13.rst).
+
+The RTL is release 2.0's, unchanged: no register moved stage, so the
+pipeline, the latencies and the specification's stage table stay. The
+outline, macro places and orientations, pin order and pin shapes and the
+supply straps are release 2.0's; the middle macro row stands one row
+north, where the bands' split of the frozen height puts it. eco/ holds no
+change, so the ECO configuration (signoff/pce-eco.toml, at 10 ns) and its
+CI step stand down. The block has one level, so flat timing across a
+hierarchy does not arise.
 
 Notes that a reader should know:
 
@@ -147,8 +145,9 @@ Notes that a reader should know:
   clock tree faster (tools/README.rst).
 - The block's metal fill is in the GDS only, and sign-off extracts the
   database without it. `make fill-timing` is our own estimate of its
-  effect at sign-off's corner RC, with the fill taken as grounded
-  (runs/release-10.rst). The routed repair allows for the fill with a
+  effect at sign-off's corner RC, with the fill taken as grounded, at the
+  period of `CORE_PERIOD` (make release runs it at both grades;
+  runs/release-13.rst). The routed repair allows for the fill with a
   second setup repair on raised data-net capacitance (doc/integration.rst,
   section Fill and timing). The Metal5 strips sit exactly at the kit's
   wide-metal spacing to a 0.20 um chip wire on each reserved track
@@ -175,10 +174,20 @@ Notes that a reader should know:
   mutant 26 set aside by rule. Of 48 mutants of the new enable logic tried
   by hand, two survived release 2.0 with no test, and each is now
   answered (section Verification).
-- The outline, macro places and bands are derived from release 1.2's band
-  areas (FROZEN_BAND_AREAS in flow/config/floorplan.mk), which give the
-  floorplan fixed at RTL freeze. A netlist that outgrew its bands would
-  show a utilization over 0.50 in the derivation.
+- The outline and macro places are derived from release 1.2's band areas
+  (FROZEN_BAND_AREAS in flow/config/floorplan.mk), which give the
+  floorplan fixed at RTL freeze; the two bands share the frozen height as
+  the netlist's own areas ask (BAND_SPLIT), and `make band-check` fails
+  where a band is over 0.50.
+- The routed repair at high effort rebuilds some arithmetic cones, and
+  sign-off's equivalence check of the routed netlist against the RTL
+  takes 175 of its 18,894 compare points (`u_servo.s12_phase_corr` and
+  others) on 20,000 random cycles rather than by proof (its own note).
+- The routed balance puts load cells, buffers with their outputs open, on
+  some SRAM clock gates to land their offsets (five in release-13). The
+  clock report's written test trees hold none.
+- A metal change would be signed off at 10 ns alone: an ECO configuration
+  at 8 ns is not built while eco/ holds no change.
 
 ## Release 1.0
 
@@ -555,6 +564,89 @@ What stays open or assumed:
   those rules to release 2.0's workload records; they were not run on
   release 1.2's RTL.
 
+## Release 3.0
+
+Release 3.0 adds a 125 MHz speed grade: `core_clk` at 8 ns, five times the
+recovered 25 MHz reference, so that one record a cycle is 125 M records/s.
+One layout and one GDS serve both grades: the block is closed at 8 ns and
+signed off at 8 ns (signoff/pce-125.toml, its locked limits and
+design-125.json) and at 10 ns (signoff/pce.toml). Its run is release-13
+at commit 8e2b42a (`make release SIGNOFF_FLAGS=--record` from a clean
+clone, an empty build folder and an empty HOME; runs/release-13.rst). The
+RTL, the bench, the function and the latencies in cycles are release
+2.0's; the trial that led to this layout is runs/grade-125-trial.rst.
+What changed:
+
+- Constraints. One functional SDC takes `core_clk`'s period from
+  `CORE_PERIOD` (8 or 10 ns, else it stops), with the chip's port budgets
+  at their share of the cycle (35% in, 40% and 50% out) and the crossings
+  bounded to one period. Each configuration sets the period in its modes,
+  and the layout flow works at 8 ns; its stages hash the period.
+- SRAM clock offsets. A read from an SRAM does not fit 8 ns with balanced
+  clocks (the kit's slow-corner clock-to-output is 7.39 and 7.52 ns), so
+  every SRAM clock pin is built early by a design offset derived from the
+  kit's Liberty (0.79 ns on the two-port and 0.65 ns on the one-port
+  macros; specification, section Floorplan). The tree builder takes the
+  offsets as latencies and builds them as skew, and the routed balance
+  brings each pin into its window by buffers, buffer sizes and load cells.
+  The clock report measures each offset and the skew over register clock
+  pins alone. Hold into the SRAMs needs 40 buffers against 330.
+- Floorplan. The 8 ns netlist filled band B to 0.503 of the frozen split,
+  so the bands share the frozen height as the netlist's areas ask: the
+  middle row moves one row north and the bands read 0.4997 and 0.4964,
+  held by a band check in CI. The pins keep the places of interface/.
+- Supply. The power rails' west ends get a second stack at their first
+  strap, under the trunk root, whose current at 125 MHz took the rail
+  beside it to 0.213%.
+- Repair. The routed repair aims at 0.15 ns (the 125 MHz bar is 0), at a
+  lower price of area and at high effort (tools/README.rst), which also
+  reaches the arithmetic of S6 to S12 once the SRAM reads meet. It is the
+  cause of the placed-cell count (runs/release-13.rst).
+- Hand-off and release for two grades. `make signoff` and `make release`
+  sign off, judge the release bars of and estimate the fill at both
+  grades; `make handoff` writes each grade's SDC and port budgets
+  (sdc/func.sdc and sdc/budgets.txt at 10 ns, sdc/func_125.sdc and
+  sdc/budgets_125.txt at 8 ns) and checks the models at each
+  (doc/integration.rst, section Hand-off views).
+- Power-saving bench. The gain products' profile select has a rule of its
+  own, which catches release 2.0's surviving profile mutant, and a kept
+  proof shows the other survivor equal to the design (section
+  Verification).
+
+| Figure | Release 2.0 (release-10) | Release 3.0, 100 MHz | Release 3.0, 125 MHz |
+|---|---|---|---|
+| Setup, func, slow | +0.547 ns | +2.122 ns | +0.122 ns |
+| Hold, fast / slow | +0.085 / +0.301 ns | +0.093 / +0.306 ns | same |
+| Power | 40.51 mW | 41.16 mW | 45.54 mW |
+| Static drop, worst rail | 0.114% | 0.118% | 0.142% |
+| Skew / insertion | 0.208 / 2.027 ns (all clock pins) | 0.204 / 2.140 ns (register pins) | same |
+| Placed cells, spares aside | 37,891 | 41,949 | same |
+| Hold buffers | 1,373 | 870 | same |
+| Synthesized cells | 29,683 (at 10 ns) | 29,939 (at 8 ns) | same |
+
+The hand-off views that `make handoff` built from the final database of
+release-13, with their sizes:
+
+| View | File | Size |
+|---|---|---|
+| Layout, with the block's fill | gds/pce_top.gds | 109,863,576 bytes |
+| Abstract | lef/pce_top.lef | 278,783 bytes |
+| Timing model, slow, max RC | lib/pce_top_slow_1p08V_125C.lib | 1,738,905 bytes |
+| Timing model, typical, nominal | lib/pce_top_typ_1p20V_25C.lib | 1,737,881 bytes |
+| Timing model, fast, min RC | lib/pce_top_fast_1p32V_m40C.lib | 1,741,056 bytes |
+| Netlist | netlist/pce_top.v | 5,130,252 bytes |
+| Netlist with supplies | netlist/pce_top.pg.v | 12,255,450 bytes |
+| Parasitics, slow, max RC | spef/pce_top_slow_1p08V_125C.spef | 52,202,333 bytes |
+| Parasitics, typical, nominal RC | spef/pce_top_typ_1p20V_25C.spef | 52,202,330 bytes |
+| Parasitics, fast, min RC | spef/pce_top_fast_1p32V_m40C.spef | 52,202,333 bytes |
+| Constraints, 100 MHz | sdc/func.sdc | 5,844 bytes |
+| Constraints, 125 MHz | sdc/func_125.sdc | 5,838 bytes |
+| Constraints, shift | sdc/shift.sdc | 2,872 bytes |
+| Port budgets, 100 MHz | sdc/budgets.txt | 1,477 bytes |
+| Port budgets, 125 MHz | sdc/budgets_125.txt | 912 bytes |
+| Pin order | pin_order.csv | 32,138 bytes |
+| Spare map | spares.csv | 40,103 bytes |
+
 ## Earlier releases
 
 Each release rebuilds from its own commit: a clean clone at that commit,
@@ -567,6 +659,7 @@ SIGNOFF_FLAGS=--record` wrote the recorded figures).
 | 1.1 | release-04 | 36fcb55 |
 | 1.2 (metal revision 1 as a change on the base) | release-07 | 5e176d4 |
 | 2.0 (new base, metal revision 1 and the power in the RTL) | release-10 | de999c7 |
+| 3.0 (the 125 MHz grade on the same layout) | release-13 | 8e2b42a |
 
 ## Verification
 
