@@ -128,7 +128,8 @@ module pce_regs #(
   assign profile_limit = cmd_word_q[0];
   assign mapped        = is_id || is_index || is_data || is_counter || is_profile;
 
-  // A table access stays in EXEC while a restart clear holds port B.
+  // A table access stays in EXEC while a restart clear holds port B, and
+  // is dropped there if its request falls first.
   assign exec       = state_q == EXEC;
   assign access_ok  = core_ready_q && mapped && !(is_id && cmd_write_q);
   assign table_wait = exec && access_ok && is_data && clear_valid;
@@ -149,7 +150,11 @@ module pce_regs #(
         end
         EXEC: begin
           if (table_wait) begin
-            state_q <= EXEC;
+            // A waiting table access whose request has fallen (presetn)
+            // is dropped unacknowledged, so the next request finds IDLE.
+            if (!req_sync) begin
+              state_q <= IDLE;
+            end
           end else if (table_read) begin
             state_q <= TABLE_READ;
           end else begin

@@ -2080,6 +2080,60 @@ module pce_tb;
     restart_load();
   endtask
 
+  // presetn at its minimum length while a TABLE_DATA read waits for the
+  // clears of restart requests, which a record on every edge consumes, and
+  // then the first transfer in the first cycle after presetn ends. The
+  // first transfer reads ID, or writes profile 7, which is then read back.
+  task automatic presetn_wait_case(bit write_first);
+    logic [31:0] rdata;
+    logic [31:0] cut_rdata;
+    logic [31:0] value;
+    bit slverr;
+    bit cut_slverr;
+    bit aborted;
+    bit cut_aborted;
+    logic [31:0] gain_value = {16'($urandom), 16'($urandom)};
+    pce_client burst[$];
+
+    if (write_first)
+      $display("%0t reset case: presetn while a TABLE_DATA read waits for clears, then a profile 7 write",
+               $realtime);
+    else
+      $display("%0t reset case: presetn while a TABLE_DATA read waits for clears, then an ID read", $realtime);
+    fill_on = 0;
+    drain();
+    for (int i = 0; i < 120; i++) begin
+      pce_client client = client_at(6 + i, 0, 0);
+      configure(client);
+      burst.push_back(client);
+    end
+    write_reg(REG_TABLE_INDEX, 4);
+    repeat (8)
+      @(posedge pclk);
+    foreach (burst[i])
+      send(burst[i].sync());
+    fork
+      apb(0, REG_TABLE_DATA, '0, cut_rdata, cut_slverr, cut_aborted);
+      begin
+        @(apb_setup_event);
+        repeat (3)
+          @(posedge pclk);
+        #(pclk_period / 10);
+        assert_presetn();
+        repeat (4)
+          @(posedge pclk);
+        #(pclk_period * 0.41);
+        presetn = 1;
+        apb(write_first, write_first ? REG_PROFILE0 + 8 * 7 : REG_ID, gain_value, rdata, slverr, aborted, 1);
+      end
+    join
+    require(cut_aborted == 1, "TABLE_DATA read cut by presetn");
+    require(aborted == 0, "first transfer after presetn ended");
+    if (write_first)
+      read_reg(REG_PROFILE0 + 8 * 7, value);
+    drain();
+  endtask
+
   // Profiles and clients again after a core reset, from zero state.
   task automatic restart_load();
     default_profiles();
@@ -2119,6 +2173,8 @@ module pce_tb;
     reset_case(1, 1, 0, 1);
     held_core_reset();
     in_flight_core_reset();
+    presetn_wait_case(0);
+    presetn_wait_case(1);
 
     // traffic after the last reset, from zero state
     fill_on = 1;
