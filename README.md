@@ -665,13 +665,20 @@ SIGNOFF_FLAGS=--record` wrote the recorded figures).
 
 The self-checking testbench (tb/) was written from the specification and
 compares every descriptor, result and register read with its own reference
-model. Its eleven runs (tb/runs) cover the sustained workload, one-step
+model. Its twelve runs (tb/runs) cover the sustained workload, one-step
 and two-step exchanges over many Sync intervals, stamps out of order, lost
 or repeated, back-to-back records of one client in every pair of kinds,
 restart requests with records in flight, repeated and swept across the
 consuming record, stale stamps after a restart, APB accesses under full
 load with the exact wait of the first transfer after each reset, and each
-reset alone and together at minimum length in every phase of a transfer.
+reset alone and together at minimum length in every phase of a transfer,
+including `presetn` while a table access waits for clears. The restart
+test runs twice at 10 ns, the second time with `pclk` 5 ns after
+`core_clk`, where one core cycle more in a table access's wait moves
+`apb_ready` by a `pclk` edge. At the default phase that extra cycle
+hides between the edges, and a hand mutant that drops and retakes every
+waiting table access survived every run at 10 ns (at 8 ns the default
+phase already catches it).
 A second bench holds every memory and clock-gate enable, and the gain
 products' profile select, to the specification's rule in every cycle.
 
