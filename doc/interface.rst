@@ -248,7 +248,10 @@ Core reset during a transfer      The transfer ends with ``apb_slverr``,
 ``presetn`` during a transfer     The core side completes an access that it
                                   had already seen (a table or register
                                   write may take effect), then returns to
-                                  idle.
+                                  idle. A TABLE_DATA access that still
+                                  waits for a clear when the core side
+                                  sees the request fall is dropped, with
+                                  no effect and no acknowledge.
 ================================  ===========================================
 
 Reset and start-up

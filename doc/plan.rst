@@ -61,8 +61,10 @@ The core reset ends when its sweep ends, 2 + 1,024 ``core_clk`` cycles
 after ``core_rst_n`` rises (two synchronizer cycles, then one cycle per
 client). The minimum length of ``presetn`` lets the core side see the
 request fall and lower its acknowledge (at most seven ``core_clk``
-cycles, 70 ns, when a table read is in flight) before the ``pclk`` side
-can start a new transfer.
+cycles, 70 ns at 100 MHz, when a table read is in flight) before the
+``pclk`` side can start a new transfer. A table access that still waits
+for a clear is dropped instead (section Registers, client table and
+sweep), so no wait holds the core side longer.
 
 Formats
 -------
@@ -520,7 +522,8 @@ A reset of one domain alone:
 * With ``core_rst_n`` asserted, ``ing_valid`` is ignored, no output
   valid is asserted, and APB transfers end with ``apb_slverr``.
 * With ``presetn`` asserted, the core side sees the request fall and
-  returns to idle.
+  returns to idle. A table access still waiting for a clear is dropped
+  there, with no effect.
 * A transfer in flight can still complete, with its data, up to three
   cycles of the other clock after the other side's reset is asserted: two
   synchronizer stages and the cycle in which the core side copies the
