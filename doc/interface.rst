@@ -50,7 +50,8 @@ that edge to the edge at which the output is sampled.
   cycle, exactly 15 edges after it, with the result on ``res_data``.
 * No other record gives an output. Each output follows the order of the
   records. ``dreq_desc`` and ``res_data`` hold their last value while
-  their valid is low.
+  their valid is low. A core reset leaves ``dreq_desc`` and ``res_data``
+  as they are.
 * ``dreq_valid`` and ``res_valid`` are low during and after a core reset
   until the records that follow it reach the outputs.
 
@@ -71,9 +72,9 @@ cycle in which ``apb_ready`` is high. Bits [1:0] of ``apb_addr`` are
 ignored.
 
 * While the core is ready (out of reset and past its sweep), a transfer
-  crosses to the core domain and back. ``apb_ready`` rises at most 10
-  ``pclk`` cycles after the first access cycle, at any record load. A
-  TABLE_DATA read or write can wait longer, by one ``core_clk`` cycle for
+  crosses to the core domain and back. ``apb_ready`` rises no later than
+  the 11th ``pclk`` edge after the edge that samples the setup cycle, at
+  any record load. A TABLE_DATA read or write can wait longer, by one ``core_clk`` cycle for
   each restart request that a record consumes while it waits (section
   Restarts below), and at most by as many cycles as requests were pending
   when it began.
@@ -109,7 +110,8 @@ and with ``c1`` the first rising edge of ``core_clk`` after ``D``:
   a TABLE_DATA read, plus one core cycle for each cycle that a table
   access waits for a clear;
 * ``apb_ready`` rises at the second ``pclk`` edge after the first ``pclk``
-  edge that follows the acknowledge edge, and falls at the next edge.
+  edge that follows the acknowledge edge (the master first samples it high
+  at the next edge), and falls at that next edge.
 
 For the specified clocks (``pclk`` at half the ``core_clk`` frequency, with
 ``core_clk`` edges strictly between ``pclk`` edges) and no clear waiting,
@@ -119,8 +121,9 @@ before p5 therefore sees ``apb_ready`` rise at p9 or p10 with ``test_mode``
 low, and at p7 or p8 with ``test_mode`` high (the core already ready).
 
 The same decision rule and timing hold for every transfer that starts at
-an idle slave, one whose previous transfer ended 6 or more ``pclk`` cycles
-earlier, with ``D`` the first edge at which it samples ``apb_sel`` high.
+an idle slave, one whose previous transfer ended (``apb_ready`` sampled
+high) at ``D - 6`` or earlier, with ``D`` the first edge at which it
+samples ``apb_sel`` high.
 
 Registers
 ---------
@@ -234,11 +237,25 @@ restart request in one core       access waits to the next cycle without
 cycle                             a clear.
 Profile write and a record using  The record uses the value held when it is
 that profile                      in S11 (filter shift) or S12 (gains and
-                                  threshold). From the ports the order is
-                                  free within the same window as for the
-                                  table.
+                                  threshold). From the ports, a record
+                                  whose S12 cycle (S11 for the filter
+                                  shift) begins after the cycle in which
+                                  ``apb_ready`` of the write is high uses
+                                  the new value, one whose S12 (S11) cycle
+                                  ends before the setup cycle uses the old
+                                  value, and the order is free in between.
 Counter clear and a counted       The clear acts first: a counter cleared
-event in the same core cycle      in the cycle of an event reads 1.
+event in the same core cycle      in the cycle of an event reads 1. From
+                                  the ports, a counter read or clear acts
+                                  at one ``core_clk`` edge between the
+                                  start of its setup cycle and the cycle
+                                  in which ``apb_ready`` is high, and the
+                                  order is free for events in that span.
+                                  A record counts in RX_RECORDS at the
+                                  edge after the one that takes it and in
+                                  a drop counter at the fourth edge after
+                                  it, and a descriptor or result counts at
+                                  the edge at which it is sampled.
 Two records of one client on      Applied in arrival order, none lost.
 consecutive edges
 Core reset during a transfer      The transfer ends with ``apb_slverr``,
@@ -259,8 +276,13 @@ Reset and start-up
 
 After ``core_rst_n`` rises, the core needs 2 + 1,024 ``core_clk`` cycles:
 two to release its reset synchronizer, then the sweep. Records on
-``ing_valid`` before the end are ignored and not counted. Every client is
-then disabled with zero state, and every register is zero.
+``ing_valid`` before the end are ignored and not counted. The first record
+taken is the one at the 1,027th rising edge of ``core_clk`` after
+``core_rst_n`` rises, or the 1,025th with ``test_mode`` high. Every client
+is then disabled with zero state, and every register of the register map
+but ID reads zero.
+
+Either clock may stop while its own reset is held low.
 
 To start a client, software writes TABLE_INDEX, then TABLE_DATA with the
 enable bit and bit 1 set. The client's first record of a known type after

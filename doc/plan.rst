@@ -50,9 +50,9 @@ synchronizers.
 Reset                 Minimum length  What it clears
 ====================  ==============  ===================================
 ``core_rst_n``        4 ``core_clk``  Every pipeline valid bit, the
-                      cycles          core side of the APB crossing, all
-                                      registers. On release the
-                                      1,024-cycle sweep runs.
+                      cycles          core side of the APB crossing, the
+                                      registers of the register map. On
+                                      release the 1,024-cycle sweep runs.
 ``presetn``           4 ``pclk``      The APB slave and the ``pclk`` side
                       cycles          of the crossing.
 ====================  ==============  ===================================
@@ -332,10 +332,26 @@ and integrator after forwarding and any phase advance of the same record:
 
 ``P'`` is taken modulo 2^(63-W). A step leaves the integrator as it is,
 so a client whose drift over one Sync interval exceeds the threshold steps
-at every result and never acquires frequency. At the largest threshold
-(65,535 ns) the full 244 ppm is acquired at Sync intervals up to about
-268 ms. At ``W`` = 40 the phase range (16 us) lies below large thresholds,
-and no step occurs. The result's frequency field is ``I'``
+at every result and never acquires frequency. A client acquires frequency
+only while its drift over one interval stays below the threshold and well
+inside the phase range. With ``ki`` moving the rate by a tenth of the
+offset per interval, the largest threshold (65,535 ns) and a filter shift
+of 3, the reference model gives these limits over every first offset
+(Reference model, section Acquisition limits):
+
+* At ``W`` up to 37, 244 ppm is acquired at intervals up to about 268 ms
+  with ``kp`` = 0.9 (the word 0xE666), 257 ms with 0.5 (0x8000) and
+  245 ms with 0.1 (0x199A).
+* At ``W`` = 40 the phase range (plus or minus 16.4 us) governs and no
+  step occurs. The drift over one interval must stay below about 10 us
+  with ``kp`` = 0.5 (4.6 us with 0.1, 14.7 us with 0.9), which is 79 ppm
+  at 125 ms and 9.9 ppm at 1 s, so 244 ppm is acquired at intervals up to
+  about 41 ms (19 ms with 0.1, 60 ms with 0.9). A client beyond the limit
+  settles off frequency by a whole phase range per interval while it
+  reports small offsets.
+* At ``W`` = 38 and 39 the limits of ``W`` = 40 scale by 2^(40 - W).
+
+The result's frequency field is ``I'``
 sign-extended to 40 bits. Changing the rate word changes the client's time
 by ``(h - A) * dR`` for hardware times after the anchor, a fraction of a
 picosecond for a typical interval and update.

@@ -13,6 +13,18 @@ model-test:
 	$(MODEL_PYTHON) $(MODEL_DIR)/test_model.py
 	$(MODEL_PYTHON) $(MODEL_DIR)/gen_vectors.py --rate-width $(RATE_WIDTH) --out $(MODEL_CASES) --check
 
+# ACQUISITION LIMITS
+# About two minutes on four processes.
+.PHONY: acquisition
+
+acquisition:
+	for width in 40 39 38 37 24; do \
+	  $(MODEL_PYTHON) $(MODEL_DIR)/acquisition.py search --width $$width --ppm 244 --low-ms 14 --high-ms 1000 || exit 1; \
+	done
+	$(MODEL_PYTHON) $(MODEL_DIR)/acquisition.py search --width 40 --interval-ms 125
+	$(MODEL_PYTHON) $(MODEL_DIR)/acquisition.py search --width 40 --interval-ms 1000
+	$(MODEL_PYTHON) $(MODEL_DIR)/acquisition.py case
+
 # MODEL CHECKS
 
 MURPHI_MODELS := exchange pipeline
