@@ -778,6 +778,7 @@ make ci says so.
 |---|---|
 | `make bench` | every testbench run in the simulator |
 | `make model` | the Murphi models of the exchange and the pipeline |
+| `make acquisition` | the servo's frequency acquisition limits by width and gain, from the reference model (the specification's section Servo) |
 | `make power-bench`, `make power-bench-test` | the power-saving bench's two runs, and its forced-enable cases |
 | `make power-bench-mutant` | the power-saving bench on a copy with the unzeroed-profile mutant, which must fail on the profile rule alone |
 | `make equiv-capture` | the proof that the S5 capture enable without its access term equals the design, and its bad case |
