@@ -135,3 +135,44 @@ power-bench-mutant: $(POWER_MUTANT_BIN)
 	exit $$failed
 
 .PHONY: power-bench-mutant
+
+# TABLE WAIT AT ANOTHER PCLK PHASE
+# The restart test again with pclk 5 ns after core_clk, where one more
+# core cycle in a table access's wait moves apb_ready by a pclk edge. The
+# locked run list keeps the default phase, at which that cycle hides
+# between pclk edges at 10 ns. The design must pass at both periods, and a
+# patched copy that drops and retakes every waiting table access must fail
+# on the apb_ready edge alone.
+PHASE_RUN        := +test=restart +pclk_phase_ns=5
+PHASE_PERIODS    := 10 8
+PHASE_MUTANT     := tests/cases/regs_wait_retake.patch
+PHASE_MUTANT_DIR := build/tb/phase-mutant
+PHASE_MUTANT_BIN := $(PHASE_MUTANT_DIR)/Vpce_tb
+
+$(PHASE_MUTANT_BIN): $(SIM_RTL) $(SIM_BENCH) $(PHASE_MUTANT)
+	rm -rf $(PHASE_MUTANT_DIR)
+	mkdir -p $(PHASE_MUTANT_DIR)/rtl
+	cp $(SIM_RTL) $(PHASE_MUTANT_DIR)/rtl/
+	patch -p1 -s --no-backup-if-mismatch -d $(PHASE_MUTANT_DIR) < $(PHASE_MUTANT)
+	$(SIM_VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+	  --top-module pce_tb --Mdir $(PHASE_MUTANT_DIR) $(SIM_MODELS) $(addprefix $(PHASE_MUTANT_DIR)/,$(SIM_RTL)) \
+	  $(SIM_BENCH) > $(PHASE_MUTANT_DIR)/build.log 2>&1 || { tail -40 $(PHASE_MUTANT_DIR)/build.log; exit 1; }
+
+bench-phase: $(SIM_BIN) $(PHASE_MUTANT_BIN)
+	@mkdir -p $(SIM_DIR)/logs $(PHASE_MUTANT_DIR)/logs; failed=0; \
+	for period in $(PHASE_PERIODS); do \
+	  log=$(SIM_DIR)/logs/phase-$$period.log; \
+	  timeout 300 ./$(SIM_BIN) $(PHASE_RUN) +verilator+quiet +period_ns=$$period > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  printf '%-4s %s +period_ns=%s, design\n' $$verdict "$(PHASE_RUN)" $$period; \
+	  log=$(PHASE_MUTANT_DIR)/logs/phase-$$period.log; \
+	  timeout 300 ./$(PHASE_MUTANT_BIN) $(PHASE_RUN) +verilator+quiet +period_ns=$$period > $$log 2>&1; \
+	  errors=$$(grep -c '^ERROR' $$log); \
+	  ready=$$(grep -c '^ERROR .*apb_ready rose at' $$log); \
+	  if grep -q '^BENCH FAIL' $$log && [ $$errors -gt 0 ] && [ $$errors -eq $$ready ]; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  printf '%-4s %s +period_ns=%s, %s: %s errors, %s on apb_ready\n' $$verdict "$(PHASE_RUN)" $$period $(PHASE_MUTANT) $$errors $$ready; \
+	done; \
+	exit $$failed
+
+.PHONY: bench-phase
