@@ -48,7 +48,7 @@ signoff-early: $(PLACE_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def
 
 ci: signoff-fast signoff-fast-125 model-test mfg-test macro-offsets-check macro-offsets-check-test flow-ci signoff-early \
-  clock-limits-test power-groups-test power-units-test power-bench-mutant equiv-capture \
+  clock-limits-test power-groups-test power-units-test power-bench-mutant equiv-capture bench-phase \
   $(if $(ECO_ACTIVE),eco-ci,eco-none)
 
 eco-none:

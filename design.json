@@ -60,7 +60,6 @@
       "+test=disorder",
       "+test=backtoback",
       "+test=restart",
-      "+test=restart +pclk_phase_ns=5",
       "+test=apb",
       "+test=apb +seed=3 +pclk_ns=19.8 +pclk_phase_ns=11.3",
       "+test=resets +seed=1",

@@ -665,22 +665,25 @@ SIGNOFF_FLAGS=--record` wrote the recorded figures).
 
 The self-checking testbench (tb/) was written from the specification and
 compares every descriptor, result and register read with its own reference
-model. Its twelve runs (tb/runs) cover the sustained workload, one-step
+model. Its eleven runs (tb/runs) cover the sustained workload, one-step
 and two-step exchanges over many Sync intervals, stamps out of order, lost
 or repeated, back-to-back records of one client in every pair of kinds,
 restart requests with records in flight, repeated and swept across the
 consuming record, stale stamps after a restart, APB accesses under full
 load with the exact wait of the first transfer after each reset, and each
 reset alone and together at minimum length in every phase of a transfer,
-including `presetn` while a table access waits for clears. The restart
-test runs twice at 10 ns, the second time with `pclk` 5 ns after
-`core_clk`, where one core cycle more in a table access's wait moves
-`apb_ready` by a `pclk` edge. At the default phase that extra cycle
-hides between the edges, and a hand mutant that drops and retakes every
-waiting table access survived every run at 10 ns (at 8 ns the default
-phase already catches it).
-A second bench holds every memory and clock-gate enable, and the gain
-products' profile select, to the specification's rule in every cycle.
+including `presetn` while a table access waits for clears. A second
+bench holds every memory and clock-gate enable, and the gain products'
+profile select, to the specification's rule in every cycle.
+
+The run list is locked, and at its default `pclk` phase one core cycle
+more in a table access's wait hides between `pclk` edges at 10 ns: a hand
+mutant that drops and retakes every waiting table access survived every
+run at 10 ns (at 8 ns the restart run catches it). `make bench-phase`
+runs the restart test again with `pclk` 5 ns after `core_clk`, at 10 and
+8 ns, where that cycle moves `apb_ready` by an edge. The design passes,
+and the mutant (tests/cases/regs_wait_retake.patch) must fail on the
+`apb_ready` edge alone. It runs in `make ci`, outside sign-off's bench.
 
 One run replays vectors of the Python reference model (model/). The
 Murphi models of the exchange and of the pipeline (`make model`, about 80 s)
@@ -723,7 +726,8 @@ answered now:
 
 | Mutant | What answers it | Target |
 |---|---|---|
-| The gain profile left unzeroed for records that do not complete (tests/cases/power_profile_unzeroed.patch) | The power-saving bench holds the profile select of the gain products (`u_servo.s11_profile`) to the specification's rule. Built in a patched copy of the RTL, the mutant fails both seeds on that rule alone (3,281 and 3,235 faults) | `make power-bench-mutant` |
+| The gain profile left unzeroed for records that do not complete (tests/cases/power_profile_unzeroed.patch) | The power-saving bench holds the profile select of the gain products (`u_servo.s11_profile`) to the specification's rule. Built in a patched copy of the RTL, the mutant fails both seeds on that rule alone (3,281 and 3,235 faults) | `make bench-phase` | the restart test with `pclk` 5 ns after `core_clk` at 10 and 8 ns, on the design and on a copy whose waiting table accesses are dropped and retaken, which must fail on the `apb_ready` edge alone |
+| `make power-bench-mutant` |
 | The S5 capture enable without its access term (tests/cases/capture_no_access.patch) | A proof that it is the same function: the matcher of the design and of the patched copy, read at RTL into one miter, are equal at every output under any inputs from a cleared start. A copy that drops the completion term instead (tests/cases/capture_no_complete.patch) must be shown to differ, and differs at step 3 | `make equiv-capture` |
 
 Each target fails when its mutant is not caught or not proved, including
@@ -768,7 +772,8 @@ the early sign-off on the placed
 DEF, the floorplan, spare and scan check with its bad inputs, the
 bad-input tests of the clock report's limits and of both power groupings,
 and the answers to the two surviving mutants of the enables (`make
-power-bench-mutant`, `make equiv-capture`). Where eco/ holds a metal
+power-bench-mutant`, `make equiv-capture`) and of the table-wait mutant
+(`make bench-phase`). Where eco/ holds a metal
 change, it also runs that change's lock, design and bench checks on a
 copy with the patches applied
 (signoff/pce-eco.toml). eco/ holds none now, so that step stands down and
