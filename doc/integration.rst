@@ -413,13 +413,13 @@ Grade    File          Ingress    Descriptors  Results
 
 Clock arrivals do not depend on the period, so the reference registers are
 picked once, from sessions that read the block's SDC at 10 ns, and both
-grades name the same ones.
+grades name the same ones. In release-16 they are:
 
 ========  ============================================
 Clock     Reference register (clock pin)
 ========  ============================================
-core_clk  ``u_ingress.s2_seq_snoop[19]$_DFF_P_/CLK``
-pclk      ``u_apb.rdata_q[0]$_DFFE_PN0P_/CLK``
+core_clk  ``u_ingress.s2_client[0]$_DFF_P_/CLK``
+pclk      ``u_apb.wdata_q[6]$_DFFE_PP_/CLK``
 ========  ============================================
 
 Sign-off picks the register nearest the mean at each corner alone, so the
@@ -432,9 +432,13 @@ at once had read the arrivals of one corner partly with another's, and
 its register stood 15.6 ps from the slow corner's pick in release-04's
 layout. With one session a corner the largest difference in release-04,
 over both modes and all three corners, was 9.8 ps (setup at the slow
-corner) and 8.0 ps on hold (``res_data[141]`` at the typical corner), and
-we allow 15 ps. In release-03 it had been 10.7 ps, and with all three
-corners at nominal RC, in release-02's hand-off, 8.9 ps.
+corner) and 8.0 ps on hold (``res_data[141]`` at the typical corner). In
+release-03 it had been 10.7 ps, and with all three corners at nominal RC,
+in release-02's hand-off, 8.9 ps. In release-16's layout no register lies
+nearer than 21.4 ps to every corner's pick (the late arrival at the
+typical corner), and its port slacks differ by up to 21.4 ps on setup and
+16.2 ps on hold, so we allow 25 ps. A mistake in writing the SDC moves a
+port by a budget share or a period, far beyond that.
 
 Timing models
 ~~~~~~~~~~~~~

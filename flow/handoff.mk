@@ -59,10 +59,12 @@ HANDOFF_PCLK_PORTS = apb_sel apb_wdata[0] apb_ready apb_rdata[31]
 # whose largest distance from each corner's own pick is least, where the
 # sign-off SDC procedure picks the register nearest the mean at each corner
 # alone. With each corner at its own RC the two picks lay up to 10.7 ps
-# apart at the typical corner in release-03, so the files may differ by
-# that much. A model may read hold no more than the hold bar better than
-# the netlist.
-HANDOFF_SDC_TOLERANCE = 0.015
+# apart at the typical corner in release-03, and 21.4 ps in release-16,
+# where no register is nearer to every corner's pick (the reference step
+# prints the distance). A mistake in writing the SDC moves a port by a
+# budget share or a period, far beyond that. A model may read hold no more
+# than the hold bar better than the netlist.
+HANDOFF_SDC_TOLERANCE = 0.025
 HANDOFF_MODEL_TOLERANCE = 0.025
 HANDOFF_MODEL_HOLD_BAR = 0.010
 

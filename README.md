@@ -154,7 +154,7 @@ Notes that a reader should know:
   (doc/integration.rst, section Fill and density).
 - The hand-off SDC names one reference register for all three corners.
   With each corner at its own RC, its port slacks differ from the block's
-  by up to 10.7 ps, and the hand-off check allows 15 ps
+  by up to 21.4 ps in release-16, and the hand-off check allows 25 ps
   (doc/integration.rst, section Constraints).
 - The `cells` entry of the specification's limits (60,000) is a ceiling
   at twice the 30,000-cell estimate, because synthesis settings alone can
