@@ -20,3 +20,7 @@ release-10,de999c7,make release: base to GDS hand-off views sign-off density var
 release-11,b0af527,make release: one build at 8 ns to GDS; both sign-offs pass; own checks stopped in the clock report (a load cell's open output),0.122,0.000,0.093,0 tracks,0,699778
 release-12,a1924e1,make release: the same layout; both sign-offs and the own checks pass; the hand-off stopped on the constraints' period guard,0.122,0.000,0.093,0 tracks,0,699778
 release-13,8e2b42a,make release: one build at 8 ns to GDS hand-off views of both grades sign-off of both grades density variant own checks release bars and fill timing at both periods (release 3.0; placed cells 41949 over 40000),0.122,0.000,0.093,0 tracks,0,699778
+release-14,941861f,make release: the presetn fix built to GDS; its 125 MHz sign-off ran out of memory beside release-15 and was stopped,,,,,,
+release-15,5978cff,make release: the lock check failed on the run list; its 125 MHz sign-off ran out of memory beside release-14 and was stopped,,,,,,
+release-16,0187fbd,make release: one build at 8 ns to GDS; both sign-offs pass; the hand-off stopped on its SDC check (21.4 ps against 15 ps),0.048,0.000,0.079,0 tracks,0,700360
+release-17,d2edd47,make release: the same layout; both sign-offs and the density variant hand-off own checks and release bars pass; the fill estimate fails at 8 ns (-0.071 ns) and passes at 10 ns; placed cells 42751 over 40000,0.048,0.000,0.079,0 tracks,0,700360

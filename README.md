@@ -14,8 +14,8 @@ grades: `core_clk` at 100 MHz (signoff/pce.toml) and at 125 MHz
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run release-13, release 3.0, drawn by
-`make picture` from its final DEF (west edge on the left): the nine SRAMs
+The picture is the routed block of run release-17, the current build
+(release 3.0 with the `presetn` fix), drawn by `make picture` from its final DEF (west edge on the left): the nine SRAMs
 in three rows (grey), the logic cells (green) in the west column and the
 two bands between the SRAM rows, the 59 spare clusters (red squares, drawn
 larger than they are), and Metal4 (orange) and Metal5 (purple) drawn
@@ -27,103 +27,110 @@ Metal3 and the supply grid are not drawn.
 
 ## Targets and results
 
-Release 3.0 adds a 125 MHz speed grade on one layout with the 100 MHz
-grade (section Release 3.0). Its run is release-13: `make release
-SIGNOFF_FLAGS=--record` in a clean clone of commit 8e2b42a with an empty
-build folder and HOME, which built the block once at 8 ns, signed it off
-in both configurations, ran the density variant, built the hand-off views
-of both grades beside the project's own checks and the GDS comparison's
-own test, then ran both grades' release bars and the fill timing estimate
-at each grade's period. The record is runs/release-13.rst, with excerpts in
-runs/release-13-report.txt, the fill timing reports in
-runs/release-13-fill-timing.txt (10 ns) and
-runs/release-13-fill-timing-125.txt (8 ns), the power by group and by unit
-of each grade in runs/release-13-power*.csv, and the recorded figures in
-runs/signoff.csv. Release 2.0's figures (run release-10) stand beside them.
-Timing is at the slow corner's max RC where it is named.
+The current build is run release-17: `make release SIGNOFF_FLAGS=--record`
+in a clean clone of commit d2edd47 with an empty build folder and HOME. It
+is release 3.0's flow and constraints with one RTL fix, a TABLE_DATA
+access that waits for clears is dropped when `presetn` cuts it (section
+Release 3.1). It built the block once at 8 ns, signed it off in both
+configurations, ran the density variant, built the hand-off views of both
+grades beside the project's own checks and the GDS comparison's own test,
+and ran both grades' release bars, all of which passed. Its last step, the
+fill timing estimate, passed at 10 ns and failed at 8 ns, so make release
+ended with exit status 2 and release 3.1 is not made. The record is
+runs/release-17.rst, with excerpts in runs/release-17-report.txt, the fill
+timing reports in runs/release-17-fill-timing.txt (10 ns) and
+runs/release-17-fill-timing-125.txt (8 ns), the power by group and by unit
+of each grade in runs/release-17-power*.csv, and the recorded figures in
+runs/signoff.csv. Release 3.0's figures (run release-13) stand beside
+them. Timing is at the slow corner's max RC where it is named.
 
-| Target | 125 MHz grade: required | 125 MHz: release-13 | 100 MHz grade: required | 100 MHz: release-13 | Release 2.0 (release-10) | From |
+| Target | 125 MHz grade: required | 125 MHz: release-17 | 100 MHz grade: required | 100 MHz: release-17 | Release 3.0 (release-13), 125 / 100 MHz | From |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS pce-125 | SIGNOFF PASS pce-125 (29 passed) | SIGNOFF PASS pce | SIGNOFF PASS pce (29 passed) | SIGNOFF PASS pce | make signoff |
-| Release bars | SIGNOFF PASS | SIGNOFF PASS pce-125 (30 passed) | SIGNOFF PASS | SIGNOFF PASS pce (30 passed) | SIGNOFF PASS | make release |
-| Throughput | 125 M records/s | 125 M records/s | 100 M records/s | 100 M records/s | 100 M records/s | bench workload run |
+| Sign-off | SIGNOFF PASS pce-125 | SIGNOFF PASS pce-125 (29 passed) | SIGNOFF PASS pce | SIGNOFF PASS pce (29 passed) | SIGNOFF PASS both | make signoff |
+| Release bars | SIGNOFF PASS | SIGNOFF PASS pce-125 (30 passed) | SIGNOFF PASS | SIGNOFF PASS pce (30 passed) | SIGNOFF PASS both | make release |
+| Throughput | 125 M records/s | 125 M records/s | 100 M records/s | 100 M records/s | 125 / 100 M records/s | bench workload run |
 | Delay_Req and result latency | constant, at most 6 and 15 cycles | 6 and 15 on every one | same | 6 and 15 | 6 and 15 | bench, all runs |
-| Setup, func, slow corner (5% OCV, 300 ps) | 0 or more, and 0 or more with the fill estimate | +0.122 ns; +0.121 ns with grounded fill (estimate) | +0.512 ns or more | +2.122 ns | +0.547 ns | sign-off; make fill-timing |
-| Hold, func and shift, fast corner | +0.026 ns or more | +0.093 ns | (same layout) | +0.093 ns | +0.085 ns | sign-off |
-| Hold, func, slow corner | +0.289 ns or more | +0.306 ns | (same layout) | +0.306 ns | +0.301 ns | sign-off |
-| Setup, shift, slow corner | +18.96 ns or more | +18.985 ns | (same layout) | +18.985 ns | +18.997 ns | sign-off |
-| Power, sign-off workload | 56.0 mW or less | 45.54 mW | 45.0 mW or less | 41.16 mW | 40.51 mW | sign-off goal |
-| Static IR drop, each rail | 0.16% or less | VDD 0.134% (1.61 mV), VSS 0.142% (1.70 mV) | 0.13% or less | VDD 0.113% (1.36 mV), VSS 0.118% (1.42 mV) | 0.114%, 0.109% | sign-off goal |
-| core_clk skew / insertion over register clock pins | 0.25 ns / 2.262 ns or less | 0.204 ns / 2.140 ns | (same layout) | same | 0.208 / 2.027 ns (all clock pins) | make clock-report |
-| SRAM clock offsets | each within 0 to +0.10 ns of its design value (0.79, 0.65 ns) | 0.804 to 0.879 ns and 0.660 to 0.679 ns, all 14 within | (same layout) | same | none designed | make clock-report |
-| Band utilization of the scan netlist | 0.50 or less in each band | 0.4997 and 0.4964 | (same layout) | same | 0.484 and 0.499 | make band-check |
-| Hold buffers | 1,500 or fewer | 870 | (same layout) | 870 | 1,373 | make cell-causes |
+| Setup, func, slow corner (5% OCV, 300 ps) | 0 or more, and 0 or more with the fill estimate | +0.048 ns; -0.071 ns with grounded fill (estimate), not met (signoff/pending) | +0.512 ns or more | +2.048 ns (+1.929 ns with fill) | +0.122 ns (+0.121 with fill) / +2.122 ns | sign-off; make fill-timing |
+| Hold, func and shift, fast corner | +0.026 ns or more | +0.079 ns | (same layout) | +0.079 ns | +0.093 ns | sign-off |
+| Hold, func, slow corner | +0.289 ns or more | +0.294 ns | (same layout) | +0.294 ns | +0.306 ns | sign-off |
+| Setup, shift, slow corner | +18.96 ns or more | +18.966 ns | (same layout) | +18.966 ns | +18.985 ns | sign-off |
+| Power, sign-off workload | 56.0 mW or less | 44.91 mW | 45.0 mW or less | 40.64 mW | 45.54 / 41.16 mW | sign-off goal |
+| Static IR drop, each rail | 0.16% or less | VDD 0.136% (1.63 mV), VSS 0.149% (1.79 mV) | 0.13% or less | VDD 0.111% (1.33 mV), VSS 0.122% (1.47 mV) | worst 0.142% / 0.118% | sign-off goal |
+| core_clk skew / insertion over register clock pins | 0.25 ns / 2.262 ns or less | 0.168 ns / 2.262 ns | (same layout) | same | 0.204 / 2.140 ns | make clock-report |
+| SRAM clock offsets | each within 0 to +0.10 ns of its design value (0.79, 0.65 ns) | 0.806 to 0.875 ns and 0.680 to 0.731 ns, all 14 within | (same layout) | same | 0.804 to 0.879, 0.660 to 0.679 ns | make clock-report |
+| Band utilization of the scan netlist | 0.50 or less in each band | 0.4965 and 0.4971 | (same layout) | same | 0.4997 and 0.4964 | make band-check |
+| Hold buffers | 1,500 or fewer | 810 | (same layout) | 810 | 870 | make cell-causes |
 | SRAM tie cells | 250 or fewer | 210 | (same layout) | 210 | 210 | make cell-causes |
-| Placed standard cells, spares aside | 40,000 or fewer | 41,949, not met (signoff/pending) | (same layout) | 41,949 | 37,891 (bar 38,000) | make cell-causes |
-| Synthesized cells | about 30,000, no logic beyond the restaging | 29,939 (no restaging) | (same netlist) | 29,939 | 29,683 | sign-off |
-| Port register skew, core_clk | 500 ps or less | 97 ps | (same layout) | 97 ps | 92 ps | sign-off |
-| Clock pin slew, typical | 150 ps or less | 86 ps | (same layout) | 86 ps | 76 ps | sign-off |
-| Spare cells | at most 2%; every register within 150 um of a whole cluster | 649 in 59 clusters, 1.52%; worst 137.5 um | (same layout) | same | 660, 1.71%; 133.8 um | make spare-check |
-| Manufacturability rules, DEF and GDS | 0 violations | 0 (longest trunk wire off Metal4 and Metal5 0.93 um) | (same layout) | same | 0 | make mfg-check |
+| Placed standard cells, spares aside | 40,000 or fewer | 42,751, not met (signoff/pending) | (same layout) | 42,751 | 41,949 | make cell-causes |
+| Synthesized cells | about 30,000, no logic beyond the restaging | 29,909 (no restaging) | (same netlist) | 29,909 | 29,939 | sign-off |
+| Port register skew, core_clk | 500 ps or less | 73 ps | (same layout) | 73 ps | 97 ps | sign-off |
+| Clock pin slew, typical | 150 ps or less | 73 ps | (same layout) | 73 ps | 86 ps | sign-off |
+| Spare cells | at most 2%; every register within 150 um of a whole cluster | 649 in 59 clusters, 1.50%; worst 136.9 um | (same layout) | same | 649, 1.52%; 137.5 um | make spare-check |
+| Manufacturability rules, DEF and GDS | 0 violations | 0 (longest trunk wire off Metal4 and Metal5 0.65 um) | (same layout) | same | 0 | make mfg-check |
 | DRC and LVS (plain block decks) | clean | clean | (same layout) | clean | clean | sign-off |
 | Metal density (variant pce-density) | in range but TopMetal2 | TM2.c alone | (same GDS) | same | same | make signoff-density |
 | Scan | 8 chains within 10% | 8 chains of 663 flops | (same layout) | same | same | make scan-shift |
-| Timing models against the netlist, hold | no model arc over 10 ps better | 1.5 ps at most (slow; typical 1.1, fast 0.9) | (same models) | the same | 2.2 ps | make handoff |
+| Timing models against the netlist, hold | no model arc over 10 ps better | 2.6 ps at most (slow; typical 1.7, fast 1.4) | (same models) | the same | 1.5 ps | make handoff |
 | Pin order and pin shapes | those of release 1.0 | equal to interface/ (538 pins, 669 shapes) | (same layout) | same | equal | make handoff |
 | Outline | 2,630.88 x 1,753.92 um | same | same | same | same | sign-off goal |
-| RTL coverage | 90% of lines and branches | 99.44% and 99.45% | same bench | same | 99.4% and 99.5% | sign-off |
+| RTL coverage | 90% of lines and branches | 99.44% and 99.46% | same bench | same | 99.44% and 99.45% | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | same | same | same | sign-off |
 
 ## Status
 
-In release-13 (commit 8e2b42a), release 3.0, both sign-offs ended in
-SIGNOFF PASS on one build:
+In release-17 (commit d2edd47), the current build, both sign-offs ended
+in SIGNOFF PASS on one build:
 
     SIGNOFF PASS pce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS pce-125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 (record wrote each configuration's figures to runs/signoff.csv), with each
-grade's power and static drop among its goals. The kit's density rules
-ran on the merged GDS in the variant pce-density, which lists rule/TM2.c
-alone, the kit's global TopMetal2 minimum of 25%: TopMetal2 is the chip's
-layer, and the block draws none. The project's own checks passed: the
-spare check, the manufacturability rules on the routed DEF and the merged
-GDS, four-state reset simulation, scan trace and shift, the clock report
-(register skew and insertion, and the 14 SRAM clock offsets against their
-windows) and the GDS comparison's own test. The release bars
-(`signoff run --release`) on the same build ended in
+grade's power and static drop among its goals. Every run of the locked
+bench, the new `presetn` case of the resets test among them, passes on
+the RTL and on the synthesized and routed netlists at both grades. The
+kit's density rules ran on the merged GDS in the variant pce-density,
+which lists rule/TM2.c alone, the kit's global TopMetal2 minimum of 25%:
+TopMetal2 is the chip's layer, and the block draws none. The project's own
+checks passed: the spare check, the manufacturability rules on the routed
+DEF and the merged GDS, four-state reset simulation, scan trace and shift,
+the clock report (register skew and insertion, and the 14 SRAM clock
+offsets against their windows) and the GDS comparison's own test. The
+release bars (`signoff run --release`) on the same build ended in
 
     SIGNOFF PASS pce: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pce-125: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-(record 18 of 18 each against runs/signoff.csv), and the fill timing
-estimate, the last step, passed at both periods: no pin over a limit
-with the fill in, and the worst setup with grounded fill +0.121 ns at 8 ns
-and +2.121 ns at 10 ns at the slow corner (runs/release-13.rst, section
-Verdicts).
+(record 18 of 18 each against runs/signoff.csv).
 
-One target of release 3.0 is not met: the placed standard cells, 41,949
-with the spares aside, against 40,000. The routed repairs rebuild and
-buffer the arithmetic for 8 ns and for the fill allowance; three attempts
-missed the count, and the one that met it (39,138 cells, no fill
-allowance) failed the fill estimate by 0.110 ns (runs/release-13.rst,
-section Cells by cause). signoff/pending holds that row, key cells, beside
-the density item. Everything else in the table is met.
+Two targets are not met, and signoff/pending holds each beside the
+density item:
 
-Two runs before it, release-11 (commit b0af527) and release-12 (commit
-a1924e1), built the same layout byte for byte and passed both sign-offs;
-the first stopped in the clock report on the open output of a load cell
-on an SRAM clock gate, the second in the hand-off on the constraints'
-period guard. Commits a1924e1 and 8e2b42a mend them (runs/release-13.rst).
+- The fill timing estimate at 8 ns, the last step of make release, reads
+  -0.071 ns with grounded fill on the rate product
+  (`u_vclock.s6_rate[13]` to `u_vclock.s7_product_low[55]`), where
+  sign-off reads +0.048 ns without fill; at 10 ns it passes at +1.929 ns.
+  The rate word's capture register beside its SRAM drives 455 um of wire
+  at 0.90 ns of slew, and the routed repair's fill allowance stopped at
+  -0.072 ns. Two attempts on this layout missed it (runs/release-17.rst,
+  section Fill estimate). Key fill-timing.
+- The placed standard cells, 42,751 with the spares aside, against 40,000
+  (41,949 in release 3.0). Key cells.
 
-The RTL is release 2.0's, unchanged: no register moved stage, so the
-pipeline, the latencies and the specification's stage table stay. The
-outline, macro places and orientations, pin order and pin shapes and the
-supply straps are release 2.0's; the middle macro row stands one row
-north, where the bands' split of the frozen height puts it. eco/ holds no
-change, so the ECO configuration (signoff/pce-eco.toml, at 10 ns) and its
-CI step stand down. The block has one level, so flat timing across a
-hierarchy does not arise.
+So make release ended with exit status 2, and release 3.1 is not made:
+release 3.0 (run release-13, section Release 3.0) is the last release,
+and it has the `presetn` fault that release-17 mends. Three runs before
+release-17 carried the same RTL. release-14 and release-15 ran side by side
+and their 125 MHz sign-offs ran out of memory, and release-15 also failed
+the lock check on the run list. release-16 built release-17's layout byte
+for byte, passed both sign-offs and stopped in the hand-off's SDC check,
+whose allowance commit d2edd47 widens from 15 to 25 ps
+(runs/release-17.rst, section Earlier attempts).
+
+The outline, macro places and orientations, pin order and pin shapes, the
+supply straps and the flow are release 3.0's. eco/ holds no change, so the
+ECO configuration (signoff/pce-eco.toml, at 10 ns) and its CI step stand
+down. The block has one level, so flat timing across a hierarchy does not
+arise.
 
 Notes that a reader should know:
 
@@ -147,7 +154,7 @@ Notes that a reader should know:
   database without it. `make fill-timing` is our own estimate of its
   effect at sign-off's corner RC, with the fill taken as grounded, at the
   period of `CORE_PERIOD` (make release runs it at both grades;
-  runs/release-13.rst). The routed repair allows for the fill with a
+  runs/release-17.rst). The routed repair allows for the fill with a
   second setup repair on raised data-net capacitance (doc/integration.rst,
   section Fill and timing). The Metal5 strips sit exactly at the kit's
   wide-metal spacing to a 0.20 um chip wire on each reserved track
@@ -179,12 +186,12 @@ Notes that a reader should know:
   floorplan fixed at RTL freeze; the two bands share the frozen height as
   the netlist's own areas ask (BAND_SPLIT), and `make band-check` fails
   where a band is over 0.50.
-- The routed repair at high effort rebuilds some arithmetic cones, and
-  sign-off's equivalence check of the routed netlist against the RTL
-  takes 175 of its 18,894 compare points (`u_servo.s12_phase_corr` and
-  others) on 20,000 random cycles rather than by proof (its own note).
+- The routed repair at high effort rebuilds some arithmetic cones. In
+  release-13 sign-off's equivalence check took 175 of its 18,894 compare
+  points on 20,000 random cycles rather than by proof; in release-17 it
+  proved every one.
 - The routed balance puts load cells, buffers with their outputs open, on
-  some SRAM clock gates to land their offsets (five in release-13). The
+  some SRAM clock gates to land their offsets (two in release-17). The
   clock report's written test trees hold none.
 - A metal change would be signed off at 10 ns alone: an ECO configuration
   at 8 ns is not built while eco/ holds no change.
@@ -647,6 +654,58 @@ release-13, with their sizes:
 | Pin order | pin_order.csv | 32,138 bytes |
 | Spare map | spares.csv | 40,103 bytes |
 
+## Release 3.1
+
+Release 3.1 is release 3.0 with one RTL fix, and it is not made: its run,
+release-17 at commit d2edd47, passed make signoff and the release bars of
+both grades, and stopped at the fill timing estimate at 8 ns (section
+Status). What changed:
+
+- `presetn` during a waiting table access. A TABLE_DATA access that waits
+  in EXEC for restart clears used to stay there after `presetn` had cut
+  it, so the slave's first transfer after the reset took the old access's
+  acknowledge and response, and the core went back to IDLE without its
+  command. EXEC now drops a waiting table access whose synchronized request
+  has fallen, with no effect and no acknowledge (interface notes, section
+  Requests that meet). The locked bench's resets test holds the case.
+- Bench. `make bench-phase` answers a hand mutant that drops and retakes
+  every waiting table access, which the locked run list misses at 10 ns
+  (section Verification).
+- Hand-off. The SDC check allows 25 ps of port slack against the block's
+  SDC, where 15 ps was allowed: on this layout no reference register lies
+  nearer than 21.4 ps to every corner's own pick (doc/integration.rst,
+  section Constraints).
+- Documents. The specification's servo acquisition limits are given at
+  each rate width, from the reference model (`make acquisition`), and the
+  interface notes make eight port-level points exact.
+
+No register moved stage, so the pipeline, its stage table and the
+latencies stay. The layout is new, because the netlist changed, and the
+flow, constraints, floorplan, pins and supply are release 3.0's.
+
+The hand-off views that `make handoff` built from the final database of
+release-17, with their sizes:
+
+| View | File | Size |
+|---|---|---|
+| Layout, with the block's fill | gds/pce_top.gds | 109,013,138 bytes |
+| Abstract | lef/pce_top.lef | 307,096 bytes |
+| Timing model, slow, max RC | lib/pce_top_slow_1p08V_125C.lib | 1,741,223 bytes |
+| Timing model, typical, nominal | lib/pce_top_typ_1p20V_25C.lib | 1,746,296 bytes |
+| Timing model, fast, min RC | lib/pce_top_fast_1p32V_m40C.lib | 1,756,449 bytes |
+| Netlist | netlist/pce_top.v | 5,212,592 bytes |
+| Netlist with supplies | netlist/pce_top.pg.v | 12,331,119 bytes |
+| Parasitics, slow, max RC | spef/pce_top_slow_1p08V_125C.spef | 50,627,075 bytes |
+| Parasitics, typical, nominal RC | spef/pce_top_typ_1p20V_25C.spef | 50,627,072 bytes |
+| Parasitics, fast, min RC | spef/pce_top_fast_1p32V_m40C.spef | 50,627,075 bytes |
+| Constraints, 100 MHz | sdc/func.sdc | 5,888 bytes |
+| Constraints, 125 MHz | sdc/func_125.sdc | 5,882 bytes |
+| Constraints, shift | sdc/shift.sdc | 2,888 bytes |
+| Port budgets, 100 MHz | sdc/budgets.txt | 1,477 bytes |
+| Port budgets, 125 MHz | sdc/budgets_125.txt | 912 bytes |
+| Pin order | pin_order.csv | 32,138 bytes |
+| Spare map | spares.csv | 40,111 bytes |
+
 ## Earlier releases
 
 Each release rebuilds from its own commit: a clean clone at that commit,
@@ -660,6 +719,10 @@ SIGNOFF_FLAGS=--record` wrote the recorded figures).
 | 1.2 (metal revision 1 as a change on the base) | release-07 | 5e176d4 |
 | 2.0 (new base, metal revision 1 and the power in the RTL) | release-10 | de999c7 |
 | 3.0 (the 125 MHz grade on the same layout) | release-13 | 8e2b42a |
+
+Release 3.1 is not made (section Release 3.1). Its build, run release-17 at
+commit d2edd47, rebuilds the same way; its make release ends with exit
+status 2 at the fill estimate at 8 ns.
 
 ## Verification
 
@@ -726,8 +789,7 @@ answered now:
 
 | Mutant | What answers it | Target |
 |---|---|---|
-| The gain profile left unzeroed for records that do not complete (tests/cases/power_profile_unzeroed.patch) | The power-saving bench holds the profile select of the gain products (`u_servo.s11_profile`) to the specification's rule. Built in a patched copy of the RTL, the mutant fails both seeds on that rule alone (3,281 and 3,235 faults) | `make bench-phase` | the restart test with `pclk` 5 ns after `core_clk` at 10 and 8 ns, on the design and on a copy whose waiting table accesses are dropped and retaken, which must fail on the `apb_ready` edge alone |
-| `make power-bench-mutant` |
+| The gain profile left unzeroed for records that do not complete (tests/cases/power_profile_unzeroed.patch) | The power-saving bench holds the profile select of the gain products (`u_servo.s11_profile`) to the specification's rule. Built in a patched copy of the RTL, the mutant fails both seeds on that rule alone (3,281 and 3,235 faults) | `make power-bench-mutant` |
 | The S5 capture enable without its access term (tests/cases/capture_no_access.patch) | A proof that it is the same function: the matcher of the design and of the patched copy, read at RTL into one miter, are equal at every output under any inputs from a cleared start. A copy that drops the completion term instead (tests/cases/capture_no_complete.patch) must be shown to differ, and differs at step 3 | `make equiv-capture` |
 
 Each target fails when its mutant is not caught or not proved, including
@@ -785,6 +847,7 @@ make ci says so.
 | `make model` | the Murphi models of the exchange and the pipeline |
 | `make acquisition` | the servo's frequency acquisition limits by width and gain, from the reference model (the specification's section Servo) |
 | `make power-bench`, `make power-bench-test` | the power-saving bench's two runs, and its forced-enable cases |
+| `make bench-phase` | the restart test with `pclk` 5 ns after `core_clk` at 10 and 8 ns, on the design and on a copy whose waiting table accesses are dropped and retaken, which must fail on the `apb_ready` edge alone |
 | `make power-bench-mutant` | the power-saving bench on a copy with the unzeroed-profile mutant, which must fail on the profile rule alone |
 | `make equiv-capture` | the proof that the S5 capture enable without its access term equals the design, and its bad case |
 | `make place` | synthesis, floorplan, pins, scan, grid, placement and stitching |
