@@ -230,6 +230,9 @@ pin order's 538 rows and the abstract's 669 pin shapes equal interface/.
 The hand-off SDC's port slacks are within 21.4 ps of the block's (25 ps
 allowed), and the models read no hold more than 2.6 ps better than the
 netlist (slow; 1.7 ps typical, 1.4 ps fast, against the 10 ps bar).
+After the run, ``make handoff-test`` on its build caught each of its 16
+bad inputs at the new allowance, the SDC check's block SDC, unmatched
+port, missing output delay and period from the environment among them.
 
 ================================  =====================================  ============
 View                              File                                   Size (bytes)
