@@ -590,8 +590,10 @@ The design is metal revision 1. Revision 1 was first made in metal only on
 release 1.2's base, and is part of the RTL from release 2.0, whose base
 carries spare cells of its own. The ID register gives the revision in bits
 [15:8] (Anticline-PCE interface, section Registers), so software can tell
-the revisions apart. Every later change is made in metal on the latest
-base, and each advances the revision.
+the revisions apart. A change is made either in metal on the latest base,
+which advances the revision, or in a new base, which keeps the revision
+of its RTL: release 3.1, a new base with the ``presetn`` fix, reads
+revision 1, as release 3.0 does.
 
 The base layers (every layer below Metal1, Cont included) of a released
 base stay fixed for the chip. They hold 60 clusters of spare cells

@@ -162,8 +162,9 @@ Offset  Name             Type  Contents
 RW1C here means that any write clears the counter. Every register resets
 to zero on ``core_rst_n``.
 
-The design is revision 1. A later metal change advances the revision
-field. At ``RATE_WIDTH`` 40 the ID reads 0x5043_0128.
+The design is revision 1. A later change in metal advances the revision
+field; a new base keeps the revision of its RTL. At ``RATE_WIDTH`` 40 the
+ID reads 0x5043_0128.
 
 Restarts
 --------

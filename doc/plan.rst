@@ -347,8 +347,9 @@ of 3, the reference model gives these limits over every first offset
   with ``kp`` = 0.5 (4.6 us with 0.1, 14.7 us with 0.9), which is 79 ppm
   at 125 ms and 9.9 ppm at 1 s, so 244 ppm is acquired at intervals up to
   about 41 ms (19 ms with 0.1, 60 ms with 0.9). A client beyond the limit
-  settles off frequency by a whole phase range per interval while it
-  reports small offsets.
+  is not assured to acquire: it can settle off frequency by a whole phase
+  range per interval while it reports small offsets, or keep swinging
+  between large offsets of opposite sign.
 * At ``W`` = 38 and 39 the limits of ``W`` = 40 scale by 2^(40 - W).
 
 The result's frequency field is ``I'``
