@@ -912,7 +912,12 @@ the balance leaves the SRAM gates out of the registers' balance and brings
 each SRAM clock pin to ``D`` plus 0.05 ns at nominal delay, within
 0.04 ns, by the number of buffers behind its gate and then by the size of
 the first one. The capture registers stand beside the SRAM pins, and no
-logic lies between a read data pin and its register.
+logic lies between a read data pin and its register: one that placement
+leaves more than 100 um from its pin is moved to the pin before the gates
+are placed and the tree is built. A register whose loads stand more than
+200 um off, with under 1 ns of setup slack on placement estimates behind
+the tree, drives those loads through a buffer beside it, and the nearer
+loads from its own output.
 
 Supply rails. Each Metal1 rail reaches the TopMetal1 straps of its supply
 through a stack of single cuts at every strap that it crosses, one strap

@@ -95,6 +95,18 @@ export SUPPLY_WIDE_BUDGET = 1.5
 # the drop.
 export SUPPLY_SLACK_ROOM = 0.5
 export SUPPLY_SPREAD_PYTHON = $(or $(PYTHON_EXE),python3)
+# An SRAM capture register further than this from its read data pin, in
+# um, moves to the pin before the gates are placed and the tree is built
+# (flow/cts.tcl, SRAM CAPTURE REGISTERS). The capture registers of release
+# 3.0 stood 52 to 74 um from their pins.
+export CAPTURE_REACH = 100
+# A register output with loads more than the reach (um) away, and under
+# the slack (ns) on placement estimates behind the tree, gets a buffer of
+# the cell given beside the register for those loads (flow/cts.tcl, LONG
+# REGISTER OUTPUTS).
+export LONG_OUTPUT_REACH = 200
+export LONG_OUTPUT_SLACK = 1.0
+export LONG_OUTPUT_BUFFER = sg13g2_buf_8
 export SETUP_MARGIN = 0.0
 # The layout is closed at 8 ns, where the 125 MHz grade's bar is 0 and the
 # 100 MHz grade's +0.512 ns then holds by the 2 ns of period between them.
@@ -196,7 +208,7 @@ export MACRO_GDS = $(foreach master,$(MACRO_MASTERS),$(KIT_DIR)/sg13g2_sram/gds/
 export LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 BACKEND_SETTINGS = CORE_PERIOD=$(CORE_PERIOD) $(CORE_CLOCK_PORT) $(CONSTANT_PORTS) $(CLOCK_TRUNK_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(MACRO_OFFSET_AIM) $(MACRO_CLOCK_DERATE) $(MACRO_OFFSET_TOLERANCE) $(MACRO_BALANCE_STEP) $(MACRO_BALANCE_SIZES) $(MACRO_LOAD_SIZES) \
-  $(REPAIR_AREA_PER_PERIOD) \
+  $(REPAIR_AREA_PER_PERIOD) $(CAPTURE_REACH) $(LONG_OUTPUT_REACH) $(LONG_OUTPUT_SLACK) $(LONG_OUTPUT_BUFFER) \
   $(CLOCK_GATE_SPAN) $(CLOCK_GATE_MIN_PINS) $(TRUNK_GATE_COLUMN) $(TRUNK_GATE_ROWS) $(TRUNK_GATE_SHIFT) $(TRUNK_BUFFER_PADDING) $(TRUNK_BUFFER_SMALL) $(TRUNK_BUFFER_MIN) \
   $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_UNCERTAINTY) $(BACKEND_DONT_USE) $(ROUTING_ADJUSTMENTS) \
   $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(ROUTE_ITERATIONS) $(FILL_CELLS) \

@@ -21,6 +21,7 @@ CAUSES = [
     ("port buffers", r"^(input|output)\d+$|_port_buffer", None),
     ("scan lockups and their ties", r"^scan_lockup_", None),
     ("scan output buffers", r"^scan_out_buffer_", None),
+    ("long register output buffers", r"^long_output\d+$", None),
     ("slew, load and fanout repair", r"^(fanout|load_slew|max_cap|max_length|wire)\d+$", None),
     ("timing repair", r"^(rebuffer|remap|split|clone|gate_clone|sizeup)\d+$", None),
     ("other tie cells", None, r"^sg13g2_tie"),

@@ -146,6 +146,65 @@ foreach iterm [[[$block findBTerm $::env(CORE_CLOCK_PORT)] getNet] getITerms] {
 }
 puts "cts: $copies gate copies"
 
+# SRAM CAPTURE REGISTERS
+# A register that captures an SRAM output is timed from the macro's late
+# clock-to-output, so it must stand at the pin. Placement can carry one
+# far off: in release-17 u_tstore.s5_t4[35] stood below u_ts3, 354 um from
+# its pin on the macro's north edge, and that SRAM read was the worst path
+# at 8 ns. Before the gates are placed and the tree is built, each capture
+# register more than CAPTURE_REACH um from its pin moves to the pin, just
+# outside the macro's halo, and the legalizer below finds its site. The
+# register's output then drives its loads from there (LONG REGISTER OUTPUTS).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set capture_reach [um $::env(CAPTURE_REACH)]
+set captures_moved 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  set halo $macro_box
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [$macro_box xMin] && [$box xMax] >= [$macro_box xMax]
+        && [$box yMin] <= [$macro_box yMin] && [$box yMax] >= [$macro_box yMax]} {
+      set halo $box
+      break
+    }
+  }
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"
+        || ![string match *_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {![$load isInputSignal] || [$register findITerm CLK] eq "NULL" || [[$load getMTerm] getName] ne "D"} {
+        continue
+      }
+      set box [$register getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= $capture_reach} {
+        continue
+      }
+      if {$pin_y - [$macro_box yMin] > [$macro_box yMax] - $pin_y} {
+        set new_y [expr {[$halo yMax] + $row_height}]
+      } else {
+        set new_y [expr {[$halo yMin] - 2 * $row_height}]
+      }
+      $register setLocation [expr {$pin_x - [$box dx] / 2}] $new_y
+      puts "cts: [$register getName] moved to [$macro getName]/[[$iterm getMTerm] getName] from\
+        [format %.0f [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([um 1])}]] um"
+      incr captures_moved
+    }
+  }
+}
+puts "cts: $captures_moved SRAM capture registers moved to their pins"
+
 # CLOCK GATES
 # Each gate stands in the middle of the clock pins that it drives, where the
 # tree builder would move it, and is held there, so that the trunk is laid
@@ -554,6 +613,59 @@ proc report_trees {file} {
   close $out
 }
 report_trees $::env(STAGE_DIR)/tree_built.rpt
+
+# LONG REGISTER OUTPUTS
+# Placement can leave a register beside the logic of its D input, far from
+# the logic that its Q output drives. The flop then drives the whole wire:
+# in release-17 u_vclock.s6_rate[13], a drive-2 flop south of the middle
+# row, drove 455 um and 0.28 pF at 0.90 ns of slew to the rate product
+# north of it, and the fill's 11% on that wire took the path under zero at
+# 8 ns. Every register whose setup slack at its output is under
+# LONG_OUTPUT_SLACK, on placement estimates behind the tree, gets a buffer
+# beside it for its loads that stand more than LONG_OUTPUT_REACH um off;
+# the nearer loads stay on the flop. The repairs below size the buffers
+# with the rest, and take out those that do not pay.
+estimate_parasitics -placement
+set reach [um $::env(LONG_OUTPUT_REACH)]
+set long_outputs {}
+foreach inst [$block getInsts] {
+  set q [$inst findITerm Q]
+  if {$q eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$q getNet] eq "NULL"} {
+    continue
+  }
+  set net [$q getNet]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load_box [[$iterm getInst] getBBox]
+    set distance [expr {abs(([$load_box xMin] + [$load_box xMax]) / 2 - $x) + abs(([$load_box yMin] + [$load_box yMax]) / 2 - $y)}]
+    if {$distance > $reach} {
+      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$far eq {}} {
+    continue
+  }
+  set slack [get_property [get_pins [$inst getName]/Q] slack_max]
+  if {$slack < $::env(LONG_OUTPUT_SLACK)} {
+    lappend long_outputs [list $inst $far $x $y $slack]
+  }
+}
+set stream [open $::env(STAGE_DIR)/long_outputs.rpt w]
+foreach entry $long_outputs {
+  lassign $entry inst far x y slack
+  insert_buffer -load_pins [get_pins $far] -buffer_cell $::env(LONG_OUTPUT_BUFFER) \
+    -location [list [expr {$x / double([um 1])}] [expr {$y / double([um 1])}]] \
+    -buffer_name long_output -net_name long_output
+  puts $stream [format "%-48s %8.3f %3d" [$inst getName] $slack [llength $far]]
+}
+close $stream
+puts "cts: [llength $long_outputs] register outputs buffered for their far loads"
 
 # REPAIR
 # Hold is repaired here only where it misses by more than the margin's

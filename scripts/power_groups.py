@@ -36,6 +36,7 @@ CAUSE_GROUPS = {
     "port buffers": "other buffers",
     "scan output buffers": "other buffers",
     "slew, load and fanout repair": "other buffers",
+    "long register output buffers": "other buffers",
 }
 
 
