@@ -24,3 +24,4 @@ release-14,941861f,make release: the presetn fix built to GDS; its 125 MHz sign-
 release-15,5978cff,make release: the lock check failed on the run list; its 125 MHz sign-off ran out of memory beside release-14 and was stopped,,,,,,
 release-16,0187fbd,make release: one build at 8 ns to GDS; both sign-offs pass; the hand-off stopped on its SDC check (21.4 ps against 15 ps),0.048,0.000,0.079,0 tracks,0,700360
 release-17,d2edd47,make release: the same layout; both sign-offs and the density variant hand-off own checks and release bars pass; the fill estimate fails at 8 ns (-0.071 ns) and passes at 10 ns; placed cells 42751 over 40000,0.048,0.000,0.079,0 tracks,0,700360
+release-18,e000f5b,make release: one build at 8 ns to GDS hand-off views of both grades sign-off of both grades density variant own checks release bars and fill timing at both periods (release 3.1; placed cells 40765 over 40000),0.174,0.000,0.089,0 tracks,0,683049

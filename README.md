@@ -14,8 +14,8 @@ grades: `core_clk` at 100 MHz (signoff/pce.toml) and at 125 MHz
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run release-17, the current build
-(release 3.0 with the `presetn` fix), drawn by `make picture` from its final DEF (west edge on the left): the nine SRAMs
+The picture is the routed block of run release-18, release 3.1, drawn by
+`make picture` from its final DEF (west edge on the left): the nine SRAMs
 in three rows (grey), the logic cells (green) in the west column and the
 two bands between the SRAM rows, the 59 spare clusters (red squares, drawn
 larger than they are), and Metal4 (orange) and Metal5 (purple) drawn
@@ -27,50 +27,48 @@ Metal3 and the supply grid are not drawn.
 
 ## Targets and results
 
-The current build is run release-17: `make release SIGNOFF_FLAGS=--record`
-in a clean clone of commit d2edd47 with an empty build folder and HOME. It
-is release 3.0's flow and constraints with one RTL fix, a TABLE_DATA
-access that waits for clears is dropped when `presetn` cuts it (section
-Release 3.1). It built the block once at 8 ns, signed it off in both
-configurations, ran the density variant, built the hand-off views of both
-grades beside the project's own checks and the GDS comparison's own test,
-and ran both grades' release bars, all of which passed. Its last step, the
-fill timing estimate, passed at 10 ns and failed at 8 ns, so make release
-ended with exit status 2 and release 3.1 is not made. The record is
-runs/release-17.rst, with excerpts in runs/release-17-report.txt, the fill
-timing reports in runs/release-17-fill-timing.txt (10 ns) and
-runs/release-17-fill-timing-125.txt (8 ns), the power by group and by unit
-of each grade in runs/release-17-power*.csv, and the recorded figures in
+The current build is release 3.1, run release-18: `make release
+SIGNOFF_FLAGS=--record` in a clean clone of commit e000f5b with an empty
+build folder and HOME (section Release 3.1). It built the block once at
+8 ns, signed it off in both configurations, ran the density variant,
+built the hand-off views of both grades beside the project's own checks
+and the GDS comparison's own test, ran both grades' release bars and the
+fill timing estimate at both periods, and ended with exit status 0. The
+record is runs/release-18.rst, with excerpts in
+runs/release-18-report.txt, the fill timing reports in
+runs/release-18-fill-timing.txt (10 ns) and
+runs/release-18-fill-timing-125.txt (8 ns), the power by group and by unit
+of each grade in runs/release-18-power*.csv, and the recorded figures in
 runs/signoff.csv. Release 3.0's figures (run release-13) stand beside
 them. Timing is at the slow corner's max RC where it is named.
 
-| Target | 125 MHz grade: required | 125 MHz: release-17 | 100 MHz grade: required | 100 MHz: release-17 | Release 3.0 (release-13), 125 / 100 MHz | From |
+| Target | 125 MHz grade: required | 125 MHz: release-18 | 100 MHz grade: required | 100 MHz: release-18 | Release 3.0 (release-13), 125 / 100 MHz | From |
 |---|---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS pce-125 | SIGNOFF PASS pce-125 (29 passed) | SIGNOFF PASS pce | SIGNOFF PASS pce (29 passed) | SIGNOFF PASS both | make signoff |
 | Release bars | SIGNOFF PASS | SIGNOFF PASS pce-125 (30 passed) | SIGNOFF PASS | SIGNOFF PASS pce (30 passed) | SIGNOFF PASS both | make release |
 | Throughput | 125 M records/s | 125 M records/s | 100 M records/s | 100 M records/s | 125 / 100 M records/s | bench workload run |
 | Delay_Req and result latency | constant, at most 6 and 15 cycles | 6 and 15 on every one | same | 6 and 15 | 6 and 15 | bench, all runs |
-| Setup, func, slow corner (5% OCV, 300 ps) | 0 or more, and 0 or more with the fill estimate | +0.048 ns; -0.071 ns with grounded fill (estimate), not met (signoff/pending) | +0.512 ns or more | +2.048 ns (+1.929 ns with fill) | +0.122 ns (+0.121 with fill) / +2.122 ns | sign-off; make fill-timing |
-| Hold, func and shift, fast corner | +0.026 ns or more | +0.079 ns | (same layout) | +0.079 ns | +0.093 ns | sign-off |
-| Hold, func, slow corner | +0.289 ns or more | +0.294 ns | (same layout) | +0.294 ns | +0.306 ns | sign-off |
-| Setup, shift, slow corner | +18.96 ns or more | +18.966 ns | (same layout) | +18.966 ns | +18.985 ns | sign-off |
-| Power, sign-off workload | 56.0 mW or less | 44.91 mW | 45.0 mW or less | 40.64 mW | 45.54 / 41.16 mW | sign-off goal |
-| Static IR drop, each rail | 0.16% or less | VDD 0.136% (1.63 mV), VSS 0.149% (1.79 mV) | 0.13% or less | VDD 0.111% (1.33 mV), VSS 0.122% (1.47 mV) | worst 0.142% / 0.118% | sign-off goal |
-| core_clk skew / insertion over register clock pins | 0.25 ns / 2.262 ns or less | 0.168 ns / 2.262 ns | (same layout) | same | 0.204 / 2.140 ns | make clock-report |
-| SRAM clock offsets | each within 0 to +0.10 ns of its design value (0.79, 0.65 ns) | 0.806 to 0.875 ns and 0.680 to 0.731 ns, all 14 within | (same layout) | same | 0.804 to 0.879, 0.660 to 0.679 ns | make clock-report |
+| Setup, func, slow corner (5% OCV, 300 ps) | 0 or more, and 0 or more with the fill estimate | +0.174 ns (+0.066 ns with grounded fill, estimate) | +0.512 ns or more | +2.174 ns (+2.066 ns with fill) | +0.122 ns (+0.121 with fill) / +2.122 ns | sign-off; make fill-timing |
+| Hold, func and shift, fast corner | +0.026 ns or more | +0.089 ns | (same layout) | +0.089 ns | +0.093 ns | sign-off |
+| Hold, func, slow corner | +0.289 ns or more | +0.311 ns | (same layout) | +0.311 ns | +0.306 ns | sign-off |
+| Setup, shift, slow corner | +18.96 ns or more | +18.968 ns | (same layout) | +18.968 ns | +18.985 ns | sign-off |
+| Power, sign-off workload | 56.0 mW or less | 45.05 mW | 45.0 mW or less | 40.78 mW | 45.54 / 41.16 mW | sign-off goal |
+| Static IR drop, each rail | 0.16% or less | VDD 0.126% (1.51 mV), VSS 0.144% (1.73 mV) | 0.13% or less | VDD 0.105% (1.26 mV), VSS 0.123% (1.47 mV) | worst 0.142% / 0.118% | sign-off goal |
+| core_clk skew / insertion over register clock pins | 0.25 ns / 2.262 ns or less | 0.209 ns / 2.234 ns | (same layout) | same | 0.204 / 2.140 ns | make clock-report |
+| SRAM clock offsets | each within 0 to +0.10 ns of its design value (0.79, 0.65 ns) | 0.811 to 0.870 ns and 0.664 to 0.681 ns, all 14 within | (same layout) | same | 0.804 to 0.879, 0.660 to 0.679 ns | make clock-report |
 | Band utilization of the scan netlist | 0.50 or less in each band | 0.4965 and 0.4971 | (same layout) | same | 0.4997 and 0.4964 | make band-check |
-| Hold buffers | 1,500 or fewer | 810 | (same layout) | 810 | 870 | make cell-causes |
+| Hold buffers | 1,500 or fewer | 705 | (same layout) | 705 | 870 | make cell-causes |
 | SRAM tie cells | 250 or fewer | 210 | (same layout) | 210 | 210 | make cell-causes |
-| Placed standard cells, spares aside | 40,000 or fewer | 42,751, not met (signoff/pending) | (same layout) | 42,751 | 41,949 | make cell-causes |
+| Placed standard cells, spares aside | 40,000 or fewer | 40,765, not met (signoff/pending) | (same layout) | 40,765 | 41,949 | make cell-causes |
 | Synthesized cells | about 30,000, no logic beyond the restaging | 29,909 (no restaging) | (same netlist) | 29,909 | 29,939 | sign-off |
-| Port register skew, core_clk | 500 ps or less | 73 ps | (same layout) | 73 ps | 97 ps | sign-off |
-| Clock pin slew, typical | 150 ps or less | 73 ps | (same layout) | 73 ps | 86 ps | sign-off |
-| Spare cells | at most 2%; every register within 150 um of a whole cluster | 649 in 59 clusters, 1.50%; worst 136.9 um | (same layout) | same | 649, 1.52%; 137.5 um | make spare-check |
-| Manufacturability rules, DEF and GDS | 0 violations | 0 (longest trunk wire off Metal4 and Metal5 0.65 um) | (same layout) | same | 0 | make mfg-check |
+| Port register skew, core_clk | 500 ps or less | 87 ps | (same layout) | 87 ps | 97 ps | sign-off |
+| Clock pin slew, typical | 150 ps or less | 80 ps | (same layout) | 80 ps | 86 ps | sign-off |
+| Spare cells | at most 2%; every register within 150 um of a whole cluster | 649 in 59 clusters, 1.57%; worst 136.1 um | (same layout) | same | 649, 1.52%; 137.5 um | make spare-check |
+| Manufacturability rules, DEF and GDS | 0 violations | 0 (longest trunk wire off Metal4 and Metal5 0.73 um) | (same layout) | same | 0 | make mfg-check |
 | DRC and LVS (plain block decks) | clean | clean | (same layout) | clean | clean | sign-off |
 | Metal density (variant pce-density) | in range but TopMetal2 | TM2.c alone | (same GDS) | same | same | make signoff-density |
 | Scan | 8 chains within 10% | 8 chains of 663 flops | (same layout) | same | same | make scan-shift |
-| Timing models against the netlist, hold | no model arc over 10 ps better | 2.6 ps at most (slow; typical 1.7, fast 1.4) | (same models) | the same | 1.5 ps | make handoff |
+| Timing models against the netlist, hold | no model arc over 10 ps better | 2.3 ps at most (slow; typical 1.6, fast 1.2) | (same models) | the same | 1.5 ps | make handoff |
 | Pin order and pin shapes | those of release 1.0 | equal to interface/ (538 pins, 669 shapes) | (same layout) | same | equal | make handoff |
 | Outline | 2,630.88 x 1,753.92 um | same | same | same | same | sign-off goal |
 | RTL coverage | 90% of lines and branches | 99.44% and 99.46% | same bench | same | 99.44% and 99.45% | sign-off |
@@ -78,56 +76,39 @@ them. Timing is at the slow corner's max RC where it is named.
 
 ## Status
 
-In release-17 (commit d2edd47), the current build, both sign-offs ended
-in SIGNOFF PASS on one build:
+In release-18 (commit e000f5b), release 3.1, both sign-offs ended in
+SIGNOFF PASS on one build:
 
     SIGNOFF PASS pce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS pce-125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 (record wrote each configuration's figures to runs/signoff.csv), with each
 grade's power and static drop among its goals. Every run of the locked
-bench, the new `presetn` case of the resets test among them, passes on
-the RTL and on the synthesized and routed netlists at both grades. The
-kit's density rules ran on the merged GDS in the variant pce-density,
-which lists rule/TM2.c alone, the kit's global TopMetal2 minimum of 25%:
-TopMetal2 is the chip's layer, and the block draws none. The project's own
-checks passed: the spare check, the manufacturability rules on the routed
-DEF and the merged GDS, four-state reset simulation, scan trace and shift,
-the clock report (register skew and insertion, and the 14 SRAM clock
-offsets against their windows) and the GDS comparison's own test. The
-release bars (`signoff run --release`) on the same build ended in
+bench passes on the RTL and on the synthesized and routed netlists at both
+grades. The kit's density rules ran on the merged GDS in the variant
+pce-density, which lists rule/TM2.c alone, the kit's global TopMetal2
+minimum of 25%: TopMetal2 is the chip's layer, and the block draws none.
+The project's own checks passed: the spare check, the manufacturability
+rules on the routed DEF and the merged GDS, four-state reset simulation,
+scan trace and shift, the clock report (register skew and insertion, and
+the 14 SRAM clock offsets against their windows) and the GDS comparison's
+own test. The release bars (`signoff run --release`) on the same build
+ended in
 
     SIGNOFF PASS pce: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pce-125: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-(record 18 of 18 each against runs/signoff.csv).
+(record 18 of 18 each against runs/signoff.csv), and the fill timing
+estimate passed at both periods: +0.066 ns at 8 ns and +2.066 ns at
+10 ns with grounded fill.
 
-Two targets are not met, and signoff/pending holds each beside the
-density item:
+One target is not met, and signoff/pending holds it beside the density
+item: the placed standard cells, 40,765 with the spares aside, against
+40,000 (41,949 in release 3.0). Key cells.
 
-- The fill timing estimate at 8 ns, the last step of make release, reads
-  -0.071 ns with grounded fill on the rate product
-  (`u_vclock.s6_rate[13]` to `u_vclock.s7_product_low[55]`), where
-  sign-off reads +0.048 ns without fill; at 10 ns it passes at +1.929 ns.
-  The rate word's capture register beside its SRAM drives 455 um of wire
-  at 0.90 ns of slew, and the routed repair's fill allowance stopped at
-  -0.072 ns. Two attempts on this layout missed it (runs/release-17.rst,
-  section Fill estimate). Key fill-timing.
-- The placed standard cells, 42,751 with the spares aside, against 40,000
-  (41,949 in release 3.0). Key cells.
-
-So make release ended with exit status 2, and release 3.1 is not made:
-release 3.0 (run release-13, section Release 3.0) is the last release,
-and it has the `presetn` fault that release-17 mends. Three runs before
-release-17 carried the same RTL. release-14 and release-15 ran side by side
-and their 125 MHz sign-offs ran out of memory, and release-15 also failed
-the lock check on the run list. release-16 built release-17's layout byte
-for byte, passed both sign-offs and stopped in the hand-off's SDC check,
-whose allowance commit d2edd47 widens from 15 to 25 ps
-(runs/release-17.rst, section Earlier attempts).
-
-The outline, macro places and orientations, pin order and pin shapes, the
-supply straps and the flow are release 3.0's. eco/ holds no change, so the
+The outline, macro places and orientations, pin order and pin shapes and
+the supply straps are release 3.0's; the flow is release 3.0's but for
+the tree stage (section Release 3.1). eco/ holds no change, so the
 ECO configuration (signoff/pce-eco.toml, at 10 ns) and its CI step stand
 down. The block has one level, so flat timing across a hierarchy does not
 arise.
@@ -154,14 +135,15 @@ Notes that a reader should know:
   database without it. `make fill-timing` is our own estimate of its
   effect at sign-off's corner RC, with the fill taken as grounded, at the
   period of `CORE_PERIOD` (make release runs it at both grades;
-  runs/release-17.rst). The routed repair allows for the fill with a
+  runs/release-18.rst). The routed repair allows for the fill with a
   second setup repair on raised data-net capacitance (doc/integration.rst,
   section Fill and timing). The Metal5 strips sit exactly at the kit's
   wide-metal spacing to a 0.20 um chip wire on each reserved track
   (doc/integration.rst, section Fill and density).
 - The hand-off SDC names one reference register for all three corners.
   With each corner at its own RC, its port slacks differ from the block's
-  by up to 21.4 ps in release-16, and the hand-off check allows 25 ps
+  by up to 9.2 ps in release-18 (21.4 ps on release-16's layout), and the
+  hand-off check allows 25 ps
   (doc/integration.rst, section Constraints).
 - The `cells` entry of the specification's limits (60,000) is a ceiling
   at twice the 30,000-cell estimate, because synthesis settings alone can
@@ -188,10 +170,10 @@ Notes that a reader should know:
   where a band is over 0.50.
 - The routed repair at high effort rebuilds some arithmetic cones. In
   release-13 sign-off's equivalence check took 175 of its 18,894 compare
-  points on 20,000 random cycles rather than by proof; in release-17 it
-  proved every one.
+  points on 20,000 random cycles rather than by proof; in release-17 and
+  release-18 it proved every one.
 - The routed balance puts load cells, buffers with their outputs open, on
-  some SRAM clock gates to land their offsets (two in release-17). The
+  some SRAM clock gates to land their offsets (four in release-18). The
   clock report's written test trees hold none.
 - A metal change would be signed off at 10 ns alone: an ECO configuration
   at 8 ns is not built while eco/ holds no change.
@@ -656,10 +638,12 @@ release-13, with their sizes:
 
 ## Release 3.1
 
-Release 3.1 is release 3.0 with one RTL fix, and it is not made: its run,
-release-17 at commit d2edd47, passed make signoff and the release bars of
-both grades, and stopped at the fill timing estimate at 8 ns (section
-Status). What changed:
+Release 3.1 is run release-18 at commit e000f5b (`make release
+SIGNOFF_FLAGS=--record` from a clean clone, an empty build folder and an
+empty HOME; runs/release-18.rst). It is release 3.0 with one RTL fix and
+a change to the tree stage of the flow, on a new layout; its ID reads
+0x5043_0128, revision 1, as release 3.0's does (doc/integration.rst,
+section Metal-only changes). What changed:
 
 - `presetn` during a waiting table access. A TABLE_DATA access that waits
   in EXEC for restart clears used to stay there after `presetn` had cut
@@ -668,39 +652,59 @@ Status). What changed:
   command. EXEC now drops a waiting table access whose synchronized request
   has fallen, with no effect and no acknowledge (interface notes, section
   Requests that meet). The locked bench's resets test holds the case.
+- SRAM capture registers. Before the gates are placed and the tree is
+  built, a register that captures an SRAM read and stands more than
+  100 um from its pin moves to the pin (four in this layout, the worst
+  356 um off). The SRAM read into it had been the worst path at 8 ns.
+- Long register outputs. Behind the tree, a register with loads more than
+  200 um off and under 1 ns of setup slack drives them through a buffer
+  beside it (249 placed, 91 kept by the repairs). The rate product's
+  operand register, on which the fill estimate had failed, drove 455 um
+  from beside the snapshot logic. With both changes the fill allowance of
+  the routed repair needs no buffer, and the placed cells fall from
+  release 3.0's 41,949 to 40,765.
 - Bench. `make bench-phase` answers a hand mutant that drops and retakes
   every waiting table access, which the locked run list misses at 10 ns
   (section Verification).
 - Hand-off. The SDC check allows 25 ps of port slack against the block's
-  SDC, where 15 ps was allowed: on this layout no reference register lies
-  nearer than 21.4 ps to every corner's own pick (doc/integration.rst,
-  section Constraints).
+  SDC, where 15 ps was allowed, because one reference register serves all
+  corners (doc/integration.rst, section Constraints).
 - Documents. The specification's servo acquisition limits are given at
   each rate width, from the reference model (`make acquisition`), and the
   interface notes make eight port-level points exact.
 
 No register moved stage, so the pipeline, its stage table and the
-latencies stay. The layout is new, because the netlist changed, and the
-flow, constraints, floorplan, pins and supply are release 3.0's.
+latencies stay. No ECO script or metal patch was made for this release.
+
+| Figure | Release 3.0 (release-13) | Release 3.1 (release-18) |
+|---|---|---|
+| Setup, func, 8 ns; with grounded fill | +0.122 ns; +0.121 ns | +0.174 ns; +0.066 ns |
+| Setup, func, 10 ns; with grounded fill | +2.122 ns; +2.121 ns | +2.174 ns; +2.066 ns |
+| Hold, fast corner; func, slow corner | +0.093 ns; +0.306 ns | +0.089 ns; +0.311 ns |
+| Setup, shift | +18.985 ns | +18.968 ns |
+| Power, 125 / 100 MHz | 45.54 / 41.16 mW | 45.05 / 40.78 mW |
+| Register clock skew / insertion | 0.204 / 2.140 ns | 0.209 / 2.234 ns |
+| Placed standard cells, spares aside | 41,949 | 40,765 |
+| Hold buffers | 870 | 705 |
 
 The hand-off views that `make handoff` built from the final database of
-release-17, with their sizes:
+release-18, with their sizes:
 
 | View | File | Size |
 |---|---|---|
-| Layout, with the block's fill | gds/pce_top.gds | 109,013,138 bytes |
-| Abstract | lef/pce_top.lef | 307,096 bytes |
-| Timing model, slow, max RC | lib/pce_top_slow_1p08V_125C.lib | 1,741,223 bytes |
-| Timing model, typical, nominal | lib/pce_top_typ_1p20V_25C.lib | 1,746,296 bytes |
-| Timing model, fast, min RC | lib/pce_top_fast_1p32V_m40C.lib | 1,756,449 bytes |
-| Netlist | netlist/pce_top.v | 5,212,592 bytes |
-| Netlist with supplies | netlist/pce_top.pg.v | 12,331,119 bytes |
-| Parasitics, slow, max RC | spef/pce_top_slow_1p08V_125C.spef | 50,627,075 bytes |
-| Parasitics, typical, nominal RC | spef/pce_top_typ_1p20V_25C.spef | 50,627,072 bytes |
-| Parasitics, fast, min RC | spef/pce_top_fast_1p32V_m40C.spef | 50,627,075 bytes |
-| Constraints, 100 MHz | sdc/func.sdc | 5,888 bytes |
-| Constraints, 125 MHz | sdc/func_125.sdc | 5,882 bytes |
-| Constraints, shift | sdc/shift.sdc | 2,888 bytes |
+| Layout, with the block's fill | gds/pce_top.gds | 108,822,706 bytes |
+| Abstract | lef/pce_top.lef | 284,796 bytes |
+| Timing model, slow, max RC | lib/pce_top_slow_1p08V_125C.lib | 1,737,932 bytes |
+| Timing model, typical, nominal | lib/pce_top_typ_1p20V_25C.lib | 1,745,657 bytes |
+| Timing model, fast, min RC | lib/pce_top_fast_1p32V_m40C.lib | 1,744,296 bytes |
+| Netlist | netlist/pce_top.v | 5,034,151 bytes |
+| Netlist with supplies | netlist/pce_top.pg.v | 12,169,825 bytes |
+| Parasitics, slow, max RC | spef/pce_top_slow_1p08V_125C.spef | 51,555,414 bytes |
+| Parasitics, typical, nominal RC | spef/pce_top_typ_1p20V_25C.spef | 51,555,411 bytes |
+| Parasitics, fast, min RC | spef/pce_top_fast_1p32V_m40C.spef | 51,555,414 bytes |
+| Constraints, 100 MHz | sdc/func.sdc | 5,999 bytes |
+| Constraints, 125 MHz | sdc/func_125.sdc | 5,993 bytes |
+| Constraints, shift | sdc/shift.sdc | 2,948 bytes |
 | Port budgets, 100 MHz | sdc/budgets.txt | 1,477 bytes |
 | Port budgets, 125 MHz | sdc/budgets_125.txt | 912 bytes |
 | Pin order | pin_order.csv | 32,138 bytes |
@@ -719,10 +723,7 @@ SIGNOFF_FLAGS=--record` wrote the recorded figures).
 | 1.2 (metal revision 1 as a change on the base) | release-07 | 5e176d4 |
 | 2.0 (new base, metal revision 1 and the power in the RTL) | release-10 | de999c7 |
 | 3.0 (the 125 MHz grade on the same layout) | release-13 | 8e2b42a |
-
-Release 3.1 is not made (section Release 3.1). Its build, run release-17 at
-commit d2edd47, rebuilds the same way; its make release ends with exit
-status 2 at the fill estimate at 8 ns.
+| 3.1 (the `presetn` fix, new base) | release-18 | e000f5b |
 
 ## Verification
 
